@@ -138,7 +138,7 @@ check-em:
 # before, and the target fails if any of them failed.
 signoff: $(BUILD_DIR)/6_final.gds views
 	status=0; \
-	signoff run signoff/eolienne.toml -D build=$(BUILD_DIR) || status=1; \
+	signoff run signoff/eolienne.toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) check-em || status=1; \
 	$(MAKE) -k check-layout || status=1; \
 	exit $$status

@@ -75,8 +75,8 @@ foreach {edge row} $macro_rows {
     }
 }
 foreach shelf $macro_shelves {
-    foreach wrapper $shelf {
-        dict set planned $wrapper $shelf_orient
+    foreach wrapper [dict get $shelf macros] {
+        dict set planned $wrapper [dict get $shelf orient]
     }
 }
 

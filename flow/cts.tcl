@@ -119,34 +119,107 @@ assign_ndr -ndr clk_trunk -net [$trunk_net getName]
 assign_ndr -ndr clk_trunk -net [$trunk_drive getName]
 
 # ----------------------------------------------------------------------------
-# H-tree to four quadrant roots
+# H-tree to the region roots
 # ----------------------------------------------------------------------------
 
 set bar_w [clock_buffer $block $buffer_master clk_hbar_w [expr {$centre_x - $step_x}] $centre_y $htree_net]
 set bar_e [clock_buffer $block $buffer_master clk_hbar_e [expr {$centre_x + $step_x}] $centre_y $htree_net]
 
+# The west half has two quadrant roots. The east half holds the SRAM column,
+# whose shelves cut it into channels, and a quadrant tree there had joined
+# leaves in one channel to branch points in the next, over 1 mm of wire. Each
+# of its channels therefore gets a root of its own, split at the middle of
+# each group of back-to-back shelves.
+set column_boxes {}
+foreach shelf $macro_shelves {
+    foreach wrapper [dict get $shelf macros] {
+        foreach inst [$block getInsts] {
+            if {[is_macro $inst] && [string match *$wrapper.u_macro [$inst getName]]} {
+                set box [$inst getBBox]
+                lappend column_boxes [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+set halo [expr {round(2 * $macro_halo * [$block getDbUnitsPerMicron]) + 1}]
+set groups {}
+foreach box [lsort -integer -index 0 $column_boxes] {
+    lassign $box low high
+    if {[llength $groups] && $low <= [lindex $groups end 1] + $halo} {
+        lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
+    } else {
+        lappend groups [list $low $high]
+    }
+}
+set east_splits [lmap group $groups {expr {([lindex $group 0] + [lindex $group 1]) / 2}}]
+
+proc side_of {x y} {
+    if {$x < $::centre_x} {
+        return [expr {$y >= $::centre_y ? "nw" : "sw"}]
+    }
+    set index 0
+    foreach split $::east_splits {
+        if {$y >= $split} {
+            incr index
+        }
+    }
+    return e$index
+}
+
+# East roots stand at the centre of their sinks.
+set end_pins {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend end_pins $load
+            }
+        }
+    } else {
+        lappend end_pins $iterm
+    }
+}
+set east_sums [dict create]
+foreach iterm $end_pins {
+    lassign [iterm_centre $iterm] x y
+    set side [side_of $x $y]
+    if {[string index $side 0] eq "e"} {
+        lassign [expr {[dict exists $east_sums $side] ? [dict get $east_sums $side] : {0 0 0}}] sum_x sum_y count
+        dict set east_sums $side [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    }
+}
+
 set quadrant(nw) [clock_buffer $block $buffer_master clk_quad_nw [expr {$centre_x - $step_x}] [expr {$centre_y + $step_y}] $bar_w]
 set quadrant(sw) [clock_buffer $block $buffer_master clk_quad_sw [expr {$centre_x - $step_x}] [expr {$centre_y - $step_y}] $bar_w]
-set quadrant(ne) [clock_buffer $block $buffer_master clk_quad_ne [expr {$centre_x + $step_x}] [expr {$centre_y + $step_y}] $bar_e]
-set quadrant(se) [clock_buffer $block $buffer_master clk_quad_se [expr {$centre_x + $step_x}] [expr {$centre_y - $step_y}] $bar_e]
+set bar(nw) $bar_w
+set bar(sw) $bar_w
+dict for {side sum} $east_sums {
+    lassign $sum sum_x sum_y count
+    set quadrant($side) [clock_buffer $block $buffer_master clk_quad_$side \
+        [expr {round($sum_x / double($count))}] [expr {round($sum_y / double($count))}] $bar_e]
+    set bar($side) $bar_e
+}
+set sides [lsort [array names quadrant]]
+puts "clock regions: [join $sides], east splits at [join [lmap split $east_splits {format %.1f [expr {$split / double([$block getDbUnitsPerMicron])}]}] {, }] um"
 
 detailed_placement
-foreach name {clk_trunk_buf clk_htree_buf clk_hbar_w_buf clk_hbar_e_buf clk_quad_nw_buf clk_quad_sw_buf clk_quad_ne_buf clk_quad_se_buf} {
+foreach name [list clk_trunk_buf clk_htree_buf clk_hbar_w_buf clk_hbar_e_buf {*}[lmap side $sides {string cat clk_quad_ $side _buf}]] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
 # ----------------------------------------------------------------------------
-# Sinks to their quadrants
+# Sinks to their regions
 # ----------------------------------------------------------------------------
 
 # SRAM clock pins and clock gates stay off the leaf trees. An SRAM joins its
-# quadrant root through a buffer of its own, so that its read access can start
+# region root through a buffer of its own, so that its read access can start
 # early within the skew window.
 set sram_pins {}
 set gate_pins {}
 foreach iterm $sinks {
     lassign [iterm_centre $iterm] x y
-    set side [expr {$y >= $centre_y ? "n" : "s"}][expr {$x >= $centre_x ? "e" : "w"}]
+    set side [side_of $x $y]
     $iterm disconnect
     if {[is_macro [$iterm getInst]]} {
         lappend sram_pins [list $iterm $quadrant($side)]
@@ -166,10 +239,6 @@ foreach iterm $sinks {
 # quadrant that holds its registers, and each copy takes the clock from the
 # H-tree bar of its quadrant, one level above the quadrant root, because the
 # gate's own delay is about that of the root buffer.
-set bar(nw) $bar_w
-set bar(sw) $bar_w
-set bar(ne) $bar_e
-set bar(se) $bar_e
 set gated_roots {}
 set gate_copies {}
 foreach iterm $gate_pins {
@@ -180,7 +249,7 @@ foreach iterm $gate_pins {
     foreach load [$gated getITerms] {
         if {[$load isInputSignal]} {
             lassign [iterm_centre $load] x y
-            dict lappend loads [expr {$y >= $centre_y ? "n" : "s"}][expr {$x >= $centre_x ? "e" : "w"}] $load
+            dict lappend loads [side_of $x $y] $load
         }
     }
     dict for {side pins} $loads {
@@ -212,7 +281,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 set tree_nets {}
-foreach side {nw sw ne se} {
+foreach side $sides {
     lappend tree_nets $quadrant($side) {*}[clock_nets_below $quadrant($side)]
 }
 dict for {side nets} $gated_roots {
@@ -224,6 +293,33 @@ foreach port {fe_clk tck} {
     set net [pad_net $block $port]
     lappend tree_nets $net {*}[clock_nets_below $net]
 }
+
+# A clock mux drives its tree through a root buffer. The tree builder had
+# split the sample mux's loads onto a copy of the mux and left the copy's 79
+# loads without a tree.
+set buffered_nets {}
+foreach net $tree_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_mux* [[$driver getMaster] getName]]} {
+        lappend buffered_nets $net
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [$driver getLocation] x y
+    set root [clock_buffer $block $buffer_master clk_mux_root_[llength $buffered_nets] $x $y $net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    lappend buffered_nets $root
+}
+set tree_nets $buffered_nets
+detailed_placement
 set tree_names [lsort -unique [lmap net $tree_nets {$net getName}]]
 
 # SRAMs below a core clock gate are taken off as well, and join the gate's
@@ -246,7 +342,14 @@ foreach net $gated_nets {
 
 puts "leaf tree roots: [join $tree_names]"
 
-# The kit's fanout limit of 8 binds clock nets too.
+set copies_before [lmap inst [$block getInsts] {
+    expr {[string match clone* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+
+# The kit's fanout limit of 8 binds clock nets too. The builder's obstruction
+# mode moved branch buffers off the column's shelves and the east channel to
+# points up to 1 mm from their leaves, so it is off, and detailed placement
+# legalizes the few that land on a macro.
 clock_tree_synthesis \
     -clk_nets [join $tree_names] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -256,7 +359,14 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 \
     -dont_use_dummy_load \
+    -no_obstruction_aware \
     -apply_ndr none
+
+foreach inst [$block getInsts] {
+    if {[string match clone* [$inst getName]] && [$inst getName] ni $copies_before} {
+        utl::error FLW 30 "The tree builder copied [$inst getName] onto a net without a tree."
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Branches from the roots
@@ -314,7 +424,7 @@ proc median {values} {
 }
 
 set quadrant_registers {}
-foreach side {nw sw ne se} {
+foreach side $sides {
     lappend quadrant_registers {*}[registers_below $quadrant($side)]
 }
 set register_latency [latencies $quadrant_registers]
@@ -373,7 +483,7 @@ dict for {side nets} $gated_roots {
 # same delay in front of a quadrant root and its gate copies.
 set quadrant_pins [dict create]
 set quadrant_registers [dict create]
-foreach side {nw sw ne se} {
+foreach side $sides {
     set pins [list clk_quad_${side}_buf/A]
     set registers [registers_below $quadrant($side)]
     if {[dict exists $gate_copies $side]} {
@@ -419,6 +529,32 @@ dict for {key net} $sram_branches {
     set target [expr {[dict get $medians $clock] - 0.1}]
     set added [delay_branch $buffer/A {get_property [get_pins $buffer/X] arrival_max_rise} $target [$net getName]]
     puts [format "%-40s %-6s %2d delay buffers, clock at %.3f ns" $key $clock $added [get_property [get_pins $buffer/X] arrival_max_rise]]
+}
+
+# The sample SRAMs' write clocks get the same target. The tree builder gives
+# macro pins a tree of their own, which left them about 1.2 ns ahead of the
+# capture registers.
+foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}]
+        if {"sample" ni $clocks} {
+            continue
+        }
+        if {![dict exists $medians sample]} {
+            dict set medians sample [register_median sample]
+        }
+        set target [expr {[dict get $medians sample] - 0.1}]
+        set name clk_sample_[string map {. _} [$inst getName]]
+        set added [delay_branch $pin {get_property [get_pins $pin] arrival_max_rise} $target $name]
+        puts [format "%-40s sample %2d delay buffers, clock at %.3f ns" $pin $added [get_property [get_pins $pin] arrival_max_rise]]
+    }
 }
 
 detailed_placement

@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
     dict set macro_of $wrapper $inst
 }
 
-set planned [concat {*}[lmap {edge row} $macro_rows {dict get $row macros}] {*}$macro_shelves]
+set planned [concat {*}[lmap {edge row} $macro_rows {dict get $row macros}] \
+    {*}[lmap shelf $macro_shelves {dict get $shelf macros}]]
 foreach wrapper $planned {
     if {![dict exists $macro_of $wrapper]} {
         utl::error FLW 12 "No macro found for $wrapper."
@@ -84,17 +85,13 @@ foreach {edge row} $macro_rows {
 # East column
 # ----------------------------------------------------------------------------
 
-# The column's shelves stand off the east edge by the east channel, between
-# the two rows.
-# The free height is shared among the gaps by the number of pin edges that
-# face each one, so the gap under the last shelf, which the south row's pins
-# also face, is twice as deep.
 set shelf_widths {}
 set shelf_heights {}
 foreach shelf $macro_shelves {
-    set width [expr {2 * $macro_halo * ([llength $shelf] - 1)}]
+    set wrappers [dict get $shelf macros]
+    set width [expr {$shelf_spacing * ([llength $wrappers] - 1)}]
     set height 0.0
-    foreach wrapper $shelf {
+    foreach wrapper $wrappers {
         lassign [size_of $wrapper] macro_width macro_height
         set width [expr {$width + $macro_width}]
         set height [expr {max($height, $macro_height)}]
@@ -119,28 +116,49 @@ dict for {wrapper place} $placed {
     }
 }
 
-set gap_weights [list 1 {*}[lrepeat [expr {[llength $macro_shelves] - 1}] 1] 2]
-set free [expr {$column_top - $column_bottom - [tcl::mathop::+ {*}$shelf_heights]}]
-set weight_sum [tcl::mathop::+ {*}$gap_weights]
-set y $column_top
-foreach shelf $macro_shelves height $shelf_heights weight [lrange $gap_weights 0 end-1] {
-    set gap [expr {$free * $weight / $weight_sum}]
-    if {$gap < $channel_depth} {
-        utl::error FLW 14 "Channel above shelf $shelf is [format %.1f $gap] um, under $channel_depth um."
+# A gap that a pin edge faces is a channel, and the channels share the free
+# height by their shares. Two shelves back to back keep only their halos.
+set facing_south [list 1 {*}[lmap shelf $macro_shelves {expr {[dict get $shelf orient] eq "R0"}}]]
+set facing_north [list {*}[lmap shelf $macro_shelves {expr {[dict get $shelf orient] eq "MX"}}] 1]
+set is_channel [lmap above $facing_south below $facing_north {expr {$above || $below}}]
+if {[llength [lsearch -all $is_channel 1]] != [llength $channel_shares]} {
+    utl::error FLW 16 "The column has [llength [lsearch -all $is_channel 1]] channels but [llength $channel_shares] shares."
+}
+set back_gaps [llength [lsearch -all $is_channel 0]]
+set free [expr {$column_top - $column_bottom - [tcl::mathop::+ {*}$shelf_heights] - 2 * $macro_halo * $back_gaps}]
+set share_sum [tcl::mathop::+ {*}$channel_shares]
+
+set gaps {}
+set shares $channel_shares
+foreach channel $is_channel {
+    if {$channel} {
+        set shares [lassign $shares share]
+        set gap [expr {$free * $share / $share_sum}]
+        if {$gap < $channel_depth} {
+            utl::error FLW 14 "A channel of the east column is [format %.1f $gap] um, under $channel_depth um."
+        }
+    } else {
+        set gap [expr {2 * $macro_halo}]
     }
+    lappend gaps $gap
+}
+
+set y $column_top
+set routing_gaps {}
+foreach shelf $macro_shelves height $shelf_heights gap [lrange $gaps 0 end-1] {
     set y [expr {$y - $gap - $height}]
     set x $column_right
-    foreach wrapper [lreverse $shelf] {
+    foreach wrapper [lreverse [dict get $shelf macros]] {
         lassign [size_of $wrapper] width
+        if {$x < $column_right} {
+            lappend routing_gaps [list $x $y [expr {$x + $shelf_spacing}] [expr {$y + $height}]]
+        }
         set x [expr {$x - $width}]
-        place_sram $wrapper $x $y $shelf_orient
-        set x [expr {$x - 2 * $macro_halo}]
+        place_sram $wrapper $x $y [dict get $shelf orient]
+        set x [expr {$x - $shelf_spacing}]
     }
 }
-set last_gap [expr {$y - $column_bottom}]
-if {$last_gap < 2 * $channel_depth} {
-    utl::error FLW 15 "Channel under the east column is [format %.1f $last_gap] um, under [expr {2 * $channel_depth}] um."
-}
+utl::info FLW 17 "East column gaps, top to bottom: [join [lmap gap $gaps {format %.1f $gap}] {, }] um."
 
 foreach inst [dict values $macro_of] {
     $inst setPlacementStatus FIRM
@@ -152,5 +170,8 @@ foreach inst [dict values $macro_of] {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 create_blockage -region [list $column_right $column_bottom $core_urx $column_top]
+foreach box $routing_gaps {
+    create_blockage -region $box
+}
 
 write_db $build_dir/2_2_macros.odb

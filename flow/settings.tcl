@@ -138,14 +138,26 @@ set macro_rows {
     north {orient R0 macros {u_sb_l1 u_sb_l2}}
     south {orient MX macros {u_sb_l5 u_ctx}}
 }
+# The column's shelves, top to bottom. Shelves face each other in pairs, so
+# that the banks' logic and the processor each sit in one channel instead of
+# spreading over several, which vertical routes cannot cross over the macros.
 set macro_shelves {
-    {u_acc0}
-    {u_acc1}
-    {u_imem0 u_imem1}
-    {u_imem2 u_imem3}
-    {u_dmem0 u_dmem1}
+    {orient R0 macros {u_acc0}}
+    {orient MX macros {u_acc1}}
+    {orient R0 macros {u_imem0 u_imem1}}
+    {orient MX macros {u_imem2 u_imem3}}
+    {orient R0 macros {u_dmem0 u_dmem1}}
 }
-set shelf_orient R0
+
+# Depth shares of the column's channels, top to bottom: under the north row,
+# banks, processor, over the south row. The processor's channel takes most,
+# because with less the processor spilled into the banks' channel and its
+# nets crossed the shelves between.
+set channel_shares {1 1.2 5 1.8}
+
+# Macros of one shelf stand apart by this much, which leaves a vertical
+# routing gap between them.
+set shelf_spacing 40.0
 
 set macro_halo    20.0
 set channel_depth 100.0
@@ -192,9 +204,14 @@ set macro_strap_pitch 20.0
 set place_density 0.50
 set signal_layers {Metal2 Metal5}
 set clock_layers  {Metal2 TopMetal1}
+
+# Vertical tracks are the scarce ones, because the SRAMs block Metal2 to
+# Metal4 and only Metal5 passes over them. The adjustments keep a little of
+# Metal2 and Metal3 for pin access and leave the rest to the router, as the
+# platform's own 0.05 does.
 set layer_adjustments {
-    Metal2 0.35
-    Metal3 0.30
-    Metal4 0.10
-    Metal5 0.10
+    Metal2 0.15
+    Metal3 0.15
+    Metal4 0.05
+    Metal5 0.05
 }
