@@ -558,17 +558,53 @@ macro by its instance name and places it by these rules.
    * - south edge, west to east
      - ``u_sb_l5``, ``u_ctx``
      - MX, pins north
-   * - east column, shelves
-     - ``u_acc0``, ``u_acc1``, ``u_imem0`` and ``u_imem1``, ``u_imem2`` and
-       ``u_imem3``, ``u_dmem0`` and ``u_dmem1``
+   * - east column, top to bottom
+     - ``u_acc0``
+     - R0, pins south
+   * -
+     - ``u_acc1``
+     - MX, pins north
+   * -
+     - ``u_imem0`` and ``u_imem1``
+     - R0, pins south
+   * -
+     - ``u_imem2`` and ``u_imem3``
+     - MX, pins north
+   * -
+     - ``u_dmem0`` and ``u_dmem1``
      - R0, pins south
 
-The northeast corner is left free for the clock entry. The east column
-stands 120 um off the core's east edge, and that channel holds no cells, so
-that nets between the column's channels can pass east of the shelves. The
-engine fills the west and the centre between the sample buffers, and the
-processor, host interface and BIST controller sit in the east column's
-channels.
+The northeast corner is left free for the clock entry. The column's shelves
+face each other in pairs, so the banks' logic sits in one channel between
+``u_acc0`` and ``u_acc1`` and the processor in one channel between the
+instruction memories. Shelves that stand back to back keep only their halos
+between them. SRAMs block Metal2 to Metal4, so no vertical route crosses a
+shelf, and with every shelf facing south the processor had spread over three
+channels whose nets crossed the shelves. The channels share the column's free
+height as listed in the table below. The column stands 120 um off the core's
+east edge, and that channel holds no cells, so that nets between channels can
+pass east of the shelves. The engine fills the west and the centre between the
+sample buffers.
+
+.. list-table:: East column channels, top to bottom
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Channel
+     - Faces
+     - Share of the free height
+   * - under the north row
+     - ``u_sb_l2`` and ``u_acc0``
+     - 1
+   * - banks
+     - ``u_acc0`` and ``u_acc1``
+     - 1.2
+   * - processor
+     - ``u_imem0`` to ``u_imem3``
+     - 5
+   * - over the south row
+     - ``u_dmem0``, ``u_dmem1`` and ``u_ctx``
+     - 1.8
 
 9. Power Grid
 =============
@@ -641,14 +677,17 @@ the first branch point near the core centre on TopMetal1 and Metal5, at twice
 the minimum width and spacing. The pad drives only a short net to a
 ``sg13g2_buf_16`` at the core's edge, which drives the long part of the trunk,
 because the pad's own output gives that wire an edge of about 0.8 ns. An
-H-tree then feeds four quadrant roots, and the tree builder builds the leaves
+H-tree then feeds the region roots, and the tree builder builds the leaves
 with clusters of at most 8, which the kit's fanout limit of 8 requires. The
-engine's clock gate is copied into each quadrant that holds its registers and
-fed from the H-tree one level above the quadrant roots. The SRAM clock pins
-of the core clock run 0.1 ns ahead of the median register to widen their read
-paths. The sample SRAMs' write clocks stay on the sample tree, which balances
-them with the capture registers. No repair after the tree may change a clock
-net. The insertion budget is listed in the
+west half has two quadrant roots. The east half has one root for each channel
+of the SRAM column, at the centre of its sinks, because a tree across the
+shelves would join leaves in one channel to branch points in the next. The
+engine's clock gate is copied into each region that holds its registers and
+fed from the H-tree one level above the region roots, and delay buffers bring
+the regions' median registers together. The SRAM clock pins of both clocks
+run 0.1 ns ahead of their clock's median register to widen their read paths.
+The sample clock mux drives its tree through a root buffer. No repair after
+the tree may change a clock net. The insertion budget is listed in the
 table below.
 
 .. list-table:: Core clock insertion budget

@@ -69,9 +69,9 @@ dict for {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal [join $signal_layers -]
 
-# Setup misses of several hundred picoseconds are beyond a metal-level
-# repair, so this stage mends slew, capacitance, fanout and hold only. The
-# scan enable is free, so that shift paths get hold repair too.
+# Setup is mended by sizing and pin swaps, which keep the placement, and
+# hold by buffers. The scan enable is free, so that shift paths get hold
+# repair too.
 unset_case_analysis [get_ports scan_en]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -81,6 +81,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design
+repair_timing -setup -skip_gate_cloning -skip_buffering -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 foreach inst $placed {
