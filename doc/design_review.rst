@@ -272,6 +272,20 @@ with the case that called for it.
      - high
      - The shelves stand 120 um off the east edge, and that channel holds
        no cells. The pad ring gives the router no resource. Global route
-       then overflowed by 102,655 inside the core, over the shelves, so
-       this case stays open.
+       then overflowed by 102,655 inside the core, over the shelves. R26
+       closes the case at global route.
      - ``runs/route_second.rst``
+   * - R26
+     - With every shelf of the east column facing south, the processor
+       spread over three channels, and its nets crossed shelves that block
+       both vertical layers. Global route overflowed by 102,655, and the
+       quadrant clock trees joined leaves in one channel to branch points
+       below the column (core skew 0.992 ns).
+     - high
+     - The shelves face each other in pairs, the processor's channel takes
+       five shares of the free height, the routing adjustments drop to
+       0.15, 0.15, 0.05 and 0.05, and the east half gets one clock root per
+       channel with the tree builder's obstruction mode off. Global route of
+       the placement overflowed by 12,860 and the tree met skew and
+       insertion by the estimate.
+     - ``runs/route_third.rst``

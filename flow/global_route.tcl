@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl  Global route, repair on routes, antennas and fill
+# global_route.tcl  Global route, timing on routes, antennas and fill
 # ============================================================================
 
 source flow/settings.tcl
@@ -42,33 +42,19 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build_dir/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Repair on global routes
+# Timing on global routes
 # ----------------------------------------------------------------------------
 
-# Shift paths get hold repair too, so the scan enable stays free.
+# Repairs wait for the ECO stage on extracted parasitics. Here repair_design
+# inside incremental global routing ran for over 30 minutes without ending
+# its first pass.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-
-# Clock nets stay as the tree left them. The flag is set in the database,
-# because the tree's net names hold escaped brackets that get_nets misses.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-    }
-}
-
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 > $build_dir/5_1_paths.txt
 
 # ----------------------------------------------------------------------------
 # Antennas and fill cells

@@ -167,3 +167,35 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - global route trials on the placement, shelves facing each other (runs/route_third.rst)
+     - global route
+     - -
+     - -
+     - -
+     - 25,472 to 12,706
+     - -
+     - -
+   * - face-to-face column, processor channel of five shares (64622b5, 4 threads)
+     - placement
+     - -0.072
+     - -0.140
+     - -0.57
+     - -
+     - -
+     - 1,008,590
+   * - global route of that placement, without a tree (64622b5)
+     - global route
+     - -
+     - -
+     - -
+     - 12,860
+     - -
+     - -
+   * - clock tree of that placement, channel roots (64622b5, 6 threads)
+     - clock tree
+     - 0.00
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
