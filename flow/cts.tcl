@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/routing.tcl
 open_stage $build_dir/3_4_detail_place.odb
 
 set block [ord::get_db_block]
@@ -567,13 +568,16 @@ check_placement
 # Repairs leave every clock net as the tree left it. Gate cloning is off,
 # because on the first tree it copied the sample clock mux and gave the copy
 # 156 registers without a buffer.
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        lappend clock_nets [$net getName]
-    }
+set clock_network [list $trunk_net {*}[clock_nets_below $trunk_net]]
+foreach port {fe_clk tck} {
+    set net [pad_net $block $port]
+    lappend clock_network $net {*}[clock_nets_below $net]
 }
-set_dont_touch [get_nets [list [$trunk_net getName] clk_trunk clk_htree clk_hbar_w clk_hbar_e {*}$tree_names {*}$clock_nets]]
+foreach net $clock_network {
+    $net setSigType CLOCK
+}
+puts "clock network: [llength [lsort -unique $clock_network]] nets"
+hold_clock_nets $block
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning

@@ -73,11 +73,7 @@ set_routing_layers -signal [join $signal_layers -]
 # hold by buffers. The scan enable is free, so that shift paths get hold
 # repair too.
 unset_case_analysis [get_ports scan_en]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-    }
-}
+hold_clock_nets $block
 
 global_route -start_incremental
 repair_design

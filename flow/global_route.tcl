@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/routing.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb
 set_propagated_clock [all_clocks]
@@ -60,7 +61,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
 # Antennas and fill cells
 # ----------------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antenna_diodes [ord::get_db_block] 5
 
 # Fill cells go in before detailed routing, where they stay clean. Decap
 # cells are left out because they break Metal1 spacing in the kit's deck.

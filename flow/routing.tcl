@@ -1,5 +1,5 @@
 # ============================================================================
-# routing.tcl  Trunk guides and detailed routing with antenna rounds
+# routing.tcl  Trunk guides, clock net flags and detailed routing
 # ============================================================================
 
 # The global router takes no layer range for one net, and a clock range above
@@ -45,6 +45,28 @@ proc draw_trunk_guides {block} {
     }
 }
 
+# Clock nets stay as the tree left them. The flag is set in the database,
+# because the tree's net names hold escaped brackets that get_nets misses.
+proc hold_clock_nets {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
+# Diodes go on clock nets too, so their flag is lifted while diodes go in.
+proc repair_antenna_diodes {block iterations} {
+    set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 10
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
+
 # Fill cells without decap, whose Metal1 breaks the kit's spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -63,7 +85,7 @@ proc route_with_antenna_rounds {block prefix} {
     while {[check_antennas -report_file ${prefix}_antenna.rpt] > 0 && $rounds < 4} {
         remove_fillers
         set_routing_layers -signal $signal_range
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        repair_antenna_diodes $block 1
         filler_placement $::fill_cells
         global_connect
         draw_trunk_guides $block

@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
         lappend registers [list $band $key $inst]
     }
 }
-set registers [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $registers]] {lindex $entry 2}]
+# The outer sort sets the order and the stable inner one breaks its ties.
+set registers [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $registers]] {lindex $entry 2}]
 
 # A chain may not end on a synchronizer's first stage, so the split point
 # moves past one.
