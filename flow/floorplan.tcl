@@ -54,7 +54,6 @@ make_io_sites \
 # the unplaced pads of its master, preferring one whose name ends in the
 # edge's initial and a number (u_pad_vdd_w0).
 set placed_pads {}
-set signal_pads {}
 foreach {edge entries} $pad_order {
     set row_pads {}
     set initial [string index $edge 0]
@@ -77,7 +76,6 @@ foreach {edge entries} $pad_order {
                 foreach iterm [[$bterm getNet] getITerms] {
                     if {[[[$iterm getInst] getMaster] isPad]} {
                         set pad [[$iterm getInst] getName]
-                        lappend signal_pads $pad/[[$iterm getMTerm] getName]
                     }
                 }
             }
@@ -104,8 +102,9 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
+# The bond pads carry the ports' pins. A second pin on the pad cell, as
+# place_io_terminals draws it, stops the detailed router (DRT-0302).
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 -70.0] $placed_pads
-place_io_terminals $signal_pads
 remove_io_rows
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl  Global route, timing on routes, antennas and fill
+# global_route.tcl  Global route, repair on routes, antennas and fill
 # ============================================================================
 
 source flow/settings.tcl
@@ -43,13 +43,28 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build_dir/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Timing on global routes
+# Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Repairs wait for the ECO stage on extracted parasitics. Here repair_design
-# inside incremental global routing ran for over 30 minutes without ending
-# its first pass.
+# Shift paths get hold repair too, so the scan enable stays free. The routes
+# put weak drivers on wires of 0.1 pF that the placement's estimate had kept
+# shorter, so setup is repaired here as well as slew and hold.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The repairs run on the first routes, and the design is routed again after
+# them, because setup repair inside incremental global routing stopped the
+# router on an edge count of 65,535 (GRT-0228).
+repair_design
+repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+detailed_placement
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/5_1_congestion.rpt
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
