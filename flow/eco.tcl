@@ -54,35 +54,22 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
-# Cells that were placed stay where they are, so that only new and resized
-# cells move in legalization.
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend placed $inst
-    }
-}
-
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-# Setup is mended by sizing and pin swaps, which keep the placement, and
-# hold by buffers. The scan enable is free, so that shift paths get hold
-# repair too.
+# Setup is mended by sizing, pin swaps and buffers, hold by buffers. The
+# scan enable is free, so that shift paths get hold repair too. Every net
+# whose pins changed or moved in legalization loses its wires and is routed
+# again.
 unset_case_analysis [get_ports scan_en]
 hold_clock_nets $block
 
-global_route -start_incremental
 repair_design
-repair_timing -setup -skip_gate_cloning -skip_buffering -skip_buffer_removal -repair_tns 100
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-foreach inst $placed {
-    $inst setPlacementStatus PLACED
-}
 
 set after [net_signatures $block]
 set touched 0
@@ -96,7 +83,10 @@ dict for {name pins} $after {
     }
 }
 puts "nets touched by the repairs: $touched"
-global_route -end_incremental
+
+# Guides for the touched nets come from a whole global route, because setup
+# repair inside incremental routing had stopped the router (GRT-0228).
+global_route -congestion_iterations 10 -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Fill cells and detailed route
