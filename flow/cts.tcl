@@ -323,16 +323,11 @@ set tree_nets $buffered_nets
 detailed_placement
 set tree_names [lsort -unique [lmap net $tree_nets {$net getName}]]
 
-# SRAMs below a core clock gate are taken off as well, and join the gate's
-# net in the same way. The sample side's SRAM write ports stay on the sample
-# tree, which balances them with the capture registers.
-set gated_nets {}
-dict for {side nets} $gated_roots {
-    foreach net $nets {
-        lappend gated_nets $net {*}[clock_nets_below $net]
-    }
-}
-foreach net $gated_nets {
+# SRAMs below a clock gate or on the sample tree are taken off as well, and
+# join their net in the same way. Left on a tree root, the sample SRAMs made
+# the tree builder copy the root's driver and leave the copy's loads without
+# a tree.
+foreach net $tree_nets {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_macro [$iterm getInst]]} {
             $iterm disconnect
@@ -530,32 +525,6 @@ dict for {key net} $sram_branches {
     set target [expr {[dict get $medians $clock] - 0.1}]
     set added [delay_branch $buffer/A {get_property [get_pins $buffer/X] arrival_max_rise} $target [$net getName]]
     puts [format "%-40s %-6s %2d delay buffers, clock at %.3f ns" $key $clock $added [get_property [get_pins $buffer/X] arrival_max_rise]]
-}
-
-# The sample SRAMs' write clocks get the same target. The tree builder gives
-# macro pins a tree of their own, which left them about 1.2 ns ahead of the
-# capture registers.
-foreach inst [$block getInsts] {
-    if {![is_macro $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set pin [$inst getName]/[[$iterm getMTerm] getName]
-        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}]
-        if {"sample" ni $clocks} {
-            continue
-        }
-        if {![dict exists $medians sample]} {
-            dict set medians sample [register_median sample]
-        }
-        set target [expr {[dict get $medians sample] - 0.1}]
-        set name clk_sample_[string map {. _} [$inst getName]]
-        set added [delay_branch $pin {get_property [get_pins $pin] arrival_max_rise} $target $name]
-        puts [format "%-40s sample %2d delay buffers, clock at %.3f ns" $pin $added [get_property [get_pins $pin] arrival_max_rise]]
-    }
 }
 
 detailed_placement

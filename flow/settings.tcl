@@ -199,9 +199,11 @@ set macro_strap_pitch 20.0
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-# Cells spread over the free core, because at 0.60 they packed a band across
-# the core centre that global routing could not clear.
-set place_density 0.50
+# At 0.50 the processor spread through the column's shelves into the
+# channel under the data memories, and its nets there missed setup by
+# 1.05 ns on the routes; at 0.60 it stays in its own channel. (The band
+# that had once made 0.60 unroutable came from the scan chains' order.)
+set place_density 0.60
 set signal_layers {Metal2 Metal5}
 set clock_layers  {Metal2 TopMetal1}
 

@@ -143,3 +143,117 @@ core skew). The estimate gives the 1.9 mm trunk the default clock wire, which
 puts about 0.65 ns of its delay into the insertion, so the extracted figure
 is expected to be lower. The trunk's width and spacing cannot be checked
 before it is routed.
+
+3. Scan Order
+=============
+
+The global route of the new floorplan's tree (64622b5, 6 threads) still
+overflowed by 14,043 and read -3.01 ns of setup on the routes. Its worst
+path began at a processor register whose output net reached a dump writer
+register 1,080 um away through its scan input. The chains held 3.89 m of
+wire, 5,497 of their 7,636 links were over 200 um, and most of that wire ran
+on the vertical layers that the shelves had made scarce.
+
+The stitching script sorted the registers by position within each 30 um
+band and then by band, and of two stable sorts the outer one decides. The
+chains therefore climbed the core's full height at every x. With the sorts
+swapped (commit 5418c07) the chains take 0.17 m on the same global placement,
+and the global route of the placement has no overflow at all.
+
+::
+
+    Metal2          663039        213322           32.17%             0 /  0 /  0
+    Metal3          899732        258291           28.71%             0 /  0 /  0
+    Metal4          772776         47286            6.12%             0 /  0 /  0
+    Metal5         1025790         32517            3.17%             0 /  0 /  0
+    Total          3361337        551416           16.40%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 5229050 um
+    [INFO GRT-0303] Global routing runtime = 00:00:38
+
+.. list-table:: Global route before and after the scan order
+   :header-rows: 1
+
+   * - Run
+     - Scan wire
+     - Overflow
+     - Wire length
+     - Setup on the routes
+   * - tree of 64622b5
+     - 3.89 m
+     - 14,043
+     - 13.19 m
+     - -3.01 ns
+   * - tree of 5418c07, clean checkout
+     - 0.17 m (on the global placement)
+     - 0
+     - 5.23 m
+     - -1.32 ns (TNS -197.6 ns)
+
+All the trials of sections 1 and 2 ran with that order, so their overflow
+figures overstate the congestion that the floorplan alone causes.
+
+4. Repairs on the Routes
+========================
+
+The first detailed route of 5418c07 stopped at once, because every signal
+port had two pins, one drawn by ``place_io_terminals`` on the pad cell and
+one on the bond pad (``[ERROR DRT-0302] Unsupported multiple pins on bterm
+clk``). The bond pads now carry the ports' pins alone (commit e5f92ed).
+
+The setup misses on the routes were weak drivers (``sg13g2_a22oi_1``,
+``sg13g2_xnor2_1``) on multiplier nets of 0.10 to 0.12 pF, which run from
+the processor's channel to the channel under the data memories and detour
+round the shelves between. The placement's estimate had given them 0.07 pF.
+Repair inside incremental global routing, as the flow had it, first ran for
+over 30 minutes without finishing a pass on the congested floorplan, and on
+the clean one stopped the router in setup repair:
+
+::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (302, 94) usage=65535 limit=3400
+
+The stage now repairs slew, setup and hold on the first routes and routes
+the design again (scratch build folder, 6 threads, tree of 5418c07). Setup
+went from -1.32 ns (TNS -197.6 ns) to -1.05 ns (TNS -14.0 ns) and hold to
+-0.09 ns, with 56 slew buffers, 266 setup buffers, 346 cells sized up and 13
+hold buffers. The ECO stage repairs in the same way on extracted parasitics.
+
+The setup misses that were left came from placement density. At 0.50 the
+processor filled its channel and the global placer spread the rest of it
+through the shelves into the channel under the data memories. Density was
+then tried at 0.60 and 0.65 from synthesis of the same RTL through the
+repairs on the routes (scratch build folders, 3 threads each). The tree
+builder copied the sample clock's root buffer on the 0.60 placement, which
+the tree stage's check stopped. The sample SRAMs now leave the sample tree
+before the tree is built and join its root through branch buffers, as the
+core SRAMs do.
+
+.. list-table:: Placement density, repairs on the routes
+   :header-rows: 1
+
+   * - Density
+     - Wire length
+     - Setup on the routes before repair
+     - Setup after repair
+     - Hold after repair
+     - Core skew, slow (estimated)
+   * - 0.50 (5418c07)
+     - 5.23 m
+     - -1.32 ns, TNS -197.6 ns
+     - -1.05 ns, TNS -14.0 ns
+     - -0.09 ns
+     - 0.328 ns
+   * - 0.60
+     - 4.96 m
+     - -0.95 ns, TNS -102.9 ns
+     - -0.02 ns, TNS -0.06 ns
+     - -0.01 ns
+     - 0.290 ns
+   * - 0.65
+     - 4.93 m
+     - -0.81 ns, TNS -221.8 ns
+     - -0.43 ns, TNS -7.11 ns
+     - -0.01 ns
+     - -
+
+The density is 0.60 from commit 9 onward of this record's runs.
