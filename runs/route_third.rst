@@ -256,4 +256,4 @@ core SRAMs do.
      - -0.01 ns
      - -
 
-The density is 0.60 from commit 9 onward of this record's runs.
+The flow places at 0.60 from commit 34ac3bd on.
