@@ -75,20 +75,20 @@ $(BUILD_DIR)/3_5_report.txt: $(BUILD_DIR)/3_4_detail_place.odb flow/report.tcl $
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_4_detail_place.odb flow/cts.tcl $(SETTINGS)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_4_detail_place.odb flow/cts.tcl flow/routing.tcl $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl $(SETTINGS)
+$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing.tcl $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/5_1_global_route.log flow/global_route.tcl
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl $(SETTINGS)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/5_2_detail_route.log flow/detail_route.tcl
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/routing.tcl $(SETTINGS)
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/5_eco.log flow/eco.tcl
 
 # ----------------------------------------------------------------------------

@@ -96,21 +96,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-route_with_antenna_rounds $block $build_dir/5_eco
-
-write_db $build_dir/5_eco.odb
-
-# ----------------------------------------------------------------------------
-# Timing after the repairs
-# ----------------------------------------------------------------------------
-
-set spef $build_dir/5_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The timing of the result is read at sign-off and in the views stage, which
+# extract it.
+route_with_antenna_rounds $block $build_dir/5_eco $build_dir/5_eco.odb

@@ -72,25 +72,22 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Detailed route, then rounds of diodes and rerouting while antenna
 # violations remain, because rerouted long nets can break the rules again.
-# Detailed routing may reach TopMetal1, where only the trunk has guides.
-proc route_with_antenna_rounds {block prefix} {
-    set signal_range [join $::signal_layers -]
-    set route_range  [lindex $::signal_layers 0]-TopMetal1
-
+# Detailed routing may reach TopMetal1, where only the trunk has guides. The
+# rounds run in a session of their own on the saved route, because the diode
+# step once aborted the whole stage after a 30-minute route. If they fail,
+# the route without them is kept and its antenna report stands.
+proc route_with_antenna_rounds {block prefix output} {
     draw_trunk_guides $block
-    set_routing_layers -signal $route_range
+    set_routing_layers -signal [lindex $::signal_layers 0]-TopMetal1
     detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
+    write_db ${prefix}_routed.odb
 
-    set rounds 0
-    while {[check_antennas -report_file ${prefix}_antenna.rpt] > 0 && $rounds < 4} {
-        remove_fillers
-        set_routing_layers -signal $signal_range
-        repair_antenna_diodes $block 1
-        filler_placement $::fill_cells
-        global_connect
-        draw_trunk_guides $block
-        set_routing_layers -signal $route_range
-        detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
-        incr rounds
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+    set ::env(ANTENNA_PREFIX) $prefix
+    if {[catch {exec openroad -exit -no_splash -threads $threads flow/antenna_rounds.tcl >@ stdout 2>@ stderr} message]} {
+        utl::warn FLW 50 "Antenna rounds failed ($message), so the route without them is kept."
+        file copy -force ${prefix}_routed.odb $output
+    } else {
+        file copy -force ${prefix}_antennas.odb $output
     }
 }

@@ -1,0 +1,29 @@
+# ============================================================================
+# antenna_rounds.tcl  Diodes and rerouting on a routed database
+# ============================================================================
+
+source flow/settings.tcl
+source flow/routing.tcl
+set prefix $::env(ANTENNA_PREFIX)
+read_db ${prefix}_routed.odb
+set block [ord::get_db_block]
+
+# The diode step updates the global router's usage from the routed wires,
+# and with the range ending at Metal5 it aborted on the trunk's TopMetal1
+# wire, so the range reaches TopMetal1 here too.
+set route_range [lindex $signal_layers 0]-TopMetal1
+
+set rounds 0
+while {[check_antennas -report_file ${prefix}_antenna.rpt] > 0 && $rounds < 4} {
+    remove_fillers
+    set_routing_layers -signal $route_range
+    repair_antenna_diodes $block 1
+    filler_placement $fill_cells
+    global_connect
+    draw_trunk_guides $block
+    detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
+    incr rounds
+}
+puts "antenna rounds: $rounds"
+
+write_db ${prefix}_antennas.odb
