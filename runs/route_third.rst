@@ -1,3 +1,7 @@
+.. ============================================================================
+.. route_third.rst  Face-to-face column, clock roots, scan order, density
+.. ============================================================================
+
 =====================================
 Face-to-Face Column and Channel Roots
 =====================================
@@ -257,3 +261,45 @@ core SRAMs do.
      - -
 
 The flow places at 0.60 from commit 34ac3bd on.
+
+5. Detailed Route
+=================
+
+The first detailed route of a clean checkout (e5f92ed, density 0.50, 8
+threads) converged in 30 minutes. The violation counts after each iteration
+are listed in the table below.
+
+.. list-table:: Detailed route of e5f92ed
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 38,504
+     - 20,369
+     - 18,879
+     - 506
+     - 6
+     - 0
+
+check_antennas then found 68 nets over the ratio, and the diode step aborted
+the stage in the global router before the route had been written:
+
+::
+
+    [INFO GRT-0015] Inserted 122 diodes.
+    Signal 6 received
+     7# grt::GlobalRouter::removeWireUsage(odb::dbWire*)
+     8# grt::GlobalRouter::updateDirtyNets(...)
+    10# grt::GlobalRouter::repairAntennas(...)
+
+The router's layer range ended at Metal5, while the trunk and any net that
+the detailed router had taken up to TopMetal1 hold wires above it. The route
+is now written before the diode rounds, which run in a session of their own
+with the range up to TopMetal1 (commit 2dd2fd6). If that session fails, the
+stage keeps the route without diodes and the antenna report stands.
