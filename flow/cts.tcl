@@ -439,11 +439,13 @@ proc delay_branch {load_pins measure target name} {
             break
         }
         for {set count 0} {$count < max(1, int($missing / 0.1))} {incr count} {
-            # Without -net the buffer takes every load of the net.
+            # Without -net the buffer takes every load of the net. The net's
+            # name differs from the buffer's, because Yosys stops on a wire
+            # and an instance of one name in the final netlist.
             foreach pin $load_pins {
                 set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
                 insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [list $pin] \
-                    -buffer_name ${name}_delay -net_name ${name}_delay
+                    -buffer_name ${name}_delay -net_name ${name}_delayed
             }
             incr added
         }

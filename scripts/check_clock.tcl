@@ -135,11 +135,12 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     }
 }
 
-# The trunk runs through single-load buffers until a net branches.
+# The trunk runs through single-load buffers until a net branches. Antenna
+# diodes are no loads.
 proc input_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
             lappend loads $iterm
         }
     }
