@@ -517,7 +517,8 @@ placement after the RTL timing changes (``runs/placement_second.rst``), and
 the final figure allows 6% for the clock tree and hold repair.
 
 The RTL is frozen at the sources of commit c26f208, with a core of 1,915 um
-and a die of 2,675 um on a side. The routing results of
+and a die of 2,675 um on a side, which the final layout of commit 2dd2fd6
+fills to 53.29%. The routing results of
 ``runs/route_third.rst`` called for no RTL change. A later RTL change needs a
 reason from a report, a review or a failing test, recorded in
 ``doc/design_review.rst`` or ``runs/``.

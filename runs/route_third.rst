@@ -303,3 +303,46 @@ the detailed router had taken up to TopMetal1 hold wires above it. The route
 is now written before the diode rounds, which run in a session of their own
 with the range up to TopMetal1 (commit 2dd2fd6). If that session fails, the
 stage keeps the route without diodes and the antenna report stands.
+
+6. Final Run
+============
+
+The final run is a clean checkout of df3640c (density 0.60) at 7 threads.
+Its first detailed route was stopped when the diode step's abort was found
+in the run of e5f92ed, and ``make signoff`` was resumed at 2dd2fd6, whose
+later commits change only the routing and ECO scripts, from the detailed
+route stage on. The detailed route took 44 minutes to 0 violations (39,389,
+21,172, 19,788, 849, 7, 2, 0), and two rounds of diodes in their own session
+cleared 55 antenna nets. On extracted routes the ECO stage read -0.33 ns of
+setup (TNS -7.89 ns) and -0.09 ns of hold, added 34 slew buffers and 19 hold
+buffers, sized 8 cells, and routed 214 touched nets again to 0 violations
+and no antenna violation. The finish stage streamed, sealed and filled the
+GDS.
+
+The whole sign-off run did not finish before the session's stop. Sign-off's
+timing and layout checks ran on the final database with ``--only`` in
+folders of their own, and the own checks ran on it directly:
+
+::
+
+    FAIL  setup/func/slow_1p08V_125C: -0.9383 ns, u_core.u_cpu.clear_state$_DFF_PN1_/Q
+          to u_core.u_cpu.u_csr.instret_count[62]$_DFFE_PN0P_/D; 499 of 16756 endpoints miss
+    FAIL  hold/shift/slow_1p08V_125C: -1.6467 ns, scan_in[0] to
+          u_core.u_cpu.u_multiplier.stage_rows[0][50]$_DFFE_PP_/SCD
+    ERROR structure: yosys: Cannot add cell `\clk_align_e0_delay27218' because a
+          signal with the same name was already created
+    utilization %                     53.29
+    slow     core       7414    2.107    2.412    0.305
+    trunk wire: 1915 um, 1815 um on Metal5 and TopMetal1
+
+The placement, grid, corners and antenna checks passed. The worst setup
+paths run from ``clear_state`` through chains of ``sg13g2_buf_1`` fanout
+buffers, each on 0.1 to 0.2 pF, which the ECO stage timed at +0.011 ns with
+the nominal extraction and sign-off at its maximum RC. Shift hold at the
+scan inputs is outside the flow's functional timing. The delay buffers'
+nets shared their buffers' names, which stops Yosys on the final netlist
+and cost those nets their parasitics (fixed in 216915f). Fifteen signal
+nets reach TopMetal1.
+
+Not run on this database: power, IR drop, current density, DRC, LVS, gate
+simulation, equivalence, the RTL match and the own netlist simulations.

@@ -199,3 +199,27 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - first detailed route from a clean checkout (e5f92ed, density 0.50, 8 threads)
+     - detailed route
+     - -1.05
+     - -14.0
+     - -0.09
+     - 0
+     - 0
+     - -
+   * - final run, clean checkout of df3640c resumed at 2dd2fd6, 7 threads
+     - global route
+     - -0.95
+     - -102.9
+     - -0.22
+     - 0
+     - -
+     - -
+   * - that run's routes and ECO, sign-off timing of the final database
+     - ECO
+     - -0.938
+     - -109.7
+     - -1.65
+     - 0
+     - 0
+     - 1,086,396

@@ -10,47 +10,53 @@ integration and computes the deformation metrics. A host reaches everything
 over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
-mutants in sign-off and is frozen (commit c26f208, core 1,915 um, die
-2,675 um). The chip is placed, its clock trees meet skew and insertion by the
-flow's estimate, global route has no overflow, and a first detailed route of
-a clean checkout ended with no violations. The run that takes the current
-flow from a clean checkout through ECO, GDS and sign-off is listed below with
-the stage that it reached.
+mutants in sign-off and is frozen (sources of commit c26f208, core 1,915 um,
+die 2,675 um). The flow now takes a clean checkout to a routed, filled GDS:
+global route without overflow, detailed route and ECO without violations,
+no antenna violation, 53.3% utilization, and clock trees within skew and
+insertion on the extracted routes. The whole `make signoff` did not reach a
+verdict in this session. Sign-off's timing and layout checks were run on its
+final database separately, and setup still misses by 0.94 ns at the slow
+corner. What is open is listed below and in `signoff/pending`.
 
-![Placed chip](doc/images/layout_placed.png)
+![Routed chip](doc/images/layout.png)
 
-The picture shows the placed chip of commit df3640c (`make picture`, clean checkout): the pad
-ring in plan order, the sample buffers on the north and south edges, the
-context store beside `u_sb_l5`, and the east column of SRAMs, whose shelves
-face each other in pairs (banks, then the processor's instruction memories,
-then the data memories facing the south row), 120 um off the core's east
-edge beside a channel kept free of cells for routing.
+The picture shows the routed chip of commit 2dd2fd6 (`make picture` with
+`PICTURE_ODB` set to the final database): the pad ring in plan order, the
+sample buffers on the north and south edges, the context store beside
+`u_sb_l5`, and the east column of SRAMs, whose shelves face each other in
+pairs (banks, then the processor's instruction memories, then the data
+memories facing the south row), 120 um off the core's east edge beside a
+routing channel without logic.
 
 ## Targets and results
 
-Each figure names the commit and run that gave it (`runs/runs.rst`). Layout
-figures are from the slow corner with estimated parasitics unless a row says
-otherwise.
+Each figure names the commit and run that gave it (`runs/runs.rst`). The
+final run is a clean checkout of df3640c at 7 threads, brought to 2dd2fd6
+before its detailed route stage (the later commits change only the routing
+and ECO scripts), in `runs/route_third.rst` section 6.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, commit be44509 |
 | channel switch | at most 6 cycles | 2 | sign-off bench, commit be44509 |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, commit be44509; CI on 5418c07 |
+| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, commit be44509; CI on 3e3ab4e |
 | coverage | 90% lines and branches | 97.2% lines, 94.1% branches | sign-off coverage, RTL of c26f208, and CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, commit be44509 |
-| cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers synthesized (109,183 with buffers and ties) | sign-off size on ea38c56 |
-| utilization, final layout | 53% | 51.1% placed (core 1,915 um) | floorplan check in CI on 5418c07 |
-| setup at slow corner, placed | -0.36 ns (5% of the period) | -0.08 ns | placement of df3640c, clean checkout, 7 threads |
-| setup and hold on the global routes, after repair | 0 ns | -0.02 ns (TNS -0.06 ns), hold -0.01 ns | density trial at 0.60 (`runs/route_third.rst`), the same flow as df3640c |
-| constraints in every mode | signoff --early | lock, sdc, constrained, exceptions pass | CI on a clean checkout of 5418c07 |
-| scan | two chains within one register | 3,818 and 3,818 | floorplan check in CI, 5418c07 |
-| core clock insertion and skew | 3.5 ns, 0.6 ns | 3.207 ns and 0.290 ns at slow (estimated) | `scripts/check_clock.tcl` on the tree of the 0.60 trial |
-| sample clock skew | 0.6 ns | 0.403 ns at slow (estimated) | same |
-| global route overflow | 0 | 0 (4.95 m of wire) | global route of df3640c, clean checkout |
-| detailed route | no violations | 0 after 30 minutes | clean checkout of e5f92ed (density 0.50), 8 threads |
+| cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers synthesized (109,183 with buffers and ties); 69,515 on the final layout | sign-off size on ea38c56; final run |
+| utilization, final layout | 53% | 53.29% | `scripts/check_utilization.tcl`, final run |
+| global route overflow | 0 | 0 (4.95 m of wire) | final run |
+| detailed route, ECO route | no violations | 0 and 0 | final run |
+| antennas | none | none | sign-off antenna, final run |
+| setup, slow corner, extracted | 0 ns | -0.938 ns, 499 endpoints, TNS -109.7 ns | sign-off slack on the final run's database |
+| hold, every mode and corner | 0 ns | -1.65 ns in shift from `scan_in[0]`; -0.032 ns at fast in func | same |
+| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.412 ns and 0.305 ns at slow; skew 0.189 ns typical, 0.162 ns fast | `scripts/check_clock.tcl`, extracted, final run |
+| sample clock skew | 0.6 ns | 0.479 ns at slow | same |
+| clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 1,915 um, 95% on those layers at that rule | same |
+| signals on Metal1 to Metal5 | only | 15 signal nets reach TopMetal1 | same |
+| scan | two chains within one register | 3,818 and 3,818 | floorplan check in CI |
 | IR drop, current density | 1.6%, 0.35 x LEF limit | not measured | - |
-| DRC, LVS | clean | not run | - |
+| DRC, LVS of the routed GDS | clean | not run | - |
 
 ## Closed and open
 
@@ -59,22 +65,37 @@ table (`doc/design_review.rst`), the reference model and its vectors, the
 frozen RTL, the testbench with its throughput goals, coverage and mutants
 passing in sign-off (coverage runs in CI), the constraints of the three
 modes passing the early sign-off checks, the floorplan holding to the
-floorplan check, the clock trunk, H-tree and region trees, routing without
-overflow, and the netlist simulations (scan shift, four-state reset, BIST
-through the TAP), each seen to pass on a netlist written from a placed
-database and to fail on a bad input. CI (`.ci/run`) passed on a clean
-checkout of 5418c07 (9.5 minutes).
+floorplan check, routing (global, detailed, ECO and antennas) from a clean
+checkout, the final utilization, the clock trees' skew, insertion and
+trunk, and sign-off's placement, grid, corners and antenna checks on the
+final database. CI (`.ci/run`) passed on a clean checkout of 3e3ab4e
+(12 minutes).
 
 Open, each in `signoff/pending` with its figure:
 
-- the whole chain from a clean checkout through ECO, GDS and sign-off has
-  not reached a verdict on the current flow (see the run below);
-- every layout-dependent sign-off check, the own checks of the final layout
-  and netlist (utilization, clock insertion and skew extracted, trunk width
-  and spacing, current density, scan shift, reset, BIST on the final
-  netlist) and power across patterns;
-- the kit's DRC deck found 3,584 off-grid Metal1 pin markers inside the
-  kit's 1P SRAM layouts on an earlier unrouted GDS;
+- setup at the slow corner misses by 0.938 ns on sign-off's extraction,
+  while the flow's ECO stage read +0.011 ns on its own: the worst paths run
+  from the processor's `clear_state` register through chains of
+  `sg13g2_buf_1` fanout buffers, whose wire delays sign-off's maximum RC
+  (1.12 times nominal) raises. The flow's repairs must time at the same RC;
+- shift-mode hold from the scan input ports (-1.65 ns) and removal at the
+  sample reset synchronizer (-0.17 ns), which the flow's repairs do not see
+  because they time the functional constraints only;
+- the final netlist of 2dd2fd6 names one delay buffer and its net alike,
+  which stops Yosys, so structure, crossings, equivalence, RTL match and gate
+  simulation could not run, and 48 such nets lost their parasitics. Commit
+  216915f names the nets apart; the chain has not been run again;
+- 15 signal nets reach TopMetal1, from the diode rounds' router range or
+  the detailed router's;
+- slew over the limit at 39 SRAM pins at the slow corner (worst 2.07 ns at
+  `u_dmem0` `A_ADDR[4]`), and the `spi_miso` and `tdo` pads at 10.25 pF
+  against 10 pF;
+- power, IR drop, current density, DRC and LVS of the routed GDS were not
+  run, nor the own netlist simulations on the final netlist. On an unrouted
+  GDS, LVS passed shorts, ports and devices in 10 minutes and the DRC deck
+  with its extra rules ran for over 40 minutes; earlier the deck found
+  3,584 off-grid Metal1 pin markers inside the kit's 1P SRAM layouts;
+- power was not compared between the workload's sample patterns;
 - known test weaknesses: the bench does not catch a code generator whose epoch
   flags never advance; three mutants survive (a Booth digit pattern, the
   upper carry of the retired-instruction counter, which the specification
@@ -83,9 +104,10 @@ Open, each in `signoff/pending` with its figure:
   which the Liberty flip-flop models read as inactive.
 
 RTL is frozen at the sources of commit c26f208 (unchanged through the head),
-with a core of 1,915 um and a die of 2,675 um (`doc/plan.rst` 8.2). A later
-RTL change needs a reason from a report, a review or a failing test,
-recorded in `doc/design_review.rst` or `runs/`.
+with a core of 1,915 um and a die of 2,675 um, which the final layout fills
+to 53.29% (`doc/plan.rst` 8.2). A later RTL change needs a reason from a
+report, a review or a failing test, recorded in `doc/design_review.rst` or
+`runs/`.
 
 ## Use
 
