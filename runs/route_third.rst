@@ -316,10 +316,13 @@ route stage on. The detailed route took 44 minutes to 0 violations (39,389,
 cleared 55 antenna nets. On extracted routes the ECO stage read -0.33 ns of
 setup (TNS -7.89 ns) and -0.09 ns of hold, added 34 slew buffers and 19 hold
 buffers, sized 8 cells, and routed 214 touched nets again to 0 violations
-and no antenna violation. The finish stage streamed, sealed and filled the
-GDS.
+and no antenna violation. The finish stage streamed and sealed the GDS, and
+its tiled fill (12.5 minutes) wrote ``6_final.gds``.
 
-The whole sign-off run did not finish before the session's stop. Sign-off's
+The make run was stopped after the finish stage, before the views and the
+whole sign-off run, which could not have finished before the session's stop
+(the DRC deck with its extra rules alone had run for over 40 minutes on an
+unrouted GDS). Sign-off's
 timing and layout checks ran on the final database with ``--only`` in
 folders of their own, and the own checks ran on it directly:
 
@@ -335,7 +338,10 @@ folders of their own, and the own checks ran on it directly:
     slow     core       7414    2.107    2.412    0.305
     trunk wire: 1915 um, 1815 um on Metal5 and TopMetal1
 
-The placement, grid, corners and antenna checks passed. The worst setup
+The placement, grid, macros, corners and antenna checks passed, and the
+routing check passed 5 of its 6 items. Its top_layer item counts the 32
+signal ports, whose pins lie on the kit's TopMetal2 bond pads, as nets above
+TopMetal1. Power and IR drop stopped on the netlist fault below. The worst setup
 paths run from ``clear_state`` through chains of ``sg13g2_buf_1`` fanout
 buffers, each on 0.1 to 0.2 pF, which the ECO stage timed at +0.011 ns with
 the nominal extraction and sign-off at its maximum RC. Shift hold at the
@@ -344,5 +350,5 @@ nets shared their buffers' names, which stops Yosys on the final netlist
 and cost those nets their parasitics (fixed in 216915f). Fifteen signal
 nets reach TopMetal1.
 
-Not run on this database: power, IR drop, current density, DRC, LVS, gate
+Not run or not finished on this database: current density, DRC, LVS, gate
 simulation, equivalence, the RTL match and the own netlist simulations.
