@@ -41,7 +41,7 @@ and ECO scripts), in `runs/route_third.rst` section 6.
 |---|---|---|---|
 | block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, commit be44509 |
 | channel switch | at most 6 cycles | 2 | sign-off bench, commit be44509 |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, commit be44509; CI on 3e3ab4e |
+| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, commit be44509; CI on 365b13b |
 | coverage | 90% lines and branches | 97.2% lines, 94.1% branches | sign-off coverage, RTL of c26f208, and CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, commit be44509 |
 | cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers synthesized (109,183 with buffers and ties); 69,515 on the final layout | sign-off size on ea38c56; final run |
@@ -69,8 +69,8 @@ modes passing the early sign-off checks, the floorplan holding to the
 floorplan check, routing (global, detailed, ECO and antennas) from a clean
 checkout, the final utilization, the clock trees' skew, insertion and
 trunk, and sign-off's placement, grid, macros, corners and antenna checks
-on the final database. CI (`.ci/run`) passed on a clean checkout of 3e3ab4e
-(12 minutes).
+on the final database. CI (`.ci/run`) passed on a clean checkout of 365b13b
+(10 minutes); the later commits change only documents and `signoff/pending`.
 
 Open, each in `signoff/pending` with its figure:
 
