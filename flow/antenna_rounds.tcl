@@ -20,8 +20,7 @@ while {[check_antennas -report_file ${prefix}_antenna.rpt] > 0 && $rounds < 4} {
     repair_antenna_diodes $block 1
     filler_placement $fill_cells
     global_connect
-    draw_trunk_guides $block
-    detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
+    route_in_detail $block $prefix
     incr rounds
 }
 puts "antenna rounds: $rounds"

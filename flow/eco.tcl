@@ -54,11 +54,6 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-
 # Setup is mended by sizing, pin swaps and buffers, hold by buffers. The
 # scan enable is free, so that shift paths get hold repair too. Every net
 # whose pins changed or moved in legalization loses its wires and is routed
@@ -86,7 +81,7 @@ puts "nets touched by the repairs: $touched"
 
 # Guides for the touched nets come from a whole global route, because setup
 # repair inside incremental routing had stopped the router (GRT-0228).
-global_route -congestion_iterations 10 -allow_congestion
+route_globally $block $build_dir/5_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Fill cells and detailed route

@@ -12,35 +12,7 @@ set_propagated_clock [all_clocks]
 # Global route
 # ----------------------------------------------------------------------------
 
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Core nets detoured through the pad ring, although the router's report gave
-# its edges no resource. The ring's layers are therefore taken out for the
-# router up to 15 um short of the pads' inner edge, where their pins lie.
-set die [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
-set ring_depth [expr {$io_offset + $pad_length - 15.0}]
-set pad_bands [list \
-    [list 0 0 $die $ring_depth] \
-    [list 0 [expr {$die - $ring_depth}] $die $die] \
-    [list 0 0 $ring_depth $die] \
-    [list [expr {$die - $ring_depth}] 0 $die $die]]
-foreach band $pad_bands {
-    foreach layer [dict keys $layer_adjustments] {
-        set_global_routing_region_adjustment $band -layer $layer -adjustment 1.0
-    }
-}
-
-# Clock nets take the signal range, because one above it stops the router
-# and the placement stages had left TopMetal1 in the database's clock range.
-# The trunk takes its layers from its own guides in the detailed route. The
-# stage goes on after 10 rounds with any overflow left, which it reports, so
-# that the detailed router can show where it stays. Each round took 1.5 to
-# 3 minutes in the trials of runs/route_second.rst.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $build_dir/5_1_congestion.rpt
+route_globally [ord::get_db_block] $build_dir/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -62,8 +34,7 @@ repair_design
 repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $build_dir/5_1_congestion.rpt
+route_globally [ord::get_db_block] $build_dir/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -45,6 +45,35 @@ proc draw_trunk_guides {block} {
     }
 }
 
+# Global route with the layers' adjustments and the pad ring taken out up to
+# 15 um short of the pads' inner edge, where their pins lie, because core nets
+# had detoured through the ring although the router's report gave its edges
+# no resource. Clock nets take the signal range, because one above it stops
+# the router and the placement stages had left TopMetal1 in the database's
+# clock range; the trunk takes its layers from its own guides in the
+# detailed route. The router goes on after 10 rounds with any overflow left,
+# which it reports.
+proc route_globally {block report} {
+    dict for {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set die [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    set ring_depth [expr {$::io_offset + $::pad_length - 15.0}]
+    set pad_bands [list \
+        [list 0 0 $die $ring_depth] \
+        [list 0 [expr {$die - $ring_depth}] $die $die] \
+        [list 0 0 $ring_depth $die] \
+        [list [expr {$die - $ring_depth}] 0 $die $die]]
+    foreach band $pad_bands {
+        foreach layer [dict keys $::layer_adjustments] {
+            set_global_routing_region_adjustment $band -layer $layer -adjustment 1.0
+        }
+    }
+    set range [join $::signal_layers -]
+    set_routing_layers -signal $range -clock $range
+    global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report
+}
+
 # Clock nets stay as the tree left them. The flag is set in the database,
 # because the tree's net names hold escaped brackets that get_nets misses.
 proc hold_clock_nets {block} {
@@ -76,10 +105,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # rounds run in a session of their own on the saved route, because the diode
 # step once aborted the whole stage after a 30-minute route. If they fail,
 # the route without them is kept and its antenna report stands.
-proc route_with_antenna_rounds {block prefix output} {
+proc route_in_detail {block prefix} {
     draw_trunk_guides $block
     set_routing_layers -signal [lindex $::signal_layers 0]-TopMetal1
     detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
+}
+
+proc route_with_antenna_rounds {block prefix output} {
+    route_in_detail $block $prefix
     write_db ${prefix}_routed.odb
 
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
