@@ -70,7 +70,8 @@ floorplan check, routing (global, detailed, ECO and antennas) from a clean
 checkout, the final utilization, the clock trees' skew, insertion and
 trunk, and sign-off's placement, grid, macros, corners and antenna checks
 on the final database. CI (`.ci/run`) passed on a clean checkout of 365b13b
-(10 minutes); the later commits change only documents and `signoff/pending`.
+(10 minutes); the later commits change documents, `signoff/pending` and
+the routing stages' scripts, which CI does not run.
 
 Open, each in `signoff/pending` with its figure:
 
