@@ -149,9 +149,9 @@ main:
   ecall
   ebreak
   .word 0xFFFFFFFF
-  addi  s1, s1, -12
-  sub   s1, s1, s0
-  sw    s1, 168(s0)
+  addi  t0, s1, -12
+  sub   t0, t0, s0
+  sw    t0, 168(s0)
   # MIE and MPIE across a trap taken with MIE set and one with MIE clear
   csrr  t0, mstatus
   andi  t0, t0, 0x88
