@@ -88,8 +88,16 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tc
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/5_eco.log flow/eco.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+
+$(BUILD_DIR)/5_eco_1.odb: $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
+	ECO_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/5_eco_1.log flow/eco.tcl
+
+$(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
+	ECO_ROUND=2 $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco_2.odb flow/eco_report.tcl flow/scenes.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
 
 # ----------------------------------------------------------------------------
 # Final layout and hand-off views

@@ -1,37 +1,27 @@
 # ============================================================================
-# eco.tcl  Last timing repairs on the routed database
+# eco.tcl  One round of timing repairs on the routed database
 # ============================================================================
 
 source flow/settings.tcl
 source flow/routing.tcl
+source flow/scenes.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb
-set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
+# Two rounds, because the first round's repairs are timed without wires on
+# the nets they change, which read 0.4 ns better than once routed.
+set round  $::env(ECO_ROUND)
+set input  [expr {$round == 1 ? "$build_dir/5_route" : "$build_dir/5_eco_[expr {$round - 1}]"}]
+set prefix $build_dir/5_eco_$round
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the routed database is extracted
-# in a session of its own.
-set rcx_rules $platform_dir/IHP_rcx_patterns.rules
-set spef      $build_dir/5_route.spef
-set extract   $build_dir/5_route_extract.tcl
-set handle [open $extract w]
-puts $handle "read_db $build_dir/5_route.odb"
-puts $handle "define_process_corner -ext_model_index 0 X"
-puts $handle "extract_parasitics -ext_model_file $rcx_rules"
-puts $handle "write_spef $spef"
-close $handle
-exec openroad -exit -no_splash -threads 4 $extract >@ stdout 2>@ stderr
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_routes $input.odb $input.spef
+read_db $input.odb
+load_scenes $input.spef
+set block [ord::get_db_block]
+report_scenes
 
 # ----------------------------------------------------------------------------
 # Repairs
@@ -54,15 +44,35 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
-# Setup is mended by sizing, pin swaps and buffers, hold by buffers. The
-# scan enable is free, so that shift paths get hold repair too. Every net
-# whose pins changed or moved in legalization loses its wires and is routed
-# again.
-unset_case_analysis [get_ports scan_en]
+# Setup is mended by sizing, pin swaps and buffers, hold by buffers. A net
+# that a repair changes loses its extracted parasitics and is timed without
+# wire, so the repairs keep a margin. Every net whose pins changed or moved
+# in legalization loses its wires and is routed again.
 hold_clock_nets $block
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
 
-repair_design
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+# A fanout tree of the smallest buffer lost 0.9 ns between nominal and
+# sign-off capacitance, so repairs take the larger ones.
+set_dont_use sg13g2_buf_1
+
+# Port nets run from the pads to the bond pads and take no buffer.
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# Slow edges from weak drivers grew into slew misses at the SRAM pins two
+# or three cells downstream, so the repairs hold every pin to 0.75 ns, well
+# inside the cells' own limit of 2.5 ns.
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 0.75 [current_design]
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
@@ -79,9 +89,39 @@ dict for {name pins} $after {
 }
 puts "nets touched by the repairs: $touched"
 
+# Signal nets that the detailed router or the diode rounds put on TopMetal1
+# are routed again under Metal5, since TopMetal1 carries only supplies and
+# the clock trunk.
+set lifted 0
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || $wire eq "NULL"} {
+        continue
+    }
+    set on_top 0
+    $paths begin $wire
+    while {!$on_top && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
+                set on_top 1
+                break
+            }
+        }
+    }
+    if {$on_top} {
+        odb::dbWire_destroy $wire
+        incr lifted
+    }
+}
+puts "signal nets taken off TopMetal1: $lifted"
+
 # Guides for the touched nets come from a whole global route, because setup
 # repair inside incremental routing had stopped the router (GRT-0228).
-route_globally $block $build_dir/5_eco_congestion.rpt
+route_globally $block ${prefix}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Fill cells and detailed route
@@ -91,6 +131,4 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# The timing of the result is read at sign-off and in the views stage, which
-# extract it.
-route_with_antenna_rounds $block $build_dir/5_eco $build_dir/5_eco.odb
+route_with_antenna_rounds $block $prefix $prefix.odb
