@@ -90,13 +90,18 @@ foreach net [$block getNets] {
                 set via [$box getTechVia]
                 if {$via eq "NULL"} { set via [$box getBlockVia] }
                 set cuts [dict create]
+                lassign [$box getViaXY] x y
                 foreach shape [$via getBoxes] {
                     set layer [$shape getTechLayer]
-                    if {[$layer getType] eq "CUT"} { dict incr cuts [$layer getName] }
+                    if {[$layer getType] eq "CUT"} {
+                        dict incr cuts [$layer getName]
+                    } else {
+                        puts $out "W [$net getName] [$layer getName] [expr {($x + [$shape xMin]) / $dbu}] [expr {($y + [$shape yMin]) / $dbu}] [expr {($x + [$shape xMax]) / $dbu}] [expr {($y + [$shape yMax]) / $dbu}]"
+                    }
                 }
-                lassign [$box getViaXY] x y
+                set outline "[expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
                 dict for {cut count} $cuts {
-                    puts $out "V [$net getName] $cut [expr {$x / $dbu}] [expr {$y / $dbu}] $count"
+                    puts $out "V [$net getName] $cut [expr {$x / $dbu}] [expr {$y / $dbu}] $count $outline"
                 }
             } else {
                 puts $out "W [$net getName] [[$box getTechLayer] getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
@@ -112,7 +117,7 @@ foreach inst [$block getInsts] {
             puts $out "W [[$iterm getNet] getName] [$layer getName] [expr {[$rect xMin] / $dbu}] [expr {[$rect yMin] / $dbu}] [expr {[$rect xMax] / $dbu}] [expr {[$rect yMax] / $dbu}]"
         }
     }
-    if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+    if {![regexp {^(BLOCK|PAD|COVER)} [[$inst getMaster] getType]]} { continue }
     set box [$inst getBBox]
     puts $out "M [$inst getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
 }
@@ -135,6 +140,7 @@ def read_layout(layout, lef):
             sys.exit("check_em: the layout could not be read\n" + result.stdout[-2000:] + result.stderr[-2000:])
         wires = defaultdict(list)
         vias = {}
+        outlines = defaultdict(list)
         macros = []
         with open(dump) as handle:
             for line in handle:
@@ -147,9 +153,10 @@ def read_layout(layout, lef):
                     net, cut = words[1], words[2]
                     key = (net, cut, round(float(words[3]), 3), round(float(words[4]), 3))
                     vias[key] = vias.get(key, 0) + int(words[5])
+                    outlines[(net, cut)].append(tuple(float(value) for value in words[6:10]) + (int(words[5]),))
                 elif words[0] == "M":
                     macros.append(tuple(float(value) for value in words[2:6]))
-    return wires, vias, macros
+    return wires, vias, outlines, macros
 
 
 def index_boxes(boxes):
@@ -198,6 +205,14 @@ def via_between(buckets, x0, y0, x1, y1):
     return None
 
 
+def via_around(buckets, x, y):
+    """Cuts of the via whose outline holds a node."""
+    for box in buckets.get((int(x // BUCKET), int(y // BUCKET)), []):
+        if inside(box, x, y):
+            return box[4]
+    return None
+
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
@@ -220,11 +235,19 @@ def main():
         print("CHECK EM FAIL")
         return 1
     layout = options.layout or os.path.join(options.run, "layout", "final.odb")
-    wires, vias, macros = read_layout(layout, options.lef)
+    wires, vias, outlines, macros = read_layout(layout, options.lef)
     buckets = {key: index_boxes(boxes) for key, boxes in wires.items()}
     via_buckets = defaultdict(lambda: defaultdict(list))
     for (net, cut, x, y), count in vias.items():
         via_buckets[(net, cut)][(int(x // BUCKET), int(y // BUCKET))].append((x, y, count))
+
+    outline_buckets = {}
+    for key, boxes in outlines.items():
+        outline_buckets[key] = defaultdict(list)
+        for box in boxes:
+            for column in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+                for row in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                    outline_buckets[key][(column, row)].append(box)
 
     worst = {}
     failures = []
@@ -249,11 +272,17 @@ def main():
                     cuts = vias.get((net, layer, round(x0, 3), round(y0, 3))) or vias.get((net, layer, round(x1, 3), round(y1, 3)))
                     if not cuts:
                         cuts = via_between(via_buckets.get((net, layer), {}), x0, y0, x1, y1)
+                    # A via stack or array is one via, and the drop tool may
+                    # place its node anywhere over it.
+                    for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
+                        if not cuts:
+                            cuts = via_around(outline_buckets.get((net, layer), {}), x, y)
                     amount = None if not cuts else milliamps / cuts
                     unit = "mA/cut"
                 if amount is None:
-                    # Segments of an SRAM's own supply pins are the macro's, not the grid's.
-                    if any(inside(box, x0, y0) and inside(box, x1, y1) for box in macros):
+                    # Segments of the supply pins of SRAMs, pads and bond pads are the
+                    # cells' own, not the grid's.
+                    if any(inside(box, x0, y0) for box in macros) and any(inside(box, x1, y1) for box in macros):
                         skipped += 1
                     else:
                         unread += 1
@@ -280,7 +309,7 @@ def main():
             print(f"{name:<10} {kinds[name]:<8} {limits[name]:>10.3f} {amount:>10.4f} {unit:<7} {ratio:>6.3f}  {net} ({x:.2f}, {y:.2f})")
         else:
             print(f"{name:<10} {kinds[name]:<8} {limits[name]:>10.3f} {'-':>10}")
-    print(f"segments inside SRAMs left to the macro: {skipped}")
+    print(f"segments inside SRAMs and pads left to the cell: {skipped}")
 
     failed = False
     for ratio, layer, amount, unit, net, x, y in sorted(failures, reverse=True)[:20]:
