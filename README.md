@@ -33,81 +33,66 @@ routing channel without logic.
 ## Targets and results
 
 Each figure names the commit and run that gave it (`runs/runs.rst`). The
-final run is a clean checkout of df3640c at 7 threads, brought to 2dd2fd6
-before its detailed route stage (the later commits change only the routing
-and ECO scripts), in `runs/route_third.rst` section 6.
+final run is one `make signoff` from a clean checkout of cb85078 at 7
+threads (run C, 08:51 to 14:40); its sign-off verdict is FAIL with the
+misses below, and `runs/signoff.csv` holds its recorded figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, commit be44509 |
-| channel switch | at most 6 cycles | 2 | sign-off bench, commit be44509 |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, commit be44509; CI on 365b13b |
-| coverage | 90% lines and branches | 97.2% lines, 94.1% branches | sign-off coverage, RTL of c26f208, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, commit be44509 |
-| cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers synthesized (109,183 with buffers and ties); 69,515 on the final layout | sign-off size on ea38c56; final run |
-| utilization, final layout | 53% | 53.29% | `scripts/check_utilization.tcl`, final run |
-| global route overflow | 0 | 0 (4.95 m of wire) | final run |
-| detailed route, ECO route | no violations | 0 and 0 | final run |
-| antennas | none | none | sign-off antenna, final run |
-| setup, slow corner, extracted | 0 ns | -0.938 ns, 499 endpoints, TNS -109.7 ns | sign-off slack on the final run's database |
-| hold, every mode and corner | 0 ns | -1.65 ns in shift from `scan_in[0]`; -0.032 ns at fast in func | same |
-| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.412 ns and 0.305 ns at slow; skew 0.189 ns typical, 0.162 ns fast | `scripts/check_clock.tcl`, extracted, final run |
-| sample clock skew | 0.6 ns | 0.479 ns at slow | same |
-| clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 1,915 um, 95% on those layers at that rule | same |
-| signals on Metal1 to Metal5 | only | 15 signal nets reach TopMetal1 | same |
-| scan | two chains within one register | 3,818 and 3,818 | floorplan check in CI |
-| IR drop, current density | 1.6%, 0.35 x LEF limit | not measured | - |
-| DRC, LVS of the routed GDS | clean | not run | - |
+| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run C |
+| channel switch | at most 6 cycles | 2 | sign-off bench, run C |
+| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run C and ab462bc |
+| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run C, and CI |
+| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | sign-off mutants, run C |
+| cells at TAPS 7 | nearest 30,000 | 109,183 synthesized with buffers and ties (51,277 logic cells and 7,710 registers) | sign-off size, run C |
+| utilization, final layout | 53% | 53.30% | `scripts/check_utilization.tcl`, run C |
+| detailed route, ECO route, antennas | none | 0, 0, none | run C, sign-off antenna |
+| setup, slow corner, extracted | 0 ns | -0.936 ns (509 endpoints) | sign-off slack, run C |
+| hold, every mode and corner | 0 ns | -1.645 ns in shift from `scan_in[0]`; -0.051 ns at fast in func | sign-off slack, run C |
+| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 1,915 um, 1,815 um on those layers | `scripts/check_clock.tcl`, run C |
+| signals on Metal1 to Metal5 | only | 16 signal nets reach TopMetal1 | same |
+| power | - | 66.42 mW | sign-off power, run C |
+| IR drop | 5% | passes | sign-off ir, run C |
+| current density | 0.35 x LEF limit, 1.25 x current | worst 0.795 of the limit (Metal1) | `scripts/check_em.py` of e006b84 on run C's currents |
+| LVS of the routed GDS | clean | passes | sign-off lvs, run C |
+| DRC of the routed GDS | clean | 111 markers of five fill spacing rules | sign-off drc, run C |
+| scan shift, X after reset, BIST netlist simulations | pass | pass on the final netlist | own scripts, run C |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the reference model and its vectors, the
-frozen RTL, the testbench with its throughput goals, coverage and mutants
-passing in sign-off (coverage runs in CI), the constraints of the three
-modes passing the early sign-off checks, the floorplan holding to the
-floorplan check, routing (global, detailed, ECO and antennas) from a clean
-checkout, the final utilization, the clock trees' skew, insertion and
-trunk, and sign-off's placement, grid, macros, corners and antenna checks
-on the final database. CI (`.ci/run`) passed on a clean checkout of 365b13b
-(10 minutes); the later commits change documents, `signoff/pending` and
-the routing stages' scripts, which CI does not run.
+Closed in run C: bench, coverage, mutants, design, size, placement, grid,
+macros, corners, antenna, equivalence, RTL match, structure, crossings,
+parasitics, clocks, SDC, constrained, exceptions, power, IR drop, LVS,
+goals, utilization, and the own scan shift, reset and BIST netlist
+simulations. CI (`.ci/run`) passed on a clean checkout of 365b13b; the
+later commits change the test program, documents, `signoff/pending`, the
+current density check and the ECO and routing scripts, which CI does not
+run.
 
 Open, each in `signoff/pending` with its figure:
 
-- setup at the slow corner misses by 0.938 ns on sign-off's extraction,
-  while the flow's ECO stage read +0.011 ns on its own: the worst paths run
-  from the processor's `clear_state` register through chains of
-  `sg13g2_buf_1` fanout buffers, whose wire delays sign-off's maximum RC
-  (1.12 times nominal) raises. The flow's repairs must time at the same RC;
-- shift-mode hold from the scan input ports (-1.65 ns) and removal at the
-  sample reset synchronizer (-0.17 ns), which the flow's repairs do not see
-  because they time the functional constraints only;
-- the final netlist of 2dd2fd6 names one delay buffer and its net alike,
-  which stops Yosys, so structure, crossings, equivalence, RTL match and gate
-  simulation could not run, and 48 such nets lost their parasitics. Commit
-  216915f names the nets apart; the chain has not been run again;
-- 15 signal nets reach TopMetal1, from the diode rounds' router range or
-  the detailed router's; sign-off's routing check passes 5 of its 6 items,
-  and its top_layer item counts the 32 signal ports, whose pins lie on the
-  kit's TopMetal2 bond pads, as nets above TopMetal1;
-- slew over the limit at 39 SRAM pins at the slow corner (worst 2.07 ns at
-  `u_dmem0` `A_ADDR[4]`), and the `spi_miso` and `tdo` pads at 10.25 pF
-  against 10 pF;
-- power and IR drop stopped on the same netlist fault, so current density
-  has no currents to check; DRC and LVS of the routed GDS did not finish
-  before the stop, nor did the own netlist simulations run on the final
-  netlist. On an unrouted
-  GDS, LVS passed shorts, ports and devices in 10 minutes and the DRC deck
-  with its extra rules ran for over 40 minutes; earlier the deck found
-  3,584 off-grid Metal1 pin markers inside the kit's 1P SRAM layouts;
+- setup -0.936 ns at slow (buffer chains of `sg13g2_buf_1`, whose delay
+  grows with sign-off's 1.12 times nominal capacitance), shift hold at the
+  scan inputs and removal at the sample reset synchronizer, which the ECO
+  of run C did not time. The two-round ECO of dfdf833 times four scenes at
+  sign-off's capacitance; on the previous final route one round took setup
+  from -1.11 to -0.34 ns and met shift hold (own extracted report). It has
+  not been through sign-off;
+- gate simulation failed the processor test, from a test program fault
+  (fixed in ab462bc, not rerun at gate level);
+- DRC: 111 fill spacing markers from the own fill;
+- 37 SRAM pins over their slew limit at slow; `spi_miso` and `tdo` at
+  10.25 pF, since the kit's tri-state pads' tables end at 10 pF;
+- 16 signal nets on TopMetal1, and sign-off's top_layer item counts the 32
+  ports on the kit's TopMetal2 bond pads;
+- the `make signoff` of run C ran the current density check before its fix
+  (227,863 segments unmatched); the fixed script passes on its currents;
 - power was not compared between the workload's sample patterns;
 - known test weaknesses: the bench does not catch a code generator whose epoch
   flags never advance; three mutants survive (a Booth digit pattern, the
-  upper carry of the retired-instruction counter, which the specification
-  does not list as a CSR, and one BIST element decode); the scan simulation
-  covers shift only, and the reset check cannot see an unknown reset pin,
-  which the Liberty flip-flop models read as inactive.
+  upper carry of the retired-instruction counter, and one BIST element
+  decode); the scan simulation covers shift only, and the reset check cannot
+  see an unknown reset pin.
 
 RTL is frozen at the sources of commit c26f208 (unchanged through the head),
 with a core of 1,915 um and a die of 2,675 um, which the final layout fills
