@@ -97,7 +97,7 @@ $(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
 	ECO_ROUND=2 $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco_2.odb flow/eco_report.tcl flow/scenes.tcl
-	$(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
+	ECO_LAST=$(basename $<) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
 
 # ----------------------------------------------------------------------------
 # Final layout and hand-off views

@@ -6,8 +6,8 @@ source flow/settings.tcl
 source flow/scenes.tcl
 set ::clock_tree_built 1
 
-set rounds 2
-set last $build_dir/5_eco_$rounds
+# The last round's database, without its extension, from the Makefile
+set last $::env(ECO_LAST)
 
 extract_routes $last.odb $last.spef
 read_db $last.odb
