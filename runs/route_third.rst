@@ -352,3 +352,64 @@ nets reach TopMetal1.
 
 Not run or not finished on this database: current density, DRC, LVS, gate
 simulation, equivalence, the RTL match and the own netlist simulations.
+
+7. Whole Sign-off from a Clean Checkout
+=======================================
+
+Run C is one ``make signoff`` from a clean checkout of cb85078 at 7 threads,
+started at 08:51. The layout stages repeated the final run's figures (global
+route without overflow, detailed route 40 minutes to 0 violations, two diode
+rounds, ECO at nominal extraction -0.31 ns read, 34 slew buffers, 37 hold
+buffers, 301 nets routed again). Sign-off ran every check and ended at 14:40
+with SIGNOFF FAIL:
+
+::
+
+    FAIL  setup/func/slow_1p08V_125C: -0.93617 ns, clear_state to instret_count[62];
+          509 of 16756 endpoints miss, by 113.3 ns in all
+    FAIL  hold/shift/slow_1p08V_125C: -1.6449 ns, scan_in[0] to stage_rows[0][50]/SCD
+    FAIL  removal/shift/slow_1p08V_125C: -0.17656 ns at u_sample_reset.stage1/RESET_B
+    FAIL  hold/func/fast_1p32V_m40C: -0.051241 ns to u_imem0 A_DIN[31]
+    fail  final/test=processor: result word 83 is 0x2949cdba, expected 0x00000000
+    fail  rule/M3Fil.b: 70 of 'Min. Metal3:filler space = 0.42'
+    PASS  lvs, ir, power, equiv, rtl, structure, crossings, parasitics, clocks
+    CHECK UTILIZATION PASS (53.30%); SCAN SHIFT, X AFTER RESET, BIST NETLIST SIM PASS
+
+Twelve pending rows no longer failed and were removed. The gate simulation
+miss is a test program fault: the count of trap records overwrote the trap
+pointer, so the fourth record went to 0x140, and word 83 kept the memory's
+start value, zero in the RTL model and random at gate level (fixed in
+ab462bc). DRC found only spacing markers of the own fill (111 of five
+rules). The current density script could not match 227,863 of the drop
+tool's segments, which lie over via stacks and in their landing metal; with
+e006b84 every segment is matched and the worst is 0.795 of the derated
+limit (Metal1, VSS).
+
+The setup and shift misses are timing that the flow did not see. Timed at
+sign-off's capacitance (1.12 times nominal at slow, 0.88 at fast) in the
+functional and shift modes at once, the previous final route read -1.11 ns
+of setup and -1.65 ns of shift hold, as sign-off did. One round of repairs
+in those four scenes took it to -0.34 ns and met shift hold and removal
+(extracted again, own report). dfdf833 makes that the ECO stage, in two
+rounds, because nets changed in a round are timed without wire until
+routed. Its run (D, resumed at the ECO from run C's route) was cut at the
+session's stop in its finish stage, so no sign-off figure exists for it.
+
+.. list-table:: Run C against the final run of section 6
+   :header-rows: 1
+
+   * - Figure
+     - Section 6
+     - Run C
+   * - setup, slow (ns)
+     - -0.938
+     - -0.936
+   * - shift hold, slow (ns)
+     - -1.65
+     - -1.645
+   * - checks passing
+     - 5 of those run
+     - 16, LVS and IR drop among them
+   * - DRC, LVS
+     - not run
+     - 111 fill markers, pass

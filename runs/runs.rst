@@ -223,3 +223,11 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1,086,396
+   * - run C, clean checkout of cb85078, whole sign-off (route_third 7)
+     - sign-off
+     - -0.936
+     - -113.3
+     - -1.645
+     - 0
+     - 0
+     - 1,086,700

@@ -11,18 +11,14 @@ over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutants in sign-off and is frozen (sources of commit c26f208, core 1,915 um,
-die 2,675 um). The flow now takes a clean checkout to a routed, filled GDS:
-global route without overflow, detailed route and ECO without violations,
-no antenna violation, 53.3% utilization, and clock trees within skew and
-insertion on the extracted routes. The `make signoff` of the final run was
-stopped after the finish stage, before the views and the whole sign-off
-run, so no verdict exists. Sign-off's timing, layout and LVS checks were run
-on its final database separately, and setup still misses by 0.94 ns at the slow
-corner. What is open is listed below and in `signoff/pending`.
+die 2,675 um). One `make signoff` from a clean checkout of cb85078 (run C)
+reached a verdict with every check run: SIGNOFF FAIL, with setup and shift
+hold, gate simulation, fill DRC, SRAM pin slews, pad loads and TopMetal1
+nets open. What is open is listed below and in `signoff/pending`.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture shows the routed chip of commit 2dd2fd6 (`make picture` with
+The picture shows the routed chip of run C, commit cb85078 (`make picture` with
 `PICTURE_ODB` set to the final database): the pad ring in plan order, the
 sample buffers on the north and south edges, the context store beside
 `u_sb_l5`, and the east column of SRAMs, whose shelves face each other in
