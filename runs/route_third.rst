@@ -413,3 +413,12 @@ session's stop in its finish stage, so no sign-off figure exists for it.
    * - DRC, LVS
      - not run
      - 111 fill markers, pass
+
+Run D, a checkout of dfdf833 resumed at the ECO from run C's route, ran both
+ECO rounds, the finish stage and the whole sign-off before the stop. Setup
+came to -0.323 ns (27 endpoints, from -0.936 ns), every hold and removal
+check passed, gate simulation passed with the fixed test program, and the
+SRAM pin slews fell from 37 to 7. The grid check found 249,068 supply pins
+of fill cells and diodes of the second round on no net, so IR drop could
+not be computed; the cause in the second round's global_connect was not
+found before the stop.

@@ -1,16 +1,16 @@
 name,figure,value
 eolienne,bench_block_cycles,3139
 eolienne,bench_switch_cycles,2
-eolienne,cell_area_um2,1.08668e+06
+eolienne,cell_area_um2,1.10718e+06
 eolienne,core_area_um2,3.66225e+06
 eolienne,die_area_um2,7.15562e+06
-eolienne,excepted_endpoints,3646
+eolienne,excepted_endpoints,3658
 eolienne,exceptions,18
-eolienne,hold_slack_ns,-1.64485
+eolienne,hold_slack_ns,0.023914
 eolienne,max_delays_ns,57.142
 eolienne,period_ns,7.142
-eolienne,power_mw,66.4197
-eolienne,setup_slack_ns,-0.936174
+eolienne,power_mw,66.4352
+eolienne,setup_slack_ns,-0.323129
 eolienne,synth_cells,109183
-eolienne,timed_endpoints,54215
-eolienne,wire_length_um,3.82628e+06
+eolienne,timed_endpoints,54221
+eolienne,wire_length_um,3.85799e+06

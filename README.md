@@ -14,7 +14,11 @@ mutants in sign-off and is frozen (sources of commit c26f208, core 1,915 um,
 die 2,675 um). One `make signoff` from a clean checkout of cb85078 (run C)
 reached a verdict with every check run: SIGNOFF FAIL, with setup and shift
 hold, gate simulation, fill DRC, SRAM pin slews, pad loads and TopMetal1
-nets open. What is open is listed below and in `signoff/pending`.
+nets open. Run D (checkout of dfdf833, the two-round ECO on run C's
+route) took setup to -0.323 ns (27 endpoints), met every hold and removal
+check, passed gate simulation and cut the SRAM pin slews to 7, but left
+the second round's fill cells and diodes off the supply nets (grid and IR
+drop fail). What is open is listed below and in `signoff/pending`.
 
 ![Routed chip](doc/images/layout.png)
 
@@ -74,8 +78,10 @@ Open, each in `signoff/pending` with its figure:
   sign-off's capacitance; on the previous final route one round took setup
   from -1.11 to -0.34 ns and met shift hold (own extracted report). It has
   not been through sign-off;
-- gate simulation failed the processor test, from a test program fault
-  (fixed in ab462bc, not rerun at gate level);
+- gate simulation failed the processor test in run C, from a test program
+  fault (fixed in ab462bc); run D passes it;
+- run D: 249,068 supply pins of the second ECO round's fill cells and
+  diodes on no net, so the grid check fails and IR drop could not run;
 - DRC: 111 fill spacing markers from the own fill;
 - 37 SRAM pins over their slew limit at slow; `spi_miso` and `tdo` at
   10.25 pF, since the kit's tri-state pads' tables end at 10 pF;
