@@ -50,7 +50,7 @@ set_max_fanout 8 [current_design]
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 8.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # JTAG

@@ -102,7 +102,7 @@ clock at its pad.
    * - ``spi_miso``, ``irq``
      - Clock-to-out at most 12 ns from ``clk`` at its pad
    * - every output
-     - 10 pF board load
+     - 8 pF board load
 
 2. Samples
 ==========

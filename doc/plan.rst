@@ -507,6 +507,11 @@ its south end beside ``u_sb_l5``, so the sample tree spans the west edge only.
 The core clock enters at the northeast corner, kept from the previous part's
 pinout.
 
+Every output pad drives a board load of 8 pF, and every input is driven by
+the equivalent of an ``sg13g2_buf_4``. The tri-state pads are characterised up
+to 10 pF at the pad, so the 8 pF leaves room for the pad's own 0.25 pF and the
+package.
+
 8.2 Core size
 -------------
 

@@ -8,7 +8,8 @@ cells = 60000                      # ceiling, twice the planned 30,000
 ir_drop_pct = 1.6                  # 2% at 1.25 times the workload's peak power
 
 [routing]
-top_layer = "TopMetal1"            # signals end on Metal5; TopMetal1 only for the core clock trunk
+top_layer = "TopMetal2"            # ports are the bond pads, on TopMetal2; signals end on Metal5 and
+                                   # only the core clock trunk takes TopMetal1 (the project's own check)
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -85,7 +86,8 @@ output_ns = [0.0, -4.858]          # clock-to-out of 12 ns from the clk pad
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
-load_ff = 10000                    # board load
+load_ff = 8000                     # board load; the tri-state pads are characterised to 10 pF
+                                   # at the pad, their own 0.25 pF and the package included
 
 # Throughput of the workload run
 
@@ -96,3 +98,9 @@ max = 3216
 [[goal]]
 figure = "bench_switch_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 2,675 um square (core 1,915 um at 53%)
+
+[[goal]]
+figure = "die_area_um2"
+max = 7155625
