@@ -471,6 +471,12 @@ below the functional peak. Before a macro's ``BIST_EN`` changes, every
 functional user stops by a handshake in its own clock, and ``MEN`` and
 ``BIST_MEN`` stay low for one cycle of both port clocks around each change.
 
+The ``mbist`` constraints equal the functional ones. Each SRAM's BIST select
+comes from a register of the BIST controller and is never a constant, so the
+functional mode already times the BIST port's paths as live beside the
+functional ports, and both modes time the same paths. A case analysis on the
+selects would only remove the functional paths, which ``func`` covers.
+
 8. Pads and Floorplan
 =====================
 

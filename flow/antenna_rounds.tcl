@@ -26,4 +26,4 @@ while {[check_antennas -report_file ${prefix}_antenna.rpt] > 0 && $rounds < 4} {
 }
 puts "antenna rounds: $rounds"
 
-write_db ${prefix}_antennas.odb
+write_stage ${prefix}_antennas.odb

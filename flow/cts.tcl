@@ -551,7 +551,7 @@ puts "clock network: [llength [lsort -unique $clock_network]] nets"
 hold_clock_nets $block
 estimate_parasitics -placement
 
-repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
 check_placement
@@ -567,4 +567,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $build_dir/4_cts.odb
+write_stage $build_dir/4_cts.odb

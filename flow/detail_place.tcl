@@ -14,4 +14,4 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db $build_dir/3_4_detail_place.odb
+write_stage $build_dir/3_4_detail_place.odb

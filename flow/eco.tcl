@@ -52,23 +52,17 @@ hold_clock_nets $block
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 
-# A fanout tree of the smallest buffer lost 0.9 ns between nominal and
-# sign-off capacitance, so repairs take the larger ones.
-set_dont_use sg13g2_buf_1
-
-# Port nets run from the pads to the bond pads and take no buffer.
+# Signal nets from the pads to the bond pads take no buffer. The supply nets
+# have ports too, but global_connect skips a net marked dont-touch.
 foreach net [$block getNets] {
-    if {[llength [$net getBTerms]]} {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
         $net setDoNotTouch 1
     }
 }
 
-# Slow edges from weak drivers grew into slew misses at the SRAM pins two
-# or three cells downstream, so the repairs hold every pin to 0.75 ns, well
-# inside the cells' own limit of 2.5 ns.
 foreach mode {func shift} {
     set_mode $mode
-    set_max_transition 0.75 [current_design]
+    set_max_transition $max_transition [current_design]
 }
 
 repair_design -slew_margin 10 -cap_margin 10
@@ -88,36 +82,6 @@ dict for {name pins} $after {
     }
 }
 puts "nets touched by the repairs: $touched"
-
-# Signal nets that the detailed router or the diode rounds put on TopMetal1
-# are routed again under Metal5, since TopMetal1 carries only supplies and
-# the clock trunk.
-set lifted 0
-set paths [odb::dbWirePathItr]
-set path  [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || $wire eq "NULL"} {
-        continue
-    }
-    set on_top 0
-    $paths begin $wire
-    while {!$on_top && [$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
-                set on_top 1
-                break
-            }
-        }
-    }
-    if {$on_top} {
-        odb::dbWire_destroy $wire
-        incr lifted
-    }
-}
-puts "signal nets taken off TopMetal1: $lifted"
 
 # Guides for the touched nets come from a whole global route, because setup
 # repair inside incremental routing had stopped the router (GRT-0228).

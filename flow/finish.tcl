@@ -20,7 +20,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-write_db      $build_dir/6_final.odb
+write_stage   $build_dir/6_final.odb
 write_def     $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 

@@ -11,4 +11,4 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # the placer had silently run neither timing- nor routability-driven.
 global_placement -timing_driven -routability_driven -density $place_density
 
-write_db $build_dir/3_1_global_place.odb
+write_stage $build_dir/3_1_global_place.odb

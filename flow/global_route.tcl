@@ -30,8 +30,8 @@ report_tns
 # The repairs run on the first routes, and the design is routed again after
 # them, because setup repair inside incremental global routing stopped the
 # router on an edge count of 65,535 (GRT-0228).
-repair_design
-repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_utilization 70
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
 route_globally [ord::get_db_block] $build_dir/5_1_congestion.rpt
@@ -55,4 +55,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-write_db $build_dir/5_1_global_route.odb
+write_stage $build_dir/5_1_global_route.odb

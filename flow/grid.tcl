@@ -74,17 +74,4 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
 
-set unconnected {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-}
-if {[llength $unconnected]} {
-    utl::error FLW 20 "[llength $unconnected] supply pins are on no net, first [lindex $unconnected 0]."
-}
-
-write_db $build_dir/2_4_grid.odb
+write_stage $build_dir/2_4_grid.odb

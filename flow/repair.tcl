@@ -12,10 +12,12 @@ estimate_parasitics -placement
 # tree and the shift paths are timed beside the functional ones.
 unset_case_analysis [get_ports scan_en]
 
-repair_design
-repair_timing -setup -skip_last_gasp
+# The estimates of the worst nets read up to 1 ns better than their routes,
+# so repairs here keep margins of slew, capacitance and setup.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 
 report_worst_slack -max
 report_tns -max
 
-write_db $build_dir/3_3_repair.odb
+write_stage $build_dir/3_3_repair.odb

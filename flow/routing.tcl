@@ -43,6 +43,27 @@ proc draw_trunk_guides {block} {
             odb::dbGuide_create $net $layer $layer $rect 0
         }
     }
+
+    # TopMetal1 lane of the trunk, from its branch buffer up to the die edge
+    return [list [expr {$pad_x - $reach}] [expr {$load_y - $reach}] [expr {$pad_x + $reach}] [[$block getDieArea] yMax]]
+}
+
+# The detailed router leaves a net's guides where it cannot mend a spacing
+# fault, and signal nets then reached TopMetal1. TopMetal1 is therefore
+# blocked over the whole die but for the trunk's lane while routing.
+proc block_top_metal {block lane} {
+    set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+    set die [$block getDieArea]
+    lassign $lane x0 y0 x1 y1
+    set boxes [list \
+        [list [$die xMin] [$die yMin] $x0 [$die yMax]] \
+        [list $x1 [$die yMin] [$die xMax] [$die yMax]] \
+        [list $x0 [$die yMin] $x1 $y0]]
+    set blockages {}
+    foreach box $boxes {
+        lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+    }
+    return $blockages
 }
 
 # Global route with the layers' adjustments and the pad ring taken out up to
@@ -101,19 +122,22 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Detailed route, then rounds of diodes and rerouting while antenna
 # violations remain, because rerouted long nets can break the rules again.
-# Detailed routing may reach TopMetal1, where only the trunk has guides. The
-# rounds run in a session of their own on the saved route, because the diode
+# The rounds run in a session of their own on the saved route, because the diode
 # step once aborted the whole stage after a 30-minute route. If they fail,
 # the route without them is kept and its antenna report stands.
 proc route_in_detail {block prefix} {
-    draw_trunk_guides $block
+    set lane [draw_trunk_guides $block]
+    set blockages [block_top_metal $block $lane]
     set_routing_layers -signal [lindex $::signal_layers 0]-TopMetal1
     detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
 }
 
 proc route_with_antenna_rounds {block prefix output} {
     route_in_detail $block $prefix
-    write_db ${prefix}_routed.odb
+    write_stage ${prefix}_routed.odb
 
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
     set ::env(ANTENNA_PREFIX) $prefix

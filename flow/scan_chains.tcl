@@ -91,4 +91,4 @@ foreach chain $chains ports $scan_chains {
     utl::info FLW 42 "Chain $scan_in to $scan_out holds [llength $chain] registers."
 }
 
-write_db $build_dir/3_2_scan_chains.odb
+write_stage $build_dir/3_2_scan_chains.odb

@@ -2,12 +2,6 @@
 # scenes.tcl  Extracted timing of a routed database in two modes
 # ============================================================================
 
-# Sign-off's slow and fast parasitics scale the extracted capacitance by 1.12
-# and 0.88 from nominal. The routed stages time at those values, because a
-# chain of weak buffers that met timing at nominal missed it by 0.9 ns at
-# sign-off.
-set capacitance_scale {slow 1.12 fast 0.88}
-
 # Nominal extraction in a session of its own, because extraction drops the
 # router's patches from the database that it reads.
 proc extract_routes {odb spef} {

@@ -71,16 +71,65 @@ proc read_constraints {file} {
 }
 
 # Pads, clock gates and the kit's other special cells stay out of repair.
+# A fanout tree of the smallest buffer lost 0.9 ns between nominal and
+# sign-off capacitance, so repairs take the larger ones.
 set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_buf_1
 }
+
+# Sign-off's slow and fast parasitics scale the extracted capacitance by 1.12
+# and 0.88 from nominal, so the estimates of every stage do the same.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc set_corner_rc {corners} {
+    source $::platform_dir/setRC.tcl
+    set handle [open $::platform_dir/setRC.tcl]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach corner $corners {
+        set scale [dict get $::capacitance_scale $corner]
+        foreach line $lines {
+            if {[regexp {^(set_layer_rc|set_wire_rc) (.*) -capacitance (\S+)$} $line -> command options capacitance]} {
+                $command -corner $corner {*}$options -capacitance [expr {$capacitance * $scale}]
+            }
+        }
+    }
+}
+
+# Slow edges from weak drivers grew into slew misses at the SRAM pins two or
+# three cells downstream, so repairs hold every pin to 0.75 ns, well inside
+# the cells' own limit of 2.5 ns.
+set max_transition 0.75
 
 proc open_stage {odb {corners {slow fast}}} {
     read_db $odb
     read_libraries $corners
     read_constraints constraints/func.sdc
-    source $::platform_dir/setRC.tcl
+    set_max_transition $::max_transition [current_design]
+    set_corner_rc $corners
     set_dont_use $::dont_use_cells
+}
+
+# Every supply pin must be on a net before a database is written, because a
+# supply net marked dont-touch is skipped by global_connect with a warning
+# only.
+proc write_stage {odb} {
+    global_connect
+    set block [ord::get_db_block]
+    set unconnected {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $unconnected]} {
+        utl::error FLW 20 "[llength $unconnected] supply pins are on no net, first [lindex $unconnected 0]."
+    }
+    write_db $odb
 }
 
 # ----------------------------------------------------------------------------
