@@ -342,6 +342,31 @@ set copies_before [lmap inst [$block getInsts] {
     expr {[string match clone* [$inst getName]] ? [$inst getName] : [continue]}
 }]
 
+# The tree builder copies a root's driver or a clock gate whose loads lie in
+# groups far apart, and the copy's net then gets no tree, as the sample
+# mux's root buffer did once its loads spread over the west edge. It leaves
+# a fixed driver alone, so the roots' drivers and the clock gates are held
+# FIRM while it runs.
+set held_drivers {}
+foreach name $tree_names {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend held_drivers [$iterm getInst]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        lappend held_drivers $inst
+    }
+}
+set held_drivers [lmap inst [lsort -unique $held_drivers] {
+    expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}
+}]
+foreach inst $held_drivers {
+    $inst setPlacementStatus FIRM
+}
+
 # The kit's fanout limit of 8 binds clock nets too. The builder's obstruction
 # mode moved branch buffers off the column's shelves and the east channel to
 # points up to 1 mm from their leaves, so it is off, and detailed placement
@@ -357,6 +382,10 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -no_obstruction_aware \
     -apply_ndr none
+
+foreach inst $held_drivers {
+    $inst setPlacementStatus PLACED
+}
 
 foreach inst [$block getInsts] {
     if {[string match clone* [$inst getName]] && [$inst getName] ni $copies_before} {
