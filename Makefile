@@ -13,11 +13,34 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 RTL         := $(wildcard rtl/*.sv)
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS    := flow/settings.tcl
+SDC         := constraints/func.sdc constraints/common.tcl
+SCENES      := flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
-        check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean
+        check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean \
+        FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the hashes of its inputs differ from those in its
+# stamp, or when a stage before it runs. File dates are ignored, because each
+# checkout is laid anew while the build folder may be kept. A stage's inputs
+# are the database it reads and every script and constraint file that it
+# sources or runs. The stages below stand in flow order, because each check
+# reads the verdicts of the stages before it.
+STAMPS := $(BUILD_DIR)/stamps
+TIMES  := $(BUILD_DIR)/stage_times.txt
+STALE  :=
+
+fresh = $(and $(if $(filter $(STALE),$2),,yes),$(filter fresh,$(shell scripts/stamp.sh check $(STAMPS)/$1.sha256 $2)))
+stale = $(if $(call fresh,$1,$2),,$(eval STALE += $(BUILD_DIR)/$1)FORCE)
+stage = scripts/stamp.sh run $(patsubst $(BUILD_DIR)/%,$(STAMPS)/%.sha256,$@) $(TIMES) $1 $| --
+
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -25,10 +48,13 @@ SETTINGS    := flow/settings.tcl
 
 synth: $(BUILD_DIR)/1_synth.v
 
-$(BUILD_DIR)/1_synth.v: $(RTL) flow/config.mk
+# The flow's own synthesis targets go by date, so its results are cleared
+# first and synthesis runs whenever this stage does.
+SYNTH_INPUTS := $(RTL) flow/config.mk
+
+$(BUILD_DIR)/1_synth.v: $(call stale,1_synth.v,$(SYNTH_INPUTS)) | $(SYNTH_INPUTS)
 	mkdir -p $(BUILD_DIR)
-	$(ORFS) $(YOSYS_OUT)
-	cp $(YOSYS_OUT) $@
+	$(call stage,1_synth) sh -c '$(ORFS) clean_synth && $(ORFS) $(YOSYS_OUT) && cp $(YOSYS_OUT) $@'
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -36,17 +62,22 @@ $(BUILD_DIR)/1_synth.v: $(RTL) flow/config.mk
 
 floorplan: $(BUILD_DIR)/2_4_grid.odb
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
-	$(OPENROAD) -log $(BUILD_DIR)/2_1_floorplan.log flow/floorplan.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(SDC)
+MACROS_INPUTS    := $(BUILD_DIR)/2_1_floorplan.odb flow/macros.tcl $(SETTINGS) $(SDC)
+SCAN_INPUTS      := $(BUILD_DIR)/2_2_macros.odb flow/scan.tcl $(SETTINGS) $(SDC)
+GRID_INPUTS      := $(BUILD_DIR)/2_3_scan.odb flow/grid.tcl $(SETTINGS) $(SDC)
 
-$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/macros.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/2_2_macros.log flow/macros.tcl
+$(BUILD_DIR)/2_1_floorplan.odb: $(call stale,2_1_floorplan.odb,$(FLOORPLAN_INPUTS)) | $(FLOORPLAN_INPUTS)
+	$(call stage,2_1_floorplan) $(OPENROAD) -log $(BUILD_DIR)/2_1_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_macros.odb flow/scan.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/2_3_scan.log flow/scan.tcl
+$(BUILD_DIR)/2_2_macros.odb: $(call stale,2_2_macros.odb,$(MACROS_INPUTS)) | $(MACROS_INPUTS)
+	$(call stage,2_2_macros) $(OPENROAD) -log $(BUILD_DIR)/2_2_macros.log flow/macros.tcl
 
-$(BUILD_DIR)/2_4_grid.odb: $(BUILD_DIR)/2_3_scan.odb flow/grid.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/2_4_grid.log flow/grid.tcl
+$(BUILD_DIR)/2_3_scan.odb: $(call stale,2_3_scan.odb,$(SCAN_INPUTS)) | $(SCAN_INPUTS)
+	$(call stage,2_3_scan) $(OPENROAD) -log $(BUILD_DIR)/2_3_scan.log flow/scan.tcl
+
+$(BUILD_DIR)/2_4_grid.odb: $(call stale,2_4_grid.odb,$(GRID_INPUTS)) | $(GRID_INPUTS)
+	$(call stage,2_4_grid) $(OPENROAD) -log $(BUILD_DIR)/2_4_grid.log flow/grid.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -54,20 +85,26 @@ $(BUILD_DIR)/2_4_grid.odb: $(BUILD_DIR)/2_3_scan.odb flow/grid.tcl $(SETTINGS)
 
 place: $(BUILD_DIR)/3_5_report.txt
 
-$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_4_grid.odb flow/global_place.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl
+GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/2_4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC)
+SCAN_CHAINS_INPUTS  := $(BUILD_DIR)/3_1_global_place.odb flow/scan_chains.tcl $(SETTINGS) $(SDC)
+REPAIR_INPUTS       := $(BUILD_DIR)/3_2_scan_chains.odb flow/repair.tcl $(SETTINGS) $(SDC)
+DETAIL_PLACE_INPUTS := $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl $(SETTINGS) $(SDC)
+REPORT_INPUTS       := $(BUILD_DIR)/3_4_detail_place.odb flow/report.tcl $(SETTINGS) $(SDC)
 
-$(BUILD_DIR)/3_2_scan_chains.odb: $(BUILD_DIR)/3_1_global_place.odb flow/scan_chains.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/3_2_scan_chains.log flow/scan_chains.tcl
+$(BUILD_DIR)/3_1_global_place.odb: $(call stale,3_1_global_place.odb,$(GLOBAL_PLACE_INPUTS)) | $(GLOBAL_PLACE_INPUTS)
+	$(call stage,3_1_global_place) $(OPENROAD) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl
 
-$(BUILD_DIR)/3_3_repair.odb: $(BUILD_DIR)/3_2_scan_chains.odb flow/repair.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/3_3_repair.log flow/repair.tcl
+$(BUILD_DIR)/3_2_scan_chains.odb: $(call stale,3_2_scan_chains.odb,$(SCAN_CHAINS_INPUTS)) | $(SCAN_CHAINS_INPUTS)
+	$(call stage,3_2_scan_chains) $(OPENROAD) -log $(BUILD_DIR)/3_2_scan_chains.log flow/scan_chains.tcl
 
-$(BUILD_DIR)/3_4_detail_place.odb: $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/3_4_detail_place.log flow/detail_place.tcl
+$(BUILD_DIR)/3_3_repair.odb: $(call stale,3_3_repair.odb,$(REPAIR_INPUTS)) | $(REPAIR_INPUTS)
+	$(call stage,3_3_repair) $(OPENROAD) -log $(BUILD_DIR)/3_3_repair.log flow/repair.tcl
 
-$(BUILD_DIR)/3_5_report.txt: $(BUILD_DIR)/3_4_detail_place.odb flow/report.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/3_5_report.log flow/report.tcl
+$(BUILD_DIR)/3_4_detail_place.odb: $(call stale,3_4_detail_place.odb,$(DETAIL_PLACE_INPUTS)) | $(DETAIL_PLACE_INPUTS)
+	$(call stage,3_4_detail_place) $(OPENROAD) -log $(BUILD_DIR)/3_4_detail_place.log flow/detail_place.tcl
+
+$(BUILD_DIR)/3_5_report.txt: $(call stale,3_5_report.txt,$(REPORT_INPUTS)) | $(REPORT_INPUTS)
+	$(call stage,3_5_report) $(OPENROAD) -log $(BUILD_DIR)/3_5_report.log flow/report.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and ECO
@@ -75,29 +112,40 @@ $(BUILD_DIR)/3_5_report.txt: $(BUILD_DIR)/3_4_detail_place.odb flow/report.tcl $
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_4_detail_place.odb flow/cts.tcl flow/routing.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
+CTS_INPUTS := $(BUILD_DIR)/3_4_detail_place.odb flow/cts.tcl flow/routing.tcl $(SETTINGS) $(SDC)
+
+$(BUILD_DIR)/4_cts.odb: $(call stale,4_cts.odb,$(CTS_INPUTS)) | $(CTS_INPUTS)
+	$(call stage,4_cts) $(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/5_1_global_route.log flow/global_route.tcl
+# Detailed routing and the ECO rounds start antenna_rounds.tcl in a session
+# of its own, from routing.tcl.
+GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing.tcl $(SETTINGS) $(SDC)
+DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl \
+                       flow/antenna_rounds.tcl $(SETTINGS)
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/5_2_detail_route.log flow/detail_route.tcl
+$(BUILD_DIR)/5_1_global_route.odb: $(call stale,5_1_global_route.odb,$(GLOBAL_ROUTE_INPUTS)) | $(GLOBAL_ROUTE_INPUTS)
+	$(call stage,5_1_global_route) $(OPENROAD) -log $(BUILD_DIR)/5_1_global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/5_route.odb: $(call stale,5_route.odb,$(DETAIL_ROUTE_INPUTS)) | $(DETAIL_ROUTE_INPUTS)
+	$(call stage,5_2_detail_route) $(OPENROAD) -log $(BUILD_DIR)/5_2_detail_route.log flow/detail_route.tcl
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+ECO_SCRIPTS       := flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
+ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
+ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
+ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_2.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
-$(BUILD_DIR)/5_eco_1.odb: $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
-	ECO_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/5_eco_1.log flow/eco.tcl
+$(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)
+	ECO_ROUND=1 $(call stage,5_eco_1) $(OPENROAD) -log $(BUILD_DIR)/5_eco_1.log flow/eco.tcl
 
-$(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
-	ECO_ROUND=2 $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
+$(BUILD_DIR)/5_eco_2.odb: $(call stale,5_eco_2.odb,$(ECO_2_INPUTS)) | $(ECO_2_INPUTS)
+	ECO_ROUND=2 $(call stage,5_eco_2) $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
 
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco_2.odb flow/eco_report.tcl flow/scenes.tcl
-	ECO_LAST=$(basename $<) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
+$(BUILD_DIR)/5_eco.odb: $(call stale,5_eco.odb,$(ECO_REPORT_INPUTS)) | $(ECO_REPORT_INPUTS)
+	ECO_LAST=$(BUILD_DIR)/5_eco_2 $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
 
 # ----------------------------------------------------------------------------
 # Final layout and hand-off views
@@ -105,13 +153,18 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco_2.odb flow/eco_report.tcl flow/scenes
 
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_eco.odb flow/finish.tcl flow/fill.py $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/6_finish.log flow/finish.tcl
+# The views also read 6_final.odb, which the finish stage writes together
+# with its target, the GDS. They hold the constraints of every mode.
+FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb flow/finish.tcl flow/fill.py $(SETTINGS)
+VIEWS_INPUTS  := $(BUILD_DIR)/6_final.gds flow/views.tcl $(SETTINGS) $(CONSTRAINTS)
+
+$(BUILD_DIR)/6_final.gds: $(call stale,6_final.gds,$(FINISH_INPUTS)) | $(FINISH_INPUTS)
+	$(call stage,6_finish) $(OPENROAD) -log $(BUILD_DIR)/6_finish.log flow/finish.tcl
 
 views: $(BUILD_DIR)/views/eolienne_slow.lib
 
-$(BUILD_DIR)/views/eolienne_slow.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl $(SETTINGS)
-	$(OPENROAD) -log $(BUILD_DIR)/views.log flow/views.tcl
+$(BUILD_DIR)/views/eolienne_slow.lib: $(call stale,views/eolienne_slow.lib,$(VIEWS_INPUTS)) | $(VIEWS_INPUTS)
+	$(call stage,views) $(OPENROAD) -log $(BUILD_DIR)/views.log flow/views.tcl
 
 # ----------------------------------------------------------------------------
 # Own checks of the final layout and netlist
@@ -151,7 +204,7 @@ signoff: $(BUILD_DIR)/6_final.gds views
 	$(MAKE) -k check-layout || status=1; \
 	exit $$status
 
-picture: $(BUILD_DIR)/3_4_detail_place.odb flow/picture.tcl flow/picture.py
+picture: $(BUILD_DIR)/6_final.gds flow/picture.tcl flow/picture.py $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/picture.log flow/picture.tcl
 	$${PYTHON_EXE:-python3} flow/picture.py
 
