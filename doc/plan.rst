@@ -554,6 +554,123 @@ reason from a report, a review or a failing test, recorded in
        70 um to the seal ring on each side
      - 2,675 um
 
+Counted by unit, the frozen RTL holds 1.9 times the cells of the first
+estimate, 30,000 cells at 11 taps. Its size by unit is listed in the table
+below beside that estimate. The counts come from a hierarchical synthesis of
+the frozen sources with the flow's own settings at TAPS = 7, summed over each
+unit's modules.
+Every standard cell is counted except buffers and delay cells
+(``sg13g2_buf_*`` and ``sg13g2_dlygate*``), which ``remove_buffers`` drops at
+the floorplan. Inverters, ties, flip-flops, the clock gate and the clock mux
+are counted, and macros and pads are not.
+
+.. list-table:: Cells by unit, first estimate and frozen RTL
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Estimate, 11 taps
+     - Frozen RTL, 7 taps
+     - Registers
+   * - Sample capture
+     - 600
+     - 777
+     - 234
+   * - Sample buffers
+     - macro
+     - 102
+     - 96
+   * - Channel sequencer
+     - 1,500
+     - 2,319
+     - 572
+   * - Carrier NCO and wipe-off
+     - 1,800
+     - 3,588
+     - 542
+   * - Code NCO
+     - 1,200
+     - 3,781
+     - 604
+   * - Code generator
+     - 1,700
+     - 3,024
+     - 291
+   * - Tap select
+     - 1,000
+     - 1,090
+     - 290
+   * - Tap accumulators
+     - 6,200
+     - 7,266
+     - 952
+   * - Dump writer
+     - 700
+     - 2,181
+     - 464
+   * - Context and bank control
+     - 1,500
+     - 959
+     - 70
+   * - Loop processor
+     - 9,000
+     - 25,763
+     - 2,498
+   * - Host interface
+     - 1,500
+     - 3,334
+     - 419
+   * - 1PPS capture
+     - 200
+     - 386
+     - 98
+   * - TAP
+     - 300
+     - 261
+     - 60
+   * - Memory BIST
+     - 2,500
+     - 1,576
+     - 280
+   * - Wrappers
+     - 200
+     - 449
+     - 424
+   * - ``eolienne_core`` and ``correlator_datapath`` glue
+     -
+     - 113
+     - 63
+   * - Total
+     - 29,900
+     - 56,969
+     - 7,957
+
+The loop processor makes most of the difference. Its register file alone is
+992 flip-flops with two read ports (7,598 cells), and the pipelined multiplier
+(6,136) and the iterative divider (2,662) follow, against 9,000 cells planned
+for the whole processor. The carrier and code NCOs form eight phases a cycle
+from the multiples x1 to x7 of each rate, which with the wipe-off takes 7,369
+cells against 3,000 planned. A tap accumulator takes 519 cells against the
+estimate's 282 per tree, so the 14 trees at 7 taps exceed the 22 that were
+planned. The capture rows at the SRAM pin edges were planned in the context
+and bank control and are counted in the wrappers (sample buffers included)
+as 480 flip-flops.
+
+The flow synthesizes flat, which shares logic and merges equal registers
+across module boundaries, so its count is lower. In run C (clean checkout of
+cb85078) ``remove_buffers`` dropped 57,874 cells, exactly the buffers and delay
+cells of the flat netlist, and sign-off's size check counted 51,277 cells with
+7,710 registers, 1.7 times the estimate. The hierarchical count is
+reproduced by the command below, after which
+``build/size/reports/ihp-sg13g2/eolienne/base/synth_stat.txt`` lists each
+module's own cells.
+
+::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk \
+        WORK_HOME=$PWD/build/size SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+        $PWD/build/size/results/ihp-sg13g2/eolienne/base/1_2_yosys.v
+
 8.3 Macros
 ----------
 

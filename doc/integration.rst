@@ -1,0 +1,357 @@
+.. ============================================================================
+.. integration.rst  Pads, clocks, supplies and test modes for chip integration
+.. ============================================================================
+
+=============================
+Eolienne-BB Integration Notes
+=============================
+
+1. Design
+=========
+
+Eolienne-BB is the tracking baseband of a triple-band GNSS integrity monitor,
+a full chip in IHP SG13G2. The die is 2,675 um square with a core of 1,915 um,
+and it carries 56 pads, twelve SRAMs of the kit and one flat core clocked at
+140 MHz. Samples of L1, L2 and L5 enter on the front end's forwarded clock, a
+host reaches every memory and register over SPI, and an IEEE 1149.1 TAP runs
+memory BIST. Function, registers and port timing are specified in the
+interface specification (``doc/interface.rst``), and floorplan and clocking in
+the plan (``doc/plan.rst``).
+
+Every figure below names the run that gave it. Run C is ``make signoff`` on a
+clean checkout of commit cb85078. Run D is a checkout of commit dfdf833,
+resumed at the ECO from the route of run C. Both runs are listed in
+``runs/runs.rst``. The pad ring and the scan chains are the same in the final
+databases of both runs.
+
+2. Pads
+=======
+
+The pads are listed in the table below in the order in which they are placed,
+north and south from west to east, east and west from south to north. Each
+pad cell is 80 um wide and 180 um deep. Its bond pad (``bondpad_70x70``, 70 um
+square on TopMetal2) sits outside it, and the bond-pad centres are given from
+the lower-left corner of the die. The bond-pad pitch is 141 um on the west
+edge, 162 um on the north, 151 um on the east and 117 um on the south. The
+cells and centres were read from the final database of run D.
+
+=====  ===  ===========  ======================  =======  =======  ==================================
+Edge   No.  Pad          Cell                    x (um)   y (um)   Function
+=====  ===  ===========  ======================  =======  =======  ==================================
+West   1    IOVSS        sg13g2_IOPadIOVss         105.0    421.0  I/O ground
+West   2    fe_l5_i[0]   sg13g2_IOPadIn            105.0    562.0  L5 I sample, magnitude
+West   3    fe_l5_i[1]   sg13g2_IOPadIn            105.0    703.0  L5 I sample, sign
+West   4    fe_l5_q[0]   sg13g2_IOPadIn            105.0    844.0  L5 Q sample, magnitude
+West   5    fe_l5_q[1]   sg13g2_IOPadIn            105.0    985.0  L5 Q sample, sign
+West   6    VDD          sg13g2_IOPadVdd           105.0   1126.0  core supply
+West   7    fe_clk       sg13g2_IOPadIn            105.0   1267.0  sample clock
+West   8    VSS          sg13g2_IOPadVss           105.0   1408.0  core ground
+West   9    fe_l2_i[0]   sg13g2_IOPadIn            105.0   1549.0  L2 I sample, magnitude
+West   10   fe_l2_i[1]   sg13g2_IOPadIn            105.0   1690.0  L2 I sample, sign
+West   11   fe_l2_q[0]   sg13g2_IOPadIn            105.0   1831.0  L2 Q sample, magnitude
+West   12   fe_l2_q[1]   sg13g2_IOPadIn            105.0   1972.0  L2 Q sample, sign
+West   13   fe_l1_i[0]   sg13g2_IOPadIn            105.0   2113.0  L1 I sample, magnitude
+West   14   IOVDD        sg13g2_IOPadIOVdd         105.0   2254.0  I/O supply
+North  1    fe_l1_i[1]   sg13g2_IOPadIn            442.0   2570.0  L1 I sample, sign
+North  2    fe_l1_q[0]   sg13g2_IOPadIn            604.0   2570.0  L1 Q sample, magnitude
+North  3    fe_l1_q[1]   sg13g2_IOPadIn            766.0   2570.0  L1 Q sample, sign
+North  4    IOVDD        sg13g2_IOPadIOVdd         928.0   2570.0  I/O supply
+North  5    VDD          sg13g2_IOPadVdd          1090.0   2570.0  core supply
+North  6    VSS          sg13g2_IOPadVss          1252.0   2570.0  core ground
+North  7    IOVSS        sg13g2_IOPadIOVss        1414.0   2570.0  I/O ground
+North  8    IOVDD        sg13g2_IOPadIOVdd        1576.0   2570.0  I/O supply
+North  9    VDD          sg13g2_IOPadVdd          1738.0   2570.0  core supply
+North  10   VSS          sg13g2_IOPadVss          1900.0   2570.0  core ground
+North  11   IOVSS        sg13g2_IOPadIOVss        2062.0   2570.0  I/O ground
+North  12   clk          sg13g2_IOPadIn           2224.0   2570.0  core clock
+East   1    IOVSS        sg13g2_IOPadIOVss        2570.0    431.0  I/O ground
+East   2    spi_cs_n     sg13g2_IOPadIn           2570.0    582.0  SPI chip select, active low
+East   3    spi_sclk     sg13g2_IOPadIn           2570.0    733.0  SPI clock
+East   4    spi_mosi     sg13g2_IOPadIn           2570.0    884.0  SPI data in
+East   5    spi_miso     sg13g2_IOPadTriOut16mA   2570.0   1035.0  SPI data out, tri-state
+East   6    IOVDD        sg13g2_IOPadIOVdd        2570.0   1186.0  I/O supply
+East   7    VSS          sg13g2_IOPadVss          2570.0   1337.0  core ground
+East   8    VDD          sg13g2_IOPadVdd          2570.0   1488.0  core supply
+East   9    IOVSS        sg13g2_IOPadIOVss        2570.0   1639.0  I/O ground
+East   10   pps_in       sg13g2_IOPadIn           2570.0   1790.0  one pulse per second
+East   11   irq          sg13g2_IOPadOut16mA      2570.0   1941.0  host interrupt, active high
+East   12   rst_n        sg13g2_IOPadIn           2570.0   2092.0  chip reset, active low
+East   13   IOVDD        sg13g2_IOPadIOVdd        2570.0   2243.0  I/O supply
+South  1    IOVSS        sg13g2_IOPadIOVss         397.0    105.0  I/O ground
+South  2    tck          sg13g2_IOPadIn            514.0    105.0  TAP clock
+South  3    tms          sg13g2_IOPadIn            631.0    105.0  TAP mode select
+South  4    tdi          sg13g2_IOPadIn            748.0    105.0  TAP data in
+South  5    tdo          sg13g2_IOPadTriOut16mA    865.0    105.0  TAP data out, tri-state
+South  6    trst_n       sg13g2_IOPadIn            982.0    105.0  TAP reset, active low
+South  7    VDD          sg13g2_IOPadVdd          1099.0    105.0  core supply
+South  8    VSS          sg13g2_IOPadVss          1216.0    105.0  core ground
+South  9    scan_en      sg13g2_IOPadIn           1333.0    105.0  scan shift enable
+South  10   test_mode    sg13g2_IOPadIn           1450.0    105.0  test mode
+South  11   scan_in[0]   sg13g2_IOPadIn           1567.0    105.0  scan chain 0 in
+South  12   scan_in[1]   sg13g2_IOPadIn           1684.0    105.0  scan chain 1 in
+South  13   VDD          sg13g2_IOPadVdd          1801.0    105.0  core supply
+South  14   VSS          sg13g2_IOPadVss          1918.0    105.0  core ground
+South  15   scan_out[0]  sg13g2_IOPadOut16mA      2035.0    105.0  scan chain 0 out
+South  16   scan_out[1]  sg13g2_IOPadOut16mA      2152.0    105.0  scan chain 1 out
+South  17   IOVDD        sg13g2_IOPadIOVdd        2269.0    105.0  I/O supply
+=====  ===  ===========  ======================  =======  =======  ==================================
+
+In functional use ``test_mode``, ``scan_en`` and both ``scan_in`` pads must be
+held low. ``tdo`` is driven only in Shift-IR and Shift-DR, and ``spi_miso``
+only while ``spi_cs_n`` is low.
+
+3. Board Conditions
+===================
+
+The chip is timed with the board conditions listed in the table below. The
+port budgets against these conditions are given in the interface
+specification, section 1.
+
+=====================  ==========================================================
+Condition              Value
+=====================  ==========================================================
+output load            8 pF on every output pad
+input drive            every input driven as by an ``sg13g2_buf_4``
+core supply (VDD)      1.2 V nominal, timed from 1.08 V at 125 C to 1.32 V at -40 C
+I/O supply (IOVDD)     3.3 V nominal, timed from 3.0 V to 3.6 V
+=====================  ==========================================================
+
+The tri-state pads are characterised up to 10 pF, so the package may add at
+most 1.75 pF on ``tdo`` and ``spi_miso`` to the 8 pF of the board and the
+pad's own 0.25 pF.
+
+4. Clocks
+=========
+
+The chip has three clocks, listed in the table below. They are asynchronous to
+each other and need no phase relation. Every signal that crosses between them
+passes a two-stage synchronizer or, for the sample buffers, the two-port SRAM
+itself, as listed in the plan, section 7.1. The constraints bound each
+crossing path by one core period and do not check its hold.
+
+=======  ================  ===========================  ===================  ================
+Clock    Pad               Source                       Period               Modes
+=======  ================  ===========================  ===================  ================
+core     clk (north 12)    board, at the die's          7.142 ns (140 MHz)   functional, BIST
+                           northeast corner
+core     clk (north 12)    tester                       50 ns (20 MHz)       scan shift
+sample   fe_clk (west 7)   front end, forwarded with    28.571 ns (35 MHz)   functional, BIST
+                           the samples
+tck      tck (south 2)     tester or host JTAG          100 ns (10 MHz)      functional, BIST
+=======  ================  ===========================  ===================  ================
+
+The core clock pad keeps its place from the previous part's pinout. In scan
+shift the sample-domain registers take the core clock through a clock mux, so
+``fe_clk`` is not used and is held low. Sample data must be valid 12 ns after
+the rising edge of ``fe_clk`` at the latest and held 0 ns after it.
+``spi_miso`` and ``irq`` leave their pads at most 12 ns after the rising edge
+of ``clk`` at its pad.
+
+5. Resets
+=========
+
+The resets are listed in the table below, with each one's minimum length as
+the interface specification, section 8, gives it. Each domain releases the
+chip reset through its own two-stage synchronizer, so the release takes
+effect only while its clock runs.
+
+================  ==================================  =======================================
+Reset             Source                              Minimum length
+================  ==================================  =======================================
+chip              ``rst_n`` low                       2 ``fe_clk`` periods plus 2 core
+                                                      periods (72 ns)
+sample alone      CONTROL.sample_reset                held until STATUS.sample_in_reset is 1
+processor alone   CONTROL.cpu_reset                   one register write
+TAP               ``trst_n`` low, or five TCK cycles  ``trst_n`` low 10 ns, rising with TMS
+                  with TMS high                       high
+================  ==================================  =======================================
+
+The chip reset clears the core and sample domains but not the TAP. A power-up
+sequence therefore runs as follows:
+
+1. With ``clk`` and ``fe_clk`` running, ``rst_n`` is held low for at least
+   72 ns, and ``trst_n`` low for at least 10 ns with TMS high.
+2. ``rst_n`` and ``trst_n`` are released. ``spi_cs_n`` stays high for 4 core
+   periods (28.6 ns) after ``rst_n`` rises.
+3. CONTROL.cpu_reset is 1 after the chip reset, so the host loads the
+   instruction memory over SPI and then clears that bit.
+4. The host or the loop code loads the channels, sets CHANNEL_ENABLE and then
+   CONTROL.engine_run.
+
+A sample-alone reset stops the engine at the end of the current block and
+restarts the sample side at half A of the buffers.
+
+6. Supplies and Power
+=====================
+
+Six VDD and six VSS pads feed the core ring on TopMetal1 and TopMetal2, and six
+IOVDD and six IOVSS pads feed the pad ring. Peak power is 66.42 mW at the
+typical corner (1.2 V, 25 C) with the activity of the testbench's workload
+run, 24 channels on three bands and the loop code running (run C). Run D gave
+66.44 mW.
+
+**Pending:** the 66.42 mW and the currents below are those of the workload's
+default sample pattern. The other two sample patterns have not been compared
+yet, and a higher figure from them replaces these.
+
+The power of run C splits as listed in the table below.
+
+==================  ===========
+Group               Power (mW)
+==================  ===========
+clock network            32.48
+sequential               31.02
+combinational             1.59
+SRAMs                     0.86
+pads                      0.47
+total                    66.42
+==================  ===========
+
+The current that each core supply pad carries is listed in the table below.
+It was taken from the static IR analysis of run C, which feeds each net at
+the ring beside its six pads, as the current into the grid at each feed. The
+last column is scaled by 1.25, the margin at which the grid is judged (plan,
+section 9). The 54.95 mA per net is the core's 65.94 mW at 1.2 V, and the
+pads' own 0.47 mW is not in it.
+
+==============  ======  ==========================  ====================  ====================
+Pad             Edge    Feed centre x, y (um)        Current (mA)          At 1.25 times (mA)
+==============  ======  ==========================  ====================  ====================
+u_pad_vdd_w0    West    340.2, 1126.0                             11.97                 14.96
+u_pad_vdd_n0    North   1090.0, 2334.5                             9.31                 11.64
+u_pad_vdd_n1    North   1738.0, 2334.5                             7.53                  9.41
+u_pad_vdd_e0    East    2334.9, 1488.0                             9.48                 11.85
+u_pad_vdd_s0    South   1099.0, 341.8                              8.59                 10.74
+u_pad_vdd_s1    South   1801.0, 341.8                              8.08                 10.10
+VDD total                                                         54.95                 68.69
+u_pad_vss_w0    West    365.2, 1408.0                             15.21                 19.01
+u_pad_vss_n0    North   1252.0, 2309.5                             7.12                  8.90
+u_pad_vss_n1    North   1900.0, 2309.5                             5.28                  6.60
+u_pad_vss_e0    East    2309.9, 1337.0                            13.13                 16.41
+u_pad_vss_s0    South   1216.0, 366.8                              8.46                 10.58
+u_pad_vss_s1    South   1918.0, 366.8                              5.77                  7.21
+VSS total                                                         54.95                 68.69
+==============  ======  ==========================  ====================  ====================
+
+The worst static IR drop of run C was 3.27 mV (0.27%) on VDD and 2.63 mV
+(0.22%) on VSS. The I/O supply pads were not analysed, and their current
+depends on the board's switching of the 8 pF loads.
+
+7. Test Modes
+=============
+
+7.1 Mode pins
+-------------
+
+The three modes and the levels that the tester holds are listed in the table
+below. Each mode has its own constraints file in ``constraints/``.
+
+===========  ===========  =========  =============  ==========================================
+Mode         test_mode    scan_en    clk            Other pins
+===========  ===========  =========  =============  ==========================================
+functional   0            0          140 MHz        ``scan_in`` low
+scan shift   1            1          20 MHz         ``rst_n`` high, ``fe_clk`` and samples low
+memory BIST  0            0          140 MHz        started and read through the TAP
+===========  ===========  =========  =============  ==========================================
+
+In scan shift the reset synchronizers are bypassed, so ``rst_n`` drives the
+registers' resets directly, and the clock gates are enabled. The shift
+simulation holds ``trst_n``, ``tck`` and ``fe_clk`` low.
+
+7.2 Scan chains
+---------------
+
+The two chains are listed in the table below. Their lengths were traced from
+the scan input pad to the scan output pad in the final database of run D.
+Together the chains hold 7,636 registers (``sg13g2_sdfrbpq``), and the 74
+registers of the TAP are on neither. The order follows the placement, so test
+patterns must be built from the final netlist (``eolienne.v`` of the views).
+
+=======  ============  =============  ========  ==========================
+Chain    Input         Output         Length    Load at 20 MHz
+=======  ============  =============  ========  ==========================
+0        scan_in[0]    scan_out[0]       3,818  190.9 us
+1        scan_in[1]    scan_out[1]       3,818  190.9 us
+=======  ============  =============  ========  ==========================
+
+The scan inputs are constrained with 10 ns of input delay and the scan
+outputs with 10 ns of output delay, both against ``clk``. The shift simulation
+of the final netlist in run C passed through both chains.
+
+7.3 Memory BIST
+---------------
+
+Memory BIST runs March C- on all twelve SRAMs, one at a time at 140 MHz on
+``clk``, in the order given in the interface specification, section 7. It
+starts when MBIST (opcode 1000) becomes the current instruction at Update-IR.
+Its result register of 8 bits is read through Capture-DR and Shift-DR, and the
+same status is readable over SPI in BIST_RESULT. The bits are listed in the
+table below.
+
+=======  ==========================================
+Bit      Content
+=======  ==========================================
+0        done
+1        fail
+5:2      index of the first failing SRAM
+6        busy
+7        constant 1
+=======  ==========================================
+
+March C- makes 10 accesses to each of the 256 words of an SRAM, so a run
+needs at least 30,720 core cycles (219 us) for the twelve SRAMs. In the BIST
+simulation of the final netlist in run C the register read busy at 7.3 us and
+done without failure at 227.8 us, and the same run with a fault placed in
+``u_acc1`` reported SRAM 5. Loading another instruction, Test-Logic-Reset or a
+chip reset aborts a run.
+
+7.4 Identification
+------------------
+
+The instruction register is 4 bits long and IDCODE is selected after
+Test-Logic-Reset. The IDCODE value is 0x1E01_B001 (version 1, part number
+0xE01B). Its manufacturer field (bits 11 to 1) is 0 and must be assigned at
+integration. There is no boundary-scan register.
+
+8. Hand-off Views
+=================
+
+``make views`` writes the views of the final layout into
+``build/eolienne/views``, and ``make finish`` writes the layout itself. The
+files are listed in the table below.
+
+==============================  ================================================
+File                            Content
+==============================  ================================================
+``6_final.gds``                 layout with seal ring and fill, in
+                                ``build/eolienne``
+``eolienne.lef``                abstract, pins on the TopMetal2 bond pads
+``eolienne.v``                  netlist
+``eolienne_power.v``            netlist with supply pins
+``eolienne.sdc``                functional constraints as the layout was timed
+``eolienne.spef``               parasitics extracted with the kit's OpenRCX
+                                rules
+``eolienne_slow.lib``           timing model, slow corner
+``eolienne_typ.lib``            timing model, typical corner
+``eolienne_fast.lib``           timing model, fast corner
+==============================  ================================================
+
+The corners of the timing models are listed in the table below. Each model is
+written in a session of its own with propagated clocks, the one SPEF and ideal
+input transitions, so that the board's drive is not counted into its arcs.
+The kit's rules hold a single nominal extraction, which serves every corner.
+
+========  ====================  =====================  ========================
+Corner    Standard cells        I/O pads               SRAMs
+========  ====================  =====================  ========================
+slow      1.08 V, 125 C         1.08 V, 3.0 V, 125 C   1.08 V, 125 C
+typical   1.2 V, 25 C           1.2 V, 3.3 V, 25 C     1.2 V, 25 C
+fast      1.32 V, -40 C         1.32 V, 3.6 V, -40 C   1.32 V, -55 C
+========  ====================  =====================  ========================
+
+9. Sign-off Status
+==================
+
+**The design is not signed off.** The sign-off figures of the final database
+and the open items stand in the README's table of targets and results and in
+``signoff/pending``.
