@@ -203,6 +203,7 @@ module eolienne_tb;
   `include "tb_samples.svh"
   `include "tb_tap.svh"
   `include "tb_channels.svh"
+  `include "tb_codes.svh"
   `include "tb_chip.svh"
 
   `include "run_workload.svh"

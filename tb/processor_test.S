@@ -4,8 +4,9 @@
 
 # Results go to data memory from 0x1000_0000, trap causes from 0x1000_0100,
 # and 0x600D goes to SCRATCH at the end. The trap handler sits at mtvec
-# (0x10) and steps mepc over the trapping instruction. The mcycle carry
-# cases check themselves, and a miss writes 0x0BAD to SCRATCH and stops.
+# (0x10) and steps mepc over the trapping instruction. The mcycle and
+# minstret carry cases check themselves, and a miss writes 0x0BAD to SCRATCH
+# and stops.
   .text
   .globl _start
 _start:
@@ -202,6 +203,53 @@ main:
   li    a1, 0
   jal   ra, cycle_carry
 
+  # minstret across four instructions, then its carry into minstreth
+  csrr  t0, minstret
+  nop
+  lw    t1, 0(s0)
+  add   t1, t1, t1
+  nop
+  csrr  t2, minstret
+  sub   t2, t2, t0
+  sw    t2, 220(s0)
+  addi  s2, s0, 240
+  li    a0, 0x34FF00FF
+  li    a1, 0x34FF0100
+  jal   ra, instret_carry
+  li    a0, -1
+  li    a1, 0
+  jal   ra, instret_carry
+
+  # Every Booth digit in every row
+  # A nibble repeated over the multiplier gives each even row one digit and
+  # each odd row another, so the sixteen nibbles reach all eight digits in
+  # all rows. Results go from 0x1000_0200, eight words a nibble.
+  li    s3, 0x11111111
+  li    s4, 0xC6A4A793
+  li    s5, 0x11111110
+  addi  s6, s0, 0x200
+  li    s7, 0
+booth_digits:
+  mul   t2, s4, s7
+  sw    t2, 0(s6)
+  mulh  t2, s4, s7
+  sw    t2, 4(s6)
+  mulhsu t2, s4, s7
+  sw    t2, 8(s6)
+  mulhu t2, s4, s7
+  sw    t2, 12(s6)
+  mul   t2, s7, s4
+  sw    t2, 16(s6)
+  mulh  t2, s7, s4
+  sw    t2, 20(s6)
+  mulhsu t2, s7, s4
+  sw    t2, 24(s6)
+  mulhu t2, s7, s4
+  sw    t2, 28(s6)
+  addi  s6, s6, 32
+  add   s7, s7, s3
+  bne   s7, s5, booth_digits
+
   lui   t0, 0x40000
   li    t1, 0x600D
   sw    t1, 60(t0)
@@ -237,3 +285,31 @@ carry_missed:
   sw    t1, 60(t0)
 3:
   j     3b
+
+# The same for minstret and minstreth. A high half that moves between two
+# reads on every try is recorded as read, so the check fails instead of
+# hanging.
+instret_carry:
+  csrw  minstreth, a0
+  li    t0, -64
+  csrw  minstret, t0
+  li    t0, 40
+1:
+  addi  t0, t0, -1
+  bnez  t0, 1b
+  li    t4, 4
+2:
+  csrr  t1, minstreth
+  csrr  t2, minstret
+  csrr  t3, minstreth
+  beq   t1, t3, 3f
+  addi  t4, t4, -1
+  bnez  t4, 2b
+3:
+  sw    t1, 0(s2)
+  sw    t2, 4(s2)
+  addi  s2, s2, 8
+  bne   t1, a1, carry_missed
+  li    t0, 512
+  bgeu  t2, t0, carry_missed
+  ret

@@ -1,5 +1,5 @@
 // ============================================================================
-// run_context.svh  Owned-field rule, enable timing and first-dump overwrite
+// run_context.svh  Owned fields, enable timing, first dump, code generator
 // ============================================================================
 
   // A write to an engine-owned half must be dropped and flagged.
@@ -153,4 +153,10 @@
     wait (!fe_active);
     wait_register(REG_STATUS, ENGINE_BUSY, 32'h0, 20, "context: engine idle");
     compare_case(name, 3);
+
+    // ------------------------------------------------------------------------
+    // Code generator state across epochs and restarts, after a chip reset
+    // ------------------------------------------------------------------------
+
+    check_code_generator();
   endtask

@@ -2,6 +2,11 @@
 // run_jtag.svh  TAP instructions and memory BIST under traffic
 // ============================================================================
 
+  // March C- makes ten accesses to each of 256 words in each of the twelve
+  // SRAMs, one a core cycle. A run may take 5% longer for its handshakes,
+  // the quiet cycles around each BIST_EN change and the TAP's polling.
+  localparam int MARCH_CYCLES = 12 * 10 * 256;
+
   // A word after March C- holds a background, never the pattern before it.
   task automatic expect_background(input logic [15:0] address, input logic [15:0] tag, input string what);
     logic [31:0] value;
@@ -25,6 +30,8 @@
     bit          busy_seen;
     bit          done;
     logic [15:0] addresses[$];
+    realtime     start_time;
+    int          run_cycles;
 
     start_watchdog(8000.0);
     power_up();
@@ -83,6 +90,7 @@
     fe_wait_index(2 * SAMPLES_PER_BLOCK);
 
     tap_load_instruction(IR_MBIST);
+    start_time  = $realtime;
     active_seen = 1'b0;
     busy_seen   = 1'b0;
     done        = 1'b0;
@@ -113,6 +121,8 @@
           if (result[7] !== 1'b1)
             fail($sformatf("MBIST register bit 7 is 0 (0x%02h)", result));
           done = result[0];
+          if (done)
+            run_cycles = int'(($realtime - start_time) / period_ns);
         end
       end
     join
@@ -126,6 +136,10 @@
       fail("STATUS.bist_active never seen during BIST");
     if (!busy_seen)
       fail("BIST_RESULT.busy never seen during BIST");
+    $display("jtag: BIST run done %0d core cycles after Update-IR", run_cycles);
+    if (run_cycles < MARCH_CYCLES || run_cycles > MARCH_CYCLES + MARCH_CYCLES / 20)
+      fail($sformatf("BIST run took %0d core cycles, expected %0d to %0d", run_cycles, MARCH_CYCLES,
+                     MARCH_CYCLES + MARCH_CYCLES / 20));
     reg_read(REG_BIST_RESULT, value);
     bist_expect_pass(value, "BIST_RESULT after the run");
     expect_register(REG_STATUS, BIST_ACTIVE, 32'h0, "STATUS.bist_active after the run");

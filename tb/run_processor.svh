@@ -2,13 +2,17 @@
 // run_processor.svh  RV32IM self-check program and its results
 // ============================================================================
 
-  localparam int PROCESSOR_TEST_WORDS = 256;
+  localparam int PROCESSOR_TEST_WORDS = 1024;
+  localparam int BOOTH_FIRST_WORD     = 128;
+  localparam int BOOTH_WORDS          = 128;
 
   logic [31:0] processor_test [0:PROCESSOR_TEST_WORDS-1];
 
-  // Results of tb/processor_test.S at data memory words 0 to 54 and 80 to 83 (mstatus in the trap handler), worked out
-  // from the RV32IM definitions. Word 41 (cycles between two mcycle reads)
-  // is checked for a range instead.
+  // Results of tb/processor_test.S at data memory words 0 to 55 and 80 to 83
+  // (mstatus in the trap handler), worked out from the RV32IM definitions.
+  // Word 41 (cycles between two mcycle reads) is checked for a range instead.
+  // Word 55 is the difference of two minstret reads four instructions apart,
+  // which counts the first read and those four.
   function automatic logic [31:0] processor_result(input int index);
     case (index)
       0:  return 32'h1111_1110;
@@ -64,11 +68,37 @@
       52: return 32'h8618_6186;
       53: return 32'h0000_0088;
       54: return 32'h0000_0080;
+      55: return 32'h0000_0005;
       80: return 32'h0000_0080;
       81: return 32'h0000_0080;
       82: return 32'h0000_0080;
       83: return 32'h0000_0000;
       default: return 32'h0;
+    endcase
+  endfunction
+
+  // Booth loop of tb/processor_test.S: for nibble n, mul, mulh, mulhsu and
+  // mulhu of 0xC6A4A793 by n repeated, then of n repeated by 0xC6A4A793.
+  function automatic logic [31:0] booth_result(input int index);
+    logic [31:0] pattern;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [63:0] signed_product;
+    logic [63:0] mixed_product;
+    logic [63:0] unsigned_product;
+
+    pattern = 32'h1111_1111 * 32'(index / 8);
+    first   = (index % 8 < 4) ? 32'hC6A4_A793 : pattern;
+    second  = (index % 8 < 4) ? pattern : 32'hC6A4_A793;
+
+    signed_product   = {{32{first[31]}}, first} * {{32{second[31]}}, second};
+    mixed_product    = {{32{first[31]}}, first} * {32'h0, second};
+    unsigned_product = {32'h0, first} * {32'h0, second};
+    case (index % 4)
+      0:       return signed_product[31:0];
+      1:       return signed_product[63:32];
+      2:       return mixed_product[63:32];
+      default: return unsigned_product[63:32];
     endcase
   endfunction
 
@@ -100,7 +130,7 @@
 
     spi_read(DMEM_BASE, 84, data);
     for (int i = 0; i < 84; i++) begin
-      if (i > 54 && i < 80)
+      if (i > 55 && i < 80)
         continue;
       if (i == 31)
         continue;
@@ -115,6 +145,13 @@
     end
     if (data[31][31:16] !== 16'h5678)
       fail($sformatf("processor test: halfword store gave 0x%08h", data[31]));
+
+    spi_read(DMEM_BASE + 16'(BOOTH_FIRST_WORD), BOOTH_WORDS, data);
+    for (int i = 0; i < BOOTH_WORDS; i++)
+      if (data[i] !== booth_result(i))
+        fail($sformatf("processor test: Booth word %0d (nibble %0h, %s) is 0x%08h, expected 0x%08h", i, i / 8,
+                       (i % 4 == 0) ? "mul" : (i % 4 == 1) ? "mulh" : (i % 4 == 2) ? "mulhsu" : "mulhu",
+                       data[i], booth_result(i)));
 
     // Trap causes of ecall, ebreak and an illegal instruction
     spi_read(DMEM_BASE + 16'h40, 3, data);
