@@ -360,7 +360,8 @@ are reached over the system bus, which stalls the processor until the access
 is granted.
 
 The processor implements the CSRs mstatus, mie, mip, mtvec (reset
-0x0000_0010), mepc, mcause, mscratch, mcycle and mcycleh. The machine external
+0x0000_0010), mepc, mcause, mscratch, mcycle, mcycleh, minstret and
+minstreth. The machine external
 interrupt is the swap interrupt of the interface specification, section 5.4.
 
 The loop code (``fw/``) runs at each swap. For every enabled channel it reads
