@@ -84,7 +84,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +pattern=words",
       "+test=correlation +case=corr_bands",
       "+test=correlation +case=review_cases",
       "+test=spi",

@@ -131,8 +131,14 @@ reason = "the board load of the specification exceeds the output pads' Liberty c
 # Each supply pad feeds the core ring in front of its centre; the short path
 # through the pad ring's own rails is taken as ideal. The points follow the
 # pad order and die size of flow/settings.tcl.
+# Power is taken over the tracking window of the workload run, from the
+# first blocks after the samples start to the run's end. The 2 ms before it
+# only load contexts and code, and averaged in they took the peak from
+# 100.4 to 66.8 mW.
 [power]
 mode = "func"
+from_ns = 2080000
+to_ns = 2580000
 sources.VDD = [
     ["TopMetal1", 2334.88, 1488.0],
     ["TopMetal2", 1090.0, 2334.46],
