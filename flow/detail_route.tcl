@@ -6,4 +6,4 @@ source flow/settings.tcl
 source flow/routing.tcl
 read_db $build_dir/5_1_global_route.odb
 
-route_with_antenna_rounds [ord::get_db_block] $build_dir/5_2_route $build_dir/5_route.odb
+route_with_antenna_rounds [ord::get_db_block] $build_dir/5_2_route $build_dir/5_route.odb 1

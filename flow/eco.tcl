@@ -83,6 +83,36 @@ dict for {name pins} $after {
 }
 puts "nets touched by the repairs: $touched"
 
+# Signal nets that the detailed router or the diode rounds put on TopMetal1
+# are routed again under Metal5, since TopMetal1 carries only supplies and
+# the clock trunk.
+set lifted 0
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || $wire eq "NULL"} {
+        continue
+    }
+    set on_top 0
+    $paths begin $wire
+    while {!$on_top && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
+                set on_top 1
+                break
+            }
+        }
+    }
+    if {$on_top} {
+        odb::dbWire_destroy $wire
+        incr lifted
+    }
+}
+puts "signal nets taken off TopMetal1: $lifted"
+
 # Guides for the touched nets come from a whole global route, because setup
 # repair inside incremental routing had stopped the router (GRT-0228).
 route_globally $block ${prefix}_congestion.rpt

@@ -49,8 +49,12 @@ proc draw_trunk_guides {block} {
 }
 
 # The detailed router leaves a net's guides where it cannot mend a spacing
-# fault, and signal nets then reached TopMetal1. TopMetal1 is therefore
-# blocked over the whole die but for the trunk's lane while routing.
+# fault, and signal nets then reached TopMetal1. For the first route,
+# TopMetal1 is therefore blocked over the whole die but for the trunk's lane.
+# The incremental routes of the diode rounds and the ECO are left without the
+# blockage, because there the router's repairs ran nets that cross the data
+# and instruction memory shelves across their Metal5 straps instead, and
+# hundreds of shorts stayed.
 proc block_top_metal {block lane} {
     set layer [[[ord::get_db] getTech] findLayer TopMetal1]
     set die [$block getDieArea]
@@ -125,9 +129,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The rounds run in a session of their own on the saved route, because the diode
 # step once aborted the whole stage after a 30-minute route. If they fail,
 # the route without them is kept and its antenna report stands.
-proc route_in_detail {block prefix} {
+proc route_in_detail {block prefix {block_top 0}} {
     set lane [draw_trunk_guides $block]
-    set blockages [block_top_metal $block $lane]
+    set blockages [expr {$block_top ? [block_top_metal $block $lane] : {}}]
     set_routing_layers -signal [lindex $::signal_layers 0]-TopMetal1
     detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 30 -verbose 1
     foreach blockage $blockages {
@@ -135,8 +139,8 @@ proc route_in_detail {block prefix} {
     }
 }
 
-proc route_with_antenna_rounds {block prefix output} {
-    route_in_detail $block $prefix
+proc route_with_antenna_rounds {block prefix output {block_top 0}} {
+    route_in_detail $block $prefix $block_top
     write_stage ${prefix}_routed.odb
 
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
