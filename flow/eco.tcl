@@ -7,8 +7,9 @@ source flow/routing.tcl
 source flow/scenes.tcl
 set ::clock_tree_built 1
 
-# Two rounds, because the first round's repairs are timed without wires on
-# the nets they change, which read 0.4 ns better than once routed.
+# Three rounds, because each round's repairs are timed without wires on the
+# nets they change, which read 0.4 ns better than once routed in the first
+# round and left 0.02 ns of the 0.1 ns margin after the second.
 set round  $::env(ECO_ROUND)
 set input  [expr {$round == 1 ? "$build_dir/5_route" : "$build_dir/5_eco_[expr {$round - 1}]"}]
 set prefix $build_dir/5_eco_$round
@@ -65,7 +66,18 @@ foreach mode {func shift} {
     set_max_transition $max_transition [current_design]
 }
 
+# The test mode pad drives every clock and reset mux, and the repairs skip
+# a net that case analysis holds constant, so its pad output had a 1.27 ns
+# edge. The case is lifted for the electrical repair only.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach mode {func shift} {
+    set_mode $mode
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+}
 repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
