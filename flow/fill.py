@@ -23,6 +23,10 @@ def um(value):
     return int(round(value / dbu))
 
 
+def snap(value):
+    return grid * round(value / grid)
+
+
 def log(message):
     print(f"[INFO FILL] {time.time() - start:5.0f} s  {message}")
 
@@ -150,34 +154,35 @@ scratch = layout.create_cell("FILL_SCRATCH")
 placed = []
 
 
-def place(region, cell, size, pitch, origin, margin):
+def place(region, cell, size, pitch, origins, margin):
     """Fill one pattern into the scratch cell and count the blocks.
 
-    Without an origin, each polygon gets the offset that fits it best.
+    Each origin starts a lattice of its own on what the earlier ones left.
     """
     scratch.clear_insts()
-    rest = pya.Region()
-    untouched = pya.Region()
-    if origin is not None:
-        origin = pya.Point(um(origin[0]), um(origin[1]))
-    scratch.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(size[0]), um(size[1])),
-                        pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1])), origin,
-                        rest, pya.Vector(um(margin), um(margin)), untouched)
+    box = pya.Box(0, 0, um(size[0]), um(size[1]))
+    steps = (pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1])))
+    for x, y in origins:
+        rest = pya.Region()
+        untouched = pya.Region()
+        scratch.fill_region(region, cell.cell_index(), box, *steps, pya.Point(x, y),
+                            rest, pya.Vector(um(margin), um(margin)), untouched)
+        region = rest + untouched
     count = sum(inst.na * inst.nb if inst.is_regular_array() else 1
                 for inst in scratch.each_inst())
-    return rest + untouched, count
+    return region, count
+
+
+def lattices(piece, pitch, fractions):
+    """Pattern origins on the 5 nm grid, shifted from a corner of the piece."""
+    corner = piece.bbox().p1
+    return [(snap(corner.x + um(across * pitch[0])), snap(corner.y + um(up * pitch[1])))
+            for across, up in fractions]
 
 
 def commit():
-    """Keep the blocks of the scratch cell, snapped to the 5 nm grid.
-
-    The snap moves a block by 2 nm at most, against 30 nm of spare spacing.
-    """
-    for inst in scratch.each_inst():
-        array = inst.cell_inst
-        shift = array.trans.disp
-        array.trans = pya.Trans(round(shift.x / grid) * grid, round(shift.y / grid) * grid)
-        placed.append(array)
+    """Keep the blocks of the scratch cell."""
+    placed.extend(inst.cell_inst for inst in scratch.each_inst())
     scratch.clear_insts()
 
 
@@ -209,7 +214,7 @@ for layer, datatype, space in [
 
 tile = fill_cell("FILL_ACTIV_GATPOLY", [((1, 22), (0.0, 0.0, 2.4, 4.1)),
                                         ((5, 22), (2.9, 0.0, 4.5, 4.1))])
-place(fill_area - feol_keepout, tile, (4.5, 4.1), (5.0, 5.0), (0.0, 0.0), 1.0)
+place(fill_area - feol_keepout, tile, (4.5, 4.1), (5.0, 5.0), [(0, 0)], 1.0)
 commit()
 log(f"Activ fill {fill_area_of(1) / 1e6:.3f} mm2, GatPoly fill {fill_area_of(5) / 1e6:.3f} mm2")
 
@@ -217,7 +222,7 @@ log(f"Activ fill {fill_area_of(1) / 1e6:.3f} mm2, GatPoly fill {fill_area_of(5) 
 # Metal1 to Metal5
 # ----------------------------------------------------------------------------
 
-# MFil.b and MFil.c ask for 0.42 um, and 0.45 leaves room for the grid snap.
+# MFil.b and MFil.c ask for 0.42 um, and 0.45 keeps a 30 nm margin on both.
 metal_space = 0.45
 no_metal_fill = drawn(160, 0) + drawn(26, 0).sized(um(1.0))
 
@@ -244,9 +249,17 @@ metal_layers = {
     50: ("vertical", 0.44),
     67: ("horizontal", 0.48),
 }
-row_pattern = ((2.0, 2.4), (2.6, 3.78), (0.0, float(row_y) + 0.69))
+row_pattern = ((2.0, 2.4), (2.6, 3.78), [(0, snap(um(float(row_y) + 0.69)))])
 bar = (1.0, 3.0)  # across and along the wires
 square = (1.0, 1.0)
+
+# Each pass lays fixed lattices, shifted from a corner of the tile by these
+# fractions of the pitch, and each lattice fills only what the earlier ones
+# left at the fill spacing. Without an origin, fill_region laid several
+# lattices into one polygon with nothing between them, which broke MFil.b
+# and TM2Fil.b.
+shifts = [(0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5),
+          (0.25, 0.25), (0.75, 0.75), (0.25, 0.75), (0.75, 0.25)]
 
 for layer, (direction, target) in metal_layers.items():
     region = metal_region(layer, metal_space)
@@ -287,8 +300,9 @@ for layer, (direction, target) in metal_layers.items():
                     break
             while True:
                 size = block_sizes[choice]
-                rest, count = place(piece, blocks[choice], (size, size),
-                                    (block_pitch, block_pitch), None, metal_space)
+                pitch = (block_pitch, block_pitch)
+                rest, count = place(piece, blocks[choice], (size, size), pitch,
+                                    lattices(piece, pitch, shifts[:2]), metal_space)
                 reached = density + count * size * size / opening
                 if reached >= target or choice == len(block_sizes) - 1:
                     break
@@ -298,7 +312,8 @@ for layer, (direction, target) in metal_layers.items():
         for cell, size, pitch in gaps:
             if reached >= target:
                 break
-            rest, count = place(rest, cell, size, pitch, None, metal_space)
+            rest, count = place(rest, cell, size, pitch, lattices(piece, pitch, shifts),
+                                metal_space)
             commit()
             reached += count * size[0] * size[1] / opening
         total_metal += (reached - density) * opening
@@ -317,9 +332,10 @@ for layer in (126, 134):
     large = fill_cell(f"FILL_{layer}_LARGE", [((layer, 22), (0.0, 0.0, 5.0, 10.0))])
     small = fill_cell(f"FILL_{layer}_SMALL", [((layer, 22), (0.0, 0.0, 5.0, 5.0))])
     for piece in tiles(region).values():
-        rest, count = place(piece, large, (5.0, 10.0), (8.1, 13.1), None, top_space)
+        rest, count = place(piece, large, (5.0, 10.0), (8.1, 13.1),
+                            lattices(piece, (8.1, 13.1), shifts), top_space)
         commit()
-        place(rest, small, (5.0, 5.0), (8.1, 8.1), None, top_space)
+        place(rest, small, (5.0, 5.0), (8.1, 8.1), lattices(piece, (8.1, 8.1), shifts), top_space)
         commit()
     log(f"layer {layer} fill {fill_area_of(layer) / 1e6:.3f} mm2")
 
