@@ -185,57 +185,53 @@ restarts the sample side at half A of the buffers.
 =====================
 
 Six VDD and six VSS pads feed the core ring on TopMetal1 and TopMetal2, and six
-IOVDD and six IOVSS pads feed the pad ring. Peak power is 66.42 mW at the
-typical corner (1.2 V, 25 C) with the activity of the testbench's workload
-run, 24 channels on three bands and the loop code running (run C). Run D gave
-66.44 mW.
-
-**Pending:** the 66.42 mW and the currents below are those of the workload's
-default sample pattern. The other two sample patterns have not been compared
-yet, and a higher figure from them replaces these.
-
-The power of run C splits as listed in the table below.
+IOVDD and six IOVSS pads feed the pad ring. Peak power is 100.42 mW at the
+typical corner (1.2 V, 25 C), taken over the tracking window of the
+testbench's workload run with the words sample pattern, the highest of its
+three patterns: 24 channels on three bands with the loop code running. The
+figures come from run C's netlist and are recorded in ``runs/power_patterns.rst``.
+The power splits as listed in the table below.
 
 ==================  ===========
 Group               Power (mW)
 ==================  ===========
-clock network            32.48
-sequential               31.02
-combinational             1.59
-SRAMs                     0.86
-pads                      0.47
-total                    66.42
+clock network            43.64
+sequential               42.75
+combinational             8.69
+SRAMs                     3.07
+pads                      2.28
+total                   100.42
 ==================  ===========
 
 The current that each core supply pad carries is listed in the table below.
-It was taken from the static IR analysis of run C, which feeds each net at
-the ring beside its six pads, as the current into the grid at each feed. The
-last column is scaled by 1.25, the margin at which the grid is judged (plan,
-section 9). The 54.95 mA per net is the core's 65.94 mW at 1.2 V, and the
-pads' own 0.47 mW is not in it.
+It was taken from the static IR analysis of the same case, which feeds each
+net at the ring beside its six pads, as the current into the grid at each
+feed. The last column is scaled by 1.25, the margin at which the grid is
+judged (plan, section 9). The pads' own power is not in these currents.
 
 ==============  ======  ==========================  ====================  ====================
 Pad             Edge    Feed centre x, y (um)        Current (mA)          At 1.25 times (mA)
 ==============  ======  ==========================  ====================  ====================
-u_pad_vdd_w0    West    340.2, 1126.0                             11.97                 14.96
-u_pad_vdd_n0    North   1090.0, 2334.5                             9.31                 11.64
-u_pad_vdd_n1    North   1738.0, 2334.5                             7.53                  9.41
-u_pad_vdd_e0    East    2334.9, 1488.0                             9.48                 11.85
-u_pad_vdd_s0    South   1099.0, 341.8                              8.59                 10.74
-u_pad_vdd_s1    South   1801.0, 341.8                              8.08                 10.10
-VDD total                                                         54.95                 68.69
-u_pad_vss_w0    West    365.2, 1408.0                             15.21                 19.01
-u_pad_vss_n0    North   1252.0, 2309.5                             7.12                  8.90
-u_pad_vss_n1    North   1900.0, 2309.5                             5.28                  6.60
-u_pad_vss_e0    East    2309.9, 1337.0                            13.13                 16.41
-u_pad_vss_s0    South   1216.0, 366.8                              8.46                 10.58
-u_pad_vss_s1    South   1918.0, 366.8                              5.77                  7.21
-VSS total                                                         54.95                 68.69
+u_pad_vdd_w0    West    340.2, 1126.0                             19.20                 24.00
+u_pad_vdd_n0    North   1090.0, 2334.5                            15.60                 19.50
+u_pad_vdd_n1    North   1738.0, 2334.5                            10.99                 13.74
+u_pad_vdd_e0    East    2334.9, 1488.0                            12.68                 15.85
+u_pad_vdd_s0    South   1099.0, 341.8                             12.55                 15.69
+u_pad_vdd_s1    South   1801.0, 341.8                             10.76                 13.45
+VDD total                                                         81.79                102.24
+u_pad_vss_w0    West    365.2, 1408.0                             25.30                 31.63
+u_pad_vss_n0    North   1252.0, 2309.5                            11.88                 14.85
+u_pad_vss_n1    North   1900.0, 2309.5                             7.60                  9.50
+u_pad_vss_e0    East    2309.9, 1337.0                            17.05                 21.31
+u_pad_vss_s0    South   1216.0, 366.8                             12.31                 15.39
+u_pad_vss_s1    South   1918.0, 366.8                              7.64                  9.55
+VSS total                                                         81.79                102.24
 ==============  ======  ==========================  ====================  ====================
 
-The worst static IR drop of run C was 3.27 mV (0.27%) on VDD and 2.63 mV
-(0.22%) on VSS. The I/O supply pads were not analysed, and their current
-depends on the board's switching of the 8 pF loads.
+The worst static drop was 4.28 mV (0.357%) on VDD and 3.49 mV (0.291%) on
+VSS, and the worst supply current density 0.931 of the derated limit
+(``doc/power_grid.rst``). The I/O supply pads were not analysed, and their
+current depends on the board's switching of the 8 pF loads.
 
 7. Test Modes
 =============
@@ -300,9 +296,14 @@ Bit      Content
 
 March C- makes 10 accesses to each of the 256 words of an SRAM, so a run
 needs at least 30,720 core cycles (219 us) for the twelve SRAMs. In the BIST
-simulation of the final netlist in run C the register read busy at 7.3 us and
-done without failure at 227.8 us, and the same run with a fault placed in
-``u_acc1`` reported SRAM 5. Loading another instruction, Test-Logic-Reset or a
+simulation of run F's final netlist (``scripts/bist_netlist_sim.sh``, with
+``fe_clk`` running and host traffic over SPI) the run took 31,109 core
+cycles (222.2 us) from Update-IR, every SRAM took 1,280 writes and 1,280
+reads without error, and the register read done without failure at
+227.8 us. The same run with the project's faulty memory model in ``u_acc1``
+reported SRAM 5. A tester loads MBIST, waits at least 31,200 core cycles,
+and reads the result register through Capture-DR and Shift-DR, or polls it
+until ``done`` is set. Loading another instruction, Test-Logic-Reset or a
 chip reset aborts a run.
 
 7.4 Identification
@@ -352,6 +353,10 @@ fast      1.32 V, -40 C         1.32 V, 3.6 V, -40 C   1.32 V, -55 C
 9. Sign-off Status
 ==================
 
-**The design is not signed off.** The sign-off figures of the final database
-and the open items stand in the README's table of targets and results and in
-``signoff/pending``.
+**The design is not signed off.** In run F every timing check passes in
+every mode and corner, with DRC, LVS, IR drop and the grid. Two SRAM BIST
+address pins exceed their slew limit at the slow corner (``u_dmem0``
+``A_BIST_ADDR[3]`` 0.646 ns and ``u_imem3`` ``A_BIST_ADDR[5]`` 0.613 ns,
+against 0.595 ns), and one VSS Metal1 rail segment carries 1.056 times the
+derated current limit. The README's table of targets and results and
+``signoff/pending`` give the full state.

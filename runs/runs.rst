@@ -231,3 +231,59 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1,086,700
+   * - run D, checkout of dfdf833, two-round ECO on run C's route, whole sign-off
+     - sign-off
+     - -0.323
+     - -3.30
+     - 0.024
+     - 0
+     - 0
+     - -
+   * - run E, clean checkout of 47c41c4, tree and later at a2d41dc, estimates at sign-off capacitance (closure 5)
+     - placement
+     - 0.21
+     - 0.00
+     - -
+     - -
+     - -
+     - -
+   * - run E, tree
+     - clock tree
+     - 0.18
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run E, global route after repair
+     - global route
+     - -0.27
+     - -2.10
+     - -0.02
+     - 0
+     - -
+     - -
+   * - run E, first detailed route with TopMetal1 blocked
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - run F, run E's route, diode rounds without the blockage, extracted before the ECO
+     - detailed route
+     - -0.04
+     - -0.04
+     - -1.76
+     - 0
+     - 0
+     - -
+   * - run F, two ECO rounds and whole sign-off at a95126a (closure 5 and 8)
+     - sign-off
+     - 0.021
+     - 0.00
+     - 0.049
+     - 0
+     - 0
+     - 1,132,117

@@ -1,0 +1,383 @@
+.. ============================================================================
+.. closure.rst  Sign-off classes closed at their causes, run E
+.. ============================================================================
+
+=====================================
+Closure of the Sign-off Classes
+=====================================
+
+1. Estimates Against Extraction
+===============================
+
+Run C's ECO read -0.31 ns of setup where sign-off read -0.936 ns, and every
+stage before it had repaired against estimates that were better still. The
+table below times run D's databases in one session per corner, as sign-off
+does, with the functional constraints. The extracted rows use sign-off's
+capacitance (1.12 times nominal at slow, 0.88 at fast), and the estimated
+rows the platform's layer values scaled by the same factors.
+
+.. list-table:: Run D's databases, flow's estimates against extraction
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Setup, slow (ns)
+     - TNS, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - ``5_route.odb``
+     - extracted
+     - -1.092
+     - -104.21
+     - -0.051
+     - -0.038
+   * - ``5_route.odb``
+     - placement estimate
+     - -0.327
+     - -1.80
+     - 0.124
+     - 0.016
+   * - ``5_1_global_route.odb``
+     - global-route estimate
+     - -0.516
+     - -56.43
+     - -0.011
+     - -0.034
+   * - ``5_eco.odb``
+     - extracted, flow's ECO report
+     - -0.32
+     - -3.30
+     - -
+     - 0.02
+   * - ``6_final.odb``
+     - sign-off
+     - -0.323
+     - -3.30
+     - -
+     - 0.024
+
+At the ECO the flow and sign-off agree within 3 ps. Before it they did not.
+Over the 1,215 endpoints that both reports list, the placement estimate's
+median differs from extraction by 0.02 ns, but one endpoint in ten reads
+0.69 ns or more too good, and the global-route estimate is 0.24 ns too
+pessimistic at the median and still 1.0 ns too good at its worst. The
+total capacitance of the signal nets is 1.19 times the nominal estimate,
+so the scaling explains 0.12 of it. The rest sits on a few long nets with
+weak drivers:
+
+::
+
+    6  0.123  0.638  0.574  4.166 v place23100/X (sg13g2_buf_1)
+    2  0.190  2.403  2.140  6.306 ^ _127802_/Y (sg13g2_nor2_1)
+    2  0.181  1.694  2.043  8.349 v _127808_/Y (sg13g2_a21oi_1)
+    ...                           ^ u_core.u_ctx.u_macro/A_BM[60]  -1.092 slack
+    2  0.242  1.249  0.992  5.877 v place20568/X (sg13g2_buf_1)
+    ...                           v u_core.u_cpu.u_regfile.registers[26][12]/D  -0.485 slack
+
+A single-strength gate driving 0.19 pF of routed wire gives edges of 1.2 to
+2.4 ns, which the estimates had shown at a fraction of that. The cells'
+own limit of 2.5 ns never stopped them.
+
+Every stage now estimates at sign-off's capacitance of its corner
+(``set_corner_rc`` in ``flow/settings.tcl``), holds every pin to 0.75 ns
+of transition, leaves ``sg13g2_buf_1`` out of repair, and keeps margins
+ahead of routing: 20% of slew and capacitance and 0.2 ns of setup at
+placement and after the tree, 0.3 ns of setup on the global routes. The
+ECO rounds keep their 0.1 ns.
+
+2. Supply Connections
+=====================
+
+Run D's grid check failed on 249,068 supply pins of fill cells, diodes and
+repair buffers on no net, and IR drop could not run. The ECO had marked
+every net with a port dont-touch, to keep buffers off the pad nets, and the
+supply nets have ports too:
+
+::
+
+    [WARNING ODB-0379] VDD is marked do not touch, will be skipped for global connections
+    [WARNING ODB-0379] VSS is marked do not touch, will be skipped for global connections
+
+Counting open supply pins in every database of run D showed a second fault.
+The stages between placement and global route had never connected the
+cells they inserted either, and global route's own ``global_connect``
+mended them:
+
+.. list-table:: Open supply pins in run D's databases
+   :header-rows: 1
+
+   * - Database
+     - Open supply pins
+   * - ``3_1_global_place.odb``
+     - 12,704
+   * - ``3_3_repair.odb``, ``3_4_detail_place.odb``
+     - 15,652
+   * - ``4_cts.odb``
+     - 20,010
+   * - ``5_1_global_route.odb``, ``5_route.odb``
+     - 0
+   * - ``5_eco_1.odb``, ``5_eco_2.odb``, ``6_final.odb``
+     - 249,014 to 249,068
+
+Only signal nets with ports are now held in the ECO. Every stage from the
+grid on writes its database through ``write_stage``, which runs
+``global_connect`` and stops with FLW-0020 on any supply pin on no net. On
+run D's global-route database with one ground pin disconnected and the
+ground net's connection rules taken out
+(``tests/cases/flow/unconnected_supply.tcl``, also in CI on the placed
+database):
+
+::
+
+    [ERROR FLW-0020] 1 supply pins are on no net, first _100405_/VSS.
+
+3. Signals on TopMetal1
+=======================
+
+Run C had 16 signal nets on TopMetal1 and run D 8, although global routing
+ended at Metal5 for every net. The detailed router leaves a net's guides
+where it cannot mend a spacing fault otherwise, and the diode rounds and
+ECO routes did the same. The trunk needs TopMetal1 from the pad to its
+branch buffer, so the detailed router's layer range reaches it.
+
+In run E, TopMetal1 was blocked over the whole die except a lane 20 um wide
+along the trunk, from its branch buffer to the die edge, while the detailed
+router ran (``block_top_metal`` in ``flow/routing.tcl``). The first route
+ended at 0 violations in 37 minutes with the trunk on TopMetal1 (883 um) and
+no signal net there:
+
+::
+
+    trunk wire: 2066 um, 1920 um on Metal5 and TopMetal1
+    CHECK CLOCK PASS
+
+The diode rounds did not converge with the same blockage. After the first
+round's 30 iterations 156 violations were left, and 397 after the third,
+all of them shorts and spacing faults on Metal5 and Via4 over the data and
+instruction memory shelves (x 1,300 to 2,000 um, y 700 to 1,000 um):
+
+::
+
+    violation type: Short
+        srcs: net:net22906 net:VDD
+        bbox = (1435.4800, 709.5200) - (1435.6800, 711.5200) on Layer Metal5
+
+These nets run from buffers south of the data memories (y 580 to 670 um) to
+the processor's logic north of the instruction memories (y 1,000 to
+1,100 um), across two shelves whose Metal4 is blocked and whose Metal5
+carries the macro straps every 20 um. The first route took them around the
+column's west end. The incremental repairs instead ran them straight across,
+on Metal5 against its direction, where the old runs had used TopMetal1.
+
+The blockage is therefore kept for the first route only. The diode rounds
+and the ECO rounds route without it, and the ECO again reroutes every
+signal net that reaches TopMetal1, as in run D. Signal nets on TopMetal1
+stay possible in those rounds until the crossing has routes of its own, for
+example with the data memories' pins facing the processor's channel or a
+wider gap in the shelves, which changes the macro placement.
+
+4. Tree Builder Copies
+======================
+
+The first attempt of run E stopped in the tree stage:
+
+::
+
+    [INFO CTS-0010]  Clock net "clk_mux_root_6" has 156 sinks.
+    [ERROR FLW-0030] The tree builder copied clone_1_clk_mux_root_6_buf onto a net without a tree.
+
+The new placement had spread the sample domain's 234 registers into two
+groups, and the builder's gate cloning moved 78 of them onto a copy of the
+root buffer, whose net is not among the tree's roots. The builder leaves a
+driver alone if it is fixed, so the roots' drivers and the clock gates are
+held FIRM while it runs and made PLACED again after it.
+
+5. Runs E and F
+===============
+
+Run E is ``make signoff`` from a clean checkout of 47c41c4, started at 15:26
+with 8 threads, and resumed at the tree after the fix of section 4
+(a2d41dc). Run F is a clean checkout of c0cda5e with run E's databases up
+to the first detailed route copied in and their stamps written without
+running a tool, since their scripts were unchanged in content. It ran the
+diode rounds without the TopMetal1 blockage, and then ``make signoff`` with
+12 threads from the ECO on (a95126a, whose fill is eecf968's). Every figure
+of the table below is the flow's own, at sign-off's capacitance of the slow
+corner.
+
+.. list-table:: Setup and hold through runs E and F, against run D
+   :header-rows: 1
+
+   * - Stage
+     - Run D setup (ns)
+     - Runs E and F setup (ns)
+     - Runs E and F hold (ns)
+   * - placement, estimated
+     - -0.08 (nominal)
+     - 0.21
+     - -
+   * - tree, estimated
+     - 0.01 (nominal)
+     - 0.18
+     - 0.05
+   * - global route before repair, estimated
+     - -0.95 (nominal)
+     - -0.63
+     - -0.06
+   * - global route after repair, estimated
+     - -0.02 (nominal)
+     - -0.27
+     - -0.02
+   * - detailed route and diodes, extracted
+     - -1.09
+     - -0.04 (1 endpoint)
+     - -1.76 (shift, ``scan_in`` to ``SCD``)
+   * - first ECO round, extracted
+     - -
+     - 0.01
+     - 0.05
+   * - second ECO round, extracted
+     - -0.32
+     - 0.02
+     - 0.05
+
+The first detailed route of run E read -0.04 ns where run D's had read
+-1.09 ns, so the ECO now mends hold and a few picoseconds of setup instead
+of a nanosecond. The first ECO round put in 218 hold buffers and 19 slew
+buffers and touched 984 nets; ten signal nets that the diode rounds had put
+on TopMetal1 were routed again, and two after the second round.
+
+The ECO's setup margin of 0.1 ns was not reached: after the second round
+the worst endpoint (``u_cpu.mem_result[6]``) read 0.02 ns. A third round
+started at 0.021 ns and stopped in its setup repair:
+
+::
+
+    Signal 11 received
+     2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+     3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+     5# rsz::Rebuffer::rebufferPin(sta::Pin const*)
+
+Two rounds therefore stand, and the +0.05 ns asked of the flow's extracted
+report is not met. ``flow/eco.tcl`` still gives the reason for three rounds
+in its opening comment, which was left unchanged so as not to rerun the two
+rounds.
+
+The test mode pad's output had a 1.27 ns edge against the pad's 1.2 ns
+limit, because repair skips a net that case analysis holds. The ECO lifts
+the case for its electrical repair, and the edge is now within the limit.
+Two SRAM address pins of the BIST port stay over their 0.595 ns limit after
+the second round (``u_dmem0`` ``A_BIST_ADDR[3]`` 0.65 ns, ``u_imem3``
+``A_BIST_ADDR[5]`` 0.61 ns), where run D had left seven.
+
+6. Fill
+=======
+
+Run D's final GDS had 123 markers of the own fill: M2Fil.b 28, M3Fil.b 78,
+M4Fil.b 7, M5Fil.b 7 and TM2Fil.b 3. ``fill_region`` without an origin
+starts several pattern lattices inside one polygon and keeps no spacing
+between them, so bars and blocks of two lattices met 0.03 to 0.35 um apart
+(0.42 um is the rule on Metal2 to Metal5, 3.0 um on TopMetal2). Fill to
+drawn metal, to the seal ring, to the pads and SRAMs, and across tile
+borders was not at fault.
+
+``flow/fill.py`` now lays each pattern on fixed lattices, one after the
+other, each kept the fill spacing away from the blocks of the ones before.
+On run D's unfilled GDS the new fill had no fill spacing fault in a check
+with the deck's own settings, which had found the 123 old markers exactly,
+and the kit's main tables and density passed (Metal2 at 37.94% of 35%
+keeps the least margin). The kit's extra rules, which hold the fill spacing
+rules, were not finished on that GDS, and run F's sign-off DRC is their
+first full run.
+
+7. Runs That Fit a Session
+==========================
+
+Each Makefile stage keeps a stamp of the sha256 of its database, scripts and
+constraints (``scripts/stamp.sh``), and runs again only when one of them
+changes in content or a stage before it runs. Every stage appends its start,
+end, seconds and result to ``build/eolienne/stage_times.txt``. In a scratch
+clone with stand-in tools, touching every input reran nothing, an edit of
+``flow/repair.tcl`` reran 3_3 to 3_5 only, and a fresh clone with a copied
+build folder reran nothing. Run F's times:
+
+::
+
+    5_eco_1           2026-12-24T17:53:11  2026-12-24T18:06:07      776  ok
+    5_eco_2           2026-12-24T18:06:07  2026-12-24T18:12:26      379  ok
+    5_eco_report      2026-12-24T18:29:48  2026-12-24T18:30:59       71  ok
+    6_finish          2026-12-24T18:30:59  2026-12-24T18:46:17      918  ok
+
+The first detailed route of run E took 37 minutes at 8 threads, its diode
+rounds in run F 12 minutes, and run F's sign-off about an hour at 12
+threads, of which DRC is the longest part.
+
+8. Sign-off of Run F
+====================
+
+Run F's sign-off, from ``make signoff`` at a95126a with 12 threads, ended
+as follows:
+
+::
+
+    SIGNOFF FAIL eolienne (not signed off): 22 passed; failed: grid, routing, ir, drc,
+        slack; open: electrical
+    FAIL  slack        63 of 64 items passed, 148 s
+            fail pending/*: nothing fails under the pending row eolienne:slack: remove the row
+    FAIL  ir           2 of 3 items passed, 604 s
+            fail pending/*: nothing fails under the pending row eolienne:ir: remove the row
+    FAIL  drc          3 of 4 items passed, 3553 s
+            fail pending/*: nothing fails under the pending row eolienne:drc: remove the row
+    OPEN  electrical   25 of 28 items passed, 144 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_dmem0.u_macro/A_BIST_ADDR[3]
+            0.6463 ns (at most 0.5952), u_core.u_imem3.u_macro/A_BIST_ADDR[5] 0.6128 ns
+    PASS  lvs          27 of 27 items passed, 1522 s
+    PASS  gatesim      22 of 22 items passed, 369 s
+    PASS  power        4 of 4 items passed, 469 s
+    figures: ... power_mw=100.59 period_ns=7.142 setup_slack_ns=0.020574 hold_slack_ns=0.048858
+
+The worst setup slack is +0.021 ns at slow in func and mbist, where the
+flow's own extracted report of the same database had read +0.02 ns, and the
+worst hold slack +0.049 ns at fast. Grid, routing, IR drop, DRC and slack
+failed only on their own pending rows, under which nothing failed any more,
+and those rows were removed. The kit's deck with its main and extra rules
+found no marker outside the black boxes, so the new fill keeps its spacing;
+the 763 pad-to-bond-pad markers inside them are not counted, as in run C.
+
+The project's own scripts on the final database:
+
+.. list-table:: Own checks of run F
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_clock.tcl``
+     - PASS: core insertion 2.235 to 2.559 ns, skew 0.325 ns at slow; trunk
+       1,915 um, 1,816 um on Metal5 and TopMetal1; no signal net on TopMetal1
+   * - ``scripts/check_utilization.tcl``
+     - PASS: 54.54% (53% within 2 points)
+   * - ``scripts/check_em.py``
+     - FAIL: 1.056 of the limit on two Metal1 pieces of one VSS follow-pin at
+       (601.5, 1137.8) um, beside ``clkbuf_leaf_92_u_core.engine_clk_sw``
+       (``sg13g2_buf_16``); every other layer and via 0.421 or less
+   * - scan shift, X after reset, BIST netlist simulations
+     - PASS: both chains shift; 6,618 reset nets and 2 reset ports known and
+       no control output unknown for 2,000 cycles; BIST of all twelve SRAMs
+       in 31,109 core cycles, and the stuck bit in ``u_acc1`` reported as
+       SRAM 5
+
+The current density miss is new with the tracking-window workload of
+``runs/power_patterns.rst``. On run C's layout the same workload peaked at
+0.931 on Metal1, and run F's placement put a 16-strength leaf buffer of the
+engine clock on a rail segment whose other cells draw much of its current
+too. Denser TopMetal1 straps over the core or a leaf cluster that keeps its
+buffer away from the busiest rows would mend it; either needs a new
+placement.
+
+The mutant draw of run F differs from that of the mutant run at 32b5671,
+because
+the bench's workload changed, and one mutant survives it: mutant 23,
+``u_alu.equal_2[9]`` stuck at 1 in the ALU's less-than tree. It needs a
+test of signed and unsigned comparisons whose upper halves are equal and
+whose lower halves differ in that nibble, which the processor program does
+not yet hold.

@@ -9,98 +9,101 @@ L5) eight samples a cycle and sums 7 complex taps per channel from -0.5 to
 integration and computes the deformation metrics. A host reaches everything
 over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
-The design is **not signed off**. The RTL passes its testbench, coverage and
-mutants in sign-off and is frozen (sources of commit c26f208, core 1,915 um,
-die 2,675 um). One `make signoff` from a clean checkout of cb85078 (run C)
-reached a verdict with every check run: SIGNOFF FAIL, with setup and shift
-hold, gate simulation, fill DRC, SRAM pin slews, pad loads and TopMetal1
-nets open. Run D (checkout of dfdf833, the two-round ECO on run C's
-route) took setup to -0.323 ns (27 endpoints), met every hold and removal
-check, passed gate simulation and cut the SRAM pin slews to 7, but left
-the second round's fill cells and diodes off the supply nets (grid and IR
-drop fail). What is open is listed below and in `signoff/pending`.
-
 ![Routed chip](doc/images/layout.png)
 
-The picture shows the routed chip of run C, commit cb85078 (`make picture` with
-`PICTURE_ODB` set to the final database): the pad ring in plan order, the
-sample buffers on the north and south edges, the context store beside
-`u_sb_l5`, and the east column of SRAMs, whose shelves face each other in
-pairs (banks, then the processor's instruction memories, then the data
-memories facing the south row), 120 um off the core's east edge beside a
-routing channel without logic.
+The picture is the final database of run F (`make picture`): the pad ring,
+the sample buffers on the north and south edges, the context store beside
+`u_sb_l5`, the east column of SRAM shelves, the VDD and VSS ring and
+straps, the clock trunk from the northeast pad to the core centre, and the
+H-tree below it.
+
+The design is **not signed off**. Run F (a clean checkout of c0cda5e
+holding run E's databases up to the first detailed route, with the diode
+rounds, ECO, finish, views and sign-off run by `make signoff` at a95126a)
+ended with SIGNOFF FAIL: every check that failed (grid, routing, IR drop,
+DRC and slack) failed only on its own pending row, under which nothing
+failed any more (the rows are now removed), and electrical stayed open. Setup and hold pass in every mode and corner,
+as do IR drop, LVS, the grid, routing, gate simulation and the clock and
+trunk check. Open are two SRAM pin slews and one Metal1 rail segment over
+the current density limit, listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the commit and run that gave it (`runs/runs.rst`). The
-final run is one `make signoff` from a clean checkout of cb85078 at 7
-threads (run C, 08:51 to 14:40); its sign-off verdict is FAIL with the
-misses below, and `runs/signoff.csv` holds its recorded figures.
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run F's
+sign-off wrote `runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run C |
-| channel switch | at most 6 cycles | 2 | sign-off bench, run C |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run C and ab462bc |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run C, and CI |
-| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | sign-off mutants, run C |
-| cells at TAPS 7 | nearest 30,000 | 109,183 synthesized with buffers and ties (51,277 logic cells and 7,710 registers) | sign-off size, run C |
-| utilization, final layout | 53% | 53.30% | `scripts/check_utilization.tcl`, run C |
-| detailed route, ECO route, antennas | none | 0, 0, none | run C, sign-off antenna |
-| setup, slow corner, extracted | 0 ns | -0.936 ns (509 endpoints) | sign-off slack, run C |
-| hold, every mode and corner | 0 ns | -1.645 ns in shift from `scan_in[0]`; -0.051 ns at fast in func | sign-off slack, run C |
-| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 1,915 um, 1,815 um on those layers | `scripts/check_clock.tcl`, run C |
-| signals on Metal1 to Metal5 | only | 16 signal nets reach TopMetal1 | same |
-| power | - | 66.42 mW | sign-off power, run C |
-| IR drop | 5% | passes | sign-off ir, run C |
-| current density | 0.35 x LEF limit, 1.25 x current | worst 0.795 of the limit (Metal1) | `scripts/check_em.py` of e006b84 on run C's currents |
-| LVS of the routed GDS | clean | passes | sign-off lvs, run C |
-| DRC of the routed GDS | clean | 111 markers of five fill spacing rules | sign-off drc, run C |
-| scan shift, X after reset, BIST netlist simulations | pass | pass on the final netlist | own scripts, run C |
+| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run F |
+| channel switch | at most 6 cycles | 2 | sign-off bench, run F |
+| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run F |
+| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run F, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (one equivalent replaced) | sign-off mutants, run F |
+| cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers without buffers (56,969 by unit, `doc/plan.rst` 8.2) | sign-off size, run C; synthesis of the frozen RTL |
+| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run F |
+| utilization, final layout | 53% +- 2 | 54.54% | `scripts/check_utilization.tcl`, run F |
+| setup, every mode, slow corner | 0 ns | +0.021 ns (func and mbist), +22.4 ns (shift) | sign-off slack, run F |
+| hold, every mode and corner | 0 ns | +0.049 ns (fast), +0.088 ns (slow) | sign-off slack, run F |
+| flow against sign-off, extracted | agree | +0.02 ns in both | `5_eco_report.log` and sign-off, run F |
+| slew, capacitance, fanout | Liberty limits | 2 SRAM BIST address pins over (0.646 and 0.613 ns against 0.595 ns) | sign-off electrical, run F |
+| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.559 ns, 0.325 ns (slow) | `scripts/check_clock.tcl`, run F |
+| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 1,915 um, 1,816 um on those layers | same |
+| signals on Metal1 to Metal5 | only | no signal net on TopMetal1 | same |
+| detailed route, antennas | none | 0 violations, none | sign-off routing and antenna, run F |
+| peak power, words pattern, tracking window | - | 100.59 mW | sign-off power, run F |
+| IR drop at the workload's power | 1.6% | 0.35% VDD (4.17 mV), 0.29% VSS (3.49 mV) | sign-off ir, run F |
+| current density | 0.35 x LEF limit at 1.25 x current | 1.056 on one VSS Metal1 rail segment; 0.421 or less on every other layer and via | `scripts/check_em.py`, run F |
+| LVS of the routed GDS | clean | passes | sign-off lvs, run F |
+| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | sign-off drc, run F |
+| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles, the stuck bit in `u_acc1` reported as SRAM 5 | own scripts, run F |
 
 ## Closed and open
 
-Closed in run C: bench, coverage, mutants, design, size, placement, grid,
-macros, corners, antenna, equivalence, RTL match, structure, crossings,
-parasitics, clocks, SDC, constrained, exceptions, power, IR drop, LVS,
-goals, utilization, and the own scan shift, reset and BIST netlist
-simulations. CI (`.ci/run`) passed on a clean checkout of 365b13b; the
-later commits change the test program, documents, `signoff/pending`, the
-current density check and the ECO and routing scripts, which CI does not
-run.
+Closed in run F: bench, coverage, mutants, design, size, structure,
+placement, grid, antenna, crossings, equivalence, parasitics, corners,
+slack (every setup, hold, removal and recovery check), macros, constrained,
+clocks, SDC, exceptions, gate simulation, power, IR drop, routing, RTL
+match, LVS, DRC, goals, utilization, the clock, trunk and TopMetal1 check,
+and the scan shift, four-state reset and BIST netlist simulations.
+CI (`.ci/run`) passed on a clean checkout of eecf968; the later commits
+change the ECO's round count, documents and records.
 
 Open, each in `signoff/pending` with its figure:
 
-- setup -0.936 ns at slow (buffer chains of `sg13g2_buf_1`, whose delay
-  grows with sign-off's 1.12 times nominal capacitance), shift hold at the
-  scan inputs and removal at the sample reset synchronizer, which the ECO
-  of run C did not time. The two-round ECO of dfdf833 times four scenes at
-  sign-off's capacitance; on the previous final route one round took setup
-  from -1.11 to -0.34 ns and met shift hold (own extracted report). It has
-  not been through sign-off;
-- gate simulation failed the processor test in run C, from a test program
-  fault (fixed in ab462bc); run D passes it;
-- run D: 249,068 supply pins of the second ECO round's fill cells and
-  diodes on no net, so the grid check fails and IR drop could not run;
-- DRC: 111 fill spacing markers from the own fill;
-- 37 SRAM pins over their slew limit at slow; `spi_miso` and `tdo` at
-  10.25 pF, since the kit's tri-state pads' tables end at 10 pF;
-- 16 signal nets on TopMetal1, and sign-off's top_layer item counts the 32
-  ports on the kit's TopMetal2 bond pads;
-- the `make signoff` of run C ran the current density check before its fix
-  (227,863 segments unmatched); the fixed script passes on its currents;
-- power was not compared between the workload's sample patterns;
-- known test weaknesses: the bench does not catch a code generator whose epoch
-  flags never advance; three mutants survive (a Booth digit pattern, the
-  upper carry of the retired-instruction counter, and one BIST element
-  decode); the scan simulation covers shift only, and the reset check cannot
-  see an unknown reset pin.
+- two SRAM BIST address pins over their slew limit at slow (`u_dmem0`
+  `A_BIST_ADDR[3]` 0.646 ns, `u_imem3` `A_BIST_ADDR[5]` 0.613 ns, against
+  0.595 ns); a third ECO round stopped with a segmentation fault in
+  repair_timing's rebuffering;
+- one VSS Metal1 follow-pin segment beside the engine clock's leaf buffer
+  `clkbuf_leaf_92` (`sg13g2_buf_16`) at (601.5, 1137.8) um carries 1.056
+  times the derated current limit; run C's layout with the same workload
+  peaked at 0.931;
+- the flow's extracted setup reached +0.02 ns, not the +0.05 ns margin asked
+  of it;
+- signal nets can still reach TopMetal1 in the diode and ECO rounds, which
+  run without the first route's TopMetal1 blockage (with it they left
+  hundreds of shorts over the memory shelves); the ECO reroutes them, and
+  run F's final database has none;
+- known test weaknesses: one mutant survives in run F's draw (mutant 23,
+  `equal_2[9]` stuck at 1 in the ALU's less-than tree); the scan simulation
+  covers shift only.
+
+Release 1.0 is not declared, because run F did not give SIGNOFF PASS.
 
 RTL is frozen at the sources of commit c26f208 (unchanged through the head),
-with a core of 1,915 um and a die of 2,675 um, which the final layout fills
-to 53.29% (`doc/plan.rst` 8.2). A later RTL change needs a reason from a
-report, a review or a failing test, recorded in `doc/design_review.rst` or
-`runs/`.
+with a core of 1,915 um and a die of 2,675 um.
+
+## Hand-off views
+
+`make views`, inside `make signoff`, writes from the final database into
+`build/eolienne/views`: `eolienne.gds` (seal ring and fill), `eolienne.lef`,
+`eolienne_slow.lib`, `eolienne_typ.lib` and `eolienne_fast.lib` (each corner
+in a session of its own), `eolienne.v` and `eolienne_power.v` (without and
+with supplies), `eolienne_typ.spef`, `eolienne_slow.spef` and
+`eolienne_fast.spef`, and `eolienne_func.sdc`, `eolienne_shift.sdc` and
+`eolienne_mbist.sdc`. None of them is committed. Chip integration reads
+`doc/integration.rst` (pads, clocks, resets, supplies, test modes) and
+`doc/power_grid.rst` (drop and current density).
 
 ## Use
 
@@ -127,6 +130,12 @@ Other commands:
 | `make -C fw install` | rebuilds the loop code image `tests/cases/loop_firmware.hex` |
 | `python3 -m model.make_cases` | rewrites the correlation vectors |
 | `python3 -m model.check_codes` | checks the code generators against the documents' values |
+
+Each layout stage runs again only when the content of its inputs changes
+(stamps in `build/eolienne/stamps`), and every stage run adds its times to
+`build/eolienne/stage_times.txt`. `make picture` draws the final database
+into `build/eolienne/layout.png`, and `python3 scripts/supply_maps.py
+build/signoff/eolienne` draws the drop and current density maps.
 
 `build/` is a link to a folder outside the checkout and is never committed.
 `BUILD_DIR` moves the build folder, and `signoff run ... -D build=FOLDER`
