@@ -57,11 +57,11 @@ The power and the supply current are listed in the table below.
 ==========================================  ============
 Figure                                      Value
 ==========================================  ============
-total power                                 100.42 mW
-pads' own power, left out of the drop        2.28 mW
-power drawn from the grid                   98.14 mW
-current per net at 1.2 V                    81.8 mA
-current per net at 1.25 times the power     102.2 mA
+total power                                 100.59 mW
+pads' own power, left out of the drop        1.90 mW
+power drawn from the grid                   98.70 mW
+current per net at 1.2 V                    82.2 mA
+current per net at 1.25 times the power     102.8 mA
 ==========================================  ============
 
 3. Static IR Drop
@@ -78,15 +78,15 @@ The worst drop of each rail is listed in the table below.
 ======  =========  =========  ==================  =========================  ============
 Rail    Drop (mV)  Drop (%)   At 1.25 times (%)   Worst pin, x, y (um)       Limit (%)
 ======  =========  =========  ==================  =========================  ============
-VDD     4.28       0.357      0.446               fanout26615, 1189.9,       1.6 (2 at
-                                                  1292.9                     1.25 times)
-VSS     3.49       0.291      0.364               place24792, 1279.9,        1.6 (2 at
-                                                  1621.3                     1.25 times)
+VDD     4.17       0.348      0.435               FILLER_215_1556, 1128.0,   1.6 (2 at
+                                                  1194.5                     1.25 times)
+VSS     3.49       0.291      0.364               FILLER_307_1781, 1237.0,   1.6 (2 at
+                                                  1546.0                     1.25 times)
 ======  =========  =========  ==================  =========================  ============
 
-Both rails use under a quarter of the limit. The drop of VDD is highest in
-the middle of the core, farthest from the feed points. The worst VSS pin
-lies 21 um west of ``u_imem0``, where the rows stop at the SRAM column.
+Both rails use under a quarter of the limit. The drop of both rails is
+highest in the middle of the core, farthest from the feed points, west of
+the SRAM column.
 
 .. figure:: images/ir_drop.png
 
@@ -139,30 +139,35 @@ the limit.
 ==========  =======  ==============  ====  ==================  ======================================
 Layer       Ratio    Worst           Net   x, y (um)           Place
 ==========  =======  ==============  ====  ==================  ======================================
-Metal1      0.931    0.3259 mA/um    VDD   462.50, 952.56      follow-pin beside the engine clock's
+Metal1      1.056    0.3697 mA/um    VSS   601.49, 1137.78     follow-pin beside the engine clock's
                                                                leaf buffer
-                                                               ``clkbuf_leaf_76_u_core.engine_clk_sw``
-Via1        0.019    0.0027 mA/cut   VSS   1212.44, 858.06     via stack 89 um west of ``u_imem2``
-Metal2      0.071    0.0497 mA/um    VDD   342.62, 740.88      via stack under the west VDD ring
-Via2        0.024    0.0033 mA/cut   VSS   1209.99, 1621.62    via stack 91 um west of ``u_imem0``
-Metal3      0.094    0.0660 mA/um    VDD   309.00, 1332.00     pad ring's VDD rail beside the
+                                                               ``clkbuf_leaf_92_u_core.engine_clk_sw``
+Via1        0.021    0.0029 mA/cut   VDD   1884.71, 1262.52    follow-pin via stack east of the
+                                                               processor's channel
+Metal2      0.091    0.0634 mA/um    VSS   2019.99, 1304.10    follow-pin via stack
+Via2        0.024    0.0033 mA/cut   VDD   1884.99, 1262.52    follow-pin via stack, as Via1
+Metal3      0.095    0.0666 mA/um    VDD   309.00, 1332.00     pad ring's VDD rail beside the
                                                                ``fe_clk`` pad
-Via3        0.023    0.0033 mA/cut   VSS   1212.45, 1621.62    via stack 91 um west of ``u_imem0``
-Metal4      0.205    0.1435 mA/um    VDD   1074.63, 2248.88    supply pin at the east end of
+Via3        0.024    0.0033 mA/cut   VDD   1887.45, 1262.52    follow-pin via stack, as Via1
+Metal4      0.208    0.1457 mA/um    VDD   1074.63, 2248.88    supply pin at the east end of
                                                                ``u_sb_l1``
-Via4        0.058    0.0081 mA/cut   VDD   1074.63, 2268.88    SRAM strap over ``u_sb_l1``
-Metal5      0.274    0.1921 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
-TopVia1     0.111    0.0545 mA/cut   VDD   1075.56, 2269.60    SRAM strap over ``u_sb_l1``
-TopMetal1   0.421    2.2093 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
-TopVia2     0.058    0.2040 mA/cut   VDD   447.66, 1079.28     strap crossing 110 um from the west
+Via4        0.059    0.0082 mA/cut   VDD   1074.63, 2268.88    SRAM strap over ``u_sb_l1``
+Metal5      0.274    0.1920 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
+TopVia1     0.113    0.0553 mA/cut   VDD   1075.56, 2269.60    SRAM strap over ``u_sb_l1``
+TopMetal1   0.421    2.2113 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
+TopVia2     0.059    0.2061 mA/cut   VDD   447.66, 1079.28     strap crossing 110 um from the west
                                                                VDD feed
-TopMetal2   0.355    1.9869 mA/um    VDD   1075.16, 2334.46    north VDD ring beside its feed point
+TopMetal2   0.360    2.0148 mA/um    VDD   1075.16, 2334.46    north VDD ring beside its feed point
 ==========  =======  ==============  ====  ==================  ======================================
 
-Every layer is within its limit. Only the Metal1 follow-pins come near it.
-A 0.44 um rail carries the current of its cells up to 45 um to the nearest
-via stack, and the worst one lies beside a ``sg13g2_buf_16`` of the engine's
-clock tree in the carrier NCO. The top layers carry the pads' currents at
+Every layer but Metal1 is within its limit. Two pieces of one VSS
+follow-pin exceed it by 5.6%, and no other Metal1 segment does. A 0.44 um
+rail carries the current of its cells up to 45 um to the nearest via stack,
+and the worst one lies beside a ``sg13g2_buf_16`` of the engine's clock
+tree, whose neighbours on the same rail draw much current too. On run C's
+layout with the same workload the worst follow-pin read 0.931. The miss is
+open (``signoff/pending``); denser TopMetal1 straps or a placement that
+keeps such a buffer off the busiest rows would mend it. The top layers carry the pads' currents at
 less than half of their limits, and the worst segments of TopMetal1 and
 TopMetal2 lie on the VDD ring next to a feed point.
 
@@ -176,10 +181,12 @@ TopMetal2 lie on the VDD ring next to a feed point.
 6. Source of the Figures
 ========================
 
-Every figure in sections 2, 3 and 5 comes from run C with the words pattern
-over the tracking window, that is the final database and netlist of run C
-(``make signoff`` on a clean checkout of commit cb85078) with the workload
-and window described in section 2. The commands are listed below, with BUILD
+Every figure in sections 2, 3 and 5 comes from run F, the final database and
+netlist of ``make signoff`` at commit a95126a (a clean checkout of c0cda5e
+holding run E's databases up to the first detailed route), with the workload
+and window described in section 2. ``runs/power_patterns.rst`` gives the
+same analysis of run C's layout for all three sample patterns. The commands
+are listed below, with BUILD
 as the build folder of the run and RUN as the sign-off output folder.
 
 ::
