@@ -62,8 +62,8 @@ median differs from extraction by 0.02 ns, but one endpoint in ten reads
 0.69 ns or more too good, and the global-route estimate is 0.24 ns too
 pessimistic at the median and still 1.0 ns too good at its worst. The
 total capacitance of the signal nets is 1.19 times the nominal estimate,
-so the scaling explains 0.12 of it. The rest sits on a few long nets with
-weak drivers:
+of which sign-off's scaling accounts for 1.12. The rest of the difference
+sits on a few long nets with weak drivers:
 
 ::
 
