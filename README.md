@@ -65,8 +65,8 @@ slack (every setup, hold, removal and recovery check), macros, constrained,
 clocks, SDC, exceptions, gate simulation, power, IR drop, routing, RTL
 match, LVS, DRC, goals, utilization, the clock, trunk and TopMetal1 check,
 and the scan shift, four-state reset and BIST netlist simulations.
-CI (`.ci/run`) passed on a clean checkout of eecf968; the later commits
-change the ECO's round count, documents and records.
+CI (`.ci/run`) passed on a clean checkout of 7134ea9; the later commits
+change documents, maps and records only.
 
 Open, each in `signoff/pending` with its figure:
 
