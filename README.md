@@ -22,9 +22,9 @@ holding run E's databases up to the first detailed route, with the diode
 rounds, ECO, finish, views and sign-off run by `make signoff` at a95126a)
 ended with SIGNOFF FAIL: every check that failed (grid, routing, IR drop,
 DRC and slack) failed only on its own pending row, under which nothing
-failed any more (the rows are now removed), and electrical stayed open. Setup and hold pass in every mode and corner,
-as do IR drop, LVS, the grid, routing, gate simulation and the clock and
-trunk check. Open are two SRAM pin slews and one Metal1 rail segment over
+failed any more (the rows are now removed), and electrical stayed open.
+Setup and hold pass in every mode and corner, as do DRC, LVS, IR drop, the
+grid, routing, gate simulation and the clock and trunk check. Open are two SRAM pin slews and one Metal1 rail segment over
 the current density limit, listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -68,7 +68,7 @@ and the scan shift, four-state reset and BIST netlist simulations.
 CI (`.ci/run`) passed on a clean checkout of 7134ea9; the later commits
 change documents, maps and records only.
 
-Open, each in `signoff/pending` with its figure:
+Open, the first two in `signoff/pending` with their figures:
 
 - two SRAM BIST address pins over their slew limit at slow (`u_dmem0`
   `A_BIST_ADDR[3]` 0.646 ns, `u_imem3` `A_BIST_ADDR[5]` 0.613 ns, against
