@@ -377,7 +377,8 @@ placement.
 The mutant draw of run F differs from that of the mutant run at 32b5671,
 because
 the bench's workload changed, and one mutant survives it: mutant 23,
-``u_alu.equal_2[9]`` stuck at 1 in the ALU's less-than tree. It needs a
-test of signed and unsigned comparisons whose upper halves are equal and
-whose lower halves differ in that nibble, which the processor program does
-not yet hold.
+``u_alu.equal_2[9]`` stuck at 1 in the ALU's less-than tree. The processor
+program now compares 0x000C0000 with 0x00030000 both ways (``sltu`` and
+``slt``), so that the 4-bit group of bits 19:16 must take its upper pair.
+The bench passed, and sign-off's mutants on that working tree caught the
+same draw's 30 of 30 and 20 of 20, mutant 23 by ``test=processor``.

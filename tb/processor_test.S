@@ -250,6 +250,15 @@ booth_digits:
   add   s7, s7, s3
   bne   s7, s5, booth_digits
 
+  # Operands whose bits 19:18 order one way and bits 17:16 the other, so
+  # that the comparison must take the upper pair of the 4-bit group
+  lui   t1, 0xc0
+  lui   t2, 0x30
+  sltu  t0, t1, t2
+  sw    t0, 336(s0)
+  slt   t0, t2, t1
+  sw    t0, 340(s0)
+
   lui   t0, 0x40000
   li    t1, 0x600D
   sw    t1, 60(t0)

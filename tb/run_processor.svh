@@ -73,6 +73,8 @@
       81: return 32'h0000_0080;
       82: return 32'h0000_0080;
       83: return 32'h0000_0000;
+      84: return 32'h0000_0000;
+      85: return 32'h0000_0001;
       default: return 32'h0;
     endcase
   endfunction
@@ -128,8 +130,8 @@
     reg_write(REG_CONTROL, 32'h0);
     wait_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'h600D, 20, "processor test: end marker in SCRATCH");
 
-    spi_read(DMEM_BASE, 84, data);
-    for (int i = 0; i < 84; i++) begin
+    spi_read(DMEM_BASE, 86, data);
+    for (int i = 0; i < 86; i++) begin
       if (i > 55 && i < 80)
         continue;
       if (i == 31)

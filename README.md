@@ -84,9 +84,12 @@ Open, the first two in `signoff/pending` with their figures:
   run without the first route's TopMetal1 blockage (with it they left
   hundreds of shorts over the memory shelves); the ECO reroutes them, and
   run F's final database has none;
-- known test weaknesses: one mutant survives in run F's draw (mutant 23,
-  `equal_2[9]` stuck at 1 in the ALU's less-than tree); the scan simulation
-  covers shift only.
+- known test weakness: the scan simulation covers shift only. Run F's draw
+  left one mutant alive (mutant 23, `equal_2[9]` stuck at 1 in the ALU's
+  less-than tree); the processor test now compares operands that order
+  differently in bits 19:18 and 17:16, and a mutant run of the same draw
+  afterwards caught 30 of 30 and 20 of 20 (sign-off mutants on the working
+  tree of 914bd35 with that test).
 
 Release 1.0 is not declared, because run F did not give SIGNOFF PASS.
 
