@@ -65,8 +65,8 @@ slack (every setup, hold, removal and recovery check), macros, constrained,
 clocks, SDC, exceptions, gate simulation, power, IR drop, routing, RTL
 match, LVS, DRC, goals, utilization, the clock, trunk and TopMetal1 check,
 and the scan shift, four-state reset and BIST netlist simulations.
-CI (`.ci/run`) passed on a clean checkout of 7134ea9; the later commits
-change documents, maps and records only.
+CI (`.ci/run`) passed on a clean checkout of 1caea40, which holds the
+processor test's new comparison; the later commits change documents only.
 
 Open, the first two in `signoff/pending` with their figures:
 
@@ -88,8 +88,7 @@ Open, the first two in `signoff/pending` with their figures:
   left one mutant alive (mutant 23, `equal_2[9]` stuck at 1 in the ALU's
   less-than tree); the processor test now compares operands that order
   differently in bits 19:18 and 17:16, and a mutant run of the same draw
-  afterwards caught 30 of 30 and 20 of 20 (sign-off mutants on the working
-  tree of 914bd35 with that test).
+  afterwards caught 30 of 30 and 20 of 20 (sign-off mutants at 1caea40).
 
 Release 1.0 is not declared, because run F did not give SIGNOFF PASS.
 
