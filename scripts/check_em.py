@@ -213,6 +213,43 @@ def via_around(buckets, x, y):
     return None
 
 
+def index_layout(wires, vias, outlines):
+    """Wire, via and via-outline buckets for the segment lookups."""
+    buckets = {key: index_boxes(boxes) for key, boxes in wires.items()}
+    via_buckets = defaultdict(lambda: defaultdict(list))
+    for (net, cut, x, y), count in vias.items():
+        via_buckets[(net, cut)][(int(x // BUCKET), int(y // BUCKET))].append((x, y, count))
+
+    outline_buckets = {}
+    for key, boxes in outlines.items():
+        outline_buckets[key] = defaultdict(list)
+        for box in boxes:
+            for column in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+                for row in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                    outline_buckets[key][(column, row)].append(box)
+    return buckets, vias, via_buckets, outline_buckets
+
+
+def segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps):
+    """Layer, current per um or per cut and its unit; None where unmatched."""
+    buckets, vias, via_buckets, outline_buckets = index
+    if lower == upper:
+        width = segment_width(buckets.get((net, lower), {}), x0, y0, x1, y1)
+        return lower, None if width is None else milliamps / width, "mA/um"
+
+    layer = cut_between(layers, lower, upper)
+    # A cell pin joins the grid's via from its own place on the rail.
+    cuts = vias.get((net, layer, round(x0, 3), round(y0, 3))) or vias.get((net, layer, round(x1, 3), round(y1, 3)))
+    if not cuts:
+        cuts = via_between(via_buckets.get((net, layer), {}), x0, y0, x1, y1)
+    # A via stack or array is one via, and the drop tool may place its node
+    # anywhere over it.
+    for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
+        if not cuts:
+            cuts = via_around(outline_buckets.get((net, layer), {}), x, y)
+    return layer, None if not cuts else milliamps / cuts, "mA/cut"
+
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
@@ -236,18 +273,7 @@ def main():
         return 1
     layout = options.layout or os.path.join(options.run, "layout", "final.odb")
     wires, vias, outlines, macros = read_layout(layout, options.lef)
-    buckets = {key: index_boxes(boxes) for key, boxes in wires.items()}
-    via_buckets = defaultdict(lambda: defaultdict(list))
-    for (net, cut, x, y), count in vias.items():
-        via_buckets[(net, cut)][(int(x // BUCKET), int(y // BUCKET))].append((x, y, count))
-
-    outline_buckets = {}
-    for key, boxes in outlines.items():
-        outline_buckets[key] = defaultdict(list)
-        for box in boxes:
-            for column in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
-                for row in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
-                    outline_buckets[key][(column, row)].append(box)
+    index = index_layout(wires, vias, outlines)
 
     worst = {}
     failures = []
@@ -261,24 +287,7 @@ def main():
                 x0, y0 = float(row["Node0 X location"]), float(row["Node0 Y location"])
                 x1, y1 = float(row["Node1 X location"]), float(row["Node1 Y location"])
                 milliamps = abs(float(row["Current"])) * 1000.0 * CURRENT_SCALE
-                if lower == upper:
-                    layer = lower
-                    width = segment_width(buckets.get((net, layer), {}), x0, y0, x1, y1)
-                    amount = None if width is None else milliamps / width
-                    unit = "mA/um"
-                else:
-                    layer = cut_between(layers, lower, upper)
-                    # A cell pin joins the grid's via from its own place on the rail.
-                    cuts = vias.get((net, layer, round(x0, 3), round(y0, 3))) or vias.get((net, layer, round(x1, 3), round(y1, 3)))
-                    if not cuts:
-                        cuts = via_between(via_buckets.get((net, layer), {}), x0, y0, x1, y1)
-                    # A via stack or array is one via, and the drop tool may
-                    # place its node anywhere over it.
-                    for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
-                        if not cuts:
-                            cuts = via_around(outline_buckets.get((net, layer), {}), x, y)
-                    amount = None if not cuts else milliamps / cuts
-                    unit = "mA/cut"
+                layer, amount, unit = segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps)
                 if amount is None:
                     # Segments of the supply pins of SRAMs, pads and bond pads are the
                     # cells' own, not the grid's.

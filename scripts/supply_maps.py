@@ -21,7 +21,6 @@ import struct
 import sys
 import tomllib
 import zlib
-from collections import defaultdict
 
 import numpy
 
@@ -131,37 +130,14 @@ def density_ratios(run, layout, lef):
         raise InputError(f"{layout}: missing")
 
     wires, vias, outlines, macros = check_em.read_layout(layout, lef)
-    bucket = check_em.BUCKET
-    buckets = {key: check_em.index_boxes(boxes) for key, boxes in wires.items()}
-    via_buckets = defaultdict(lambda: defaultdict(list))
-    for (net, cut, x, y), count in vias.items():
-        via_buckets[(net, cut)][(int(x // bucket), int(y // bucket))].append((x, y, count))
-    outline_buckets = {}
-    for key, boxes in outlines.items():
-        outline_buckets[key] = defaultdict(list)
-        for box in boxes:
-            for column in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
-                for row in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
-                    outline_buckets[key][(column, row)].append(box)
+    index = check_em.index_layout(wires, vias, outlines)
 
     segments = []
     unread = 0
     for net, rows in tables.items():
         for lower, x0, y0, upper, x1, y1, amperes in rows:
             milliamps = abs(amperes) * 1000.0 * check_em.CURRENT_SCALE
-            if lower == upper:
-                layer = lower
-                width = check_em.segment_width(buckets.get((net, layer), {}), x0, y0, x1, y1)
-                amount = None if width is None else milliamps / width
-            else:
-                layer = check_em.cut_between(layers, lower, upper)
-                cuts = vias.get((net, layer, round(x0, 3), round(y0, 3))) or vias.get((net, layer, round(x1, 3), round(y1, 3)))
-                if not cuts:
-                    cuts = check_em.via_between(via_buckets.get((net, layer), {}), x0, y0, x1, y1)
-                for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
-                    if not cuts:
-                        cuts = check_em.via_around(outline_buckets.get((net, layer), {}), x, y)
-                amount = None if not cuts else milliamps / cuts
+            layer, amount, _ = check_em.segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps)
             if amount is None:
                 inside_cells = (any(check_em.inside(box, x0, y0) for box in macros)
                                 and any(check_em.inside(box, x1, y1) for box in macros))
