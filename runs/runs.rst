@@ -247,6 +247,14 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run E, first attempt at 47c41c4, stopped in the tree stage (FLW-0030, closure 4)
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - run E, tree
      - clock tree
      - 0.18
@@ -271,6 +279,14 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - run E, diode rounds with TopMetal1 blocked, stopped after four rounds (closure 3)
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 397
+     - -
    * - run F, run E's route, diode rounds without the blockage, extracted before the ECO
      - detailed route
      - -0.04
@@ -287,3 +303,27 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1,132,117
+   * - run F, first ECO attempt at c0cda5e, two rounds, stopped in finish (closure 5)
+     - ECO
+     - 0.02
+     - 0.00
+     - 0.05
+     - 0
+     - 0
+     - -
+   * - run F, third ECO round at b6a02df, segmentation fault in repair_timing (closure 5)
+     - ECO
+     - 0.021
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - workload patterns on run C's netlist, power and IR drop only (power_patterns)
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
