@@ -263,8 +263,11 @@ report is not met. ``flow/eco.tcl`` still gives the reason for three rounds
 in its opening comment, which was left unchanged so as not to rerun the two
 rounds.
 
-The test mode pad's output had a 1.27 ns edge against the pad's 1.2 ns
-limit, because repair skips a net that case analysis holds. The ECO lifts
+A first pass of the two rounds at c0cda5e gave the same +0.02 ns and was
+stopped in its finish stage, to take the new fill and the test mode repair
+below, which ran all rounds again. The test mode pad's output had a 1.27 ns
+edge against the pad's 1.2 ns limit, because repair skips a net that case
+analysis holds. The ECO lifts
 the case for its electrical repair, and the edge is now within the limit.
 Two SRAM address pins of the BIST port stay over their 0.595 ns limit after
 the second round (``u_dmem0`` ``A_BIST_ADDR[3]`` 0.65 ns, ``u_imem3``
