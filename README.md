@@ -66,7 +66,10 @@ clocks, SDC, exceptions, gate simulation, power, IR drop, routing, RTL
 match, LVS, DRC, goals, utilization, the clock, trunk and TopMetal1 check,
 and the scan shift, four-state reset and BIST netlist simulations.
 CI (`.ci/run`) passed on a clean checkout of 1caea40, which holds the
-processor test's new comparison; the later commits change documents only.
+processor test's new comparison. The later commits change documents and
+records, and move the current density lookup into `scripts/check_em.py` for
+the maps to share (same output on run F, still failing on its bad case);
+CI runs neither script.
 
 Open, the first two in `signoff/pending` with their figures:
 
