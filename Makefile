@@ -136,7 +136,8 @@ eco: $(BUILD_DIR)/5_eco.odb
 ECO_SCRIPTS       := flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
-ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_2.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
+ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb $(ECO_SCRIPTS)
+ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_3.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)
 	ECO_ROUND=1 $(call stage,5_eco_1) $(OPENROAD) -log $(BUILD_DIR)/5_eco_1.log flow/eco.tcl
@@ -144,10 +145,12 @@ $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_IN
 $(BUILD_DIR)/5_eco_2.odb: $(call stale,5_eco_2.odb,$(ECO_2_INPUTS)) | $(ECO_2_INPUTS)
 	ECO_ROUND=2 $(call stage,5_eco_2) $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
 
-# A third round stopped with a segmentation fault in repair_timing's
-# rebuffering (Resizer::makeBufferedNetGroute), so two rounds stand.
+# The third round resizes and swaps pins only (flow/eco.tcl).
+$(BUILD_DIR)/5_eco_3.odb: $(call stale,5_eco_3.odb,$(ECO_3_INPUTS)) | $(ECO_3_INPUTS)
+	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco.tcl
+
 $(BUILD_DIR)/5_eco.odb: $(call stale,5_eco.odb,$(ECO_REPORT_INPUTS)) | $(ECO_REPORT_INPUTS)
-	ECO_LAST=$(BUILD_DIR)/5_eco_2 $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
+	ECO_LAST=$(BUILD_DIR)/5_eco_3 $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
 
 # ----------------------------------------------------------------------------
 # Final layout and hand-off views

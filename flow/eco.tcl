@@ -9,7 +9,9 @@ set ::clock_tree_built 1
 
 # Three rounds, because each round's repairs are timed without wires on the
 # nets they change, which read 0.4 ns better than once routed in the first
-# round and left 0.02 ns of the 0.1 ns margin after the second.
+# round and left 0.02 ns of the 0.1 ns margin after the second (run F). The
+# third round resizes and swaps pins only: with rebuffering it stopped with
+# a segmentation fault in Resizer::makeBufferedNetGroute (run F).
 set round  $::env(ECO_ROUND)
 set input  [expr {$round == 1 ? "$build_dir/5_route" : "$build_dir/5_eco_[expr {$round - 1}]"}]
 set prefix $build_dir/5_eco_$round
@@ -73,12 +75,16 @@ foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports test_mode]
 }
+# SRAM inputs over 0.536 ns, their limit less this round's 10% slew margin,
+# get a buffer in front of the pin (routing.tcl).
+buffer_sram_inputs $block 0.536 eco$round
 repair_design -slew_margin 10 -cap_margin 10
 foreach mode {func shift} {
     set_mode $mode
     set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 }
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+set moves [expr {$round >= 3 ? {-skip_buffering} : {}}]
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 {*}$moves
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 

@@ -39,14 +39,25 @@ add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} \
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins \
     -extend_to_core_ring
 
-# VDD and VSS straps alternate at half the pitch of each net.
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+# VDD and VSS straps alternate at half the pitch of each net. The core
+# clock trunk runs down from the clk pad on TopMetal1 in a lane 20 um wide
+# (routing.tcl), so the vertical straps are set off to centre a gap between
+# two of them on the pad's core-side pin. The offset is the first strap's
+# centre from the core's edge.
+set dbu      [$block getDbUnitsPerMicron]
+set clk_pin  [[$block findInst u_pad_clk] findITerm p2c]
+set trunk_x  [expr {([[$clk_pin getBBox] xMin] + [[$clk_pin getBBox] xMax]) / 2.0 / $dbu}]
+set core_x   [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set half     [expr {$strap_pitch / 2}]
+set offset   [expr {fmod($trunk_x - $half / 2 - $core_x, $half)}]
+set offset   [expr {round(($offset < $half / 4 ? $offset + $half : $offset) * 200) / 200.0}]
+puts "TopMetal1 straps from [format %.3f $offset] um, trunk at [format %.3f $trunk_x] um"
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width \
-    -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] \
-    -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width \
-    -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] \
-    -extend_to_core_ring
+    -spacing [expr {$half - $strap_width}] -pitch $strap_pitch \
+    -offset $offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width \
+    -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -pitch $top_strap_pitch \
+    -offset [expr {$top_strap_pitch / 4}] -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

@@ -109,6 +109,50 @@ proc hold_clock_nets {block} {
     }
 }
 
+# SRAM inputs whose edge reads slower than a threshold get a buffer of their
+# own in front of the pin, so that the long wire ends at a buffer's input,
+# whose limit is the flow's 0.75 ns, instead of the SRAM's 0.595 ns.
+# repair_design judges the buffering of a net on its Steiner tree, and the
+# BIST address nets that fan out over several memory shelves are routed at
+# twice that length round the shelves (run F: the net into u_dmem0
+# A_BIST_ADDR[3], 2,090 um routed, 0.25 ns on the placement estimate and
+# 0.65 ns extracted), so repair_design left them over the limit.
+proc buffer_sram_inputs {block threshold tag} {
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance [expr {$::macro_halo + 4.0}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::srams} {
+            continue
+        }
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $threshold} {
+                continue
+            }
+            # Each SRAM's pins lie on one long edge, which faces its channel.
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+                set y [expr {[$macro yMin] / double($dbu) - $clearance}]
+            } else {
+                set y [expr {[$macro yMax] / double($dbu) + $clearance}]
+            }
+            incr count
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+                -buffer_name sram_${tag}_buf_$count -net_name sram_${tag}_net_$count
+            puts [format "SRAM input %s/%s at %.3f ns given a buffer" [$inst getName] [[$iterm getMTerm] getName] $slew]
+        }
+    }
+    puts "SRAM inputs given a buffer: $count"
+    return $count
+}
+
 # Diodes go on clock nets too, so their flag is lifted while diodes go in.
 proc repair_antenna_diodes {block iterations} {
     set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]

@@ -238,8 +238,18 @@ set synchronizer_first_stage {\.(meta|stage1)\$}
 set ring_width        20.0
 set ring_spacing      5.0
 set ring_offset       5.0
-set strap_width       6.0
-set strap_pitch       90.0
+# TopMetal1 straps feed the Metal1 follow-pins through via stacks, so their
+# pitch sets the length of rail that carries a cell's current. At 6 um every
+# 90 um, a VSS rail beside an engine clock leaf buffer (sg13g2_buf_16) read
+# 0.66 of its derated limit on the rail and 1.06 on the narrower pin shapes
+# that the drop tool's current path takes across the cells' own rail (run F).
+# Straps of 4 um every 60 um keep the same share of TopMetal1 and of the
+# tracks that the via stacks take on Metal2 to Metal5, and feed each rail
+# every 30 um instead of 45 um.
+set strap_width       4.0
+set strap_pitch       60.0
+set top_strap_width   6.0
+set top_strap_pitch   90.0
 set rail_width        0.44
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
