@@ -75,9 +75,6 @@ foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports test_mode]
 }
-# SRAM inputs over 0.536 ns, their limit less this round's 10% slew margin,
-# get a buffer in front of the pin (routing.tcl).
-buffer_sram_inputs $block 0.536 eco$round
 repair_design -slew_margin 10 -cap_margin 10
 foreach mode {func shift} {
     set_mode $mode
@@ -86,6 +83,11 @@ foreach mode {func shift} {
 set moves [expr {$round >= 3 ? {-skip_buffering} : {}}]
 repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 {*}$moves
 repair_timing -hold -hold_margin 0.05
+
+# SRAM inputs still over 0.536 ns, their limit less this round's 10% slew
+# margin, get a buffer in front of the pin (routing.tcl), after the repairs,
+# which stop on the parasitics of nets that they did not make (EST-0104).
+buffer_sram_inputs $block 0.536 eco$round
 detailed_placement
 
 set after [net_signatures $block]

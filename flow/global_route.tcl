@@ -30,12 +30,15 @@ report_tns
 # The repairs run on the first routes, and the design is routed again after
 # them, because setup repair inside incremental global routing stopped the
 # router on an edge count of 65,535 (GRT-0228).
-# SRAM inputs over 0.45 ns on the global routes, three quarters of their
-# limit, get a buffer in front of the pin (routing.tcl).
-buffer_sram_inputs [ord::get_db_block] 0.45 route
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
+
+# SRAM inputs still over 0.45 ns on the global routes, three quarters of
+# their limit, get a buffer in front of the pin (routing.tcl). This comes
+# after the repairs, because the buffers are made in the database and the
+# repairs stop on the estimates of nets that they did not make (EST-0104).
+buffer_sram_inputs [ord::get_db_block] 0.45 route
 detailed_placement
 route_globally [ord::get_db_block] $build_dir/5_1_congestion.rpt
 

@@ -120,6 +120,7 @@ proc hold_clock_nets {block} {
 proc buffer_sram_inputs {block threshold tag} {
     set dbu [$block getDbUnitsPerMicron]
     set clearance [expr {$::macro_halo + 4.0}]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $::srams} {
@@ -143,9 +144,20 @@ proc buffer_sram_inputs {block threshold tag} {
             } else {
                 set y [expr {[$macro yMax] / double($dbu) + $clearance}]
             }
+            # The buffer is made in the database, because insert_buffer stopped
+            # with a floating point exception in the detailed placer's macro
+            # test (Opendp::pointOffMacro) at global route. It is legalized
+            # with the repairs' buffers.
             incr count
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
-                -buffer_name sram_${tag}_buf_$count -net_name sram_${tag}_net_$count
+            set buffer [odb::dbInst_create $block $master sram_${tag}_buf_$count]
+            set input [$iterm getNet]
+            set output [odb::dbNet_create $block sram_${tag}_net_$count]
+            $iterm disconnect
+            $iterm connect $output
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $output
+            $buffer setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
             puts [format "SRAM input %s/%s at %.3f ns given a buffer" [$inst getName] [[$iterm getMTerm] getName] $slew]
         }
     }
