@@ -24,6 +24,16 @@ extract_routes $input.odb $input.spef
 read_db $input.odb
 load_scenes $input.spef
 set block [ord::get_db_block]
+
+# The global routes that the database keeps lead repair_timing into the
+# global router's net state, where it stopped with a segmentation fault:
+# run F's third round in Resizer::makeBufferedNetGroute, run G's second in
+# GlobalRouter::addDirtyNet under a pin swap. The guides are cleared, so
+# the repairs buffer on Steiner trees, and the whole global route below
+# draws new guides for every net.
+foreach net [$block getNets] {
+    $net clearGuides
+}
 report_scenes
 
 # ----------------------------------------------------------------------------
