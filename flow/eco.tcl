@@ -28,12 +28,50 @@ set block [ord::get_db_block]
 # The global routes that the database keeps lead repair_timing into the
 # global router's net state, where it stopped with a segmentation fault:
 # run F's third round in Resizer::makeBufferedNetGroute, run G's second in
-# GlobalRouter::addDirtyNet under a pin swap. The guides are cleared, so
-# the repairs buffer on Steiner trees, and the whole global route below
-# draws new guides for every net.
-foreach net [$block getNets] {
-    $net clearGuides
+# GlobalRouter::addDirtyNet under a pin swap. The guides are therefore set
+# aside during the repairs, which then buffer on Steiner trees, and put back
+# before the global route. Without them the global route drew new guides
+# for nets whose wires stay, and the detailed route ended at 331 violations
+# instead of none (run G).
+proc set_guides_aside {block} {
+    set saved [dict create]
+    foreach net [$block getNets] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides]} {
+            dict set saved [$net getName] $guides
+            $net clearGuides
+        }
+    }
+    return $saved
 }
+
+proc put_guides_back {block saved} {
+    set count 0
+    dict for {name guides} $saved {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach entry $guides {
+            lassign $entry layer via x0 y0 x1 y1 congested jumper term
+            set rect [odb::Rect]
+            $rect init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+            incr count
+        }
+    }
+    puts "guides put back: $count"
+}
+
+set guides [set_guides_aside $block]
 report_scenes
 
 # ----------------------------------------------------------------------------
@@ -100,6 +138,7 @@ repair_timing -hold -hold_margin 0.05
 buffer_sram_inputs $block 0.536 eco$round
 detailed_placement
 
+put_guides_back $block $guides
 set after [net_signatures $block]
 set touched 0
 dict for {name pins} $after {
