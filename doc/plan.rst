@@ -781,9 +781,15 @@ DCCURRENTDENSITY, halved for 125 C and twenty years and taken at 70%.
 The sizes are listed in the table below. A VDD pad feeds at most one sixth of
 the core current, so at an estimated 120 mW and 1.2 V a pad carries about
 21 mA (26 mA at 1.25 times), which a 20 um TopMetal2 ring carries at 23% of its
-limit. A 6 um TopMetal1 strap carries 31 mA. Each Metal1 rail carries the
-current of a 3.78 um strip of cells over half the 90 um strap pitch, about
-10 uA at the engine's density, against 0.154 mA for a 0.44 um rail.
+limit. A 4 um TopMetal1 strap carries up to 21 mA. Each Metal1 rail joins a
+TopMetal1 strap of its net every 60 um, so a cell's current runs along at
+most 30 um of rail: a 3.78 um strip of cells over 30 um draws about 7 uA at
+the engine's average density, against 0.154 mA for a 0.44 um rail. The
+densest spots are the engine's clock leaf buffers (``sg13g2_buf_16``): with
+straps every 90 um, one rail segment beside such a buffer carried 77 uA. The
+vertical straps are set off so that a gap between two of them is centred on
+the clk pad's core-side pin, where the clock trunk runs down on TopMetal1
+(section 10).
 
 .. list-table:: Grid sizes
    :header-rows: 1
@@ -795,7 +801,10 @@ current of a 3.78 um strip of cells over half the 90 um strap pitch, about
    * - ring, TopMetal1 and TopMetal2
      - 20 um
      -
-   * - straps, TopMetal1 and TopMetal2
+   * - straps, TopMetal1 (vertical)
+     - 4 um
+     - 60 um
+   * - straps, TopMetal2 (horizontal)
      - 6 um
      - 90 um
    * - SRAM straps, Metal5
