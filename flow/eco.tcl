@@ -10,8 +10,7 @@ set ::clock_tree_built 1
 # Three rounds, because each round's repairs are timed without wires on the
 # nets they change, which read 0.4 ns better than once routed in the first
 # round and left 0.02 ns of the 0.1 ns margin after the second (run F). The
-# third round only resizes: with rebuffering it stopped with a segmentation
-# fault in Resizer::makeBufferedNetGroute (run F).
+# rounds after the first only resize (below).
 set round  $::env(ECO_ROUND)
 set input  [expr {$round == 1 ? "$build_dir/5_route" : "$build_dir/5_eco_[expr {$round - 1}]"}]
 set prefix $build_dir/5_eco_$round
@@ -128,12 +127,11 @@ foreach mode {func shift} {
     set_mode $mode
     set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 }
-# Later rounds swap no pins: with guides set aside or kept, run G's second
-# round stopped in GlobalRouter::addDirtyNet on its first pin swap.
-set moves [expr {$round >= 2 ? {-skip_pin_swap} : {}}]
-if {$round >= 3} {
-    lappend moves -skip_buffering
-}
+# Later rounds only resize: run G's second round stopped in the global
+# router's net state on its first move, in GlobalRouter::addDirtyNet under a
+# pin swap and, with pin swaps left out, in getPinGridPositions under
+# rebuffering, with the guides kept or set aside.
+set moves [expr {$round >= 2 ? {-skip_pin_swap -skip_buffering} : {}}]
 repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 {*}$moves
 repair_timing -hold -hold_margin 0.05
 
