@@ -94,6 +94,41 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
+# Chains of rebuffer cells that repair_timing strung before the routes come
+# out: in run G, 19 single-load buf_2 in a row cost 2.3 ns on the worst path
+# (u_core.u_cpu.mem_result[8] at -0.12 ns after the first round), and 87 such
+# cells stood in chains. Setup and hold repair below mend what they held.
+proc rebuffer_chains {block} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        set driven_by_chain 0
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+                set driven_by_chain 1
+            }
+        }
+        if {$driven_by_chain || ([llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]])} {
+            lappend chained [$inst getName]
+        }
+    }
+    return $chained
+}
+set chained [rebuffer_chains $block]
+puts "rebuffer cells in chains removed: [llength $chained]"
+# remove_buffers without names would strip every buffer, the clock tree too.
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+
 # Setup is mended by sizing, pin swaps and buffers, hold by buffers. A net
 # that a repair changes loses its extracted parasitics and is timed without
 # wire, so the repairs keep a margin. Every net whose pins changed or moved
