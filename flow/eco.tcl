@@ -10,7 +10,8 @@ set ::clock_tree_built 1
 # Three rounds, because each round's repairs are timed without wires on the
 # nets they change, which read 0.4 ns better than once routed in the first
 # round and left 0.02 ns of the 0.1 ns margin after the second (run F). The
-# rounds after the first only resize (below).
+# rounds after the first only resize, inside an incremental global route
+# (below).
 set round  $::env(ECO_ROUND)
 set input  [expr {$round == 1 ? "$build_dir/5_route" : "$build_dir/5_eco_[expr {$round - 1}]"}]
 set prefix $build_dir/5_eco_$round
@@ -24,53 +25,25 @@ read_db $input.odb
 load_scenes $input.spef
 set block [ord::get_db_block]
 
-# The global routes that the database keeps lead repair_timing into the
-# global router's net state, where it stopped with a segmentation fault:
-# run F's third round in Resizer::makeBufferedNetGroute, run G's second in
-# GlobalRouter::addDirtyNet under a pin swap. The guides are therefore set
-# aside during the repairs, which then buffer on Steiner trees, and put back
-# before the global route. Without them the global route drew new guides
-# for nets whose wires stay, and the detailed route ended at 331 violations
-# instead of none (run G).
-proc set_guides_aside {block} {
-    set saved [dict create]
-    foreach net [$block getNets] {
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        if {[llength $guides]} {
-            dict set saved [$net getName] $guides
-            $net clearGuides
-        }
+# From the second round on, repair_timing stopped on its first move with a
+# segmentation fault in the global router's net state (run G: in
+# GlobalRouter::addDirtyNet under a pin swap and a resize, and in
+# getPinGridPositions under rebuffering, also with the guides cleared; run
+# F's third round likewise). Started as an incremental route, the router
+# keeps that state whole, and on run G's first round's database the resizing
+# ran through; rebuffering there stopped with RSZ-0074, so those rounds only
+# resize, and their guides come from the incremental route's end.
+set incremental [expr {$round >= 2}]
+if {$incremental} {
+    # The layers and adjustments of route_globally (routing.tcl), which the
+    # incremental route's end takes for the nets that it routes again
+    dict for {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-    return $saved
+    set range [join $::signal_layers -]
+    set_routing_layers -signal $range -clock $range
+    global_route -start_incremental
 }
-
-proc put_guides_back {block saved} {
-    set count 0
-    dict for {name guides} $saved {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach entry $guides {
-            lassign $entry layer via x0 y0 x1 y1 congested jumper term
-            set rect [odb::Rect]
-            $rect init $x0 $y0 $x1 $y1
-            set guide [odb::dbGuide_create $net $layer $via $rect $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $term
-            incr count
-        }
-    }
-    puts "guides put back: $count"
-}
-
-set guides [set_guides_aside $block]
 report_scenes
 
 # ----------------------------------------------------------------------------
@@ -166,8 +139,14 @@ foreach mode {func shift} {
 # router's net state on its first move, in GlobalRouter::addDirtyNet under a
 # pin swap and, with pin swaps left out, in getPinGridPositions under
 # rebuffering, with the guides kept or set aside.
-set moves [expr {$round >= 2 ? {-skip_pin_swap -skip_buffering} : {}}]
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 {*}$moves
+# The first round keeps a margin of 0.3 ns: with 0.1 ns its repairs read
+# met and the routes then read -0.14 ns (run G).
+if {$incremental} {
+    repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
+        -skip_pin_swap -skip_buffering
+} else {
+    repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
 
 # SRAM inputs still over 0.536 ns, their limit less this round's 10% slew
@@ -176,7 +155,6 @@ repair_timing -hold -hold_margin 0.05
 buffer_sram_inputs $block 0.536 eco$round
 detailed_placement
 
-put_guides_back $block $guides
 set after [net_signatures $block]
 set touched 0
 dict for {name pins} $after {
@@ -220,9 +198,14 @@ foreach net [$block getNets] {
 }
 puts "signal nets taken off TopMetal1: $lifted"
 
-# Guides for the touched nets come from a whole global route, because setup
-# repair inside incremental routing had stopped the router (GRT-0228).
-route_globally $block ${prefix}_congestion.rpt
+# In the first round, guides for the touched nets come from a whole global
+# route, because setup repair with rebuffering inside incremental routing
+# had stopped the router (GRT-0228).
+if {$incremental} {
+    global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+} else {
+    route_globally $block ${prefix}_congestion.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Fill cells and detailed route
