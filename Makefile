@@ -136,7 +136,7 @@ eco: $(BUILD_DIR)/5_eco.odb
 ECO_SCRIPTS       := flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
-ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb $(ECO_SCRIPTS)
+ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb flow/eco_drivers.tcl $(ECO_SCRIPTS)
 ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_3.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)
@@ -145,9 +145,10 @@ $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_IN
 $(BUILD_DIR)/5_eco_2.odb: $(call stale,5_eco_2.odb,$(ECO_2_INPUTS)) | $(ECO_2_INPUTS)
 	ECO_ROUND=2 $(call stage,5_eco_2) $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
 
-# The rounds after the first only resize (flow/eco.tcl).
+# The rounds after the first only resize (flow/eco.tcl); the third also
+# buffers weak drivers of the worst paths (flow/eco_drivers.tcl).
 $(BUILD_DIR)/5_eco_3.odb: $(call stale,5_eco_3.odb,$(ECO_3_INPUTS)) | $(ECO_3_INPUTS)
-	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco.tcl
+	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco_drivers.tcl
 
 $(BUILD_DIR)/5_eco.odb: $(call stale,5_eco.odb,$(ECO_REPORT_INPUTS)) | $(ECO_REPORT_INPUTS)
 	ECO_LAST=$(BUILD_DIR)/5_eco_3 $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
