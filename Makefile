@@ -137,7 +137,8 @@ ECO_SCRIPTS       := flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCE
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
 ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb flow/eco_drivers.tcl $(ECO_SCRIPTS)
-ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_3.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
+ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb flow/eco_lift.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_lift.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)
 	ECO_ROUND=1 $(call stage,5_eco_1) $(OPENROAD) -log $(BUILD_DIR)/5_eco_1.log flow/eco.tcl
@@ -150,8 +151,12 @@ $(BUILD_DIR)/5_eco_2.odb: $(call stale,5_eco_2.odb,$(ECO_2_INPUTS)) | $(ECO_2_IN
 $(BUILD_DIR)/5_eco_3.odb: $(call stale,5_eco_3.odb,$(ECO_3_INPUTS)) | $(ECO_3_INPUTS)
 	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco_drivers.tcl
 
+# Nets that the rounds left on TopMetal1 are routed again under a blockage.
+$(BUILD_DIR)/5_eco_lift.odb: $(call stale,5_eco_lift.odb,$(ECO_LIFT_INPUTS)) | $(ECO_LIFT_INPUTS)
+	$(call stage,5_eco_lift) $(OPENROAD) -log $(BUILD_DIR)/5_eco_lift.log flow/eco_lift.tcl
+
 $(BUILD_DIR)/5_eco.odb: $(call stale,5_eco.odb,$(ECO_REPORT_INPUTS)) | $(ECO_REPORT_INPUTS)
-	ECO_LAST=$(BUILD_DIR)/5_eco_3 $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
+	ECO_LAST=$(BUILD_DIR)/5_eco_lift $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl
 
 # ----------------------------------------------------------------------------
 # Final layout and hand-off views
