@@ -213,6 +213,23 @@ def via_around(buckets, x, y):
     return None
 
 
+def via_overlapping(buckets, x0, y0, x1, y1):
+    """Cuts of the via whose outline meets the box spanned by two nodes.
+
+    The drop tool put both nodes of one TopVia2 array just outside its
+    outline, on the strap and on the ring that it joins (run G).
+    """
+    low_x, high_x = min(x0, x1), max(x0, x1)
+    low_y, high_y = min(y0, y1), max(y0, y1)
+    found = {}
+    for column in range(int(low_x // BUCKET), int(high_x // BUCKET) + 1):
+        for row in range(int(low_y // BUCKET), int(high_y // BUCKET) + 1):
+            for box in buckets.get((column, row), []):
+                if box[0] <= high_x and low_x <= box[2] and box[1] <= high_y and low_y <= box[3]:
+                    found[box[:4]] = box[4]
+    return next(iter(found.values())) if len(found) == 1 else None
+
+
 def index_layout(wires, vias, outlines):
     """Wire, via and via-outline buckets for the segment lookups."""
     buckets = {key: index_boxes(boxes) for key, boxes in wires.items()}
@@ -228,6 +245,70 @@ def index_layout(wires, vias, outlines):
                 for row in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
                     outline_buckets[key][(column, row)].append(box)
     return buckets, vias, via_buckets, outline_buckets
+
+
+# ----------------------------------------------------------------------------
+# Follow-pin rails
+# ----------------------------------------------------------------------------
+
+# A Metal1 supply shape at least this long is a follow-pin rail of the grid;
+# the cells' own supply shapes are shorter.
+RAIL_LENGTH = 50.0
+
+
+def find_rails(wires):
+    """Follow-pin rails of each net, bucketed like the other shapes."""
+    rails = {}
+    for (net, layer), boxes in wires.items():
+        if layer == "Metal1":
+            long_boxes = [box for box in boxes if box[2] - box[0] >= RAIL_LENGTH and box[3] - box[1] < box[2] - box[0]]
+            rails[net] = index_boxes(long_boxes)
+    return rails
+
+
+def rail_under(rails, net, x0, y0, x1, y1):
+    """The rail whose length holds a Metal1 segment and whose band it touches."""
+    low, high = min(x0, x1), max(x0, x1)
+    bottom, top = min(y0, y1), max(y0, y1)
+    buckets = rails.get(net, {})
+    for key in {(int(low // BUCKET), int(y0 // BUCKET)), (int(low // BUCKET), int(y1 // BUCKET))}:
+        for box in buckets.get(key, []):
+            if box[0] - 1e-3 <= low and high <= box[2] + 1e-3 and bottom <= box[3] + 1e-3 and top >= box[1] - 1e-3:
+                return box
+    return None
+
+
+class RailSections:
+    """Current across each piece of each follow-pin rail.
+
+    The drop tool's nodes on a rail also lie on the cells' own supply shapes,
+    which overlap the rail, and between two such nodes it may pass the rail's
+    current along a cell's narrow pin shape (run F: 0.26 um beside a 0.44 um
+    rail). The metal is one conductor there, at least as wide as the rail, so
+    every Metal1 segment on a rail is summed into the current that crosses
+    each piece of the rail's length, and that sum is held to the limit over
+    the rail's width. A segment with no length along the rail crosses no
+    piece: it runs inside a cell's own shape, which is the cell's.
+    """
+
+    def __init__(self):
+        self.events = defaultdict(list)
+
+    def add(self, net, box, x0, x1, milliamps):
+        low, high = min(x0, x1), max(x0, x1)
+        if high > low:
+            self.events[(net, box)].append((low, milliamps))
+            self.events[(net, box)].append((high, -milliamps))
+
+    def pieces(self):
+        """Yield net, x from, x to, y, width and current in mA of each piece."""
+        for (net, box), events in self.events.items():
+            events.sort()
+            total = 0.0
+            for (x, change), (following, _) in zip(events, events[1:] + [(events[-1][0], 0.0)]):
+                total += change
+                if following > x and total > 1e-12:
+                    yield net, x, following, (box[1] + box[3]) / 2, box[3] - box[1], total
 
 
 def segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps):
@@ -247,6 +328,8 @@ def segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps)
     for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
         if not cuts:
             cuts = via_around(outline_buckets.get((net, layer), {}), x, y)
+    if not cuts:
+        cuts = via_overlapping(outline_buckets.get((net, layer), {}), x0, y0, x1, y1)
     return layer, None if not cuts else milliamps / cuts, "mA/cut"
 
 
@@ -274,11 +357,14 @@ def main():
     layout = options.layout or os.path.join(options.run, "layout", "final.odb")
     wires, vias, outlines, macros = read_layout(layout, options.lef)
     index = index_layout(wires, vias, outlines)
+    rails = find_rails(wires)
+    sections = RailSections()
 
     worst = {}
     failures = []
     unread = 0
     skipped = 0
+    on_rails = 0
     for table in tables:
         net = table[:-len(".current.csv")]
         with open(os.path.join(folder, table)) as handle:
@@ -287,6 +373,12 @@ def main():
                 x0, y0 = float(row["Node0 X location"]), float(row["Node0 Y location"])
                 x1, y1 = float(row["Node1 X location"]), float(row["Node1 Y location"])
                 milliamps = abs(float(row["Current"])) * 1000.0 * CURRENT_SCALE
+                if lower == upper == "Metal1":
+                    box = rail_under(rails, net, x0, y0, x1, y1)
+                    if box is not None:
+                        sections.add(net, box, x0, x1, milliamps)
+                        on_rails += 1
+                        continue
                 layer, amount, unit = segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps)
                 if amount is None:
                     # Segments of the supply pins of SRAMs, pads and bond pads are the
@@ -308,6 +400,15 @@ def main():
                 if ratio > 1.0:
                     failures.append((ratio, layer, amount, unit, net, x0, y0))
 
+    if on_rails and "Metal1" in limits:
+        for net, x_from, x_to, y, width, milliamps in sections.pieces():
+            amount = milliamps / width
+            ratio = amount / limits["Metal1"]
+            if ratio > worst.get("Metal1", (0.0,))[0]:
+                worst["Metal1"] = (ratio, amount, "mA/um", net, (x_from + x_to) / 2, y)
+            if ratio > 1.0:
+                failures.append((ratio, "Metal1", amount, "mA/um", net, (x_from + x_to) / 2, y))
+
     print(f"{'layer':<10} {'kind':<8} {'limit':>10} {'worst':>10} {'unit':<7} {'ratio':>6}  place")
     for layer in layers:
         name = layer["name"]
@@ -319,6 +420,7 @@ def main():
         else:
             print(f"{name:<10} {kinds[name]:<8} {limits[name]:>10.3f} {'-':>10}")
     print(f"segments inside SRAMs and pads left to the cell: {skipped}")
+    print(f"Metal1 segments judged on their rail's cross-section: {on_rails}")
 
     failed = False
     for ratio, layer, amount, unit, net, x, y in sorted(failures, reverse=True)[:20]:

@@ -131,12 +131,19 @@ def density_ratios(run, layout, lef):
 
     wires, vias, outlines, macros = check_em.read_layout(layout, lef)
     index = check_em.index_layout(wires, vias, outlines)
+    rails = check_em.find_rails(wires)
+    sections = check_em.RailSections()
 
     segments = []
     unread = 0
     for net, rows in tables.items():
         for lower, x0, y0, upper, x1, y1, amperes in rows:
             milliamps = abs(amperes) * 1000.0 * check_em.CURRENT_SCALE
+            if lower == upper == "Metal1":
+                box = check_em.rail_under(rails, net, x0, y0, x1, y1)
+                if box is not None:
+                    sections.add(net, box, x0, x1, milliamps)
+                    continue
             layer, amount, _ = check_em.segment_density(index, layers, net, lower, x0, y0, upper, x1, y1, milliamps)
             if amount is None:
                 inside_cells = (any(check_em.inside(box, x0, y0) for box in macros)
@@ -148,6 +155,8 @@ def density_ratios(run, layout, lef):
                 unread += 1
                 continue
             segments.append((amount / limits[layer], layer, net, x0, y0, x1, y1))
+    for net, x_from, x_to, y, width, milliamps in sections.pieces():
+        segments.append((milliamps / width / limits["Metal1"], "Metal1", net, x_from, y, x_to, y))
     if unread:
         raise InputError(f"{unread} segments could not be matched to a wire or via of the layout")
     order = [layer["name"] for layer in layers if layer["name"] in limits]
