@@ -20,8 +20,10 @@ the plan (``doc/plan.rst``).
 
 Every figure below names the run that gave it. Run C is ``make signoff`` on a
 clean checkout of commit cb85078. Run D is a checkout of commit dfdf833,
-resumed at the ECO from the route of run C. Both runs are listed in
-``runs/runs.rst``. The pad ring and the scan chains are the same in the final
+resumed at the ECO from the route of run C. Run F's and run G's final
+databases are described in ``runs/closure.rst`` (sections 5, 8 and 9); run G
+is ``make signoff`` from a clean checkout of 803c89b whose ECO stages ran
+again up to 7d69e9c. All runs are listed in ``runs/runs.rst``. The pad ring and the scan chains are the same in the final
 databases of both runs.
 
 2. Pads
@@ -228,8 +230,10 @@ u_pad_vss_s1    South   1918.0, 366.8                              7.64         
 VSS total                                                         81.79                102.24
 ==============  ======  ==========================  ====================  ====================
 
-The worst static drop was 4.28 mV (0.357%) on VDD and 3.49 mV (0.291%) on
-VSS, and the worst supply current density 0.931 of the derated limit
+On run C's layout the worst static drop was 4.28 mV (0.357%) on VDD and
+3.49 mV (0.291%) on VSS. On run G's final layout, with the same workload at
+100.88 mW, it is 4.23 mV (0.353%) on VDD and 3.40 mV (0.284%) on VSS, and
+the worst supply current density 0.745 of the derated limit
 (``doc/power_grid.rst``). The I/O supply pads were not analysed, and their
 current depends on the board's switching of the 8 pF loads.
 
@@ -353,10 +357,12 @@ fast      1.32 V, -40 C         1.32 V, 3.6 V, -40 C   1.32 V, -55 C
 9. Sign-off Status
 ==================
 
-**The design is not signed off.** In run F every timing check passes in
-every mode and corner, with DRC, LVS, IR drop and the grid. Two SRAM BIST
-address pins exceed their slew limit at the slow corner (``u_dmem0``
-``A_BIST_ADDR[3]`` 0.646 ns and ``u_imem3`` ``A_BIST_ADDR[5]`` 0.613 ns,
-against 0.595 ns), and one VSS Metal1 rail segment carries 1.056 times the
-derated current limit. The README's table of targets and results and
-``signoff/pending`` give the full state.
+**The design is not signed off.** In run G every timing check passes in
+every mode and corner (worst setup +0.164 ns, worst hold +0.050 ns), with
+DRC, LVS, IR drop, the grid, routing, antennas and the electrical limits;
+sign-off's verdict was FAIL only on a stale pending row of the electrical
+check, since removed. Seven nets of run G's final database run partly on
+TopMetal1, which the specification keeps for supplies and the core clock
+trunk (own clock check FAIL); the flow's step that routes them again under a
+TopMetal1 blockage has not yet run to sign-off. The README's table of
+targets and results and ``signoff/pending`` give the full state.

@@ -13,8 +13,10 @@ The core supply VDD (1.2 V) and its ground VSS are carried by one grid over
 the whole core, which is 1,915 um square inside a 2,675 um die. A ring of each
 net runs around the core on TopMetal1 and TopMetal2 and meets the pad ring in
 front of each of the six VDD and six VSS pads. Straps of both nets cross the
-core on TopMetal1 (vertical) and TopMetal2 (horizontal), VDD and VSS
-alternating every 45 um. The Metal1 follow-pins of the standard-cell rows
+core on TopMetal1 (vertical, VDD and VSS alternating every 30 um) and
+TopMetal2 (horizontal, alternating every 45 um). The vertical straps are set
+off so that a gap between two of them is centred on the clk pad's core-side
+pin, where the core clock trunk runs down on TopMetal1. The Metal1 follow-pins of the standard-cell rows
 join the TopMetal1 straps through via stacks. The twelve SRAMs have their
 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) upright on Metal4, which
 the core grid does not reach, so Metal5 straps cross each macro and climb to
@@ -29,7 +31,7 @@ the VSS ring inside the VDD ring, 5 um apart and 5 um outside the core.
 Part                      Layer                   Width (um)  Pitch per net (um)
 ========================  ======================  ==========  ==================
 ring                      TopMetal1, TopMetal2    20
-straps, vertical          TopMetal1               6           90
+straps, vertical          TopMetal1               4           60
 straps, horizontal        TopMetal2               6           90
 follow-pins               Metal1                  0.44        7.56 (two rows)
 SRAM straps               Metal5                  2           20
@@ -57,11 +59,11 @@ The power and the supply current are listed in the table below.
 ==========================================  ============
 Figure                                      Value
 ==========================================  ============
-total power                                 100.59 mW
+total power                                 100.88 mW
 pads' own power, left out of the drop        1.90 mW
-power drawn from the grid                   98.70 mW
-current per net at 1.2 V                    82.2 mA
-current per net at 1.25 times the power     102.8 mA
+power drawn from the grid                   98.98 mW
+current per net at 1.2 V                    82.5 mA
+current per net at 1.25 times the power     103.1 mA
 ==========================================  ============
 
 3. Static IR Drop
@@ -78,10 +80,10 @@ The worst drop of each rail is listed in the table below.
 ======  =========  =========  ==================  =========================  ============
 Rail    Drop (mV)  Drop (%)   At 1.25 times (%)   Worst pin, x, y (um)       Limit (%)
 ======  =========  =========  ==================  =========================  ============
-VDD     4.17       0.348      0.435               FILLER_215_1556, 1128.0,   1.6 (2 at
-                                                  1194.5                     1.25 times)
-VSS     3.49       0.291      0.364               FILLER_307_1781, 1237.0,   1.6 (2 at
-                                                  1546.0                     1.25 times)
+VDD     4.23       0.353      0.441               ANTENNA_172, 1114.8,       1.6 (2 at
+                                                  1315.4                     1.25 times)
+VSS     3.40       0.284      0.355               FILLER_232_1871, 1278.7,   1.6 (2 at
+                                                  1258.7                     1.25 times)
 ======  =========  =========  ==================  =========================  ============
 
 Both rails use under a quarter of the limit. The drop of both rails is
@@ -133,43 +135,49 @@ and divides the current at 1.25 times by the limit of section 4. Segments
 that lie wholly inside an SRAM or a pad cell belong to the cell and are not
 judged (138 in the run of section 6).
 
+Metal1 segments on a follow-pin rail are judged on the rail's cross-section.
+The drop tool places its nodes on the cells' own supply shapes where they
+overlap a rail, and between two such nodes it may pass the rail's current
+along a cell's narrow pin shape (0.20 to 0.26 um). The metal is one
+conductor there, at least as wide as the 0.44 um rail, so the check sums the
+current of every Metal1 segment on a rail over each piece of the rail's
+length and holds that sum to the limit over the rail's width. Read at the
+pin shapes' own width, as the check did before, the worst Metal1 segment of
+the run of section 6 was 1.017, and every one over 0.8 lay on such a shape;
+the same change reads run F's rails at 0.662 (1.056 before). A segment with
+no length along the rail runs inside a cell's own supply shape and is left
+to the cell, as an SRAM's are.
+
 The worst ratio of each layer is listed in the table below. A ratio of 1 is
 the limit.
 
 ==========  =======  ==============  ====  ==================  ======================================
 Layer       Ratio    Worst           Net   x, y (um)           Place
 ==========  =======  ==============  ====  ==================  ======================================
-Metal1      1.056    0.3697 mA/um    VSS   601.49, 1137.78     follow-pin beside the engine clock's
-                                                               leaf buffer
-                                                               ``clkbuf_leaf_92_u_core.engine_clk_sw``
-Via1        0.021    0.0029 mA/cut   VDD   1884.71, 1262.52    follow-pin via stack east of the
+Metal1      0.745    0.2609 mA/um    VSS   1898.49, 1349.46    follow-pin rail, east of the
                                                                processor's channel
-Metal2      0.091    0.0634 mA/um    VSS   2019.99, 1304.10    follow-pin via stack
-Via2        0.024    0.0033 mA/cut   VDD   1884.99, 1262.52    follow-pin via stack, as Via1
-Metal3      0.095    0.0666 mA/um    VDD   309.00, 1332.00     pad ring's VDD rail beside the
+Via1        0.054    0.0076 mA/cut   VSS   1428.40, 1213.38    follow-pin via stack
+Metal2      0.074    0.0520 mA/um    VDD   342.62, 907.20      beside the west VDD ring
+Via2        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
+Metal3      0.099    0.0691 mA/um    VDD   309.00, 1332.00     pad ring's VDD rail beside the
                                                                ``fe_clk`` pad
-Via3        0.024    0.0033 mA/cut   VDD   1887.45, 1262.52    follow-pin via stack, as Via1
-Metal4      0.208    0.1457 mA/um    VDD   1074.63, 2248.88    supply pin at the east end of
-                                                               ``u_sb_l1``
-Via4        0.059    0.0082 mA/cut   VDD   1074.63, 2268.88    SRAM strap over ``u_sb_l1``
-Metal5      0.274    0.1920 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
-TopVia1     0.113    0.0553 mA/cut   VDD   1075.56, 2269.60    SRAM strap over ``u_sb_l1``
-TopMetal1   0.421    2.2113 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
-TopVia2     0.059    0.2061 mA/cut   VDD   447.66, 1079.28     strap crossing 110 um from the west
-                                                               VDD feed
-TopMetal2   0.360    2.0148 mA/um    VDD   1075.16, 2334.46    north VDD ring beside its feed point
+Via3        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
+Metal4      0.124    0.0871 mA/um    VSS   1065.80, 446.06     SRAM supply pin in the south row
+Via4        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
+Metal5      0.280    0.1963 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
+TopVia1     0.195    0.0953 mA/cut   VDD   1038.97, 2289.60    SRAM strap over the north row
+TopMetal1   0.409    2.1478 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
+TopVia2     0.063    0.2215 mA/cut   VDD   438.98, 1079.28     strap crossing near the west VDD
+                                                               feed
+TopMetal2   0.161    0.8990 mA/um    VDD   348.98, 1079.28     west VDD ring beside its feed point
 ==========  =======  ==============  ====  ==================  ======================================
 
-Every layer but Metal1 is within its limit. Two pieces of one VSS
-follow-pin exceed it by 5.6%, and no other Metal1 segment does. A 0.44 um
-rail carries the current of its cells up to 45 um to the nearest via stack,
-and the worst one lies beside a ``sg13g2_buf_16`` of the engine's clock
-tree, whose neighbours on the same rail draw much current too. On run C's
-layout with the same workload the worst follow-pin read 0.931. The miss is
-open (``signoff/pending``); denser TopMetal1 straps or a placement that
-keeps such a buffer off the busiest rows would mend it. The top layers carry the pads' currents at
-less than half of their limits, and the worst segments of TopMetal1 and
-TopMetal2 lie on the VDD ring next to a feed point.
+Every layer and via is within its limit, the worst at 0.745 on a Metal1
+rail. With the TopMetal1 straps every 60 um per net (4 um wide) instead of
+90 um (6 um wide), a rail carries the current of its cells at most 30 um to
+the nearest via stack of its net. The top layers carry the pads' currents at
+less than half of their limits, and the worst segment of TopMetal1 lies on
+the VDD ring next to a feed point.
 
 .. figure:: images/current_density.png
 
@@ -181,11 +189,13 @@ TopMetal2 lie on the VDD ring next to a feed point.
 6. Source of the Figures
 ========================
 
-Every figure in sections 2, 3 and 5 comes from run F, the final database and
-netlist of ``make signoff`` at commit a95126a (a clean checkout of c0cda5e
-holding run E's databases up to the first detailed route), with the workload
-and window described in section 2. ``runs/power_patterns.rst`` gives the
-same analysis of run C's layout for all three sample patterns. The commands
+Every figure in sections 2, 3 and 5 comes from run G, the final database
+and netlist of ``make signoff`` at commit 7d69e9c (a clean checkout of
+803c89b whose ECO stages ran again at later commits, ``runs/closure.rst``
+section 9), with the workload and window described in section 2, and the
+current density from ``scripts/check_em.py`` at f132eea on that run's
+tables. ``runs/power_patterns.rst`` gives the same analysis of run C's
+layout for all three sample patterns. The commands
 are listed below, with BUILD
 as the build folder of the run and RUN as the sign-off output folder.
 
@@ -213,7 +223,7 @@ The analysis leaves out the following, which chip integration must
 account for:
 
 - the path from each bond pad through its pad cell to the feed point, since
-  the feed points are ideal supplies, and the pads' own current (2.28 mW)
+  the feed points are ideal supplies, and the pads' own current (1.90 mW)
 - the package and the bond wires
 - dynamic drop, which the clock edges and the correlator's switching cause
   within a cycle

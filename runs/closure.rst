@@ -385,3 +385,178 @@ program now compares 0x000C0000 with 0x00030000 both ways (``sltu`` and
 ``slt``), so that the 4-bit group of bits 19:16 must take its upper pair.
 The bench passed, and sign-off's mutants on that working tree caught the
 same draw's 30 of 30 and 20 of 20, mutant 23 by ``test=processor``.
+
+9. Run G
+========
+
+Run G is ``make signoff`` with 12 threads from a clean checkout of 803c89b,
+started at 21:47. Its ECO stages ran again at later commits as their scripts
+changed, each time from the first stage whose inputs had changed in content
+(section 7), up to 7d69e9c; the stages before the ECO ran once, and their
+inputs are the same in content at 7d69e9c. It carries three changes against
+run F.
+
+Supply grid. The TopMetal1 straps are 4 um wide every 60 um per net instead
+of 6 um every 90 um, so each Metal1 follow-pin reaches a via stack of its
+net every 60 um instead of 90 um, at the same share of TopMetal1 and of the
+tracks that the via stacks take on Metal2 to Metal5. The vertical straps are
+set off so that a 26 um gap between two of them is centred on the clk pad's
+core-side pin, where the clock trunk runs down on TopMetal1 (``flow/grid.tcl``).
+The worst Metal1 figures of run F lay on the drop tool's own current paths
+across the cells' narrow pin shapes (0.20 to 0.26 um), which the check reads
+at their width; on the 0.44 um rails themselves run F peaked at 0.662.
+
+SRAM input edges. The net into ``u_dmem0`` ``A_BIST_ADDR[3]`` of run F was
+routed at 2,090 um against a Steiner estimate that read 0.25 ns at the pin;
+extracted, it read 0.65 ns. repair_design judges a net's buffering on its
+Steiner tree, so it could not mend the BIST address nets that fan out over
+several memory shelves. The global route stage now gives every SRAM input
+that reads over 0.45 ns after its repairs a ``sg13g2_buf_4`` in front of the
+pin, and each ECO round every one over 0.536 ns (``buffer_sram_inputs`` in
+``flow/routing.tcl``). The buffers are made in the database, because
+insert_buffer stopped with a floating point exception in the detailed
+placer (``Opendp::pointOffMacro``), and after the repairs, which stop on
+nets that they did not make (EST-0104). Run G's global route gave 7 SRAM
+inputs a buffer, and its first detailed route left no SRAM pin over its
+limit.
+
+ECO rounds. Four faults of the ECO were met in run G and mended:
+
+- Repair_timing strung rebuffer cells in chains: 19 single-load
+  ``sg13g2_buf_2`` in a row cost 2.3 ns on the worst path after the first
+  round (``u_cpu.mem_result[8]``), and 87 such cells stood in chains. Each
+  round removes them before its repairs.
+- From the second round on, repair_timing stopped on its first move with a
+  segmentation fault in the global router's net state
+  (``GlobalRouter::addDirtyNet`` under a pin swap and a resize,
+  ``getPinGridPositions`` under rebuffering), with the database's guides
+  kept, cleared, or set aside and put back. Started inside
+  ``global_route -start_incremental``, resizing ran through and the
+  incremental end routed the changed nets; rebuffering there stopped with
+  RSZ-0074. The later rounds therefore only resize.
+- With the guides cleared for good, the round's whole global route drew new
+  guides for nets whose wires stay, and the detailed route ended at 331
+  violations after 30 iterations where the same 988 touched nets had routed
+  clean. The guides are kept.
+- With 0.1 ns of setup margin the first round's repairs read met, and the
+  routes then read -0.14 ns; at 0.3 ns they read -0.11 ns, and resizing in
+  the second round found nothing, because the slowest stages of those paths
+  are ``sg13g2_o21ai_1``, ``sg13g2_nand3_1`` and ``sg13g2_nand4_1`` cells,
+  which have no larger size, driving 0.04 pF with edges of 0.32 to 0.64 ns.
+  The third round (``flow/eco_drivers.tcl``) puts a ``sg13g2_buf_8`` behind
+  each such driver on a path within 0.1 ns of failing; it gave 13 drivers a
+  buffer.
+
+The flow's own figures of run G, at sign-off's capacitance of the slow
+corner, are listed in the table below (``runs/runs.rst`` gives every
+attempt).
+
+.. list-table:: Setup and hold through run G
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - placement, estimated
+     - 0.16
+     - 0.00
+     - -
+   * - tree, estimated
+     - 0.12
+     - 0.00
+     - 0.05
+   * - global route before repair, estimated
+     - -0.70
+     - -27.51
+     - -0.06
+   * - global route after repair, estimated
+     - -0.37
+     - -2.52
+     - 0.03
+   * - first detailed route, extracted
+     - -0.22
+     - -0.62
+     - -1.82 (shift)
+   * - first ECO round, 0.3 ns margin, extracted
+     - -0.11
+     - -0.20
+     - 0.04
+   * - second ECO round, resizing, extracted
+     - -0.11
+     - -0.17
+     - 0.05
+   * - third ECO round, weak drivers, extracted
+     - 0.16
+     - 0.00
+     - 0.05
+
+The first detailed route took 41.5 minutes at 12 threads and ended at 0
+violations; its antenna check found none. The first ECO round removed 87
+chained rebuffer cells, put in 178 hold buffers and 2 SRAM input buffers and
+touched 1,061 nets; the second resized 2 cells and touched 29 nets; the
+third buffered 13 weak drivers and touched 131. The flow's extracted setup
+after the third round is +0.16 ns, above the +0.05 ns asked of it, and its
+extracted report shows no slew over a limit but the two tri-state pads
+that face the board.
+
+Sign-off of run G, from ``make signoff`` at 7d69e9c with 12 threads, ended
+as follows:
+
+::
+
+    FAIL  electrical   28 of 29 items passed, 179 s
+            fail pending/*: nothing fails under the pending row eolienne:electrical: remove the row
+    PASS  slack        63 of 63 items passed, 181 s
+    PASS  gatesim      22 of 22 items passed, 407 s
+    PASS  routing      6 of 6 items passed, 541 s
+    PASS  power        4 of 4 items passed, 620 s
+    PASS  ir           2 of 2 items passed, 740 s
+    PASS  lvs          27 of 27 items passed, 1731 s
+    PASS  drc          3 of 3 items passed, 3529 s
+    figures: ... power_mw=100.88 period_ns=7.142 setup_slack_ns=0.16411 hold_slack_ns=0.049886
+    SIGNOFF FAIL eolienne (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Electrical failed only on its own pending row, which is removed. Run alone
+on run G's database without the row (``signoff run ... --only
+electrical``), it passed 28 of 28 items; no SRAM pin is over its slew limit.
+The worst setup slack is +0.164 ns and the worst hold slack +0.050 ns, where
+the flow's extracted report had read +0.16 ns and +0.05 ns.
+
+The own checks on run G's final database:
+
+.. list-table:: Own checks of run G
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_clock.tcl``
+     - FAIL: core insertion 2.303 to 2.671 ns, skew 0.368 ns at slow; trunk
+       2,062 um, 1,917 um on Metal5 and TopMetal1; 7 nets on TopMetal1
+       (``net22679``, ``clk_hbar_e``, ``net32540``, ``net29855``,
+       ``core_scan_in[0]``, ``core_scan_in[1]``, ``core_test_mode``)
+   * - ``scripts/check_utilization.tcl``
+     - PASS: 54.59% (53% within 2 points)
+   * - ``scripts/check_em.py``
+     - FAIL as run by ``make signoff`` at 7d69e9c: 1.017 on one Metal1
+       segment across a cell's pin shape, and one TopVia2 array unmatched;
+       PASS at f132eea on the same tables: Metal1 0.745 on a rail, every
+       other layer and via 0.409 or less (``doc/power_grid.rst``)
+   * - scan shift, X after reset, BIST netlist simulations
+     - PASS: both chains shift 3,818 cells; 6,618 reset nets and 2 reset
+       ports known and no control output unknown for 2,000 cycles; BIST of
+       all twelve SRAMs in 31,109 core cycles, and the stuck bit in
+       ``u_acc1`` reported as SRAM 5
+
+Each ECO round reroutes the nets that earlier routes left on TopMetal1, but
+its own detailed route, which runs without the TopMetal1 blockage because
+with it run E's diode rounds left hundreds of shorts over the memory
+shelves, puts a few back: 8, 5 and 6 in run G's rounds, and 7 stayed in the
+final database. The step ``flow/eco_lift.tcl`` (00eba8d) takes every net
+but the trunk off TopMetal1 after the last round and routes them again with
+TopMetal1 blocked outside the trunk's lane. On run G's third round it
+routed the 7 nets with 0 violations at 3 threads, and extracted setup stayed
+at +0.16 ns with hold at +0.04 ns; its one diode round, run without the
+blockage, put ``clk_hbar_e`` back on TopMetal1, so the diode rounds of
+that step now route under the blockage too (3cbd12d). That version has not
+yet run to sign-off.

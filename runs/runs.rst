@@ -319,6 +319,118 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run G, first attempt at 0471db0, stopped in the global route stage (floating point exception in insert_buffer, closure 9)
+     - global route
+     - -0.70
+     - -27.51
+     - -0.06
+     - -
+     - -
+     - -
+   * - run G, clean checkout of 803c89b, 12 threads, placement (closure 9)
+     - placement
+     - 0.16
+     - 0.00
+     - -
+     - -
+     - -
+     - -
+   * - run G, tree
+     - clock tree
+     - 0.12
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run G, global route before repair
+     - global route
+     - -0.70
+     - -27.51
+     - -0.06
+     - -
+     - -
+     - -
+   * - run G, global route after repair and 7 SRAM input buffers
+     - global route
+     - -0.37
+     - -2.52
+     - 0.03
+     - 0
+     - -
+     - -
+   * - run G, first detailed route, extracted before the ECO
+     - detailed route
+     - -0.22
+     - -0.62
+     - -1.82
+     - 0
+     - 0
+     - -
+   * - run G, second ECO round at 803c89b, fd62843, 23be3fe and 39cb9db, segmentation fault in repair_timing's first move (closure 9)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run G, first ECO round with guides cleared at a100f92, stopped at 331 router violations after 30 iterations (closure 9)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - 331
+     - -
+   * - run G, first ECO round at 0.1 ns margin, chains removed (39cb9db)
+     - ECO
+     - -0.14
+     - -0.37
+     - 0.04
+     - 0
+     - 0
+     - -
+   * - run G, first ECO round at 0.3 ns margin (c5c5f61)
+     - ECO
+     - -0.11
+     - -0.20
+     - 0.04
+     - 0
+     - 0
+     - -
+   * - run G, second ECO round, resizing only (c5c5f61)
+     - ECO
+     - -0.11
+     - -0.17
+     - 0.05
+     - 0
+     - 0
+     - -
+   * - run G, third ECO round, 13 weak drivers buffered (7d69e9c)
+     - ECO
+     - 0.16
+     - 0.00
+     - 0.05
+     - 0
+     - 0
+     - -
+   * - run G, whole sign-off at 7d69e9c (closure 9)
+     - sign-off
+     - 0.164
+     - 0.00
+     - 0.050
+     - 0
+     - 0
+     - 1,133,791
+   * - run G's database, lift step off TopMetal1 at 00eba8d, 3 threads, not signed off (closure 9)
+     - ECO
+     - 0.16
+     - 0.00
+     - 0.04
+     - 0
+     - 0
+     - -
    * - workload patterns on run C's netlist, power and IR drop only (power_patterns)
      - sign-off
      - -

@@ -11,89 +11,110 @@ over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture is the final database of run F (`make picture`): the pad ring,
+The picture is the final database of run G (`make picture`): the pad ring,
 the sample buffers on the north and south edges, the context store beside
 `u_sb_l5`, the east column of SRAM shelves, the VDD and VSS ring and
 straps, the clock trunk from the northeast pad to the core centre, and the
 H-tree below it.
 
-The design is **not signed off**. Run F (a clean checkout of c0cda5e
-holding run E's databases up to the first detailed route, with the diode
-rounds, ECO, finish, views and sign-off run by `make signoff` at a95126a)
-ended with SIGNOFF FAIL: every check that failed (grid, routing, IR drop,
-DRC and slack) failed only on its own pending row, under which nothing
-failed any more (the rows are now removed), and electrical stayed open.
-Setup and hold pass in every mode and corner, as do DRC, LVS, IR drop, the
-grid, routing, gate simulation and the clock and trunk check. Open are two SRAM pin slews and one Metal1 rail segment over
-the current density limit, listed below and in `signoff/pending`.
+The design is **not signed off**. Run G (`make signoff` with 12 threads from
+a clean checkout of 803c89b, ECO stages run again up to 7d69e9c) ended with
+SIGNOFF FAIL: 27 checks passed, among them slack, DRC (main and extra
+rules), LVS, IR drop, grid, routing, antenna, power and gate simulation, and
+the one failure is electrical's stale pending row for run F's two SRAM pin
+slews, under which nothing failed any more; the row is removed, and
+electrical alone on run G's database, run again without it, passed (28 of
+28 items). Of the own checks, `scripts/check_clock.tcl` fails on 7 nets
+that the ECO rounds left on TopMetal1 (listed in `signoff/pending`); a lift
+step that routes them again under a TopMetal1 blockage (`flow/eco_lift.tcl`)
+is in the flow since 00eba8d and 3cbd12d and has not yet run to sign-off.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`, records in `runs/`). Run F's
-sign-off wrote `runs/signoff.csv`.
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run G is
+`make signoff` with 12 threads from a clean checkout of 803c89b, whose ECO
+stages ran again at later commits as their scripts changed, each time from
+the first stage whose inputs had changed in content, up to 7d69e9c (record:
+`runs/closure.rst`, section 9). Its sign-off wrote `runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run F |
-| channel switch | at most 6 cycles | 2 | sign-off bench, run F |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run F |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run F, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (one equivalent replaced) | sign-off mutants, run F |
+| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run G |
+| channel switch | at most 6 cycles | 2 | sign-off bench, run G |
+| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run G |
+| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run G, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (one equivalent replaced) | sign-off mutants, run G |
 | cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers without buffers (56,969 by unit, `doc/plan.rst` 8.2) | sign-off size, run C; synthesis of the frozen RTL |
-| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run F |
-| utilization, final layout | 53% +- 2 | 54.54% | `scripts/check_utilization.tcl`, run F |
-| setup, every mode, slow corner | 0 ns | +0.021 ns (func and mbist), +22.4 ns (shift) | sign-off slack, run F |
-| hold, every mode and corner | 0 ns | +0.049 ns (fast), +0.088 ns (slow) | sign-off slack, run F |
-| flow against sign-off, extracted | agree | +0.02 ns in both | `5_eco_report.log` and sign-off, run F |
-| slew, capacitance, fanout | Liberty limits | 2 SRAM BIST address pins over (0.646 and 0.613 ns against 0.595 ns) | sign-off electrical, run F |
-| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.559 ns, 0.325 ns (slow) | `scripts/check_clock.tcl`, run F |
-| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 1,915 um, 1,816 um on those layers | same |
-| signals on Metal1 to Metal5 | only | no signal net on TopMetal1 | same |
-| detailed route, antennas | none | 0 violations, none | sign-off routing and antenna, run F |
-| peak power, words pattern, tracking window | - | 100.59 mW | sign-off power, run F |
-| IR drop at the workload's power | 1.6% | 0.35% VDD (4.17 mV), 0.29% VSS (3.49 mV) | sign-off ir, run F |
-| current density | 0.35 x LEF limit at 1.25 x current | 1.056 on one VSS Metal1 rail segment; 0.421 or less on every other layer and via | `scripts/check_em.py`, run F |
-| LVS of the routed GDS | clean | passes | sign-off lvs, run F |
-| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | sign-off drc, run F |
-| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles, the stuck bit in `u_acc1` reported as SRAM 5 | own scripts, run F |
+| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run G |
+| utilization, final layout | 53% +- 2 | 54.59% | `scripts/check_utilization.tcl`, run G |
+| setup, every mode, slow corner | 0 ns | +0.164 ns (worst over the modes) | sign-off slack, run G |
+| hold, every mode and corner | 0 ns | +0.050 ns | sign-off slack, run G |
+| flow's extracted setup | at least +0.05 ns | +0.16 ns, hold +0.05 ns | `5_eco_report.log`, run G |
+| slew, capacitance, fanout | Liberty limits | none over (the SRAM BIST address pins of run F now within) | sign-off electrical, run G |
+| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.671 ns, 0.368 ns (slow) | `scripts/check_clock.tcl`, run G |
+| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,062 um, 1,917 um on those layers | same |
+| signals on Metal1 to Metal5 | only | 7 nets on TopMetal1 (check FAIL) | same |
+| detailed route, antennas | none | 0 violations, none | sign-off routing and antenna, run G |
+| peak power, words pattern, tracking window | - | 100.88 mW | sign-off power, run G |
+| IR drop at the workload's power | 1.6% | 0.353% VDD (4.23 mV), 0.284% VSS (3.40 mV) | sign-off ir, run G |
+| current density | 0.35 x LEF limit at 1.25 x current | 0.745 (Metal1 rail), 0.409 or less on every other layer and via | `scripts/check_em.py` at f132eea, run G |
+| LVS of the routed GDS | clean | passes | sign-off lvs, run G |
+| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | sign-off drc, run G |
+| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles, the stuck bit in `u_acc1` reported as SRAM 5 | own scripts, run G |
 
 ## Closed and open
 
-Closed in run F: bench, coverage, mutants, design, size, structure,
+Closed in run G: bench, coverage, mutants, design, size, structure,
 placement, grid, antenna, crossings, equivalence, parasitics, corners,
 slack (every setup, hold, removal and recovery check), macros, constrained,
 clocks, SDC, exceptions, gate simulation, power, IR drop, routing, RTL
-match, LVS, DRC, goals, utilization, the clock, trunk and TopMetal1 check,
-and the scan shift, four-state reset and BIST netlist simulations.
-CI (`.ci/run`) passed on a clean checkout of 1caea40, which holds the
-processor test's new comparison. The later commits change documents and
-records, and move the current density lookup into `scripts/check_em.py` for
-the maps to share (same output on run F, still failing on its bad case);
-CI runs neither script.
+match, LVS, DRC, goals and electrical (run alone after the stale row was
+removed), the utilization check, current density (`scripts/check_em.py` at
+f132eea), the flow's +0.05 ns extracted setup margin (+0.16 ns), and the
+scan shift, four-state reset and BIST netlist simulations. What changed against run F
+(record: `runs/closure.rst`, section 9):
 
-Open, the first two in `signoff/pending` with their figures:
+- TopMetal1 straps of 4 um every 60 um per net, set off round the clock
+  trunk's lane, so that each follow-pin rail reaches a via stack of its net
+  every 60 um;
+- a buffer in front of each SRAM input whose edge reads over 0.45 ns at
+  global route or over 0.536 ns in an ECO round, since repair_design judges
+  the BIST address nets on Steiner trees while they route at twice that
+  length over the memory shelves (run F: 0.25 ns estimated, 0.65 ns
+  extracted);
+- in the ECO: rebuffer chains removed (19 cells, 2.3 ns on the worst path),
+  a first round at 0.3 ns setup margin, later rounds that only resize
+  inside an incremental global route (repair_timing crashed in the global
+  router's state on every move otherwise), and a third round that puts a
+  `sg13g2_buf_8` behind the weak drivers of the worst paths (+0.27 ns);
+- the current density check judges Metal1 segments on a follow-pin rail on
+  the rail's cross-section, since the drop tool passes a rail's current
+  along cells' narrow pin shapes between nodes on them (run G: 1.017 at the
+  pin shape's width, 0.745 on the rail; run F: 1.056 and 0.662), and matches
+  a via whose nodes lie just outside its outline; the overloaded rail case
+  still fails.
 
-- two SRAM BIST address pins over their slew limit at slow (`u_dmem0`
-  `A_BIST_ADDR[3]` 0.646 ns, `u_imem3` `A_BIST_ADDR[5]` 0.613 ns, against
-  0.595 ns); a third ECO round stopped with a segmentation fault in
-  repair_timing's rebuffering;
-- one VSS Metal1 follow-pin segment beside the engine clock's leaf buffer
-  `clkbuf_leaf_92` (`sg13g2_buf_16`) at (601.5, 1137.8) um carries 1.056
-  times the derated current limit; run C's layout with the same workload
-  peaked at 0.931;
-- the flow's extracted setup reached +0.02 ns, not the +0.05 ns margin asked
-  of it;
-- signal nets can still reach TopMetal1 in the diode and ECO rounds, which
-  run without the first route's TopMetal1 blockage (with it they left
-  hundreds of shorts over the memory shelves); the ECO reroutes them, and
-  run F's final database has none;
-- known test weakness: the scan simulation covers shift only. Run F's draw
-  left one mutant alive (mutant 23, `equal_2[9]` stuck at 1 in the ALU's
-  less-than tree); the processor test now compares operands that order
-  differently in bits 19:18 and 17:16, and a mutant run of the same draw
-  afterwards caught 30 of 30 and 20 of 20 (sign-off mutants at 1caea40).
+CI (`.ci/run`) passed on a clean checkout of 39cb9db; the later commits
+change the ECO's later stages, the current density check and its maps, and
+documents, none of which CI runs.
 
-Release 1.0 is not declared, because run F did not give SIGNOFF PASS.
+Open:
+
+- 7 nets on TopMetal1 in run G's final database (`scripts/check_clock.tcl`
+  FAIL; 6 signal nets and the H-tree net `clk_hbar_e`); the lift step
+  routed them under the blockage on run G's database, but its diode round,
+  then run without the blockage, put `clk_hbar_e` back, and the version
+  that routes its diode rounds under the blockage too (3cbd12d) has not
+  yet been run to sign-off;
+- `make signoff` at 7d69e9c still ran the earlier current density check,
+  which failed (1.017 on a pin shape, one via unmatched); the figures above
+  are the check at f132eea on the same tables;
+- run G is not one uninterrupted `make signoff`: the stages up to the first
+  detailed route ran once from the clean checkout, and the ECO stages ran
+  again at later commits from the first stage whose inputs had changed;
+- known test weakness: the scan simulation covers shift only.
+
+Release 1.0 is not declared, because run G did not give SIGNOFF PASS.
 
 RTL is frozen at the sources of commit c26f208 (unchanged through the head),
 with a core of 1,915 um and a die of 2,675 um.
