@@ -137,7 +137,7 @@ ECO_SCRIPTS       := flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCE
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
 ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb flow/eco_drivers.tcl $(ECO_SCRIPTS)
-ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb flow/eco_lift.tcl flow/routing.tcl $(SETTINGS)
+ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb flow/eco_lift.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
 ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_lift.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)

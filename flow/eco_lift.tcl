@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 # rounds, and 7 nets, one of them an H-tree net, in its final database.
 # This step takes the wires of every net but the trunk off TopMetal1 and
 # routes those nets again with TopMetal1 blocked outside the trunk's lane.
-# No cell moves but the diodes, so the fill cells stay.
+# No cell moves, so the fill cells stay.
 set input  $build_dir/5_eco_3
 set prefix $build_dir/5_eco_lift
 read_db $input.odb
@@ -52,21 +52,4 @@ puts "nets taken off TopMetal1: [llength $lifted] ([join $lifted {, }])"
 # Guides from a whole global route, as in the ECO's first round, whose
 # detailed route kept the other nets' wires.
 route_globally $block ${prefix}_congestion.rpt
-route_in_detail $block $prefix 1
-write_stage ${prefix}_routed.odb
-
-# Diode rounds as in antenna_rounds.tcl, but routed under the blockage too:
-# there, without it, the one diode round on run G's database put the H-tree
-# net clk_hbar_e back on TopMetal1.
-set rounds 0
-while {[check_antennas -report_file ${prefix}_antenna.rpt] > 0 && $rounds < 4} {
-    remove_fillers
-    set_routing_layers -signal [join $signal_layers -] -clock [lindex $signal_layers 0]-TopMetal1
-    repair_antenna_diodes $block 1
-    filler_placement $fill_cells
-    global_connect
-    route_in_detail $block $prefix 1
-    incr rounds
-}
-puts "antenna rounds: $rounds"
-write_stage $prefix.odb
+route_with_antenna_rounds $block $prefix $prefix.odb 1
