@@ -557,6 +557,11 @@ but the trunk off TopMetal1 after the last round and routes them again with
 TopMetal1 blocked outside the trunk's lane. On run G's third round it
 routed the 7 nets with 0 violations at 3 threads, and extracted setup stayed
 at +0.16 ns with hold at +0.04 ns; its one diode round, run without the
-blockage, put ``clk_hbar_e`` back on TopMetal1, so the diode rounds of
-that step now route under the blockage too (3cbd12d). That version has not
-yet run to sign-off.
+blockage, put ``clk_hbar_e`` back on TopMetal1 (the clock check on its
+database: that one net). Routing that diode round under the blockage too
+(3cbd12d) ended its detailed route with 24 Metal5 shorts after the
+stubborn-tile iterations, as run E's blocked diode rounds had, and was
+reverted (513a838), so the flow holds 00eba8d's step. It has not run to
+sign-off, and ``clk_hbar_e`` stays open: a diode for it placed before the
+lift's route, or a route of the H-tree nets under their own layer range,
+are the next attempts.

@@ -26,8 +26,9 @@ slews, under which nothing failed any more; the row is removed, and
 electrical alone on run G's database, run again without it, passed (28 of
 28 items). Of the own checks, `scripts/check_clock.tcl` fails on 7 nets
 that the ECO rounds left on TopMetal1 (listed in `signoff/pending`); a lift
-step that routes them again under a TopMetal1 blockage (`flow/eco_lift.tcl`)
-is in the flow since 00eba8d and 3cbd12d and has not yet run to sign-off.
+step that routes them again under a TopMetal1 blockage (`flow/eco_lift.tcl`,
+00eba8d) left one of them, the H-tree net `clk_hbar_e`, on run G's database
+and has not yet run to sign-off.
 
 ## Targets and results
 
@@ -101,11 +102,13 @@ documents, none of which CI runs.
 Open:
 
 - 7 nets on TopMetal1 in run G's final database (`scripts/check_clock.tcl`
-  FAIL; 6 signal nets and the H-tree net `clk_hbar_e`); the lift step
-  routed them under the blockage on run G's database, but its diode round,
-  then run without the blockage, put `clk_hbar_e` back, and the version
-  that routes its diode rounds under the blockage too (3cbd12d) has not
-  yet been run to sign-off;
+  FAIL; 6 signal nets and the H-tree net `clk_hbar_e`). The lift step
+  (00eba8d) routed them under the blockage on run G's database with 0
+  violations, but its diode round, run without the blockage, put
+  `clk_hbar_e` back (the check on its database: 1 net, setup +0.16 ns,
+  hold +0.04 ns extracted); routing the diode round under the blockage too
+  (3cbd12d) ended with 24 Metal5 shorts, as run E's blocked diode rounds
+  had, and was reverted (513a838). The lift step has not run to sign-off;
 - `make signoff` at 7d69e9c still ran the earlier current density check,
   which failed (1.017 on a pin shape, one via unmatched); the figures above
   are the check at f132eea on the same tables;
