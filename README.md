@@ -95,9 +95,9 @@ scan shift, four-state reset and BIST netlist simulations. What changed against 
   a via whose nodes lie just outside its outline; the overloaded rail case
   still fails.
 
-CI (`.ci/run`) passed on a clean checkout of 39cb9db; the later commits
-change the ECO's later stages, the current density check and its maps, and
-documents, none of which CI runs.
+CI (`.ci/run`) passed on a clean checkout of 42967e7, the run G record;
+the commits after it revert the lift step's diode rounds under the
+blockage (its ECO stage only, which CI does not run) and change documents.
 
 Open:
 
