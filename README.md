@@ -95,9 +95,9 @@ scan shift, four-state reset and BIST netlist simulations. What changed against 
   a via whose nodes lie just outside its outline; the overloaded rail case
   still fails.
 
-CI (`.ci/run`) passed on a clean checkout of 42967e7, the run G record;
-the commits after it revert the lift step's diode rounds under the
-blockage (its ECO stage only, which CI does not run) and change documents.
+CI (`.ci/run`) passed on clean checkouts of 42967e7 (the run G record) and
+8670b0d (after the lift step's revert); the commit after 8670b0d changes
+this sentence only.
 
 Open:
 
