@@ -133,11 +133,11 @@ $(BUILD_DIR)/5_route.odb: $(call stale,5_route.odb,$(DETAIL_ROUTE_INPUTS)) | $(D
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-ECO_SCRIPTS       := flow/eco.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
+ECO_SCRIPTS       := flow/eco.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
-ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb flow/eco_drivers.tcl $(ECO_SCRIPTS)
-ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb flow/eco_lift.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb $(ECO_SCRIPTS)
+ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb flow/eco_lift.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
 ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_lift.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)
@@ -146,10 +146,10 @@ $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_IN
 $(BUILD_DIR)/5_eco_2.odb: $(call stale,5_eco_2.odb,$(ECO_2_INPUTS)) | $(ECO_2_INPUTS)
 	ECO_ROUND=2 $(call stage,5_eco_2) $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
 
-# The rounds after the first only resize (flow/eco.tcl); the third also
-# buffers weak drivers of the worst paths (flow/eco_drivers.tcl).
+# The rounds after the first only resize; the third also buffers weak
+# drivers of the worst paths (flow/eco.tcl).
 $(BUILD_DIR)/5_eco_3.odb: $(call stale,5_eco_3.odb,$(ECO_3_INPUTS)) | $(ECO_3_INPUTS)
-	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco_drivers.tcl
+	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco.tcl
 
 # Nets that the rounds left on TopMetal1 are routed again under a blockage.
 $(BUILD_DIR)/5_eco_lift.odb: $(call stale,5_eco_lift.odb,$(ECO_LIFT_INPUTS)) | $(ECO_LIFT_INPUTS)

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/routing.tcl
 source flow/scenes.tcl
+source flow/eco_edits.tcl
 set ::clock_tree_built 1
 
 # Three rounds, because each round's repairs are timed without wires on the
@@ -153,6 +154,15 @@ repair_timing -hold -hold_margin 0.05
 # margin, get a buffer in front of the pin (routing.tcl), after the repairs,
 # which stop on the parasitics of nets that they did not make (EST-0104).
 buffer_sram_inputs $block 0.536 eco$round
+
+# The third round also buffers weak drivers (eco_edits.tcl). After the first
+# round at 0.3 ns margin, run G's routes read -0.11 ns, and resizing in the
+# second round found nothing: the slowest stages of those paths are gates of
+# the smallest and only size (sg13g2_o21ai_1, sg13g2_nand3_1) driving
+# 0.04 pF with edges of 0.56 to 0.64 ns.
+if {$round >= 3} {
+    buffer_weak_drivers $block 0.3 0.1
+}
 detailed_placement
 
 set after [net_signatures $block]
@@ -172,27 +182,9 @@ puts "nets touched by the repairs: $touched"
 # are routed again under Metal5, since TopMetal1 carries only supplies and
 # the clock trunk.
 set lifted 0
-set paths [odb::dbWirePathItr]
-set path  [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || $wire eq "NULL"} {
-        continue
-    }
-    set on_top 0
-    $paths begin $wire
-    while {!$on_top && [$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
-                set on_top 1
-                break
-            }
-        }
-    }
-    if {$on_top} {
-        odb::dbWire_destroy $wire
+    if {[$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]] && [on_top_metal $net]} {
+        odb::dbWire_destroy [$net getWire]
         incr lifted
     }
 }

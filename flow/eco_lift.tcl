@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
+source flow/eco_edits.tcl
 set ::clock_tree_built 1
 
 # Each ECO round routes again the signal nets that earlier routes had put on
@@ -23,28 +24,10 @@ set trunk_buffer [$block findInst clk_trunk_buf]
 set trunk [list [[$trunk_buffer findITerm A] getNet] [[$trunk_buffer findITerm X] getNet]]
 
 set lifted {}
-set paths [odb::dbWirePathItr]
-set path  [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$net in $trunk || [$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
-        continue
-    }
-    set on_top 0
-    $paths begin $wire
-    while {!$on_top && [$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
-                set on_top 1
-                break
-            }
-        }
-    }
-    if {$on_top} {
+    if {$net ni $trunk && [$net getSigType] ni {POWER GROUND} && [on_top_metal $net]} {
         lappend lifted [$net getName]
-        odb::dbWire_destroy $wire
+        odb::dbWire_destroy [$net getWire]
     }
 }
 puts "nets taken off TopMetal1: [llength $lifted] ([join $lifted {, }])"

@@ -443,7 +443,8 @@ ECO rounds. Four faults of the ECO were met in run G and mended:
   the second round found nothing, because the slowest stages of those paths
   are ``sg13g2_o21ai_1``, ``sg13g2_nand3_1`` and ``sg13g2_nand4_1`` cells,
   which have no larger size, driving 0.04 pF with edges of 0.32 to 0.64 ns.
-  The third round (``flow/eco_drivers.tcl``) puts a ``sg13g2_buf_8`` behind
+  The third round (``flow/eco_drivers.tcl`` at 7d69e9c, later folded into
+  ``flow/eco.tcl`` and ``flow/eco_edits.tcl``) puts a ``sg13g2_buf_8`` behind
   each such driver on a path within 0.1 ns of failing; it gave 13 drivers a
   buffer.
 

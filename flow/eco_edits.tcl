@@ -1,19 +1,33 @@
 # ============================================================================
-# eco_drivers.tcl  Last ECO round: buffers behind weak drivers of the worst paths
+# eco_edits.tcl  Netlist and wire edits of the ECO rounds and the lift step
 # ============================================================================
 
-# The rounds after the first may only resize (eco.tcl), and on run G's worst
-# paths resizing found nothing: their slowest stages are gates of the
-# smallest and only size (sg13g2_o21ai_1, sg13g2_nand3_1) driving 0.04 pF,
-# with edges of 0.56 to 0.64 ns. This round runs eco.tcl's third round and,
-# before its legalization, gives each such driver on a path under the
-# margin a sg13g2_buf_8 beside it, which takes over the driver's loads. The
-# buffers are made in the database, as rebuffering inside the incremental
-# route stopped with RSZ-0074.
+# Whether a net has a wire (not a via) on TopMetal1, which carries only the
+# supplies and the clock trunk
+proc on_top_metal {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 
-set weak_driver_slew 0.3
-set weak_driver_margin 0.1
-
+# Each gate of the smallest size (sg13g2_*_1) on a path within the margin
+# whose output edge is slower than the limit gets a sg13g2_buf_8 beside it,
+# which takes over the gate's loads. The buffers are made in the database,
+# as rebuffering inside the incremental route stopped with RSZ-0074.
 proc buffer_weak_drivers {block slew_limit margin} {
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set done [dict create]
@@ -57,14 +71,3 @@ proc buffer_weak_drivers {block slew_limit margin} {
     }
     puts "weak drivers given a buffer: $count"
 }
-
-# eco.tcl legalizes once, after its repairs; the buffers go in just before.
-rename detailed_placement eco_detailed_placement
-proc detailed_placement {args} {
-    buffer_weak_drivers [ord::get_db_block] $::weak_driver_slew $::weak_driver_margin
-    rename detailed_placement {}
-    rename eco_detailed_placement detailed_placement
-    detailed_placement {*}$args
-}
-
-source flow/eco.tcl
