@@ -431,6 +431,22 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - run G, first ECO round at e244cd8, stopped after 2 minutes to take the chain removal
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run G's database, lift step with its diode round under the blockage at 3cbd12d, 3 threads, stopped after 24 Metal5 shorts remained (closure 9)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - 24
+     - -
    * - workload patterns on run C's netlist, power and IR drop only (power_patterns)
      - sign-off
      - -
