@@ -566,3 +566,13 @@ reverted (513a838), so the flow holds 00eba8d's step. It has not run to
 sign-off, and ``clk_hbar_e`` stays open: a diode for it placed before the
 lift's route, or a route of the H-tree nets under their own layer range,
 are the next attempts.
+
+Run H checks the refactoring of 8e30461, which moved the TopMetal1 wire test
+of the ECO rounds and the lift step into one procedure and calls the weak
+driver buffers from eco.tcl's third round instead of a wrapper script. From
+run G's first detailed route, with 12 threads, its three ECO rounds wrote
+databases byte for byte equal to run G's (same md5 sums), and its lift step
+took the same 7 nets off TopMetal1, routed with 0 violations and one diode
+round, and left ``clk_hbar_e`` on TopMetal1 as at 00eba8d; the extracted
+report read +0.16 ns setup and +0.04 ns hold. Run H stopped at the ECO
+report; it ran no finish stage and no sign-off.

@@ -447,6 +447,14 @@ marks a figure that the stage does not give.
      - -
      - 24
      - -
+   * - run H, run G's first detailed route with the ECO at 8e30461 (shared TopMetal1 test, weak drivers from eco.tcl), 12 threads, to the ECO report (closure 9)
+     - ECO
+     - 0.16
+     - 0.00
+     - 0.04
+     - 0
+     - 0
+     - -
    * - workload patterns on run C's netlist, power and IR drop only (power_patterns)
      - sign-off
      - -

@@ -115,6 +115,10 @@ Open:
 - run G is not one uninterrupted `make signoff`: the stages up to the first
   detailed route ran once from the clean checkout, and the ECO stages ran
   again at later commits from the first stage whose inputs had changed;
+- the ECO scripts were refactored after run G (8e30461); run H ran the
+  refactored rounds on run G's first route to the ECO report, and its three
+  round databases equal run G's byte for byte, but the head's flow has not
+  run to sign-off;
 - known test weakness: the scan simulation covers shift only.
 
 Release 1.0 is not declared, because run G did not give SIGNOFF PASS.
