@@ -95,9 +95,10 @@ scan shift, four-state reset and BIST netlist simulations. What changed against 
   a via whose nodes lie just outside its outline; the overloaded rail case
   still fails.
 
-CI (`.ci/run`) passed on clean checkouts of 42967e7 (the run G record) and
-8670b0d (after the lift step's revert); the commit after 8670b0d changes
-this sentence only.
+CI (`.ci/run`) passed on clean checkouts of 42967e7 (the run G record),
+8670b0d (after the lift step's revert) and 874734a (after the ECO
+refactoring and run H's record); the commit after 874734a changes this
+sentence only.
 
 Open:
 
