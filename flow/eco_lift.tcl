@@ -14,9 +14,19 @@ set ::clock_tree_built 1
 # This step takes the wires of every net but the trunk off TopMetal1 and
 # routes those nets again with TopMetal1 blocked outside the trunk's lane.
 # No cell moves, so the fill cells stay.
-set input  $build_dir/5_eco_3
-set prefix $build_dir/5_eco_lift
-read_db $input.odb
+#
+# The diode rounds after that route run without the blockage, and on run G's
+# database the one diode that they placed went on the H-tree net clk_hbar_e,
+# whose reroute took TopMetal1 again. The step is therefore run in passes, each
+# in a session of its own on the database of the pass before it: a pass that
+# finds no net to lift ends the step, and its input is the step's database.
+# The second pass routes the net again with its diode in place.
+set passes 3
+set pass   [expr {[info exists ::env(LIFT_PASS)] ? $::env(LIFT_PASS) : 1}]
+set input  [expr {$pass == 1 ? "$build_dir/5_eco_3.odb" : $::env(LIFT_INPUT)}]
+set output $build_dir/5_eco_lift.odb
+set prefix [expr {$pass == 1 ? "$build_dir/5_eco_lift" : "$build_dir/5_eco_lift_$pass"}]
+read_db $input
 set block [ord::get_db_block]
 
 # The trunk: the clk pad's core net and the trunk buffer's output
@@ -26,13 +36,33 @@ set trunk [list [[$trunk_buffer findITerm A] getNet] [[$trunk_buffer findITerm X
 set lifted {}
 foreach net [$block getNets] {
     if {$net ni $trunk && [$net getSigType] ni {POWER GROUND} && [on_top_metal $net]} {
-        lappend lifted [$net getName]
-        odb::dbWire_destroy [$net getWire]
+        lappend lifted $net
     }
 }
-puts "nets taken off TopMetal1: [llength $lifted] ([join $lifted {, }])"
+puts "lift pass $pass: nets on TopMetal1: [llength $lifted] ([join [lmap net $lifted {$net getName}] {, }])"
 
-# Guides from a whole global route, as in the ECO's first round, whose
-# detailed route kept the other nets' wires.
-route_globally $block ${prefix}_congestion.rpt
-route_with_antenna_rounds $block $prefix $prefix.odb 1
+if {[llength $lifted] == 0 || $pass > $passes} {
+    if {[llength $lifted]} {
+        # The own clock check (scripts/check_clock.tcl) fails on these nets.
+        utl::warn FLW 60 "[llength $lifted] nets are still on TopMetal1 after $passes lift passes."
+    }
+    if {$input ne $output} {
+        file copy -force $input $output
+    }
+    puts "lift passes: [expr {$pass - 1}]"
+} else {
+    foreach net $lifted {
+        odb::dbWire_destroy [$net getWire]
+    }
+
+    # Guides from a whole global route, as in the ECO's first round, whose
+    # detailed route kept the other nets' wires.
+    route_globally $block ${prefix}_congestion.rpt
+    route_with_antenna_rounds $block $prefix ${prefix}.odb 1
+
+    # The next pass reads this pass's database in a session of its own.
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+    set ::env(LIFT_PASS)  [expr {$pass + 1}]
+    set ::env(LIFT_INPUT) ${prefix}.odb
+    exec openroad -exit -no_splash -no_init -threads $threads flow/eco_lift.tcl >@ stdout 2>@ stderr
+}
