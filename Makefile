@@ -136,8 +136,10 @@ eco: $(BUILD_DIR)/5_eco.odb
 ECO_SCRIPTS       := flow/eco.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
-ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2.odb $(ECO_SCRIPTS)
-ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb flow/eco_lift.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+LIFT_SCRIPTS      := flow/eco_lift.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+ECO_2_LIFT_INPUTS := $(BUILD_DIR)/5_eco_2.odb $(LIFT_SCRIPTS)
+ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2_lift.odb $(ECO_SCRIPTS)
+ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb $(LIFT_SCRIPTS)
 ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_lift.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(call stale,5_eco_1.odb,$(ECO_1_INPUTS)) | $(ECO_1_INPUTS)
@@ -152,8 +154,11 @@ $(BUILD_DIR)/5_eco_3.odb: $(call stale,5_eco_3.odb,$(ECO_3_INPUTS)) | $(ECO_3_IN
 	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco.tcl
 
 # Nets that the rounds left on TopMetal1 are routed again under a blockage.
+$(BUILD_DIR)/5_eco_2_lift.odb: $(call stale,5_eco_2_lift.odb,$(ECO_2_LIFT_INPUTS)) | $(ECO_2_LIFT_INPUTS)
+	LIFT_FROM=$(BUILD_DIR)/5_eco_2 LIFT_TO=$(BUILD_DIR)/5_eco_2_lift $(call stage,5_eco_2_lift) $(OPENROAD) -log $(BUILD_DIR)/5_eco_2_lift.log flow/eco_lift.tcl
+
 $(BUILD_DIR)/5_eco_lift.odb: $(call stale,5_eco_lift.odb,$(ECO_LIFT_INPUTS)) | $(ECO_LIFT_INPUTS)
-	$(call stage,5_eco_lift) $(OPENROAD) -log $(BUILD_DIR)/5_eco_lift.log flow/eco_lift.tcl
+	LIFT_FROM=$(BUILD_DIR)/5_eco_3 LIFT_TO=$(BUILD_DIR)/5_eco_lift $(call stage,5_eco_lift) $(OPENROAD) -log $(BUILD_DIR)/5_eco_lift.log flow/eco_lift.tcl
 
 $(BUILD_DIR)/5_eco.odb: $(call stale,5_eco.odb,$(ECO_REPORT_INPUTS)) | $(ECO_REPORT_INPUTS)
 	ECO_LAST=$(BUILD_DIR)/5_eco_lift $(call stage,5_eco_report) $(OPENROAD) -log $(BUILD_DIR)/5_eco_report.log flow/eco_report.tcl

@@ -14,7 +14,9 @@ set ::clock_tree_built 1
 # rounds after the first only resize, inside an incremental global route
 # (below).
 set round  $::env(ECO_ROUND)
-set input  [expr {$round == 1 ? "$build_dir/5_route" : "$build_dir/5_eco_[expr {$round - 1}]"}]
+# The third round starts from the lift step after the second (eco_lift.tcl),
+# so that it repairs the tree as the tree is finally routed.
+set input  [dict get [dict create 1 $build_dir/5_route 2 $build_dir/5_eco_1 3 $build_dir/5_eco_2_lift] $round]
 set prefix $build_dir/5_eco_$round
 
 # ----------------------------------------------------------------------------

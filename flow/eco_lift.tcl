@@ -21,11 +21,19 @@ set ::clock_tree_built 1
 # in a session of its own on the database of the pass before it: a pass that
 # finds no net to lift ends the step, and its input is the step's database.
 # The second pass routes the net again with its diode in place.
+#
+# The step runs twice (Makefile): after the second ECO round, so that the
+# third round times and repairs the H-tree as it is finally routed, and after
+# the third, for the signal nets that its route put on TopMetal1. On run H's
+# lift database, clk_hbar_e on Metal5 instead of TopMetal1 made the east
+# half of the tree later, and hold at u_ctx A_DIN[63] read -0.05 ns at the
+# fast corner where it had read +0.04 ns.
 set passes 3
 set pass   [expr {[info exists ::env(LIFT_PASS)] ? $::env(LIFT_PASS) : 1}]
-set input  [expr {$pass == 1 ? "$build_dir/5_eco_3.odb" : $::env(LIFT_INPUT)}]
-set output $build_dir/5_eco_lift.odb
-set prefix [expr {$pass == 1 ? "$build_dir/5_eco_lift" : "$build_dir/5_eco_lift_$pass"}]
+set target $::env(LIFT_TO)
+set input  [expr {$pass == 1 ? "$::env(LIFT_FROM).odb" : $::env(LIFT_INPUT)}]
+set output $target.odb
+set prefix [expr {$pass == 1 ? $target : "${target}_$pass"}]
 read_db $input
 set block [ord::get_db_block]
 
