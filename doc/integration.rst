@@ -20,10 +20,11 @@ the plan (``doc/plan.rst``).
 
 Every figure below names the run that gave it. Run C is ``make signoff`` on a
 clean checkout of commit cb85078. Run D is a checkout of commit dfdf833,
-resumed at the ECO from the route of run C. Run F's and run G's final
-databases are described in ``runs/closure.rst`` (sections 5, 8 and 9); run G
-is ``make signoff`` from a clean checkout of 803c89b whose ECO stages ran
-again up to 7d69e9c. All runs are listed in ``runs/runs.rst``. The pad ring and the scan chains are the same in the final
+resumed at the ECO from the route of run C. Run F's, run G's and run I's
+final databases are described in ``runs/closure.rst`` (sections 5, 8, 9 and
+10); run I, the signed-off run, is ``make signoff`` from a clean checkout of
+b133426 with the ECO's lift steps of 6cdfa25, signed off at efab628. All
+runs are listed in ``runs/runs.rst``. The pad ring and the scan chains are the same in the final
 databases of both runs.
 
 2. Pads
@@ -191,7 +192,9 @@ IOVDD and six IOVSS pads feed the pad ring. Peak power is 100.42 mW at the
 typical corner (1.2 V, 25 C), taken over the tracking window of the
 testbench's workload run with the words sample pattern, the highest of its
 three patterns: 24 channels on three bands with the loop code running. The
-figures come from run C's netlist and are recorded in ``runs/power_patterns.rst``.
+figures come from run C's netlist and are recorded in ``runs/power_patterns.rst``;
+on run I's final netlist the same workload gives 100.91 mW (sign-off's
+power check).
 The power splits as listed in the table below.
 
 ==================  ===========
@@ -231,9 +234,9 @@ VSS total                                                         81.79         
 ==============  ======  ==========================  ====================  ====================
 
 On run C's layout the worst static drop was 4.28 mV (0.357%) on VDD and
-3.49 mV (0.291%) on VSS. On run G's final layout, with the same workload at
-100.88 mW, it is 4.23 mV (0.353%) on VDD and 3.40 mV (0.284%) on VSS, and
-the worst supply current density 0.745 of the derated limit
+3.49 mV (0.291%) on VSS. On run I's final layout, with the same workload at
+100.91 mW, it is 4.23 mV (0.353%) on VDD and 3.41 mV (0.284%) on VSS, and
+the worst supply current density 0.746 of the derated limit
 (``doc/power_grid.rst``). The I/O supply pads were not analysed, and their
 current depends on the board's switching of the 8 pF loads.
 
@@ -300,7 +303,7 @@ Bit      Content
 
 March C- makes 10 accesses to each of the 256 words of an SRAM, so a run
 needs at least 30,720 core cycles (219 us) for the twelve SRAMs. In the BIST
-simulation of run F's final netlist (``scripts/bist_netlist_sim.sh``, with
+simulation of run I's final netlist (``scripts/bist_netlist_sim.sh``, with
 ``fe_clk`` running and host traffic over SPI) the run took 31,109 core
 cycles (222.2 us) from Update-IR, every SRAM took 1,280 writes and 1,280
 reads without error, and the register read done without failure at
@@ -357,12 +360,12 @@ fast      1.32 V, -40 C         1.32 V, 3.6 V, -40 C   1.32 V, -55 C
 9. Sign-off Status
 ==================
 
-**The design is not signed off.** In run G every timing check passes in
-every mode and corner (worst setup +0.164 ns, worst hold +0.050 ns), with
-DRC, LVS, IR drop, the grid, routing, antennas and the electrical limits;
-sign-off's verdict was FAIL only on a stale pending row of the electrical
-check, since removed. Seven nets of run G's final database run partly on
-TopMetal1, which the specification keeps for supplies and the core clock
-trunk (own clock check FAIL); the flow's step that routes them again under a
-TopMetal1 blockage has not yet run to sign-off. The README's table of
-targets and results and ``signoff/pending`` give the full state.
+**The design is signed off.** Run I gave SIGNOFF PASS at the level
+``eolienne``: every timing check passes in every mode and corner (worst
+setup +0.164 ns, worst hold +0.044 ns), with DRC (main and extra rules),
+LVS, IR drop, the grid, routing, antennas and the electrical limits, and
+every own check of the final layout and netlist passes: the clock and trunk
+check (no net but the core clock trunk on TopMetal1), utilization, current
+density, scan shift, four-state reset and the BIST netlist simulation.
+``signoff/pending`` is empty. The README's table of targets and results
+gives each figure with its run.

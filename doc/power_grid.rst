@@ -59,9 +59,9 @@ The power and the supply current are listed in the table below.
 ==========================================  ============
 Figure                                      Value
 ==========================================  ============
-total power                                 100.88 mW
+total power                                 100.91 mW
 pads' own power, left out of the drop        1.90 mW
-power drawn from the grid                   98.98 mW
+power drawn from the grid                   99.01 mW
 current per net at 1.2 V                    82.5 mA
 current per net at 1.25 times the power     103.1 mA
 ==========================================  ============
@@ -82,8 +82,9 @@ Rail    Drop (mV)  Drop (%)   At 1.25 times (%)   Worst pin, x, y (um)       Lim
 ======  =========  =========  ==================  =========================  ============
 VDD     4.23       0.353      0.441               ANTENNA_172, 1114.8,       1.6 (2 at
                                                   1315.4                     1.25 times)
-VSS     3.40       0.284      0.355               FILLER_232_1871, 1278.7,   1.6 (2 at
-                                                  1258.7                     1.25 times)
+VSS     3.41       0.284      0.355               clkbuf_leaf_123_clk_       1.6 (2 at
+                                                  quad_sw_regs, 1275.1,      1.25 times)
+                                                  1258.4
 ======  =========  =========  ==================  =========================  ============
 
 Both rails use under a quarter of the limit. The drop of both rails is
@@ -143,7 +144,7 @@ conductor there, at least as wide as the 0.44 um rail, so the check sums the
 current of every Metal1 segment on a rail over each piece of the rail's
 length and holds that sum to the limit over the rail's width. Read at the
 pin shapes' own width, as the check did before, the worst Metal1 segment of
-the run of section 6 was 1.017, and every one over 0.8 lay on such a shape;
+run G was 1.017, and every one over 0.8 lay on such a shape;
 the same change reads run F's rails at 0.662 (1.056 before). A segment with
 no length along the rail runs inside a cell's own supply shape and is left
 to the cell, as an SRAM's are.
@@ -154,7 +155,7 @@ the limit.
 ==========  =======  ==============  ====  ==================  ======================================
 Layer       Ratio    Worst           Net   x, y (um)           Place
 ==========  =======  ==============  ====  ==================  ======================================
-Metal1      0.745    0.2609 mA/um    VSS   1898.49, 1349.46    follow-pin rail, east of the
+Metal1      0.746    0.2611 mA/um    VSS   1898.49, 1349.46    follow-pin rail, east of the
                                                                processor's channel
 Via1        0.054    0.0076 mA/cut   VSS   1428.40, 1213.38    follow-pin via stack
 Metal2      0.074    0.0520 mA/um    VDD   342.62, 907.20      beside the west VDD ring
@@ -165,14 +166,14 @@ Via3        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via st
 Metal4      0.124    0.0871 mA/um    VSS   1065.80, 446.06     SRAM supply pin in the south row
 Via4        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
 Metal5      0.280    0.1963 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
-TopVia1     0.195    0.0953 mA/cut   VDD   1038.97, 2289.60    SRAM strap over the north row
-TopMetal1   0.409    2.1478 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
+TopVia1     0.195    0.0954 mA/cut   VDD   1038.97, 2289.60    SRAM strap over the north row
+TopMetal1   0.409    2.1498 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
 TopVia2     0.063    0.2215 mA/cut   VDD   438.98, 1079.28     strap crossing near the west VDD
                                                                feed
 TopMetal2   0.161    0.8990 mA/um    VDD   348.98, 1079.28     west VDD ring beside its feed point
 ==========  =======  ==============  ====  ==================  ======================================
 
-Every layer and via is within its limit, the worst at 0.745 on a Metal1
+Every layer and via is within its limit, the worst at 0.746 on a Metal1
 rail. With the TopMetal1 straps every 60 um per net (4 um wide) instead of
 90 um (6 um wide), a rail carries the current of its cells at most 30 um to
 the nearest via stack of its net. The top layers carry the pads' currents at
@@ -189,13 +190,13 @@ the VDD ring next to a feed point.
 6. Source of the Figures
 ========================
 
-Every figure in sections 2, 3 and 5 comes from run G, the final database
-and netlist of ``make signoff`` at commit 7d69e9c (a clean checkout of
-803c89b whose ECO stages ran again at later commits, ``runs/closure.rst``
-section 9), with the workload and window described in section 2, and the
-current density from ``scripts/check_em.py`` at f132eea on that run's
-tables. ``runs/power_patterns.rst`` gives the same analysis of run C's
-layout for all three sample patterns. The commands
+Every figure in sections 2, 3 and 5 comes from run I, the final database
+and netlist of ``make signoff`` from a clean checkout of b133426 with the
+lift steps of 6cdfa25, signed off at efab628 (``runs/closure.rst``, section
+10), with the workload and window described in section 2, and the current
+density from ``scripts/check_em.py`` on that run's tables, as ``make
+signoff`` ran it. ``runs/power_patterns.rst`` gives the same analysis of run
+C's layout for all three sample patterns. The commands
 are listed below, with BUILD
 as the build folder of the run and RUN as the sign-off output folder.
 

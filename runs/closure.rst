@@ -576,3 +576,172 @@ took the same 7 nets off TopMetal1, routed with 0 violations and one diode
 round, and left ``clk_hbar_e`` on TopMetal1 as at 00eba8d; the extracted
 report read +0.16 ns setup and +0.04 ns hold. Run H stopped at the ECO
 report; it ran no finish stage and no sign-off.
+
+10. Run I
+=========
+
+Run I is ``make signoff`` with 12 threads from a clean checkout of b133426,
+started at 04:31. Three commits were pulled into its checkout while it ran,
+each before the first stage that reads what it changed: fc63371 and 6cdfa25
+(the lift step in passes, and a second lift step after the second ECO round)
+before the first ECO round started, and efab628 (the empty pending list)
+before sign-off. The first make stopped on its third ECO round, whose
+script at 6cdfa25 reads the new lift step's database, which that make's
+Makefile, read at the start, did not know; make was started again at 6cdfa25
+and took up from the second round's database by its content stamps
+(section 7). The stages up to the second ECO round wrote databases byte for
+byte equal to run G's (same md5 sums of ``5_route.odb``, ``5_eco_1.odb`` and
+``5_eco_2.odb``), since their inputs are the same in content.
+
+Cause of the last TopMetal1 net. ``clk_hbar_e``, the east branch of the
+H-tree, is a clock net, which the ECO rounds do not lift (they take only
+signal nets off TopMetal1, and leave the tree as it was built). It reached
+TopMetal1 in a diode round of the first detailed route, which runs without
+the TopMetal1 blockage. The lift step of run G's record took it off, but its
+own diode round then put a diode on it and its reroute, again without the
+blockage, went back to TopMetal1.
+
+Fix. The lift step (``flow/eco_lift.tcl``) runs in passes, each in a session
+of its own on the database of the pass before it, until a pass finds no net
+but the trunk on TopMetal1 (at most three); a second pass routes the net
+again under the blockage with its diode in place. On run H's lift database a
+second pass at 3 threads routed ``clk_hbar_e`` on Metal5 with 0 violations
+and no antenna violation, and the clock check passed. Its extracted report,
+however, read hold -0.05 ns at ``u_ctx`` ``A_DIN[63]`` at the fast corner
+(+0.04 ns before) and 0.61 ns at ``u_imem3`` ``A_BIST_ADDR[3]`` against
+0.595 ns: routed on Metal5, the east branch of the tree is later, and the
+ECO rounds had repaired against the TopMetal1 route. The step therefore also
+runs after the second ECO round, so that the third round times and repairs
+the tree as it is finally routed, and again after the third round for the
+signal nets that its route puts on TopMetal1.
+
+Run I's ECO stages are listed in the table below.
+
+.. list-table:: ECO stages of run I
+   :header-rows: 1
+
+   * - Stage
+     - What it did
+     - Extracted setup / hold after (ns)
+     - Time (s)
+   * - first and second rounds
+     - as run G (87 chained rebuffer cells removed, 178 and 2 hold
+       buffers, 1,061 and 29 nets touched)
+     - -0.11 / +0.05
+     - 697, 650
+   * - lift after the second round
+     - 7 nets (``net22679``, ``clk_hbar_e``, ``net32540``, ``net29855``,
+       ``core_scan_in[0]``, ``core_scan_in[1]``, ``core_test_mode``) routed
+       under the blockage with 0 violations, no antenna violation, one pass
+     - -0.11 / -0.02 (TNS -0.18)
+     - 241
+   * - third round
+     - 18 hold buffers, ``u_imem3`` ``A_BIST_ADDR[3]`` (0.602 ns) given a
+       buffer, 13 weak drivers buffered, 307 nets touched; 0 violations,
+       one diode round (3 diodes)
+     - (timed after the lift below)
+     - 591
+   * - lift after the third round
+     - 1 net (``net29895``) under the blockage, 0 violations, one pass
+     - +0.16 / +0.04, TNS 0.00
+     - 205
+
+The extracted report after the last lift shows no slew over a limit but the
+two tri-state pads that face the board (``[[timing.macro_pin]]``). The
+finish stage took 750 s and the views 70 s.
+
+Sign-off of run I, from ``make signoff`` at efab628 with 12 threads, ended
+as follows (excerpt):
+
+::
+
+    PASS  electrical   28 of 28 items passed, 110 s
+    PASS  slack        63 of 63 items passed, 113 s
+    PASS  gatesim      22 of 22 items passed, 339 s
+    PASS  power        4 of 4 items passed, 450 s
+    PASS  routing      6 of 6 items passed, 452 s
+    PASS  ir           2 of 2 items passed, 537 s
+    PASS  lvs          27 of 27 items passed, 1351 s
+    PASS  drc          3 of 3 items passed, 3030 s
+    figures: ... power_mw=100.91 period_ns=7.142 setup_slack_ns=0.16443 hold_slack_ns=0.044109
+    SIGNOFF PASS eolienne: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The worst setup slack is +0.164 ns and the worst hold slack +0.044 ns, where
+the flow's extracted report had read +0.16 ns and +0.04 ns. The run wrote
+``runs/signoff.csv``.
+
+The own checks on run I's final database, as ``make signoff`` ran them
+after sign-off:
+
+.. list-table:: Own checks of run I
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_clock.tcl``
+     - PASS: core insertion 2.372 to 2.691 ns, skew 0.319 ns at slow
+       (1.591 to 1.789 ns typical, 1.128 to 1.297 ns fast); trunk 2,062 um,
+       1,917 um on Metal5 and TopMetal1 at the trunk rule; no net but the
+       trunk on TopMetal1
+   * - ``scripts/check_utilization.tcl``
+     - PASS: 54.59% (53% within 2 points), 71,563 standard cells of
+       1,134,122 um2 and 12 macros of 865,272 um2 in 3,662,247 um2
+   * - ``scripts/check_em.py``
+     - PASS: Metal1 0.746 on a rail, every other layer and via 0.409 or
+       less (``doc/power_grid.rst``)
+   * - scan shift simulation
+     - PASS: both chains shift 3,818 cells, 8,700 shift cycles at 50 ns
+   * - four-state reset simulation
+     - PASS: 6,618 reset nets and 2 reset ports known, 2,000 cycles with
+       111 netlist pins and 3 outputs checked
+   * - BIST netlist simulation
+     - PASS: all twelve SRAMs pass in 31,109 core cycles; with the faulty
+       memory model in ``u_acc1``, SRAM 5 is reported (excerpts below)
+
+The BIST simulation runs the final netlist through the TAP at 140 MHz with
+``fe_clk`` running and host traffic over SPI (``scripts/bist_netlist_sim.sh``).
+Its result on the good memories:
+
+::
+
+    MBIST status 10000001: done 1 fail 0 index 0 busy 0 after 227.8 us
+    13 host transfers, 12 of them saw STATUS.bist_active, from 18.9 to 226.2 us
+    BIST NETLIST PASS
+    Index  SRAM         BIST_EN cycles  Cycles  Writes  Reads  Errors  Guard TAP   Expected  Result
+    0      u_sb_l1      12122 to 14698    2576    1280   1280       0      0 pass  pass      PASS
+    1      u_sb_l2      14714 to 17290    2576    1280   1280       0      0 pass  pass      PASS
+    2      u_sb_l5      17306 to 19882    2576    1280   1280       0      0 pass  pass      PASS
+    3      u_ctx        19898 to 22474    2576    1280   1280       0      0 pass  pass      PASS
+    4      u_acc0       22490 to 25066    2576    1280   1280       0      0 pass  pass      PASS
+    5      u_acc1       25082 to 27658    2576    1280   1280       0      0 pass  pass      PASS
+    6      u_imem0      27674 to 30250    2576    1280   1280       0      0 pass  pass      PASS
+    7      u_imem1      30266 to 32842    2576    1280   1280       0      0 pass  pass      PASS
+    8      u_imem2      32858 to 35434    2576    1280   1280       0      0 pass  pass      PASS
+    9      u_imem3      35450 to 38026    2576    1280   1280       0      0 pass  pass      PASS
+    10     u_dmem0      38042 to 40618    2576    1280   1280       0      0 pass  pass      PASS
+    11     u_dmem1      40634 to 43210    2576    1280   1280       0      0 pass  pass      PASS
+    BIST run of 31109 core cycles (222.2 us) from Update-IR to the last BIST_EN fall, 31088 of them from the first BIST_EN rise
+
+and with the project's faulty memory model standing in for ``u_acc1``, a run
+that must report SRAM 5:
+
+::
+
+    BIST READ u_acc1 word 5a read ffffffdfffffffff, written ffffffffffffffff at cycle 26040
+    BIST READ u_acc1 word 5a read ffffffdfffffffff, written ffffffffffffffff at cycle 27214
+    MBIST status 10010111: done 1 fail 1 index 5 busy 0 after 227.8 us
+    BIST NETLIST FAIL: SRAM 5 (u_acc1) failed
+    Index  SRAM         BIST_EN cycles  Cycles  Writes  Reads  Errors  Guard TAP   Expected  Result
+    0      u_sb_l1      12122 to 14698    2576    1280   1280       0      0 pass  pass      PASS
+    1      u_sb_l2      14714 to 17290    2576    1280   1280       0      0 pass  pass      PASS
+    2      u_sb_l5      17306 to 19882    2576    1280   1280       0      0 pass  pass      PASS
+    3      u_ctx        19898 to 22474    2576    1280   1280       0      0 pass  pass      PASS
+    4      u_acc0       22490 to 25066    2576    1280   1280       0      0 pass  pass      PASS
+    5      u_acc1       25082 to 27658    2576    1280   1280       2      0 fail  fail      PASS
+    6      u_imem0      27674 to 30250    2576    1280   1280       0      0 -     pass      PASS
+    7      u_imem1      30266 to 32842    2576    1280   1280       0      0 -     pass      PASS
+    8      u_imem2      32858 to 35434    2576    1280   1280       0      0 -     pass      PASS
+    9      u_imem3      35450 to 38026    2576    1280   1280       0      0 -     pass      PASS
+    10     u_dmem0      38042 to 40618    2576    1280   1280       0      0 -     pass      PASS
+    11     u_dmem1      40634 to 43210    2576    1280   1280       0      0 -     pass      PASS
+    BIST run of 31109 core cycles (222.2 us) from Update-IR to the last BIST_EN fall, 31088 of them from the first BIST_EN rise

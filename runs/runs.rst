@@ -455,6 +455,46 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - run H's lift database, second lift pass at fc63371, 3 threads, clk_hbar_e routed on Metal5 (closure 10)
+     - ECO
+     - 0.16
+     - 0.00
+     - -0.05
+     - 0
+     - 0
+     - -
+   * - run I, clean checkout of b133426, 12 threads, stages up to the second ECO round byte for byte equal to run G's (closure 10)
+     - ECO
+     - -0.11
+     - -0.17
+     - 0.05
+     - 0
+     - 0
+     - -
+   * - run I, lift step after the second ECO round (6cdfa25), 7 nets under the blockage
+     - ECO
+     - -0.11
+     - -0.18
+     - -0.02
+     - 0
+     - 0
+     - -
+   * - run I, third ECO round (18 hold buffers, 13 weak drivers) and lift step after it, 1 net
+     - ECO
+     - 0.16
+     - 0.00
+     - 0.04
+     - 0
+     - 0
+     - -
+   * - run I, whole sign-off at efab628, SIGNOFF PASS (closure 10)
+     - sign-off
+     - 0.164
+     - 0.00
+     - 0.044
+     - 0
+     - 0
+     - 1,134,122
    * - workload patterns on run C's netlist, power and IR drop only (power_patterns)
      - sign-off
      - -

@@ -11,118 +11,93 @@ over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture is the final database of run G (`make picture`): the pad ring,
+The picture is the final database of run I (`make picture`): the pad ring,
 the sample buffers on the north and south edges, the context store beside
 `u_sb_l5`, the east column of SRAM shelves, the VDD and VSS ring and
 straps, the clock trunk from the northeast pad to the core centre, and the
 H-tree below it.
 
-The design is **not signed off**. Run G (`make signoff` with 12 threads from
-a clean checkout of 803c89b, ECO stages run again up to 7d69e9c) ended with
-SIGNOFF FAIL: 27 checks passed, among them slack, DRC (main and extra
-rules), LVS, IR drop, grid, routing, antenna, power and gate simulation, and
-the one failure is electrical's stale pending row for run F's two SRAM pin
-slews, under which nothing failed any more; the row is removed, and
-electrical alone on run G's database, run again without it, passed (28 of
-28 items). Of the own checks, `scripts/check_clock.tcl` fails on 7 nets
-that the ECO rounds left on TopMetal1 (listed in `signoff/pending`); a lift
-step that routes them again under a TopMetal1 blockage (`flow/eco_lift.tcl`,
-00eba8d) left one of them, the H-tree net `clk_hbar_e`, on run G's database
-and has not yet run to sign-off.
+The design is **signed off**. Run I (`make signoff` with 12 threads from a
+clean checkout of b133426, with the ECO's lift steps of 6cdfa25 and the
+empty pending list of efab628 pulled in before their stages ran) ended with
+SIGNOFF PASS: 28 checks passed, none failed, and lock, frozen, rebuilt,
+levels, faults and record had nothing to judge in that run. Every own check
+passed on its final database: clock and trunk, utilization, current
+density, scan shift, four-state reset and the BIST netlist simulation.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`, records in `runs/`). Run G is
-`make signoff` with 12 threads from a clean checkout of 803c89b, whose ECO
-stages ran again at later commits as their scripts changed, each time from
-the first stage whose inputs had changed in content, up to 7d69e9c (record:
-`runs/closure.rst`, section 9). Its sign-off wrote `runs/signoff.csv`.
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run I is
+`make signoff` with 12 threads from a clean checkout of b133426 whose stages
+from the first ECO round on ran with the flow of 6cdfa25 and whose sign-off
+ran at efab628 (record: `runs/closure.rst`, section 10). Its sign-off wrote
+`runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run G |
-| channel switch | at most 6 cycles | 2 | sign-off bench, run G |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run G |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run G, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (one equivalent replaced) | sign-off mutants, run G |
+| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run I |
+| channel switch | at most 6 cycles | 2 | sign-off bench, run I |
+| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run I |
+| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run I, and CI |
+| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items; 30 of 30 and 20 of 20 in run G's draw) | sign-off mutants, runs I and G |
 | cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers without buffers (56,969 by unit, `doc/plan.rst` 8.2) | sign-off size, run C; synthesis of the frozen RTL |
-| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run G |
-| utilization, final layout | 53% +- 2 | 54.59% | `scripts/check_utilization.tcl`, run G |
-| setup, every mode, slow corner | 0 ns | +0.164 ns (worst over the modes) | sign-off slack, run G |
-| hold, every mode and corner | 0 ns | +0.050 ns | sign-off slack, run G |
-| flow's extracted setup | at least +0.05 ns | +0.16 ns, hold +0.05 ns | `5_eco_report.log`, run G |
-| slew, capacitance, fanout | Liberty limits | none over (the SRAM BIST address pins of run F now within) | sign-off electrical, run G |
-| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.671 ns, 0.368 ns (slow) | `scripts/check_clock.tcl`, run G |
+| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run I |
+| utilization, final layout | 53% +- 2 | 54.59% | `scripts/check_utilization.tcl`, run I |
+| setup, every mode, slow corner | 0 ns | +0.164 ns (worst over the modes) | sign-off slack, run I |
+| hold, every mode and corner | 0 ns | +0.044 ns | sign-off slack, run I |
+| flow's extracted setup | at least +0.05 ns | +0.16 ns, hold +0.04 ns | `5_eco_report.log`, run I |
+| slew, capacitance, fanout | Liberty limits | none over | sign-off electrical, run I |
+| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.691 ns, 0.319 ns (slow) | `scripts/check_clock.tcl`, run I |
 | core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,062 um, 1,917 um on those layers | same |
-| signals on Metal1 to Metal5 | only | 7 nets on TopMetal1 (check FAIL) | same |
-| detailed route, antennas | none | 0 violations, none | sign-off routing and antenna, run G |
-| peak power, words pattern, tracking window | - | 100.88 mW | sign-off power, run G |
-| IR drop at the workload's power | 1.6% | 0.353% VDD (4.23 mV), 0.284% VSS (3.40 mV) | sign-off ir, run G |
-| current density | 0.35 x LEF limit at 1.25 x current | 0.745 (Metal1 rail), 0.409 or less on every other layer and via | `scripts/check_em.py` at f132eea, run G |
-| LVS of the routed GDS | clean | passes | sign-off lvs, run G |
-| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | sign-off drc, run G |
-| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles, the stuck bit in `u_acc1` reported as SRAM 5 | own scripts, run G |
+| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | same |
+| detailed route, antennas | none | 0 violations, none | sign-off routing and antenna, run I |
+| peak power, words pattern, tracking window | - | 100.91 mW | sign-off power, run I |
+| IR drop at the workload's power | 1.6% | 0.353% VDD (4.23 mV), 0.284% VSS (3.41 mV) | sign-off ir, run I |
+| current density | 0.35 x LEF limit at 1.25 x current | 0.746 (Metal1 rail), 0.409 or less on every other layer and via | `scripts/check_em.py`, run I |
+| LVS of the routed GDS | clean | passes | sign-off lvs, run I |
+| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | sign-off drc, run I |
+| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles, the stuck bit in `u_acc1` reported as SRAM 5 | own scripts, run I |
 
 ## Closed and open
 
-Closed in run G: bench, coverage, mutants, design, size, structure,
-placement, grid, antenna, crossings, equivalence, parasitics, corners,
-slack (every setup, hold, removal and recovery check), macros, constrained,
-clocks, SDC, exceptions, gate simulation, power, IR drop, routing, RTL
-match, LVS, DRC, goals and electrical (run alone after the stale row was
-removed), the utilization check, current density (`scripts/check_em.py` at
-f132eea), the flow's +0.05 ns extracted setup margin (+0.16 ns), and the
-scan shift, four-state reset and BIST netlist simulations. What changed against run F
-(record: `runs/closure.rst`, section 9):
+Closed in run I: every sign-off check (bench, coverage, mutants, design,
+size, structure, placement, grid, antenna, crossings, equivalence,
+parasitics, electrical, corners, slack, clocks, constrained, SDC,
+exceptions, macros, gate simulation, power, routing, IR drop, RTL match,
+LVS, DRC, goals), and every own check: `scripts/check_clock.tcl` (no net
+but the trunk on TopMetal1), `scripts/check_utilization.tcl`,
+`scripts/check_em.py`, and the scan shift, four-state reset and BIST netlist
+simulations. What changed against run G (record: `runs/closure.rst`,
+section 10):
 
-- TopMetal1 straps of 4 um every 60 um per net, set off round the clock
-  trunk's lane, so that each follow-pin rail reaches a via stack of its net
-  every 60 um;
-- a buffer in front of each SRAM input whose edge reads over 0.45 ns at
-  global route or over 0.536 ns in an ECO round, since repair_design judges
-  the BIST address nets on Steiner trees while they route at twice that
-  length over the memory shelves (run F: 0.25 ns estimated, 0.65 ns
-  extracted);
-- in the ECO: rebuffer chains removed (19 cells, 2.3 ns on the worst path),
-  a first round at 0.3 ns setup margin, later rounds that only resize
-  inside an incremental global route (repair_timing crashed in the global
-  router's state on every move otherwise), and a third round that puts a
-  `sg13g2_buf_8` behind the weak drivers of the worst paths (+0.27 ns);
-- the current density check judges Metal1 segments on a follow-pin rail on
-  the rail's cross-section, since the drop tool passes a rail's current
-  along cells' narrow pin shapes between nodes on them (run G: 1.017 at the
-  pin shape's width, 0.745 on the rail; run F: 1.056 and 0.662), and matches
-  a via whose nodes lie just outside its outline; the overloaded rail case
-  still fails.
+- the lift step (`flow/eco_lift.tcl`) runs in passes until no net but the
+  trunk is on TopMetal1, so that a net whose diode the step's own diode
+  round placed, as it did on the H-tree net `clk_hbar_e`, is routed again
+  under the TopMetal1 blockage with its diode in place;
+- the lift step runs after the second ECO round too, so that the third
+  round repairs the tree as it is finally routed: with `clk_hbar_e` on
+  Metal5 the tree's east half is later, and hold at `u_ctx` `A_DIN[63]`
+  had read -0.05 ns at the fast corner; the third round put in 18 hold
+  buffers and a buffer in front of `u_imem3` `A_BIST_ADDR[3]`.
 
-CI (`.ci/run`) passed on clean checkouts of 42967e7 (the run G record),
-8670b0d (after the lift step's revert) and 874734a (after the ECO
-refactoring and run H's record); the commit after 874734a changes this
-sentence only.
+Run I is one `make signoff` from a clean checkout, but not of one commit:
+the flow's lift steps (fc63371, 6cdfa25) were pulled in before the first ECO
+round started, and the pending list (efab628) before sign-off. The first
+make stopped on its third ECO round, whose script reads the new lift step's
+database that the Makefile read at that make's start did not know, and make
+was started again at 6cdfa25; it took up from the second round by the
+stages' content stamps. The stages before the ECO wrote databases byte for
+byte equal to run G's.
 
 Open:
 
-- 7 nets on TopMetal1 in run G's final database (`scripts/check_clock.tcl`
-  FAIL; 6 signal nets and the H-tree net `clk_hbar_e`). The lift step
-  (00eba8d) routed them under the blockage on run G's database with 0
-  violations, but its diode round, run without the blockage, put
-  `clk_hbar_e` back (the check on its database: 1 net, setup +0.16 ns,
-  hold +0.04 ns extracted); routing the diode round under the blockage too
-  (3cbd12d) ended with 24 Metal5 shorts, as run E's blocked diode rounds
-  had, and was reverted (513a838). The lift step has not run to sign-off;
-- `make signoff` at 7d69e9c still ran the earlier current density check,
-  which failed (1.017 on a pin shape, one via unmatched); the figures above
-  are the check at f132eea on the same tables;
-- run G is not one uninterrupted `make signoff`: the stages up to the first
-  detailed route ran once from the clean checkout, and the ECO stages ran
-  again at later commits from the first stage whose inputs had changed;
-- the ECO scripts were refactored after run G (8e30461); run H ran the
-  refactored rounds on run G's first route to the ECO report, and its three
-  round databases equal run G's byte for byte, but the head's flow has not
-  run to sign-off;
-- known test weakness: the scan simulation covers shift only.
+- known test weakness: the scan simulation covers shift only;
+- lock had nothing to compare in run I's sign-off, whose checkout had no
+  copy of the locked limits beside it; the release run compares it.
 
-Release 1.0 is not declared, because run G did not give SIGNOFF PASS.
+Release 1.0 is declared when `signoff run signoff/eolienne.toml --release`
+has passed on run I's build.
 
 RTL is frozen at the sources of commit c26f208 (unchanged through the head),
 with a core of 1,915 um and a die of 2,675 um.
