@@ -670,6 +670,13 @@ The worst setup slack is +0.164 ns and the worst hold slack +0.044 ns, where
 the flow's extracted report had read +0.16 ns and +0.04 ns. The run wrote
 ``runs/signoff.csv``.
 
+The release run, ``signoff run signoff/eolienne.toml --release`` with 12
+threads on run I's build folder, from the project's checkout at 9e6890f
+(the README and this record had edits not yet committed), compared the lock
+and run I's recorded figures as well and ended with ``SIGNOFF PASS eolienne:
+30 passed; not applicable: frozen, rebuilt, levels, faults``. Its DRC took
+1,199 s and its LVS 1,327 s.
+
 The own checks on run I's final database, as ``make signoff`` ran them
 after sign-off:
 
@@ -697,6 +704,17 @@ after sign-off:
    * - BIST netlist simulation
      - PASS: all twelve SRAMs pass in 31,109 core cycles; with the faulty
        memory model in ``u_acc1``, SRAM 5 is reported (excerpts below)
+
+The four-state reset simulation was also run on run I's final netlist with
+each reset pad held unknown for the whole run (``RESET_X``), and failed both
+times, as it must:
+
+::
+
+    RESET_X=rst_n   RESET PINS FAIL: 603 unknown values on 3 reset nets and ports
+                    X AFTER RESET FAIL: 102000 unknown values on 51 pins
+    RESET_X=trst_n  RESET PINS FAIL: 3214 unknown values on 16 reset nets and ports
+                    X AFTER RESET FAIL: 107660 unknown values on 54 pins
 
 The BIST simulation runs the final netlist through the TAP at 140 MHz with
 ``fe_clk`` running and host traffic over SPI (``scripts/bist_netlist_sim.sh``).

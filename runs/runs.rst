@@ -495,6 +495,14 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1,134,122
+   * - run I, release run (--release) at 9e6890f, SIGNOFF PASS, lock and record compared (closure 10)
+     - sign-off
+     - 0.164
+     - 0.00
+     - 0.044
+     - 0
+     - 0
+     - 1,134,122
    * - workload patterns on run C's netlist, power and IR drop only (power_patterns)
      - sign-off
      - -

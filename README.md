@@ -24,7 +24,8 @@ SIGNOFF PASS: 28 checks passed, none failed, and lock, frozen, rebuilt,
 levels, faults and record had nothing to judge in that run. Every own check
 passed on its final database: clock and trunk, utilization, current
 density, scan shift, four-state reset and the BIST netlist simulation.
-`signoff/pending` is empty.
+`signoff/pending` is empty. Release 1.0 is declared on commit 9e6890f and
+run I's build, whose `--release` run passed (section Release 1.0).
 
 ## Targets and results
 
@@ -39,8 +40,8 @@ ran at efab628 (record: `runs/closure.rst`, section 10). Its sign-off wrote
 | block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run I |
 | channel switch | at most 6 cycles | 2 | sign-off bench, run I |
 | testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run I |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage, run I, and CI |
-| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items; 30 of 30 and 20 of 20 in run G's draw) | sign-off mutants, runs I and G |
+| coverage | 90% lines and branches | 97.8% lines, 95.1% branches | sign-off coverage, run I, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (one other proved equivalent) | sign-off mutants, run I |
 | cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers without buffers (56,969 by unit, `doc/plan.rst` 8.2) | sign-off size, run C; synthesis of the frozen RTL |
 | die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run I |
 | utilization, final layout | 53% +- 2 | 54.59% | `scripts/check_utilization.tcl`, run I |
@@ -92,12 +93,32 @@ byte equal to run G's.
 
 Open:
 
-- known test weakness: the scan simulation covers shift only;
-- lock had nothing to compare in run I's sign-off, whose checkout had no
-  copy of the locked limits beside it; the release run compares it.
+- known test weakness: the scan simulation covers shift only; capture
+  through the scan chains is not simulated.
 
-Release 1.0 is declared when `signoff run signoff/eolienne.toml --release`
-has passed on run I's build.
+In run I's own sign-off, lock had nothing to compare, because its checkout
+had no copy of the locked limits beside it; the release run below compared
+it and passed.
+
+CI (`.ci/run`) passed on a clean checkout of 9e6890f (the run I record);
+the commits after it change the README and the records only.
+
+## Release 1.0
+
+Release 1.0 is commit 9e6890f and run I's build. `signoff run
+signoff/eolienne.toml --release` on that build, from the project's checkout
+at 9e6890f, ended with:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        63 of 63 items passed, 168 s
+    PASS  drc          3 of 3 items passed, 1199 s
+    PASS  lvs          27 of 27 items passed, 1327 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eolienne: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Frozen, rebuilt, levels and faults had nothing to judge: the configuration
+freezes nothing, lists no rebuilt view, holds no hardened block and plants no
+fault. The release leaves open only the test weakness listed above.
 
 RTL is frozen at the sources of commit c26f208 (unchanged through the head),
 with a core of 1,915 um and a die of 2,675 um.
