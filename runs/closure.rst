@@ -615,6 +615,13 @@ runs after the second ECO round, so that the third round times and repairs
 the tree as it is finally routed, and again after the third round for the
 signal nets that its route puts on TopMetal1.
 
+Before run I reached its ECO, the lift step as it runs after the second
+round was tried at 3 threads on run H's second-round database, which equals
+run G's: it took the same 7 nets off TopMetal1, routed them with 0
+violations and needed no diode round, and a second pass found no net left.
+A third round on that database at 3 threads was stopped by hand in its
+diode round once run I's own third round had ended, and gave no figure.
+
 Run I's ECO stages are listed in the table below.
 
 .. list-table:: ECO stages of run I

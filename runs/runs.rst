@@ -463,6 +463,30 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - run H's second-round database, lift step at 6cdfa25 as it runs after the second round, 3 threads: 7 nets under the blockage, 0 violations, no diode round (closure 10)
+     - ECO
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - the same database, third ECO round at 6cdfa25, 3 threads, stopped by hand in its diode round once run I's own third round had ended (closure 10)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - run I, first make, third ECO round, failed at once: the Makefile read at that make's start did not know the lift stage after the second round (closure 10)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - run I, clean checkout of b133426, 12 threads, stages up to the second ECO round byte for byte equal to run G's (closure 10)
      - ECO
      - -0.11
