@@ -77,15 +77,14 @@ VSS is its rise above 0 V, also counted in percent of 1.2 V.
 
 The worst drop of each rail is listed in the table below.
 
-======  =========  =========  ==================  =========================  ============
-Rail    Drop (mV)  Drop (%)   At 1.25 times (%)   Worst pin, x, y (um)       Limit (%)
-======  =========  =========  ==================  =========================  ============
-VDD     4.23       0.353      0.441               ANTENNA_172, 1114.8,       1.6 (2 at
-                                                  1315.4                     1.25 times)
-VSS     3.41       0.284      0.355               clkbuf_leaf_123_clk_       1.6 (2 at
-                                                  quad_sw_regs, 1275.1,      1.25 times)
-                                                  1258.4
-======  =========  =========  ==================  =========================  ============
+======  =========  =========  ==================  =============================================  ============
+Rail    Drop (mV)  Drop (%)   At 1.25 times (%)   Worst pin, x, y (um)                           Limit (%)
+======  =========  =========  ==================  =============================================  ============
+VDD     4.23       0.353      0.441               ``ANTENNA_172``, 1114.8, 1315.4                1.6 (2 at
+                                                                                                 1.25 times)
+VSS     3.41       0.284      0.355               ``clkbuf_leaf_123_clk_quad_sw_regs``,          1.6 (2 at
+                                                  1275.1, 1258.4                                 1.25 times)
+======  =========  =========  ==================  =============================================  ============
 
 Both rails use under a quarter of the limit. The drop of both rails is
 highest in the middle of the core, farthest from the feed points, west of

@@ -118,7 +118,7 @@ reason = "scan flip-flops and chains are inserted after placement; the RTL ties 
 # Output pads at the board load
 # ----------------------------------------------------------------------------
 
-# The pads' Liberty limits lie below the board's 10 pF, which their delay
+# The pads' Liberty limits lie below the board's 8 pF, which their delay
 # tables still cover.
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad"]
