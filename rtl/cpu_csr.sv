@@ -5,6 +5,7 @@
 module cpu_csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   input  logic [11:0] decode_address,
@@ -87,6 +88,18 @@ module cpu_csr (
   logic [6:0]  instret_full;
   logic [7:0]  cycle_step;
   logic [7:0]  instret_step;
+  logic        status_mie_next;
+  logic        status_mpie_next;
+  logic        enable_meie_next;
+  logic [29:0] mtvec_base_next;
+  logic [31:0] mscratch_next;
+  logic [29:0] mepc_word_next;
+  logic        cause_interrupt_next;
+  logic [3:0]  cause_code_next;
+  logic [99:0] csr_next;
+  logic [99:0] csr_value;
+  logic        csr_clock_enable;
+  logic        csr_clk;
 
   function automatic logic known(input logic [11:0] csr);
     case (csr)
@@ -173,7 +186,75 @@ module cpu_csr (
   assign busy = retire_pending;
 
   // Trap and status registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    status_mie_next = status_mie;
+    status_mpie_next = status_mpie;
+    enable_meie_next = enable_meie;
+    mtvec_base_next = mtvec_base;
+    mepc_word_next = mepc_word;
+    cause_interrupt_next = cause_interrupt;
+    cause_code_next = cause_code;
+    if (clear) begin
+      status_mie_next = 1'b0;
+      status_mpie_next = 1'b0;
+      enable_meie_next = 1'b0;
+      mtvec_base_next = MTVEC_RESET;
+      mepc_word_next = 30'b0;
+      cause_interrupt_next = 1'b0;
+      cause_code_next = 4'b0;
+    end else if (trap_enter) begin
+      status_mpie_next = status_mie;
+      status_mie_next = 1'b0;
+      mepc_word_next = trap_pc;
+      cause_interrupt_next = trap_interrupt;
+      cause_code_next = trap_code;
+    end else if (trap_return) begin
+      status_mie_next = status_mpie;
+      status_mpie_next = 1'b1;
+    end else if (write_pending) begin
+      if (write_status) begin
+        status_mie_next = write_data[3];
+        status_mpie_next = write_data[7];
+      end
+      if (write_enable) begin
+        enable_meie_next = write_data[11];
+      end
+      if (write_vector) begin
+        mtvec_base_next = write_data[31:2];
+      end
+      if (write_epc) begin
+        mepc_word_next = write_data[31:2];
+      end
+      if (write_cause) begin
+        cause_interrupt_next = write_data[31];
+        cause_code_next = write_data[3:0];
+      end
+    end
+  end
+
+  assign mscratch_next = (write_pending && write_scratch) ? write_data : mscratch;
+
+  // CSR clock gate
+  // Every load above comes with a clear, a trap entry, a trap return or a
+  // pending write, each of them a register.
+  assign csr_clock_enable = clear || trap_enter || trap_return || write_pending;
+
+  clock_gate u_csr_clock_gate (
+    .clk         (clk),
+    .enable      (csr_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (csr_clk)
+  );
+
+  assign csr_next = {status_mie_next, status_mpie_next, enable_meie_next, mtvec_base_next, mepc_word_next,
+                     cause_interrupt_next, cause_code_next, mscratch_next};
+  assign csr_value = {status_mie, status_mpie, enable_meie, mtvec_base, mepc_word,
+                      cause_interrupt, cause_code, mscratch};
+
+  csr_gate_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    !csr_clock_enable |-> csr_next == csr_value);
+
+  always_ff @(posedge csr_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_mie <= 1'b0;
       status_mpie <= 1'b0;
@@ -182,48 +263,19 @@ module cpu_csr (
       mepc_word <= 30'b0;
       cause_interrupt <= 1'b0;
       cause_code <= 4'b0;
-    end else if (clear) begin
-      status_mie <= 1'b0;
-      status_mpie <= 1'b0;
-      enable_meie <= 1'b0;
-      mtvec_base <= MTVEC_RESET;
-      mepc_word <= 30'b0;
-      cause_interrupt <= 1'b0;
-      cause_code <= 4'b0;
-    end else if (trap_enter) begin
-      status_mpie <= status_mie;
-      status_mie <= 1'b0;
-      mepc_word <= trap_pc;
-      cause_interrupt <= trap_interrupt;
-      cause_code <= trap_code;
-    end else if (trap_return) begin
-      status_mie <= status_mpie;
-      status_mpie <= 1'b1;
-    end else if (write_pending) begin
-      if (write_status) begin
-        status_mie <= write_data[3];
-        status_mpie <= write_data[7];
-      end
-      if (write_enable) begin
-        enable_meie <= write_data[11];
-      end
-      if (write_vector) begin
-        mtvec_base <= write_data[31:2];
-      end
-      if (write_epc) begin
-        mepc_word <= write_data[31:2];
-      end
-      if (write_cause) begin
-        cause_interrupt <= write_data[31];
-        cause_code <= write_data[3:0];
-      end
+    end else begin
+      status_mie <= status_mie_next;
+      status_mpie <= status_mpie_next;
+      enable_meie <= enable_meie_next;
+      mtvec_base <= mtvec_base_next;
+      mepc_word <= mepc_word_next;
+      cause_interrupt <= cause_interrupt_next;
+      cause_code <= cause_code_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_pending && write_scratch) begin
-      mscratch <= write_data;
-    end
+  always_ff @(posedge csr_clk) begin
+    mscratch <= mscratch_next;
   end
 
   // Counters

@@ -5,7 +5,9 @@
 module cpu_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
+  input  logic        present,
   input  logic        start,
   input  logic        abort,
   input  logic        consume,
@@ -50,6 +52,23 @@ module cpu_divider (
   logic [34:0] trial_three;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  digit;
+  logic [31:0] dividend_operand_next;
+  logic [31:0] divisor_operand_next;
+  logic [1:0]  op_operand_next;
+  logic [31:0] remainder_next;
+  logic [31:0] quotient_next;
+  logic [31:0] divisor_magnitude_next;
+  logic [33:0] divisor_double_next;
+  logic [33:0] divisor_triple_next;
+  logic        negate_quotient_next;
+  logic        negate_remainder_next;
+  logic        want_remainder_next;
+  logic        divide_by_zero_next;
+  logic [31:0] result_next;
+  logic [265:0] datapath_next;
+  logic [265:0] datapath_value;
+  logic        datapath_clock_enable;
+  logic        datapath_clk;
 
   // Wide arithmetic
   // A mapped carry chain over the full width is too slow for the cycle. Sums
@@ -164,48 +183,103 @@ module cpu_divider (
   end
 
   // Operands and iteration
-  // The operands load in every idle cycle, so the start decision stays off
-  // their enables, and their magnitudes are formed in the next cycle.
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      dividend_operand <= dividend;
-      divisor_operand <= divisor;
-      op_operand <= op;
+  // The operands load in every idle cycle with a divide in execute, so the
+  // start decision stays off their enables, and their magnitudes are formed
+  // in the next cycle.
+  always_comb begin
+    dividend_operand_next = dividend_operand;
+    divisor_operand_next = divisor_operand;
+    op_operand_next = op_operand;
+    if (state == IDLE && present) begin
+      dividend_operand_next = dividend;
+      divisor_operand_next = divisor;
+      op_operand_next = op;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    remainder_next = remainder;
+    quotient_next = quotient;
+    divisor_magnitude_next = divisor_magnitude;
+    divide_by_zero_next = divide_by_zero;
+    negate_quotient_next = negate_quotient;
+    negate_remainder_next = negate_remainder;
+    want_remainder_next = want_remainder;
+    divisor_double_next = divisor_double;
+    divisor_triple_next = divisor_triple;
     if (state == MAGNITUDE) begin
-      remainder <= 32'd0;
-      quotient <= (signed_op && dividend_operand[31]) ? negate(dividend_operand) : dividend_operand;
-      divisor_magnitude <= (signed_op && divisor_operand[31]) ? negate(divisor_operand) : divisor_operand;
-      divide_by_zero <= divisor_operand == 32'd0;
-      negate_quotient <= signed_op && (dividend_operand[31] != divisor_operand[31]);
-      negate_remainder <= signed_op && dividend_operand[31];
-      want_remainder <= op_operand[1];
+      remainder_next = 32'd0;
+      quotient_next = (signed_op && dividend_operand[31]) ? negate(dividend_operand) : dividend_operand;
+      divisor_magnitude_next = (signed_op && divisor_operand[31]) ? negate(divisor_operand) : divisor_operand;
+      divide_by_zero_next = divisor_operand == 32'd0;
+      negate_quotient_next = signed_op && (dividend_operand[31] != divisor_operand[31]);
+      negate_remainder_next = signed_op && dividend_operand[31];
+      want_remainder_next = op_operand[1];
     end else if (state == PREPARE) begin
-      divisor_double <= {1'b0, divisor_magnitude, 1'b0};
-      divisor_triple <= add({1'b0, divisor_magnitude, 1'b0}, {2'b0, divisor_magnitude});
+      divisor_double_next = {1'b0, divisor_magnitude, 1'b0};
+      divisor_triple_next = add({1'b0, divisor_magnitude, 1'b0}, {2'b0, divisor_magnitude});
     end else if (state == RUN) begin
       case (digit)
-        2'd3:    remainder <= trial_three[31:0];
-        2'd2:    remainder <= trial_two[31:0];
-        2'd1:    remainder <= trial_one[31:0];
-        default: remainder <= shifted[31:0];
+        2'd3:    remainder_next = trial_three[31:0];
+        2'd2:    remainder_next = trial_two[31:0];
+        2'd1:    remainder_next = trial_one[31:0];
+        default: remainder_next = shifted[31:0];
       endcase
-      quotient <= {quotient[29:0], digit};
+      quotient_next = {quotient[29:0], digit};
     end
   end
 
   // Sign correction, leaving an all-ones quotient for a zero divisor
-  always_ff @(posedge clk) begin
+  always_comb begin
+    result_next = result;
     if (state == FINISH) begin
       if (want_remainder) begin
-        result <= negate_remainder ? negate(remainder) : remainder;
+        result_next = negate_remainder ? negate(remainder) : remainder;
       end else begin
-        result <= (negate_quotient && !divide_by_zero) ? negate(quotient) : quotient;
+        result_next = (negate_quotient && !divide_by_zero) ? negate(quotient) : quotient;
       end
     end
+  end
+
+  // Datapath clock gate
+  // Every load above falls in an idle cycle with a divide in execute or in a
+  // busy state. The state machine stays on the free clock, so that a clear
+  // always brings it back to idle.
+  assign datapath_clock_enable = present || !idle;
+
+  clock_gate u_datapath_clock_gate (
+    .clk         (clk),
+    .enable      (datapath_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (datapath_clk)
+  );
+
+  assign datapath_next = {dividend_operand_next, divisor_operand_next, op_operand_next, remainder_next,
+                          quotient_next, divisor_magnitude_next, divisor_double_next, divisor_triple_next,
+                          negate_quotient_next, negate_remainder_next, want_remainder_next,
+                          divide_by_zero_next, result_next};
+  assign datapath_value = {dividend_operand, divisor_operand, op_operand, remainder,
+                           quotient, divisor_magnitude, divisor_double, divisor_triple,
+                           negate_quotient, negate_remainder, want_remainder,
+                           divide_by_zero, result};
+
+  datapath_gate_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    !datapath_clock_enable |-> datapath_next == datapath_value);
+
+  always_ff @(posedge datapath_clk) begin
+    dividend_operand <= dividend_operand_next;
+    divisor_operand <= divisor_operand_next;
+    op_operand <= op_operand_next;
+    remainder <= remainder_next;
+    quotient <= quotient_next;
+    divisor_magnitude <= divisor_magnitude_next;
+    divisor_double <= divisor_double_next;
+    divisor_triple <= divisor_triple_next;
+    negate_quotient <= negate_quotient_next;
+    negate_remainder <= negate_remainder_next;
+    want_remainder <= want_remainder_next;
+    divide_by_zero <= divide_by_zero_next;
+    result <= result_next;
   end
 
 endmodule

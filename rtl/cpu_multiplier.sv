@@ -4,7 +4,10 @@
 
 module cpu_multiplier (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        advance,
+  input  logic        advance_upper,
   input  logic [1:0]  op,
   input  logic [31:0] multiplicand,
   input  logic [31:0] multiplier,
@@ -26,12 +29,18 @@ module cpu_multiplier (
   logic [63:0] level3 [0:5];
   logic [63:0] level4 [0:3];
   logic [63:0] stage_rows [0:3];
+  logic [63:0] rows_next [0:3];
+  logic        rows_clock_enable;
+  logic        rows_clk;
   logic [63:0] level5 [0:2];
   logic [63:0] level6 [0:1];
   logic [32:0] product_low;
   logic [31:0] high_without_carry;
   logic [31:0] high_with_carry;
   logic        low_carry;
+  logic [64:0] upper_next;
+  logic        upper_clock_enable;
+  logic        upper_clk;
 
   function automatic logic [63:0] carry_save_sum(input logic [63:0] x, input logic [63:0] y, input logic [63:0] z);
     carry_save_sum = x ^ y ^ z;
@@ -107,11 +116,28 @@ module cpu_multiplier (
   // logic stays off their enables. The last load is the one of the cycle in
   // which the multiply moves on, and the memory stage never stalls with a
   // multiply in it.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int r = 0; r < 4; r++) begin
-        stage_rows[r] <= level4[r];
-      end
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      rows_next[r] = advance ? level4[r] : stage_rows[r];
+    end
+  end
+
+  assign rows_clock_enable = advance;
+
+  clock_gate u_rows_clock_gate (
+    .clk         (clk),
+    .enable      (rows_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (rows_clk)
+  );
+
+  rows_gate_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    !rows_clock_enable |-> {rows_next[0], rows_next[1], rows_next[2], rows_next[3]} ==
+                           {stage_rows[0], stage_rows[1], stage_rows[2], stage_rows[3]});
+
+  always_ff @(posedge rows_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      stage_rows[r] <= rows_next[r];
     end
   end
 
@@ -131,11 +157,27 @@ module cpu_multiplier (
   // A 64-bit carry does not fit one cycle, so the upper half is added in
   // memory for both carries out of the lower half (a - ~b is a + b + 1), and
   // write-back only selects, so MULH, MULHSU and MULHU finish there like a
-  // load. The registers load every cycle, as the write-back stage does.
-  always_ff @(posedge clk) begin
-    high_without_carry <= level6[0][63:32] + level6[1][63:32];
-    high_with_carry <= level6[0][63:32] - ~level6[1][63:32];
-    low_carry <= product_low[32];
+  // load. The registers load only with a multiply in memory, one cycle after
+  // the rows, so that their gate can close. Write-back reads them only in
+  // the cycle after such a load.
+  assign upper_next = advance_upper ? {level6[0][63:32] + level6[1][63:32],
+                                       level6[0][63:32] - ~level6[1][63:32],
+                                       product_low[32]}
+                                    : {high_without_carry, high_with_carry, low_carry};
+  assign upper_clock_enable = advance_upper;
+
+  clock_gate u_upper_clock_gate (
+    .clk         (clk),
+    .enable      (upper_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (upper_clk)
+  );
+
+  upper_gate_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    !upper_clock_enable |-> upper_next == {high_without_carry, high_with_carry, low_carry});
+
+  always_ff @(posedge upper_clk) begin
+    {high_without_carry, high_with_carry, low_carry} <= upper_next;
   end
 
   assign result_high = (high_with_carry & {32{low_carry}}) | (high_without_carry & {32{!low_carry}});

@@ -5,6 +5,7 @@
 module loop_cpu (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         cpu_reset,
 
   output logic [3:0]   imem_men,
@@ -349,6 +350,8 @@ module loop_cpu (
 
   cpu_regfile u_regfile (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .read_a_index (id_rs1),
     .read_b_index (id_rs2),
     .read_a_data  (id_rs1_value),
@@ -643,6 +646,7 @@ module loop_cpu (
   cpu_csr u_csr (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .clear             (clear_state),
     .decode_address    (id_immediate[11:0]),
     .decode_write      (id_csr_write),
@@ -670,28 +674,33 @@ module loop_cpu (
 
   // Multiply and divide
   cpu_multiplier u_multiplier (
-    .clk          (clk),
-    .advance      (ex_is_multiply),
-    .op           (ex_funct3[1:0]),
-    .multiplicand (multiplicand_value),
-    .multiplier   (multiplier_value),
-    .result_low   (multiplier_low),
-    .result_high  (multiplier_high)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .advance       (ex_is_multiply),
+    .advance_upper (mem_is_multiply),
+    .op            (ex_funct3[1:0]),
+    .multiplicand  (multiplicand_value),
+    .multiplier    (multiplier_value),
+    .result_low    (multiplier_low),
+    .result_high   (multiplier_high)
   );
 
   cpu_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .clear    (clear_state),
-    .start    (ex_active & ex_is_divide & divider_idle),
-    .abort    (trap_pending),
-    .consume  (ex_commit & ex_is_divide),
-    .op       (ex_funct3[1:0]),
-    .dividend (rs1_value),
-    .divisor  (rs2_value),
-    .idle     (divider_idle),
-    .done     (divider_done),
-    .result   (divider_result)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .clear     (clear_state),
+    .present   (ex_is_divide),
+    .start     (ex_active & ex_is_divide & divider_idle),
+    .abort     (trap_pending),
+    .consume   (ex_commit & ex_is_divide),
+    .op        (ex_funct3[1:0]),
+    .dividend  (rs1_value),
+    .divisor   (rs2_value),
+    .idle      (divider_idle),
+    .done      (divider_done),
+    .result    (divider_result)
   );
 
   // Traps, in priority order
