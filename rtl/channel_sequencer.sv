@@ -5,6 +5,7 @@
 module channel_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Sample domain
   input  logic [2:0]  half_toggle,
@@ -142,6 +143,11 @@ module channel_sequencer (
   logic        all_issued;
   logic        block_done;
   logic        last_sums;
+
+  logic         prefetch_clk;
+  logic         prefetch_clock_enable;
+  logic [293:0] prefetch_current;
+  logic [293:0] prefetch_next;
 
   // Block-ready crossing
   for (genvar band = 0; band < 3; band++) begin : gen_crossing
@@ -453,45 +459,62 @@ module channel_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Next-context rows
+  // Only a prefetch return loads a row, so the registered eng_rvalid opens
+  // the gate exactly when one of them takes a word. The rows have no reset.
+  assign prefetch_clock_enable = eng_rvalid;
+
+  clock_gate u_prefetch_clock_gate (
+    .clk         (clk),
+    .enable      (prefetch_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (prefetch_clk)
+  );
+
+  assign prefetch_current = {next_carrier_phase, next_code_fraction, next_carrier_rate, next_code_rate,
+                             next_lfsr_a, next_lfsr_b, next_overlay_count, next_chip_count,
+                             next_cm_count, next_window, next_start_a, next_start_b,
+                             next_band, next_code_type, next_l2c_slots, next_l5_q5};
+
+  always_comb begin
+    prefetch_next = prefetch_current;
     if (eng_rvalid) begin
       case (fetch_return)
         3'd0: begin
-          next_carrier_phase <= eng_rdata[31:0];
-          next_code_fraction <= eng_rdata[63:32];
+          prefetch_next[293:230] = {eng_rdata[31:0], eng_rdata[63:32]};
         end
 
         3'd1: begin
-          next_carrier_rate <= eng_rdata[31:0];
-          next_code_rate <= eng_rdata[63:32];
+          prefetch_next[229:166] = {eng_rdata[31:0], eng_rdata[63:32]};
         end
 
         3'd2: begin
-          next_lfsr_a <= eng_rdata[26:0];
-          next_lfsr_b <= eng_rdata[53:27];
-          next_overlay_count <= eng_rdata[58:54];
+          prefetch_next[165:107] = {eng_rdata[26:0], eng_rdata[53:27], eng_rdata[58:54]};
         end
 
         3'd3: begin
-          next_chip_count <= eng_rdata[20:0];
-          next_cm_count <= eng_rdata[35:21];
-          next_window <= eng_rdata[45:36];
+          prefetch_next[106:61] = {eng_rdata[20:0], eng_rdata[35:21], eng_rdata[45:36]};
         end
 
         3'd4: begin
-          next_start_a <= eng_rdata[26:0];
-          next_start_b <= eng_rdata[53:27];
+          prefetch_next[60:7] = {eng_rdata[26:0], eng_rdata[53:27]};
         end
 
         default: begin
-          next_band <= eng_rdata[1:0];
-          next_code_type <= eng_rdata[3:2];
-          next_l2c_slots <= eng_rdata[5:4];
-          next_l5_q5 <= eng_rdata[6];
+          prefetch_next[6:0] = {eng_rdata[1:0], eng_rdata[3:2], eng_rdata[5:4], eng_rdata[6]};
         end
       endcase
     end
   end
+
+  always_ff @(posedge prefetch_clk) begin
+    {next_carrier_phase, next_code_fraction, next_carrier_rate, next_code_rate,
+     next_lfsr_a, next_lfsr_b, next_overlay_count, next_chip_count,
+     next_cm_count, next_window, next_start_a, next_start_b,
+     next_band, next_code_type, next_l2c_slots, next_l5_q5} <= prefetch_next;
+  end
+
+  prefetch_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !prefetch_clock_enable |-> prefetch_next == prefetch_current);
 
   // Channel issue
   // The datapath needs the next context stable for four cycles before the

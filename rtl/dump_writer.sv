@@ -7,6 +7,7 @@ module dump_writer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // Block sums from E6
   input  logic                 sum_valid,
@@ -31,6 +32,7 @@ module dump_writer #(
   localparam int SUMS  = 2 * TAPS;
   localparam int WORDS = (SUMS + 2) / 3;
   localparam int HELD  = 3 * WORDS * 15;
+  localparam int GATED = HELD + 2 * WORDS + 112;
 
   typedef enum logic [2:0] {
     DUMP_IDLE,
@@ -64,6 +66,45 @@ module dump_writer #(
   logic [WORDS:0]   take_copy;
   logic             unused_bit;
 
+  dump_state_t      state_next;
+  logic [HELD-1:0]  held_next;
+  logic             dmp_req_next;
+  logic             dmp_we_next;
+  logic [7:0]       dmp_addr_next;
+  logic [4:0]       channel_next;
+  logic [3:0]       word_index_next;
+  logic             first_dump_next;
+  logic [63:0]      dmp_wdata_next;
+  logic [23:0]      dumped_next;
+
+  logic             dump_clk;
+  logic             dump_clock_enable;
+  logic [GATED-1:0] dump_current;
+  logic [GATED-1:0] dump_next;
+
+  // Clock gate
+  // The first load of a dump comes with sum_valid while the writer is still
+  // idle, and a swap clears the dumped flags while it is idle too, so both
+  // open the gate beside the busy writer. Every idle copy equals the idle
+  // state. Reset opens the gate too, because a simulation that starts in
+  // reset sees no reset edge and applies the reset only at a clock edge.
+  assign dump_clock_enable = !rst_n || !idle_copy[0] || sum_valid || swap;
+
+  clock_gate u_dump_clock_gate (
+    .clk         (clk),
+    .enable      (dump_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (dump_clk)
+  );
+
+  assign dump_current = {held_sums, state, dmp_req, dmp_we, dmp_addr, channel, word_index,
+                         first_dump, idle_copy, take_copy, dmp_wdata, dumped};
+  assign dump_next = {held_next, state_next, dmp_req_next, dmp_we_next, dmp_addr_next,
+                      channel_next, word_index_next, first_dump_next, {WORDS{becomes_idle}},
+                      {(WORDS + 1){take_next}}, dmp_wdata_next, dumped_next};
+
+  dump_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !dump_clock_enable |-> dump_next == dump_current);
+
   assign padded_sums = HELD'(sums);
   assign channel_base = 8'(sum_channel * WORDS);
   assign last_word = (word_index == 4'(WORDS - 1));
@@ -76,12 +117,18 @@ module dump_writer #(
   assign held_shifted = HELD'(held_sums >> 45);
 
   for (genvar word = 0; word < WORDS; word++) begin : gen_held
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (idle_copy[word] && sum_valid) begin
-        held_sums[45*word +: 45] <= padded_sums[45*word +: 45];
+        held_next[45*word +: 45] = padded_sums[45*word +: 45];
       end else if (take_copy[word]) begin
-        held_sums[45*word +: 45] <= held_shifted[45*word +: 45];
+        held_next[45*word +: 45] = held_shifted[45*word +: 45];
+      end else begin
+        held_next[45*word +: 45] = held_sums[45*word +: 45];
       end
+    end
+
+    always_ff @(posedge dump_clk) begin
+      held_sums[45*word +: 45] <= held_next[45*word +: 45];
     end
   end
 
@@ -112,7 +159,7 @@ module dump_writer #(
 
   for (genvar copy = 0; copy < WORDS; copy++) begin : gen_idle_copy
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge dump_clk or negedge rst_n) begin
       if (!rst_n) begin
         idle_copy[copy] <= 1'b1;
       end else begin
@@ -123,7 +170,7 @@ module dump_writer #(
 
   for (genvar copy = 0; copy <= WORDS; copy++) begin : gen_take_copy
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge dump_clk or negedge rst_n) begin
       if (!rst_n) begin
         take_copy[copy] <= 1'b0;
       end else begin
@@ -166,7 +213,83 @@ module dump_writer #(
   end
 
   // Read-modify-write sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    state_next = state;
+    dmp_req_next = dmp_req;
+    dmp_we_next = dmp_we;
+    dmp_addr_next = dmp_addr;
+    channel_next = channel;
+    word_index_next = word_index;
+    first_dump_next = first_dump;
+
+    case (state)
+      DUMP_IDLE: begin
+        if (sum_valid) begin
+          state_next = DUMP_NEXT;
+          channel_next = sum_channel;
+          dmp_addr_next = channel_base;
+          word_index_next = 4'd0;
+          first_dump_next = swap || !dumped[sum_channel];
+        end
+      end
+
+      DUMP_NEXT: begin
+        dmp_req_next = 1'b1;
+        if (first_dump) begin
+          dmp_we_next = 1'b1;
+          state_next = DUMP_WRITE;
+        end else begin
+          dmp_we_next = 1'b0;
+          state_next = DUMP_READ;
+        end
+      end
+
+      DUMP_READ: begin
+        if (dmp_grant) begin
+          dmp_req_next = 1'b0;
+          state_next = DUMP_WAIT;
+        end
+      end
+
+      DUMP_WAIT: begin
+        if (dmp_rvalid) begin
+          state_next = DUMP_SUM;
+        end
+      end
+
+      DUMP_SUM: begin
+        state_next = DUMP_MERGE;
+      end
+
+      DUMP_MERGE: begin
+        dmp_req_next = 1'b1;
+        dmp_we_next = 1'b1;
+        state_next = DUMP_WRITE;
+      end
+
+      DUMP_WRITE: begin
+        if (dmp_grant) begin
+          dmp_req_next = 1'b0;
+          dmp_we_next = 1'b0;
+          dmp_addr_next = dmp_addr + 8'd1;
+          word_index_next = word_index + 4'd1;
+          if (last_word) begin
+            state_next = DUMP_IDLE;
+          end else begin
+            state_next = DUMP_NEXT;
+          end
+        end
+      end
+
+      default: begin
+        state_next = DUMP_IDLE;
+        dmp_req_next = 1'b0;
+        dmp_we_next = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DUMP_IDLE;
       dmp_req <= 1'b0;
@@ -176,91 +299,40 @@ module dump_writer #(
       word_index <= 4'd0;
       first_dump <= 1'b0;
     end else begin
-      case (state)
-        DUMP_IDLE: begin
-          if (sum_valid) begin
-            state <= DUMP_NEXT;
-            channel <= sum_channel;
-            dmp_addr <= channel_base;
-            word_index <= 4'd0;
-            first_dump <= swap || !dumped[sum_channel];
-          end
-        end
-
-        DUMP_NEXT: begin
-          dmp_req <= 1'b1;
-          if (first_dump) begin
-            dmp_we <= 1'b1;
-            state <= DUMP_WRITE;
-          end else begin
-            dmp_we <= 1'b0;
-            state <= DUMP_READ;
-          end
-        end
-
-        DUMP_READ: begin
-          if (dmp_grant) begin
-            dmp_req <= 1'b0;
-            state <= DUMP_WAIT;
-          end
-        end
-
-        DUMP_WAIT: begin
-          if (dmp_rvalid) begin
-            state <= DUMP_SUM;
-          end
-        end
-
-        DUMP_SUM: begin
-          state <= DUMP_MERGE;
-        end
-
-        DUMP_MERGE: begin
-          dmp_req <= 1'b1;
-          dmp_we <= 1'b1;
-          state <= DUMP_WRITE;
-        end
-
-        DUMP_WRITE: begin
-          if (dmp_grant) begin
-            dmp_req <= 1'b0;
-            dmp_we <= 1'b0;
-            dmp_addr <= dmp_addr + 8'd1;
-            word_index <= word_index + 4'd1;
-            if (last_word) begin
-              state <= DUMP_IDLE;
-            end else begin
-              state <= DUMP_NEXT;
-            end
-          end
-        end
-
-        default: begin
-          state <= DUMP_IDLE;
-          dmp_req <= 1'b0;
-          dmp_we <= 1'b0;
-        end
-      endcase
+      state <= state_next;
+      dmp_req <= dmp_req_next;
+      dmp_we <= dmp_we_next;
+      dmp_addr <= dmp_addr_next;
+      channel <= channel_next;
+      word_index <= word_index_next;
+      first_dump <= first_dump_next;
     end
   end
 
   // Write data
   // A channel's first dump after a swap overwrites its words, because they
   // still hold the sums of an older integration.
-  always_ff @(posedge clk) begin
-    if (word_taken) begin
-      dmp_wdata <= {1'b0, first_dump ? overwrite_word : merged_word};
-    end
+  assign dmp_wdata_next = word_taken ? {1'b0, first_dump ? overwrite_word : merged_word} : dmp_wdata;
+
+  always_ff @(posedge dump_clk) begin
+    dmp_wdata <= dmp_wdata_next;
   end
 
   // Dumped flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    dumped_next = dumped;
+    if (swap) begin
+      dumped_next = 24'd0;
+    end else if ((state == DUMP_WRITE) && dmp_grant && last_word) begin
+      dumped_next[channel] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       dumped <= 24'd0;
-    end else if (swap) begin
-      dumped <= 24'd0;
-    end else if ((state == DUMP_WRITE) && dmp_grant && last_word) begin
-      dumped[channel] <= 1'b1;
+    end else begin
+      dumped <= dumped_next;
     end
   end
 

@@ -297,6 +297,7 @@ module eolienne_core #(
   channel_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .half_toggle        (half_toggle),
     .sample_running     (sample_running),
     .sample_rst_n       (sequencer_sample_rst_n),
@@ -501,6 +502,7 @@ module eolienne_core #(
   ) u_dump (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .sum_valid   (sum_valid),
     .sum_channel (sum_channel),
     .sums        (sums),
@@ -619,6 +621,7 @@ module eolienne_core #(
   loop_cpu u_cpu (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .cpu_reset    (cpu_reset),
     .imem_men     (imem_men),
     .imem_wen     (imem_wen),
@@ -779,6 +782,7 @@ module eolienne_core #(
   host_spi u_spi (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .spi_cs_n   (spi_cs_n),
     .spi_sclk   (spi_sclk),
     .spi_mosi   (spi_mosi),
@@ -797,6 +801,7 @@ module eolienne_core #(
   ) u_regs (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_mode              (test_mode),
     .sys_req                (sys_req),
     .sys_we                 (sys_we),
     .sys_addr               (sys_addr),
@@ -856,6 +861,7 @@ module eolienne_core #(
   pps_capture u_pps (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .pps_in      (pps_in),
     .block_start (block_start),
     .block_count (block_count),
@@ -885,6 +891,7 @@ module eolienne_core #(
   mbist_controller u_mbist (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .start_level     (mbist_start),
     .hold            (bist_hold),
     .memory_hold     (bist_memory_hold),
@@ -916,6 +923,8 @@ module eolienne_core #(
     ) u_collar (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .test_mode    (test_mode),
+      .active       (bist_busy),
       .select       (bist_select[index]),
       .cmd_men      (bist_cmd_men),
       .cmd_wen      (bist_cmd_wen),

@@ -7,6 +7,7 @@ module host_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        sys_req,
   input  logic        sys_we,
   input  logic [31:0] sys_addr,
@@ -144,6 +145,19 @@ module host_regs #(
   logic        status_clear_write;
   logic        irq_status_write;
 
+  logic         register_clk;
+  logic         register_clock_enable;
+  logic [196:0] register_current;
+  logic [196:0] register_next;
+  logic [31:0]  sys_rdata_next;
+  logic [31:0]  host_rdata_next;
+  logic [31:0]  ctx_wdata_next;
+  logic [31:0]  hmem_wdata_next;
+  logic [4:0]   control_next;
+  logic [23:0]  channel_enable_next;
+  logic [7:0]   blocks_per_integration_next;
+  logic [31:0]  scratch_next;
+
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -228,11 +242,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cpu_finish) begin
-      sys_rdata <= cpu_result;
-    end
-  end
+  assign sys_rdata_next = cpu_finish ? cpu_result : sys_rdata;
 
   // ==========================================================================
   // Host master
@@ -296,11 +306,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_finish) begin
-      host_rdata <= host_result;
-    end
-  end
+  assign host_rdata_next = host_finish ? host_result : host_rdata;
 
   // ==========================================================================
   // Slave ports
@@ -331,11 +337,13 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (ctx_grant_cpu) begin
-      ctx_wdata <= sys_wdata;
+      ctx_wdata_next = sys_wdata;
     end else if (ctx_grant_host) begin
-      ctx_wdata <= host_wdata;
+      ctx_wdata_next = host_wdata;
+    end else begin
+      ctx_wdata_next = ctx_wdata;
     end
   end
 
@@ -378,11 +386,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hmem_grant) begin
-      hmem_wdata <= host_wdata;
-    end
-  end
+  assign hmem_wdata_next = hmem_grant ? host_wdata : hmem_wdata;
 
   // ==========================================================================
   // Register port
@@ -429,31 +433,77 @@ module host_regs #(
   assign host_reg_rdata = read_value[1];
 
   // Read-write registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control <= CONTROL_RESET;
-      channel_enable_reg <= 24'd0;
-      blocks_per_integration_reg <= BPI_RESET;
-      scratch <= 32'd0;
-    end else if (reg_write) begin
+  always_comb begin
+    control_next = control;
+    channel_enable_next = channel_enable_reg;
+    blocks_per_integration_next = blocks_per_integration_reg;
+    scratch_next = scratch;
+    if (reg_write) begin
       case (reg_offset)
         REG_CONTROL: begin
-          control <= reg_wdata[4:0];
+          control_next = reg_wdata[4:0];
         end
         REG_CHANNEL_ENABLE: begin
-          channel_enable_reg <= reg_wdata[23:0];
+          channel_enable_next = reg_wdata[23:0];
         end
         REG_BLOCKS_PER_INTEGRATION: begin
-          blocks_per_integration_reg <= reg_wdata[7:0];
+          blocks_per_integration_next = reg_wdata[7:0];
         end
         REG_SCRATCH: begin
-          scratch <= reg_wdata;
+          scratch_next = reg_wdata;
         end
         default: begin
         end
       endcase
     end
   end
+
+  // ==========================================================================
+  // Register clock gate
+  // ==========================================================================
+
+  // The read-write registers, the two read data registers and the two write
+  // data registers load only in a cycle in which the processor or the host
+  // has an access in progress. The exact write strobes decode the
+  // processor's address behind its own pipeline, too deep for a gate enable.
+  // Reset opens the gate too, because a simulation that starts in reset
+  // applies the reset only at a clock edge.
+  assign register_clock_enable = !rst_n || cpu_active || host_active;
+
+  clock_gate u_register_clock_gate (
+    .clk         (clk),
+    .enable      (register_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
+    sys_rdata <= sys_rdata_next;
+    host_rdata <= host_rdata_next;
+    ctx_wdata <= ctx_wdata_next;
+    hmem_wdata <= hmem_wdata_next;
+  end
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= CONTROL_RESET;
+      channel_enable_reg <= 24'd0;
+      blocks_per_integration_reg <= BPI_RESET;
+      scratch <= 32'd0;
+    end else begin
+      control <= control_next;
+      channel_enable_reg <= channel_enable_next;
+      blocks_per_integration_reg <= blocks_per_integration_next;
+      scratch <= scratch_next;
+    end
+  end
+
+  assign register_current = {sys_rdata, host_rdata, ctx_wdata, hmem_wdata, control,
+                             channel_enable_reg, blocks_per_integration_reg, scratch};
+  assign register_next = {sys_rdata_next, host_rdata_next, ctx_wdata_next, hmem_wdata_next, control_next,
+                          channel_enable_next, blocks_per_integration_next, scratch_next};
+
+  register_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !register_clock_enable |-> register_next == register_current);
 
   // Sticky status and interrupts
   // An event in the same cycle as its clear wins, so that no event is lost.

@@ -5,6 +5,7 @@
 module host_spi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        spi_cs_n,
   input  logic        spi_sclk,
   input  logic        spi_mosi,
@@ -76,6 +77,13 @@ module host_spi (
   logic        read_issue;
   logic        fetch_stale;
   logic [31:0] next_word;
+
+  logic        shift_clk;
+  logic        shift_clock_enable;
+  logic [31:0] shift_load;
+  logic        address_clk;
+  logic        address_clock_enable;
+  logic [15:0] address_next;
 
   // Input synchronizers
   // The chip select synchronizer resets to the asserted level, so a frame
@@ -257,27 +265,66 @@ module host_spi (
   assign write_done = sclk_rise && write_armed;
   assign read_start = sclk_rise && read_armed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_address <= 16'd0;
-    end else if (phase_done && phase == ADDRESS) begin
-      word_address <= shift_next[15:0];
+  // Every load of the address comes with a detected SCLK rising edge. Reset
+  // opens the gate too, because a simulation that starts in reset applies
+  // the reset only at a clock edge.
+  assign address_clock_enable = !rst_n || sclk_rise;
+
+  clock_gate u_address_clock_gate (
+    .clk         (clk),
+    .enable      (address_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (address_clk)
+  );
+
+  always_comb begin
+    if (phase_done && phase == ADDRESS) begin
+      address_next = shift_next[15:0];
     end else if (write_done || read_start) begin
-      word_address <= word_address + 16'd1;
+      address_next = word_address + 16'd1;
+    end else begin
+      address_next = word_address;
     end
   end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_address <= 16'd0;
+    end else begin
+      word_address <= address_next;
+    end
+  end
+
+  address_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !address_clock_enable |-> address_next == word_address);
 
   // Shift register
   assign shift_read_start = shift_rise && read_armed;
   assign next_word = read_ready ? buffer : (read_return ? host_rdata : 32'd0);
 
-  always_ff @(posedge clk) begin
+  assign shift_clock_enable = shift_rise;
+
+  clock_gate u_shift_clock_gate (
+    .clk         (clk),
+    .enable      (shift_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (shift_clk)
+  );
+
+  always_comb begin
     if (shift_read_start) begin
-      shift <= {next_word[30:0], 1'b0};
+      shift_load = {next_word[30:0], 1'b0};
     end else if (shift_rise) begin
-      shift <= shift_next;
+      shift_load = shift_next;
+    end else begin
+      shift_load = shift;
     end
   end
+
+  always_ff @(posedge shift_clk) begin
+    shift <= shift_load;
+  end
+
+  shift_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !shift_clock_enable |-> shift_load == shift);
 
   // MISO
   // The flop drives the pad with no logic after it, because clock-to-out is

@@ -8,7 +8,9 @@ module mbist_collar #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
+  input  logic             active,
   input  logic             select,
   input  logic             cmd_men,
   input  logic             cmd_wen,
@@ -41,28 +43,55 @@ module mbist_collar #(
   logic       read_issued;
   logic       word_ones;
   logic       word_zeros;
+  logic       mismatch_next;
+
+  logic        collar_clk;
+  logic        collar_clock_enable;
+  logic [17:0] collar_current;
+  logic [17:0] collar_next;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // Each collar has a gate of its own beside its SRAM. The address and data
+  // registers follow the command bus whether or not this SRAM is selected,
+  // so the gate follows the controller's busy level. Every register here
+  // settles within four cycles of the last March command, and busy stays
+  // high for at least sixteen quiet cycles after it. Reset opens the gate
+  // too, because a simulation that starts in reset applies the reset only
+  // at a clock edge.
+  assign collar_clock_enable = !rst_n || active;
+
+  clock_gate u_collar_clock_gate (
+    .clk         (clk),
+    .enable      (collar_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (collar_clk)
+  );
 
   // ==========================================================================
   // Pin registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The address and data registers are reset, so that a gate held closed
+  // after reset leaves no unknown value on the SRAM pins.
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
       men_q   <= 1'b0;
       wen_q   <= 1'b0;
       ren_q   <= 1'b0;
+      addr_q  <= 8'd0;
+      data_q  <= 1'b0;
     end else begin
       bist_en <= select;
       men_q   <= select && cmd_men;
       wen_q   <= select && cmd_wen;
       ren_q   <= select && cmd_ren;
+      addr_q  <= cmd_addr;
+      data_q  <= cmd_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    addr_q <= cmd_addr;
-    data_q <= cmd_data;
   end
 
   assign bist_din = {WIDTH{data_q}};
@@ -95,16 +124,14 @@ module mbist_collar #(
 
   assign read_issued = men_q && ren_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pipe <= 2'b00;
+      read_pipe   <= 2'b00;
+      expect_pipe <= 2'b00;
     end else begin
-      read_pipe <= {read_pipe[0], read_issued};
+      read_pipe   <= {read_pipe[0], read_issued};
+      expect_pipe <= {expect_pipe[0], data_q};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    expect_pipe <= {expect_pipe[0], data_q};
   end
 
   // Stage 0 is taken at the macro edge and stage 1 with the capture row, so
@@ -114,12 +141,20 @@ module mbist_collar #(
   assign word_ones  = &rdata_q;
   assign word_zeros = ~|rdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign mismatch_next = read_pipe[1] && (expect_pipe[1] ? !word_ones : !word_zeros);
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
     end else begin
-      mismatch <= read_pipe[1] && (expect_pipe[1] ? !word_ones : !word_zeros);
+      mismatch <= mismatch_next;
     end
   end
+
+  assign collar_current = {bist_en, men_q, wen_q, ren_q, addr_q, data_q, read_pipe, expect_pipe, mismatch};
+  assign collar_next = {select, select && cmd_men, select && cmd_wen, select && cmd_ren, cmd_addr, cmd_data,
+                        read_pipe[0], read_issued, expect_pipe[0], data_q, mismatch_next};
+
+  collar_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !collar_clock_enable |-> collar_next == collar_current);
 
 endmodule

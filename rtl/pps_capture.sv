@@ -5,6 +5,7 @@
 module pps_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        pps_in,
   input  logic        block_start,
   input  logic [31:0] block_count,
@@ -18,6 +19,10 @@ module pps_capture (
   logic        pps_rise;
   logic [31:0] cycle_count;
   logic [3:0]  segment_step;
+  logic        stamp_clk;
+  logic        stamp_clock_enable;
+  logic [63:0] stamp_current;
+  logic [63:0] stamp_next;
 
   // Input synchronizer
   // Both stages and the edge register reset high, so a pulse that is already
@@ -68,16 +73,35 @@ module pps_capture (
   // Time stamp
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pps_block <= 32'd0;
-      pps_offset <= 32'd0;
       pps_pulse <= 1'b0;
     end else begin
       pps_pulse <= pps_rise;
-      if (pps_rise) begin
-        pps_block <= block_count;
-        pps_offset <= cycle_count;
-      end
     end
   end
+
+  // Reset opens the gate, because a simulation that starts in reset sees no
+  // reset edge and applies the reset only at a clock edge.
+  assign stamp_clock_enable = !rst_n || pps_rise;
+
+  clock_gate u_stamp_clock_gate (
+    .clk         (clk),
+    .enable      (stamp_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (stamp_clk)
+  );
+
+  assign stamp_current = {pps_block, pps_offset};
+  assign stamp_next = pps_rise ? {block_count, cycle_count} : stamp_current;
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_block <= 32'd0;
+      pps_offset <= 32'd0;
+    end else begin
+      {pps_block, pps_offset} <= stamp_next;
+    end
+  end
+
+  stamp_gate_holds: assert property (@(posedge clk) disable iff (!rst_n) !stamp_clock_enable |-> stamp_next == stamp_current);
 
 endmodule
