@@ -5,13 +5,14 @@
 set -euo pipefail
 
 # Run from the project root. NETLIST selects another gate netlist and SIM_DIR
-# the work folder, both under BUILD_DIR when not given. The run is made twice:
-# on good memories, where it must pass, and with
-# tests/cases/sim/faulty_sram_1p_256x64.v standing in for the 256x64 SRAMs
-# and a stuck bit in FAULTY_SRAM (u_acc1 when not given), which BIST must
-# report by its index. SIM_ARGS is passed to both runs ahead of the script's
-# own arguments, so SIM_ARGS=+faulty_sram=u_acc0 puts the stuck bit in
-# another SRAM than the one expected, and the run must then fail.
+# the work folder, both under BUILD_DIR when not given. On good memories BIST
+# must pass alone, twice in a row, after trst_n alone, and after a chip reset
+# that leaves the start level high, which must start nothing by itself. With
+# tests/cases/sim/faulty_sram_1p_256x64.v standing in for the 256x64 SRAMs and
+# a stuck bit in FAULTY_SRAM (u_acc1 when not given), BIST must report that
+# SRAM by its index. SIM_ARGS is passed to every run ahead of the script's own
+# arguments, so SIM_ARGS=+faulty_sram=u_acc0 puts the stuck bit in another
+# SRAM than the one expected, and the faulty run must then fail.
 build_dir=${BUILD_DIR:-build/eolienne}
 netlist=${NETLIST:-$build_dir/6_final.v}
 export SIM_DIR=${SIM_DIR:-$build_dir/sim}
@@ -82,36 +83,38 @@ build faulty "${faulty_models[@]}"
 
 # Registers without a reset and the memories start from random values.
 run() {
-    local name=$1
-    shift
+    local build=$1
+    local name=$2
+    shift 2
     local run_started=$SECONDS
-    timeout 3600 "$work/$name/bist_sim" +verilator+rand+reset+2 ${sim_args[@]+"${sim_args[@]}"} "$@" \
+    timeout 3600 "$work/$build/bist_sim" +verilator+rand+reset+2 ${sim_args[@]+"${sim_args[@]}"} "$@" \
         > "$work/$name.log" 2>&1 || true
     grep -v -e '^- ' -e '^BIST SRAM ' -e '^BIST RUN ' "$work/$name.log" || true
     echo "Ran $name in $((SECONDS - run_started)) s"
 }
 
-# Every SRAM must see one BIST_EN window with the whole March C- (1,280
+# Every SRAM must see one BIST_EN window a run with the whole March C- (1,280
 # writes and 1,280 reads of 256 words), no access on the edge before or after
 # a BIST_EN change, and read data matching its writes except in the faulty
-# one. The TAP names only the first failing SRAM, so the pins vouch for those
-# after it.
+# one. Its last window must follow the last Update-IR to MBIST. The TAP names
+# only the first failing SRAM, so the pins vouch for those after it.
 per_sram() {
-    python3 - "$work/$1.log" "$2" "${srams[@]}" <<'PYTHON'
+    python3 - "$work/$1.log" "$2" "$3" "${srams[@]}" <<'PYTHON'
 import re
 import sys
 
-log, faulty, names = sys.argv[1], sys.argv[2], sys.argv[3:]
+log, faulty, runs, names = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4:]
 text = open(log).read()
 CORE_PERIOD = 7.142
-OPERATIONS = 1280
+OPERATIONS = 1280 * runs
 
 monitors = {}
 for line in re.findall(r"^BIST SRAM .*$", text, re.M):
     fields = line.split()
     values = dict(zip(fields[3::2], (int(value) for value in fields[4::2])))
     monitors[fields[2]] = values
-status = re.search(r"^MBIST status \S+ done (\d) fail (\d) index (\d+)", text, re.M)
+statuses = list(re.finditer(r"^MBIST status \S+ done (\d) fail (\d) index (\d+)", text, re.M))
+status = statuses[-1] if statuses else None
 run = re.search(r"^BIST RUN starts (\d+) start (-?\d+) first_enable (-?\d+) last_disable (-?\d+)", text, re.M)
 
 problems = []
@@ -141,8 +144,10 @@ for index, name in enumerate(names):
         continue
     cycles = values["to"] - values["from"]
     wrong = []
-    if values["enables"] != 1:
-        wrong.append(f"{values['enables']} BIST_EN windows")
+    if values["enables"] != runs:
+        wrong.append(f"{values['enables']} BIST_EN windows in {runs} runs")
+    if run and values["from"] <= int(run.group(2)):
+        wrong.append("last BIST_EN window before the last start")
     if values["writes"] != OPERATIONS or values["reads"] != OPERATIONS:
         wrong.append(f"{values['writes']} writes and {values['reads']} reads")
     if values["guard"] != 0:
@@ -159,12 +164,16 @@ for index, name in enumerate(names):
 
 if run:
     starts, start, first, last = (int(value) for value in run.groups())
-    if starts != 1 or start < 0 or first < 0 or last < 0:
-        problems.append(f"{starts} MBIST starts seen on the TAP pins")
-    else:
+    if starts != runs or start < 0 or first < 0 or last < 0:
+        problems.append(f"{starts} MBIST starts seen on the TAP pins in {runs} runs")
+    elif runs == 1:
         total = last - start
         print(f"BIST run of {total} core cycles ({total * CORE_PERIOD / 1000:.1f} us) from Update-IR "
               f"to the last BIST_EN fall, {last - first} of them from the first BIST_EN rise")
+    else:
+        total = last - start
+        print(f"Last BIST run of {total} core cycles ({total * CORE_PERIOD / 1000:.1f} us) from Update-IR "
+              f"to the last BIST_EN fall")
 
 for problem in problems:
     print(f"FAIL: {problem}")
@@ -172,16 +181,28 @@ sys.exit(1 if problems else 0)
 PYTHON
 }
 
-run good
-if ! grep -q "^BIST NETLIST PASS" "$work/good.log"; then
-    echo "FAIL: BIST did not pass on good memories"
-    faults=$((faults + 1))
-fi
-if ! per_sram good none; then
-    faults=$((faults + 1))
-fi
+# Good memories, one case a run
+good_case() {
+    local name=$1
+    local runs=$2
+    shift 2
+    run good "$name" "$@"
+    if ! grep -q "^BIST NETLIST PASS" "$work/$name.log"; then
+        echo "FAIL: BIST did not pass in the $name run"
+        faults=$((faults + 1))
+    fi
+    if ! per_sram "$name" none "$runs"; then
+        faults=$((faults + 1))
+    fi
+}
 
-run faulty "+faulty_sram=$faulty_sram"
+good_case good 1
+good_case twice 2 +case=twice
+good_case after_trst 2 +case=after_trst
+good_case level_high 2 +case=level_high
+
+# Faulty memory
+run faulty faulty "+faulty_sram=$faulty_sram"
 faulty_index=0
 while [ "${srams[$faulty_index]}" != "$faulty_sram" ]; do
     faulty_index=$((faulty_index + 1))
@@ -190,7 +211,7 @@ if ! grep -q "^BIST NETLIST FAIL: SRAM $faulty_index ($faulty_sram) failed\$" "$
     echo "FAIL: BIST did not report SRAM $faulty_index ($faulty_sram) with its stuck bit"
     faults=$((faults + 1))
 fi
-if ! per_sram faulty "$faulty_sram"; then
+if ! per_sram faulty "$faulty_sram" 1; then
     faults=$((faults + 1))
 fi
 

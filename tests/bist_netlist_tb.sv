@@ -4,6 +4,14 @@
 
 `timescale 1ns / 1ps
 
+package bist_enable_pkg;
+
+  bit watching = 1'b0;
+  int pins     = 0;
+  int changes  = 0;
+
+endpackage
+
 module bist_netlist_tb;
 
   localparam real CORE_PERIOD   = 7.142;
@@ -22,6 +30,10 @@ module bist_netlist_tb;
   localparam real         POLL_INTERVAL   = 5000.0;
   localparam real         RUN_LIMIT       = 2.0e6;
   localparam real         BLOCK_TIME      = 1024 * SAMPLE_PERIOD;
+  localparam real         QUIET_TIME      = 20000.0;
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_BYPASS       = 4'b1111;
+  localparam logic [7:0]  STATUS_CLEARED  = 8'b1000_0000;
 
   // BIST order of the SRAMs
   localparam string SRAM_NAMES [0:11] = '{
@@ -52,6 +64,7 @@ module bist_netlist_tb;
   realtime first_active = 0.0;
   realtime last_active = 0.0;
   bit  bist_finished = 1'b0;
+  int  run_polls [1:2];
 
   always #(CORE_PERIOD / 2.0) clk = ~clk;
   always #(SAMPLE_PERIOD / 2.0) fe_clk = ~fe_clk;
@@ -194,49 +207,38 @@ module bist_netlist_tb;
   endtask
 
   // ==========================================================================
-  // Run
+  // BIST run
   // ==========================================================================
 
-  initial begin
+  // One run from Update-IR to done, with host traffic throughout. Every SRAM
+  // enable pin must rise and fall exactly once, and the sample side must fill
+  // the buffers before the run and again after it.
+  task automatic bist_run(input int number, output logic [31:0] status);
     logic [3:0]  captured;
-    logic [31:0] identity;
-    logic [31:0] status;
     logic [31:0] previous;
+    logic [31:0] first_status;
     logic [31:0] result;
     logic [31:0] blocks_before;
     logic [31:0] blocks_after;
     logic [31:0] blocks_restarted;
+    int          changes_before;
+    int          changes;
+    int          polls;
     realtime     started;
     realtime     finished;
-    bit          ignored;
 
-    // Both resets fall after time 0, because a two-state simulator sees no
-    // edge in a reset that starts low, and the idle TCK would then leave the
-    // TAP in its random start state.
-    #(10.0);
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    #(100.0);
-    rst_n = 1'b1;
-    trst_n = 1'b1;
-    repeat (200)
-      @(posedge clk);
-
-    // Test-Logic-Reset selects IDCODE
-    repeat (5)
-      tap_cycle(1'b1, 1'b0, ignored);
-    tap_cycle(1'b0, 1'b0, ignored);
-    tap_shift_dr(32, identity);
-    if (identity !== IDCODE) begin
-      errors++;
-      $display("IDCODE read %h, expected %h", identity, IDCODE);
-    end
-
-    // The sample side fills the buffers until BIST holds it.
-    #(2.5 * BLOCK_TIME);
+    $display("BIST run %0d", number);
     spi_frame(1'b0, BLOCKS_ADDRESS, 32'h0, blocks_before);
+    changes_before = bist_enable_pkg::changes;
+    transfers = 0;
+    active_reads = 0;
+    bist_finished = 1'b0;
+    first_status = '0;
+    polls = 0;
 
     started = $realtime;
+    first_active = started;
+    last_active = started;
     fork
       host_traffic();
       begin
@@ -250,6 +252,9 @@ module bist_netlist_tb;
           #(POLL_INTERVAL);
           previous = status;
           tap_shift_dr(8, status);
+          if (polls == 0)
+            first_status = status;
+          polls++;
           if (status !== previous)
             $display("MBIST status %b at %0.1f us", status[7:0], ($realtime - started) / 1000.0);
         end
@@ -257,6 +262,8 @@ module bist_netlist_tb;
         bist_finished = 1'b1;
       end
     join
+    changes = bist_enable_pkg::changes - changes_before;
+    run_polls[number] = polls;
 
     spi_frame(1'b0, RESULT_ADDRESS, 32'h0, result);
 
@@ -269,7 +276,12 @@ module bist_netlist_tb;
     $display("%0d host transfers, %0d of them saw STATUS.bist_active, from %0.1f to %0.1f us",
              transfers, active_reads, (first_active - started) / 1000.0, (last_active - started) / 1000.0);
     $display("BLOCK_COUNT %0d before BIST, %0d after, %0d later", blocks_before, blocks_after, blocks_restarted);
+    $display("%0d BIST_EN changes on %0d SRAM enable pins", changes, bist_enable_pkg::pins);
 
+    if (first_status[6] !== 1'b1 || first_status[0] !== 1'b0) begin
+      errors++;
+      $display("first MBIST status %b is not busy", first_status[7:0]);
+    end
     if (!status[0]) begin
       errors++;
       $display("BIST did not finish within %0.0f us", RUN_LIMIT / 1000.0);
@@ -281,6 +293,11 @@ module bist_netlist_tb;
     if (result[6:0] !== status[6:0]) begin
       errors++;
       $display("BIST_RESULT %h differs from the TAP's status", result);
+    end
+    if (changes != 2 * bist_enable_pkg::pins) begin
+      errors++;
+      $display("BIST_EN changed %0d times, expected one window on each of %0d pins",
+               changes, bist_enable_pkg::pins);
     end
     if (blocks_before == 0) begin
       errors++;
@@ -294,6 +311,184 @@ module bist_netlist_tb;
       errors++;
       $display("no host read saw STATUS.bist_active");
     end
+  endtask
+
+  // A first run of a case must pass, since only the last one is reported by
+  // its failing SRAM.
+  task automatic first_run;
+    logic [31:0] status;
+    bist_run(1, status);
+    if (status[1] !== 1'b0) begin
+      errors++;
+      $display("run 1 reported SRAM %0d failing", status[5:2]);
+    end
+  endtask
+
+  // The second run must take as long as the first, within one poll.
+  task automatic second_run(output logic [31:0] status);
+    bist_run(2, status);
+    if (run_polls[2] > run_polls[1] + 1 || run_polls[2] + 1 < run_polls[1]) begin
+      errors++;
+      $display("run 2 took %0d polls, run 1 %0d", run_polls[2], run_polls[1]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Between runs
+  // ==========================================================================
+
+  task automatic load_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured !== IR_CAPTURE) begin
+      errors++;
+      $display("Capture-IR shifted out %b", captured);
+    end
+  endtask
+
+  task automatic check_idcode;
+    logic [31:0] identity;
+    tap_shift_dr(32, identity);
+    if (identity !== IDCODE) begin
+      errors++;
+      $display("IDCODE read %h, expected %h", identity, IDCODE);
+    end
+  endtask
+
+  // No SRAM enable pin may move and BIST must not be active while no start
+  // is given.
+  task automatic quiet_window(input string event_name, input realtime duration);
+    logic [31:0] value;
+    int          changes_before;
+    int          changes;
+    changes_before = bist_enable_pkg::changes;
+    #(duration);
+    spi_frame(1'b0, STATUS_ADDRESS, 32'h0, value);
+    changes = bist_enable_pkg::changes - changes_before;
+    $display("%0d BIST_EN changes in %0.1f us after %s", changes, duration / 1000.0, event_name);
+    if (changes != 0) begin
+      errors++;
+      $display("BIST_EN moved after %s, with no start given", event_name);
+    end
+    if (value[BIST_ACTIVE] !== 1'b0) begin
+      errors++;
+      $display("STATUS.bist_active is set after %s", event_name);
+    end
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  // Another instruction drops the start level between the runs.
+  task automatic case_twice(output logic [31:0] status);
+    first_run();
+    load_instruction(IR_IDCODE);
+    check_idcode();
+    quiet_window("loading IDCODE", QUIET_TIME);
+    second_run(status);
+  endtask
+
+  // trst_n must rise with TMS high, which holds the TAP in Test-Logic-Reset
+  // with IDCODE selected.
+  task automatic case_after_trst(output logic [31:0] status);
+    bit ignored;
+    first_run();
+    #(TCK_PERIOD);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(TCK_PERIOD);
+    trst_n = 1'b1;
+    #(TCK_PERIOD);
+    tap_cycle(1'b0, 1'b0, ignored);
+    check_idcode();
+    quiet_window("trst_n alone", QUIET_TIME);
+    second_run(status);
+  endtask
+
+  // The chip reset leaves MBIST current, so the start level is high when the
+  // reset ends. The result register reads as cleared, the sample side fills
+  // the buffers again, and only a low level and a new Update-IR start BIST.
+  task automatic case_level_high(output logic [31:0] status);
+    logic [31:0] result;
+    logic [31:0] blocks;
+    bit          ignored;
+    first_run();
+    #(TCK_PERIOD);
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    repeat (200)
+      @(posedge clk);
+
+    // The status levels reach the TAP through a synchronizer on TCK, which
+    // has been stopped since the last poll.
+    repeat (4)
+      tap_cycle(1'b0, 1'b0, ignored);
+    tap_shift_dr(8, result);
+    if (result[7:0] !== STATUS_CLEARED) begin
+      errors++;
+      $display("MBIST status %b after the chip reset, expected %b", result[7:0], STATUS_CLEARED);
+    end
+    quiet_window("a chip reset with the start level high", 2.5 * BLOCK_TIME);
+    spi_frame(1'b0, BLOCKS_ADDRESS, 32'h0, blocks);
+    if (blocks == 0) begin
+      errors++;
+      $display("no sample block was written after the chip reset");
+    end
+    load_instruction(IR_BYPASS);
+    quiet_window("loading BYPASS", QUIET_TIME);
+    second_run(status);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  // +case= selects twice, after_trst or level_high, and a single run is made
+  // without it.
+  initial begin
+    string       test_case;
+    logic [31:0] status;
+    bit          ignored;
+
+    if (!$value$plusargs("case=%s", test_case))
+      test_case = "single";
+
+    // Both resets fall after time 0, because a two-state simulator sees no
+    // edge in a reset that starts low, and the idle TCK would then leave the
+    // TAP in its random start state.
+    #(10.0);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    bist_enable_pkg::watching = 1'b1;
+    repeat (200)
+      @(posedge clk);
+
+    // Test-Logic-Reset selects IDCODE
+    repeat (5)
+      tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+    check_idcode();
+
+    // The sample side fills the buffers until BIST holds it.
+    #(2.5 * BLOCK_TIME);
+
+    $display("BIST case %s", test_case);
+    case (test_case)
+      "single":     bist_run(1, status);
+      "twice":      case_twice(status);
+      "after_trst": case_after_trst(status);
+      "level_high": case_level_high(status);
+      default: begin
+        errors++;
+        status = '0;
+        $display("unknown case %s", test_case);
+      end
+    endcase
 
     if (errors != 0)
       $display("BIST NETLIST FAIL: %0d errors", errors);
@@ -306,3 +501,44 @@ module bist_netlist_tb;
   end
 
 endmodule
+
+// ============================================================================
+// SRAM enable pins
+// ============================================================================
+
+// Counts every change of the macro's BIST_EN pins once the bench has reset
+// the chip. Before that the pins follow the random start state.
+module bist_enable_watch #(
+  parameter int PORTS = 1
+) (
+  input port_a,
+  input port_b
+);
+
+  initial
+    bist_enable_pkg::pins += PORTS;
+
+  always @(port_a)
+    if (bist_enable_pkg::watching)
+      bist_enable_pkg::changes++;
+
+  always @(port_b)
+    if (bist_enable_pkg::watching)
+      bist_enable_pkg::changes++;
+
+endmodule
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist bist_enable_watch #(.PORTS(1)) u_enable_watch (
+  .port_a (A_BIST_EN),
+  .port_b (1'b0)
+);
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist bist_enable_watch #(.PORTS(1)) u_enable_watch (
+  .port_a (A_BIST_EN),
+  .port_b (1'b0)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist bist_enable_watch #(.PORTS(2)) u_enable_watch (
+  .port_a (A_BIST_EN),
+  .port_b (B_BIST_EN)
+);
