@@ -289,3 +289,79 @@ with the case that called for it.
        the placement overflowed by 12,860 and the tree met skew and
        insertion by the estimate.
      - ``runs/route_third.rst``
+
+4. Release 1.1 clock gating
+===========================
+
+The RTL was frozen for release 1.0 at the sources of commit c26f208. Release
+1.0's sign-off power report put 43.6 mW of its 100.91 mW in the clock network
+and 42.8 mW in the flip-flops, with a single clock gate in the design, so the
+freeze was lifted for clock gating alone. Function stays cycle for cycle that
+of release 1.0, and the locked testbench passes unchanged. The gating plan
+was read against the 1.0 RTL across ordinary operation, resets and mode
+changes, and the cases below were found. Their fixes are part of the
+release 1.1 RTL.
+
+.. list-table:: Findings on the clock-gating plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A dump-writer gate opened only while a dump is in progress loses the
+       first load. The held sums (225 flip-flops) and the state load in the
+       cycle that ``sum_valid`` arrives, while the writer is still idle, and
+       the dumped flags are cleared by ``swap`` while it is idle too. After
+       the first swap each channel's first dump would add to the old bank
+       words.
+     - high
+     - The gate's enable is the writer not idle, ``sum_valid`` or ``swap``.
+     - ``scripts/gating_bench.sh``, bank words after each swap; the gate's
+       assertion in every bench run
+   * - P2
+     - ``gap_count`` and ``max_switch_cycles`` of the sequencer load every
+       cycle. Gated, the count stays 0, the second channel of a block never
+       starts, ``block_overrun`` sets, and the one-cycle
+       ``max_switch_clear`` is missed.
+     - high
+     - The switch counters are never gated. Only the next-context rows are,
+       on the registered ``eng_rvalid``.
+     - ``scripts/bench_figures.sh``, ``switch_cycles`` 2 and
+       ``block_cycles`` 3,139 as in release 1.0
+   * - P3
+     - The multiplier's upper half and carries (65 flip-flops) load one
+       cycle after the stage rows, on the memory-stage multiply. With one
+       enable a MULH after a MUL returns the earlier unsigned upper half,
+       which is wrong for a negative operand, and the loop code uses MULH
+       for code aiding.
+     - high
+     - The upper half is gated on ``mem_is_multiply``. The divider is gated
+       on ``ex_is_divide`` or not idle, and its state is not gated.
+     - ``scripts/gating_bench.sh``, MULH after MUL with a negative operand,
+       MULH followed by another instruction, DIV first after a
+       processor-alone reset
+   * - P4
+     - ``mepc``, ``mcause`` and ``mstatus`` (MIE, MPIE) load on a pending
+       trap or return, not on a CSR write. Gated on CSR writes, ``mepc``
+       stays 0 at the first ``ecall`` and ``mret`` returns into the handler.
+     - high
+     - The enable is a CSR write, a pending trap, a pending return or a
+       clear, all registered.
+     - ``scripts/gating_bench.sh``, ``ecall``, ``mret`` and a trap on the
+       external interrupt
+   * - P5
+     - The BIST controller's edge register resets to 1 and must follow the
+       synchronized start level down while idle. Gated by its own start, it
+       stays 1 and the rise at Update-IR is never seen, so BIST never
+       starts. One gate for the controller and the twelve collars would
+       also span 1.7 mm of sinks.
+     - high
+     - The enable is BIST busy, a pending start, or a change of the
+       synchronized start level. Each collar has a gate of its own.
+     - BIST netlist simulation on the final netlist: two runs in a row, a
+       run after ``trst_n`` alone, and no ``BIST_EN`` pulse after a chip
+       reset with the start level high

@@ -310,7 +310,8 @@ proc follow_link {net end_net} {
                 if {$pin eq "SCD"} {
                     return [list $inst [[$inst findITerm Q] getNet]]
                 }
-                if {[$iterm isInputSignal] && [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+                set passes [expr {[regexp {_(buf|inv)_} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]}]
+                if {[$iterm isInputSignal] && $passes} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             if {[$output getNet] eq $end_net} {

@@ -237,11 +237,34 @@ foreach iterm $sinks {
 
 # A gate whose registers spread over the core would need a tree far deeper
 # than the quadrant trees beside it. Each gate is therefore copied into every
-# quadrant that holds its registers, and each copy takes the clock from the
-# H-tree bar of its quadrant, one level above the quadrant root, because the
-# gate's own delay is about that of the root buffer.
+# quadrant that holds its registers and placed at the centre of them there. A
+# large copy takes the clock from the H-tree bar of its quadrant, one level
+# above the quadrant root, because the gate's own delay is about that of the
+# root buffer. The small copies of a quadrant share a feed buffer on the bar,
+# whose tree keeps the bar within the fanout limit and stands in for the
+# levels that their shallow leaf trees lack. A small copy is split further
+# into groups of at most 64 registers, because a group of 250 came 0.3 ns
+# after the rest of its quadrant on its deeper tree.
+set large_gate 512
+set small_group 64
+
+proc split_loads {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
+    set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lsort -integer -index 1 [lmap pin $pins x $xs y $ys {list $pin [expr {$wide ? $x : $y}]}]]
+    set half [expr {[llength $keyed] / 2}]
+    return [concat \
+        [split_loads [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}] $limit] \
+        [split_loads [lmap entry [lrange $keyed $half end] {lindex $entry 0}] $limit]]
+}
+
 set gated_roots {}
 set gate_copies {}
+set small_copies {}
 foreach iterm $gate_pins {
     set gate   [$iterm getInst]
     set master [$gate getMaster]
@@ -254,26 +277,54 @@ foreach iterm $gate_pins {
         }
     }
     dict for {side pins} $loads {
-        set copy [odb::dbInst_create $block $master [$gate getName]_$side]
-        foreach pin {GATE SCE} {
-            if {[$gate findITerm $pin] ne "NULL" && [[$gate findITerm $pin] getNet] ne "NULL"} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        set large [expr {[llength $pins] > $large_gate}]
+        set groups [expr {$large ? [list $pins] : [split_loads $pins $small_group]}]
+        set index 0
+        foreach group $groups {
+            set suffix [expr {[llength $groups] > 1 ? "${side}_$index" : $side}]
+            incr index
+            set copy [odb::dbInst_create $block $master [$gate getName]_$suffix]
+            foreach pin {GATE SCE} {
+                if {[$gate findITerm $pin] ne "NULL" && [[$gate findITerm $pin] getNet] ne "NULL"} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
             }
+            set net [odb::dbNet_create $block [$gated getName]_$suffix]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign [iterm_centre $load] x y
+                incr sum_x $x
+                incr sum_y $y
+                $load disconnect
+                $load connect $net
+            }
+            set half [expr {[$master getWidth] / 2}]
+            $copy setLocation [expr {$sum_x / [llength $group] - $half}] [expr {$sum_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            if {$large} {
+                [$copy findITerm CLK] connect $bar($side)
+                dict lappend gate_copies $side [$copy getName]
+            } else {
+                dict lappend small_copies $side $copy
+            }
+            dict lappend gated_roots $side $net
         }
-        [$copy findITerm CLK] connect $bar($side)
-        set net [odb::dbNet_create $block [$gated getName]_$side]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach load $pins {
-            $load disconnect
-            $load connect $net
-        }
-        $copy setLocation {*}[[$block findInst clk_quad_${side}_buf] getLocation]
-        $copy setPlacementStatus PLACED
-        dict lappend gated_roots $side $net
-        dict lappend gate_copies $side [$copy getName]
     }
     odb::dbInst_destroy $gate
+}
+
+set gate_feeds {}
+dict for {side copies} $small_copies {
+    lassign [[$block findInst clk_quad_${side}_buf] getLocation] x y
+    set feed [clock_buffer $block $buffer_master clk_gates_$side $x $y $bar($side)]
+    foreach copy $copies {
+        [$copy findITerm CLK] connect $feed
+    }
+    dict set gate_feeds $side $feed
+    puts [format "quadrant %s: %d small gate copies on clk_gates_%s" $side [llength $copies] $side]
 }
 detailed_placement
 
@@ -284,6 +335,9 @@ detailed_placement
 set tree_nets {}
 foreach side $sides {
     lappend tree_nets $quadrant($side) {*}[clock_nets_below $quadrant($side)]
+}
+dict for {side feed} $gate_feeds {
+    lappend tree_nets $feed
 }
 dict for {side nets} $gated_roots {
     foreach net $nets {
@@ -483,14 +537,23 @@ proc delay_branch {load_pins measure target name} {
     return $added
 }
 
-# In each quadrant the gated registers and the others are brought to the same
-# median: the later group sets the target, and delay goes in front of the
-# quadrant root or of the gate copies.
-dict for {side nets} $gated_roots {
-    set gated {}
+proc registers_below_nets {nets} {
+    set found {}
     foreach net $nets {
-        lappend gated {*}[registers_below $net]
+        lappend found {*}[registers_below $net]
     }
+    return $found
+}
+
+proc gated_nets {copies} {
+    return [lmap copy $copies {[[$::block findInst $copy] findITerm GCLK] getNet}]
+}
+
+# In each quadrant the registers of the large gate copies and the free ones
+# are brought to the same median: the later group sets the target, and delay
+# goes in front of the quadrant root or of the gate copies.
+dict for {side copies} $gate_copies {
+    set gated [registers_below_nets [gated_nets $copies]]
     set free [registers_below $quadrant($side)]
     set gated_median [median [latencies $gated]]
     set free_median [median [latencies $free]]
@@ -498,7 +561,7 @@ dict for {side nets} $gated_roots {
         set added [delay_branch clk_quad_${side}_buf/A {median [latencies $free]} $gated_median clk_quad_$side]
         set place "quadrant root"
     } else {
-        set gates [lmap name [dict get $gate_copies $side] {string cat $name /CLK}]
+        set gates [lmap name $copies {string cat $name /CLK}]
         set added [delay_branch $gates {median [latencies $gated]} $free_median clk_gate_$side]
         set place "clock gates"
     }
@@ -506,8 +569,20 @@ dict for {side nets} $gated_roots {
         $side $added $place [median [latencies $gated]] [median [latencies $free]]]
 }
 
+# The small copies follow with delay in front of their feed buffer. Their
+# own trees differ by a level at most, so one delay serves them all.
+dict for {side copies} $small_copies {
+    set small [registers_below_nets [lmap copy $copies {[$copy findITerm GCLK] getNet}]]
+    set free [registers_below $quadrant($side)]
+    set free_median [median [latencies $free]]
+    set added [delay_branch clk_gates_${side}_buf/A {median [latencies $small]} $free_median clk_gates_$side]
+    set small_latency [latencies $small]
+    puts [format "quadrant %s: %2d delay buffers before the gate feed, small gated %.3f to %.3f ns, median %.3f ns, free median %.3f ns" \
+        $side $added [lindex $small_latency 0] [lindex $small_latency end] [median $small_latency] $free_median]
+}
+
 # The quadrants are then brought to the latest of their medians, with the
-# same delay in front of a quadrant root and its gate copies.
+# same delay in front of a quadrant root, its gate copies and its gate feed.
 set quadrant_pins [dict create]
 set quadrant_registers [dict create]
 foreach side $sides {
@@ -515,9 +590,12 @@ foreach side $sides {
     set registers [registers_below $quadrant($side)]
     if {[dict exists $gate_copies $side]} {
         lappend pins {*}[lmap name [dict get $gate_copies $side] {string cat $name /CLK}]
-        foreach net [dict get $gated_roots $side] {
-            lappend registers {*}[registers_below $net]
-        }
+    }
+    if {[dict exists $gate_feeds $side]} {
+        lappend pins clk_gates_${side}_buf/A
+    }
+    if {[dict exists $gated_roots $side]} {
+        lappend registers {*}[registers_below_nets [dict get $gated_roots $side]]
     }
     dict set quadrant_pins $side $pins
     dict set quadrant_registers $side $registers
@@ -595,5 +673,11 @@ puts [format "core registers %d, latency %.3f to %.3f ns at the slow corner" \
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+set gate_enables [lmap inst [$block getInsts] {
+    expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? [sta::find_pin [$inst getName]/GATE] : [continue]}
+}]
+puts "clock gate copies: [llength $gate_enables]"
+report_checks -to $gate_enables -path_delay max -format end -group_path_count 1
 
 write_stage $build_dir/4_cts.odb

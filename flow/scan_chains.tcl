@@ -67,6 +67,8 @@ if {$start != [llength $registers]} {
 # ----------------------------------------------------------------------------
 
 set enable [pad_net scan_en]
+set test_mode [pad_net test_mode]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 foreach chain $chains ports $scan_chains {
     lassign $ports scan_in scan_out
     set previous [pad_net $scan_in]
@@ -76,12 +78,23 @@ foreach chain $chains ports $scan_chains {
         set previous [output_net [$inst findITerm Q]]
     }
 
-    # The core ties each scan output low, and the chain replaces the tie.
+    # The last register would otherwise drive the board's 8 pF at every
+    # functional edge, so the output is held low unless test_mode is high.
+    set index [string map {scan_out "" \[ "" \] ""} $scan_out]
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+    $gate setLocation {*}[[lindex $chain end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm X] connect $gated
+
+    # The core ties each scan output low, and the gate replaces the tie.
     set out_net [pad_net $scan_out]
     foreach iterm [$out_net getITerms] {
         if {[[[$iterm getInst] getMaster] isPad]} {
             $iterm disconnect
-            $iterm connect $previous
+            $iterm connect $gated
         }
     }
     if {[llength [$out_net getITerms]] == 1} {

@@ -52,10 +52,28 @@ proc load_scenes {spef} {
     }
 }
 
+proc gate_enable_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            lappend pins [sta::find_pin [$inst getName]/GATE]
+        }
+    }
+    if {![llength $pins]} {
+        utl::error FLW 62 "No clock gate enable to time."
+    }
+    return $pins
+}
+
 proc report_scenes {} {
     foreach scene {func_slow func_fast shift_slow shift_fast} {
         puts "scene $scene"
         report_checks -scenes $scene -path_delay min_max -format end -group_path_count 1
+    }
+    set gates [gate_enable_pins]
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        puts "clock gate enables, [llength $gates] gates, scene $scene"
+        report_checks -scenes $scene -to $gates -path_delay min_max -format end -group_path_count 1
     }
     report_worst_slack -max
     report_worst_slack -min
