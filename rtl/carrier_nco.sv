@@ -12,7 +12,11 @@ module carrier_nco (
 
   output logic [7:0][1:0]  e2_cosine,
   output logic [7:0][1:0]  e2_sine,
-  output logic [31:0]      wb_carrier_phase
+  output logic [31:0]      wb_carrier_phase,
+
+  // Engine gate check
+  output logic [427:0]     carrier_next,
+  output logic [427:0]     carrier_current
 );
 
   logic [31:0]      pending_three;
@@ -36,21 +40,48 @@ module carrier_nco (
   logic             continuing;
   logic             rate_load;
 
+  logic [31:0]      rate_held_next;
+  logic [16:0]      three_low_next;
+  logic [16:0]      five_low_next;
+  logic [16:0]      seven_low_next;
+  logic [31:0]      pending_three_next;
+  logic [31:0]      pending_five_next;
+  logic [31:0]      pending_seven_next;
+  logic [31:0]      phase_next;
+  logic [31:0]      wb_carrier_phase_next;
+  logic             rate_load_next;
+  logic [31:0]      rate_next;
+  logic [31:0]      rate_three_next;
+  logic [31:0]      rate_five_next;
+  logic [31:0]      rate_seven_next;
+  logic [7:0][2:0]  e1_octant_next;
+  logic [7:0][1:0]  e2_cosine_next;
+  logic [7:0][1:0]  e2_sine_next;
+
   // Odd multiples of the next channel's rate
   // Each sum is formed over two cycles, the low 16 bits with their carry
   // first. The sequencer holds the next context for four cycles before a
   // channel's first word, so the sums are ready when the state loads them.
-  always_ff @(posedge clk) begin
-    rate_held <= next_carrier_rate;
-    three_low <= {1'b0, next_carrier_rate[14:0], 1'b0} + {1'b0, next_carrier_rate[15:0]};
-    five_low <= {1'b0, next_carrier_rate[13:0], 2'b00} + {1'b0, next_carrier_rate[15:0]};
-    seven_low <= {1'b0, next_carrier_rate[12:0], 3'b000} + {1'b0, ~next_carrier_rate[15:0]} + 17'd1;
-  end
+  assign rate_held_next = next_carrier_rate;
+  assign three_low_next = {1'b0, next_carrier_rate[14:0], 1'b0} + {1'b0, next_carrier_rate[15:0]};
+  assign five_low_next = {1'b0, next_carrier_rate[13:0], 2'b00} + {1'b0, next_carrier_rate[15:0]};
+  assign seven_low_next = {1'b0, next_carrier_rate[12:0], 3'b000} + {1'b0, ~next_carrier_rate[15:0]} + 17'd1;
 
   always_ff @(posedge clk) begin
-    pending_three <= {rate_held[30:15] + rate_held[31:16] + 16'(three_low[16]), three_low[15:0]};
-    pending_five <= {rate_held[29:14] + rate_held[31:16] + 16'(five_low[16]), five_low[15:0]};
-    pending_seven <= {rate_held[28:13] + ~rate_held[31:16] + 16'(seven_low[16]), seven_low[15:0]};
+    rate_held <= rate_held_next;
+    three_low <= three_low_next;
+    five_low <= five_low_next;
+    seven_low <= seven_low_next;
+  end
+
+  assign pending_three_next = {rate_held[30:15] + rate_held[31:16] + 16'(three_low[16]), three_low[15:0]};
+  assign pending_five_next = {rate_held[29:14] + rate_held[31:16] + 16'(five_low[16]), five_low[15:0]};
+  assign pending_seven_next = {rate_held[28:13] + ~rate_held[31:16] + 16'(seven_low[16]), seven_low[15:0]};
+
+  always_ff @(posedge clk) begin
+    pending_three <= pending_three_next;
+    pending_five <= pending_five_next;
+    pending_seven <= pending_seven_next;
   end
 
   // Stage E0
@@ -92,15 +123,12 @@ module carrier_nco (
   // select sits in front of the adders.
   assign continuing = e0_valid && !e0_last;
 
+  assign phase_next = continuing ? phase_advanced : next_carrier_phase;
+  assign wb_carrier_phase_next = (e0_valid && e0_last) ? phase_advanced : wb_carrier_phase;
+
   always_ff @(posedge clk) begin
-    if (continuing) begin
-      phase <= phase_advanced;
-    end else begin
-      phase <= next_carrier_phase;
-    end
-    if (e0_valid && e0_last) begin
-      wb_carrier_phase <= phase_advanced;
-    end
+    phase <= phase_next;
+    wb_carrier_phase <= wb_carrier_phase_next;
   end
 
   // Rates
@@ -109,64 +137,90 @@ module carrier_nco (
   // cycle of a channel always follows such a cycle, so the first word still
   // sees the new rates, and the reload in the first word's cycle takes the
   // same values.
-  always_ff @(posedge clk) begin
-    rate_load <= !continuing;
-  end
+  assign rate_load_next = !continuing;
 
   always_ff @(posedge clk) begin
-    if (rate_load) begin
-      rate <= next_carrier_rate;
-      rate_three <= pending_three;
-      rate_five <= pending_five;
-      rate_seven <= pending_seven;
-    end
+    rate_load <= rate_load_next;
   end
 
+  assign rate_next = rate_load ? next_carrier_rate : rate;
+  assign rate_three_next = rate_load ? pending_three : rate_three;
+  assign rate_five_next = rate_load ? pending_five : rate_five;
+  assign rate_seven_next = rate_load ? pending_seven : rate_seven;
+
   always_ff @(posedge clk) begin
+    rate <= rate_next;
+    rate_three <= rate_three_next;
+    rate_five <= rate_five_next;
+    rate_seven <= rate_seven_next;
+  end
+
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      e1_octant[k] <= sample_phase[k][31:29];
+      e1_octant_next[k] = sample_phase[k][31:29];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_octant <= e1_octant_next;
   end
 
   // Stage E1 octant table
   // Each value is coded {negative, double}, so 2'b01 is +2 and 2'b10 is -1.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
       case (e1_octant[k])
         3'd0: begin
-          e2_cosine[k] <= 2'b01;
-          e2_sine[k] <= 2'b00;
+          e2_cosine_next[k] = 2'b01;
+          e2_sine_next[k] = 2'b00;
         end
         3'd1: begin
-          e2_cosine[k] <= 2'b00;
-          e2_sine[k] <= 2'b01;
+          e2_cosine_next[k] = 2'b00;
+          e2_sine_next[k] = 2'b01;
         end
         3'd2: begin
-          e2_cosine[k] <= 2'b10;
-          e2_sine[k] <= 2'b01;
+          e2_cosine_next[k] = 2'b10;
+          e2_sine_next[k] = 2'b01;
         end
         3'd3: begin
-          e2_cosine[k] <= 2'b11;
-          e2_sine[k] <= 2'b00;
+          e2_cosine_next[k] = 2'b11;
+          e2_sine_next[k] = 2'b00;
         end
         3'd4: begin
-          e2_cosine[k] <= 2'b11;
-          e2_sine[k] <= 2'b10;
+          e2_cosine_next[k] = 2'b11;
+          e2_sine_next[k] = 2'b10;
         end
         3'd5: begin
-          e2_cosine[k] <= 2'b10;
-          e2_sine[k] <= 2'b11;
+          e2_cosine_next[k] = 2'b10;
+          e2_sine_next[k] = 2'b11;
         end
         3'd6: begin
-          e2_cosine[k] <= 2'b00;
-          e2_sine[k] <= 2'b11;
+          e2_cosine_next[k] = 2'b00;
+          e2_sine_next[k] = 2'b11;
         end
         default: begin
-          e2_cosine[k] <= 2'b01;
-          e2_sine[k] <= 2'b10;
+          e2_cosine_next[k] = 2'b01;
+          e2_sine_next[k] = 2'b10;
         end
       endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    e2_cosine <= e2_cosine_next;
+    e2_sine <= e2_sine_next;
+  end
+
+  // Registers under the gate check
+  assign carrier_current = {rate_held, three_low, five_low, seven_low,
+                            pending_three, pending_five, pending_seven,
+                            phase, wb_carrier_phase, rate_load,
+                            rate, rate_three, rate_five, rate_seven,
+                            e1_octant, e2_cosine, e2_sine};
+  assign carrier_next = {rate_held_next, three_low_next, five_low_next, seven_low_next,
+                         pending_three_next, pending_five_next, pending_seven_next,
+                         phase_next, wb_carrier_phase_next, rate_load_next,
+                         rate_next, rate_three_next, rate_five_next, rate_seven_next,
+                         e1_octant_next, e2_cosine_next, e2_sine_next};
 
 endmodule

@@ -13,7 +13,11 @@ module carrier_wipeoff (
   input  logic [7:0][1:0]  e2_sine,
 
   output logic [7:0][4:0]  e4_in_phase,
-  output logic [7:0][4:0]  e4_quadrature
+  output logic [7:0][4:0]  e4_quadrature,
+
+  // Engine gate check
+  output logic [31:0]      wipeoff_next,
+  output logic [31:0]      wipeoff_current
 );
 
   // Sample {sign, magnitude} times a carrier value {negative, double}
@@ -38,8 +42,16 @@ module carrier_wipeoff (
       2'd2: e3_word <= buf_rdata_l5;
       default: e3_word <= buf_rdata_l1;
     endcase
-    e3_cosine <= e2_cosine;
-    e3_sine <= e2_sine;
+  end
+
+  // Carrier values under the gate check
+  // The sample word and products follow the read capture row, which BIST
+  // reads change while the engine is idle, so they are left out.
+  assign wipeoff_next = {e2_cosine, e2_sine};
+  assign wipeoff_current = {e3_cosine, e3_sine};
+
+  always_ff @(posedge clk) begin
+    {e3_cosine, e3_sine} <= wipeoff_next;
   end
 
   // Stage E3 products

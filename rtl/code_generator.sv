@@ -27,7 +27,11 @@ module code_generator (
   output logic [4:0]  wb_overlay_count,
   output logic [20:0] wb_chip_count,
   output logic [14:0] wb_cm_count,
-  output logic [9:0]  wb_window
+  output logic [9:0]  wb_window,
+
+  // Engine gate check
+  output logic [288:0] generator_next,
+  output logic [288:0] generator_current
 );
 
   localparam logic [1:0]  CODE_CA   = 2'd0;
@@ -92,6 +96,29 @@ module code_generator (
   logic [9:0]  window;
 
   logic        continuing;
+
+  logic [26:0] lfsr_a_next;
+  logic [26:0] lfsr_b_next;
+  logic [20:0] chip_count_next;
+  logic [14:0] cm_count_next;
+  logic [4:0]  overlay_count_next;
+  logic [9:0]  window_next;
+  logic [3:1]  epoch_at_next;
+  logic [3:1]  short_at_next;
+  logic [3:1]  cm_wrap_at_next;
+  logic        code_ca_next;
+  logic        code_l2c_next;
+  logic        code_l5_next;
+  logic [1:0]  l2c_slots_next;
+  logic        l5_q5_next;
+  logic [26:0] start_a_next;
+  logic [26:0] start_b_next;
+  logic [26:0] wb_lfsr_a_next;
+  logic [26:0] wb_lfsr_b_next;
+  logic [20:0] wb_chip_count_next;
+  logic [14:0] wb_cm_count_next;
+  logic [4:0]  wb_overlay_count_next;
+  logic [9:0]  wb_window_next;
 
   logic [3:1]  epoch_at;
   logic [3:1]  short_at;
@@ -329,47 +356,103 @@ module code_generator (
   // is stable in the cycle before a first word.
   assign continuing = e0_valid && !e0_last;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    code_ca_next = code_ca;
+    code_l2c_next = code_l2c;
+    code_l5_next = code_l5;
+    l2c_slots_next = l2c_slots;
+    l5_q5_next = l5_q5;
+    start_a_next = start_a;
+    start_b_next = start_b;
     if (continuing) begin
-      lfsr_a <= state_a[chips_crossed];
-      lfsr_b <= state_b[chips_crossed];
-      chip_count <= chip_index[chips_crossed];
-      cm_count <= cm_index[chips_crossed];
-      overlay_count <= overlay_index[chips_crossed];
-      window <= window_shifted[chips_crossed];
-      epoch_at <= step_epoch_at;
-      short_at <= step_short_at;
-      cm_wrap_at <= step_cm_wrap_at;
+      lfsr_a_next = state_a[chips_crossed];
+      lfsr_b_next = state_b[chips_crossed];
+      chip_count_next = chip_index[chips_crossed];
+      cm_count_next = cm_index[chips_crossed];
+      overlay_count_next = overlay_index[chips_crossed];
+      window_next = window_shifted[chips_crossed];
+      epoch_at_next = step_epoch_at;
+      short_at_next = step_short_at;
+      cm_wrap_at_next = step_cm_wrap_at;
     end else begin
-      lfsr_a <= next_lfsr_a;
-      lfsr_b <= next_lfsr_b;
-      chip_count <= next_chip_count;
-      cm_count <= next_cm_count;
-      overlay_count <= next_overlay_count;
-      window <= next_window;
-      epoch_at <= load_epoch_at;
-      short_at <= load_short_at;
-      cm_wrap_at <= load_cm_wrap_at;
-      code_ca <= (next_code_type == CODE_CA);
-      code_l2c <= (next_code_type == CODE_L2C);
-      code_l5 <= (next_code_type == CODE_L5);
-      l2c_slots <= next_l2c_slots;
-      l5_q5 <= next_l5_q5;
-      start_a <= next_start_a;
-      start_b <= next_start_b;
+      lfsr_a_next = next_lfsr_a;
+      lfsr_b_next = next_lfsr_b;
+      chip_count_next = next_chip_count;
+      cm_count_next = next_cm_count;
+      overlay_count_next = next_overlay_count;
+      window_next = next_window;
+      epoch_at_next = load_epoch_at;
+      short_at_next = load_short_at;
+      cm_wrap_at_next = load_cm_wrap_at;
+      code_ca_next = (next_code_type == CODE_CA);
+      code_l2c_next = (next_code_type == CODE_L2C);
+      code_l5_next = (next_code_type == CODE_L5);
+      l2c_slots_next = next_l2c_slots;
+      l5_q5_next = next_l5_q5;
+      start_a_next = next_start_a;
+      start_b_next = next_start_b;
     end
+  end
+
+  // Write-back of a channel's last word
+  always_comb begin
+    wb_lfsr_a_next = wb_lfsr_a;
+    wb_lfsr_b_next = wb_lfsr_b;
+    wb_chip_count_next = wb_chip_count;
+    wb_cm_count_next = wb_cm_count;
+    wb_overlay_count_next = wb_overlay_count;
+    wb_window_next = wb_window;
     if (e0_valid && e0_last) begin
-      wb_lfsr_a <= state_a[chips_crossed];
-      wb_lfsr_b <= state_b[chips_crossed];
-      wb_chip_count <= chip_index[chips_crossed];
-      wb_cm_count <= cm_index[chips_crossed];
-      wb_overlay_count <= overlay_index[chips_crossed];
-      wb_window <= window_shifted[chips_crossed];
+      wb_lfsr_a_next = state_a[chips_crossed];
+      wb_lfsr_b_next = state_b[chips_crossed];
+      wb_chip_count_next = chip_index[chips_crossed];
+      wb_cm_count_next = cm_index[chips_crossed];
+      wb_overlay_count_next = overlay_index[chips_crossed];
+      wb_window_next = window_shifted[chips_crossed];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lfsr_a <= lfsr_a_next;
+    lfsr_b <= lfsr_b_next;
+    chip_count <= chip_count_next;
+    cm_count <= cm_count_next;
+    overlay_count <= overlay_count_next;
+    window <= window_next;
+    epoch_at <= epoch_at_next;
+    short_at <= short_at_next;
+    cm_wrap_at <= cm_wrap_at_next;
+    code_ca <= code_ca_next;
+    code_l2c <= code_l2c_next;
+    code_l5 <= code_l5_next;
+    l2c_slots <= l2c_slots_next;
+    l5_q5 <= l5_q5_next;
+    start_a <= start_a_next;
+    start_b <= start_b_next;
+    wb_lfsr_a <= wb_lfsr_a_next;
+    wb_lfsr_b <= wb_lfsr_b_next;
+    wb_chip_count <= wb_chip_count_next;
+    wb_cm_count <= wb_cm_count_next;
+    wb_overlay_count <= wb_overlay_count_next;
+    wb_window <= wb_window_next;
   end
 
   always_ff @(posedge clk) begin
     e1_window <= window;
   end
+
+  // Registers under the gate check
+  assign generator_current = {lfsr_a, lfsr_b, chip_count, cm_count, overlay_count, window,
+                              epoch_at, short_at, cm_wrap_at,
+                              code_ca, code_l2c, code_l5, l2c_slots, l5_q5, start_a, start_b,
+                              wb_lfsr_a, wb_lfsr_b, wb_chip_count, wb_cm_count,
+                              wb_overlay_count, wb_window, e1_window};
+  assign generator_next = {lfsr_a_next, lfsr_b_next, chip_count_next, cm_count_next,
+                           overlay_count_next, window_next,
+                           epoch_at_next, short_at_next, cm_wrap_at_next,
+                           code_ca_next, code_l2c_next, code_l5_next, l2c_slots_next, l5_q5_next,
+                           start_a_next, start_b_next,
+                           wb_lfsr_a_next, wb_lfsr_b_next, wb_chip_count_next, wb_cm_count_next,
+                           wb_overlay_count_next, wb_window_next, window};
 
 endmodule

@@ -12,7 +12,11 @@ module code_nco (
 
   output logic [1:0]       chips_crossed,
   output logic [7:0][17:0] e1_coarse_phase,
-  output logic [31:0]      wb_code_fraction
+  output logic [31:0]      wb_code_fraction,
+
+  // Engine gate check
+  output logic [648:0]     code_next,
+  output logic [648:0]     code_current
 );
 
   logic [33:0]      pending_three;
@@ -40,24 +44,56 @@ module code_nco (
   logic             continuing;
   logic             rate_load;
 
+  logic [31:0]      rate_held_next;
+  logic [31:0]      fraction_held_next;
+  logic [16:0]      three_low_next;
+  logic [16:0]      five_low_next;
+  logic [16:0]      seven_low_next;
+  logic [16:0]      advance_low_next;
+  logic [33:0]      pending_three_next;
+  logic [34:0]      pending_five_next;
+  logic [34:0]      pending_seven_next;
+  logic [33:0]      pending_advance_next;
+  logic [31:0]      fraction_next;
+  logic [33:0]      advance_state_next;
+  logic [31:0]      wb_code_fraction_next;
+  logic             rate_load_next;
+  logic [31:0]      rate_next;
+  logic [33:0]      rate_three_next;
+  logic [34:0]      rate_five_next;
+  logic [34:0]      rate_seven_next;
+  logic [7:0][17:0] e1_coarse_phase_next;
+
   // Odd multiples and first advance of the next channel
   // Each sum is formed over two cycles, the low 16 bits with their carry
   // first. The sequencer holds the next context for four cycles before a
   // channel's first word, so the sums are ready when the state loads them.
-  always_ff @(posedge clk) begin
-    rate_held <= next_code_rate;
-    fraction_held <= next_code_fraction;
-    three_low <= {1'b0, next_code_rate[14:0], 1'b0} + {1'b0, next_code_rate[15:0]};
-    five_low <= {1'b0, next_code_rate[13:0], 2'b00} + {1'b0, next_code_rate[15:0]};
-    seven_low <= {1'b0, next_code_rate[12:0], 3'b000} + {1'b0, ~next_code_rate[15:0]} + 17'd1;
-    advance_low <= {1'b0, next_code_fraction[15:0]} + {1'b0, next_code_rate[12:0], 3'b000};
-  end
+  assign rate_held_next = next_code_rate;
+  assign fraction_held_next = next_code_fraction;
+  assign three_low_next = {1'b0, next_code_rate[14:0], 1'b0} + {1'b0, next_code_rate[15:0]};
+  assign five_low_next = {1'b0, next_code_rate[13:0], 2'b00} + {1'b0, next_code_rate[15:0]};
+  assign seven_low_next = {1'b0, next_code_rate[12:0], 3'b000} + {1'b0, ~next_code_rate[15:0]} + 17'd1;
+  assign advance_low_next = {1'b0, next_code_fraction[15:0]} + {1'b0, next_code_rate[12:0], 3'b000};
 
   always_ff @(posedge clk) begin
-    pending_three <= {18'({1'b0, rate_held, 1'b0} >> 16) + 18'(rate_held >> 16) + 18'(three_low[16]), three_low[15:0]};
-    pending_five <= {19'({1'b0, rate_held, 2'b00} >> 16) + 19'(rate_held >> 16) + 19'(five_low[16]), five_low[15:0]};
-    pending_seven <= {19'({rate_held, 3'b000} >> 16) + ~19'(rate_held >> 16) + 19'(seven_low[16]), seven_low[15:0]};
-    pending_advance <= {18'(fraction_held >> 16) + 18'({rate_held, 3'b000} >> 16) + 18'(advance_low[16]), advance_low[15:0]};
+    rate_held <= rate_held_next;
+    fraction_held <= fraction_held_next;
+    three_low <= three_low_next;
+    five_low <= five_low_next;
+    seven_low <= seven_low_next;
+    advance_low <= advance_low_next;
+  end
+
+  assign pending_three_next = {18'({1'b0, rate_held, 1'b0} >> 16) + 18'(rate_held >> 16) + 18'(three_low[16]), three_low[15:0]};
+  assign pending_five_next = {19'({1'b0, rate_held, 2'b00} >> 16) + 19'(rate_held >> 16) + 19'(five_low[16]), five_low[15:0]};
+  assign pending_seven_next = {19'({rate_held, 3'b000} >> 16) + ~19'(rate_held >> 16) + 19'(seven_low[16]), seven_low[15:0]};
+  assign pending_advance_next = {18'(fraction_held >> 16) + 18'({rate_held, 3'b000} >> 16) + 18'(advance_low[16]), advance_low[15:0]};
+
+  always_ff @(posedge clk) begin
+    pending_three <= pending_three_next;
+    pending_five <= pending_five_next;
+    pending_seven <= pending_seven_next;
+    pending_advance <= pending_advance_next;
   end
 
   // Stage E0
@@ -103,17 +139,14 @@ module code_nco (
   // Running state, loaded with the next context between channels
   assign continuing = e0_valid && !e0_last;
 
+  assign fraction_next = continuing ? advance[31:0] : next_code_fraction;
+  assign advance_state_next = continuing ? advance_next : pending_advance;
+  assign wb_code_fraction_next = (e0_valid && e0_last) ? advance[31:0] : wb_code_fraction;
+
   always_ff @(posedge clk) begin
-    if (continuing) begin
-      fraction <= advance[31:0];
-      advance <= advance_next;
-    end else begin
-      fraction <= next_code_fraction;
-      advance <= pending_advance;
-    end
-    if (e0_valid && e0_last) begin
-      wb_code_fraction <= advance[31:0];
-    end
+    fraction <= fraction_next;
+    advance <= advance_state_next;
+    wb_code_fraction <= wb_code_fraction_next;
   end
 
   // Rates
@@ -122,23 +155,43 @@ module code_nco (
   // cycle of a channel always follows such a cycle, so the first word still
   // sees the new rates, and the reload in the first word's cycle takes the
   // same values.
-  always_ff @(posedge clk) begin
-    rate_load <= !continuing;
-  end
+  assign rate_load_next = !continuing;
 
   always_ff @(posedge clk) begin
-    if (rate_load) begin
-      rate <= next_code_rate;
-      rate_three <= pending_three;
-      rate_five <= pending_five;
-      rate_seven <= pending_seven;
-    end
+    rate_load <= rate_load_next;
   end
 
+  assign rate_next = rate_load ? next_code_rate : rate;
+  assign rate_three_next = rate_load ? pending_three : rate_three;
+  assign rate_five_next = rate_load ? pending_five : rate_five;
+  assign rate_seven_next = rate_load ? pending_seven : rate_seven;
+
   always_ff @(posedge clk) begin
+    rate <= rate_next;
+    rate_three <= rate_three_next;
+    rate_five <= rate_five_next;
+    rate_seven <= rate_seven_next;
+  end
+
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      e1_coarse_phase[k] <= sample_phase[k][33:16];
+      e1_coarse_phase_next[k] = sample_phase[k][33:16];
     end
   end
+
+  always_ff @(posedge clk) begin
+    e1_coarse_phase <= e1_coarse_phase_next;
+  end
+
+  // Registers under the gate check
+  assign code_current = {rate_held, fraction_held, three_low, five_low, seven_low, advance_low,
+                         pending_three, pending_five, pending_seven, pending_advance,
+                         fraction, advance, wb_code_fraction, rate_load,
+                         rate, rate_three, rate_five, rate_seven, e1_coarse_phase};
+  assign code_next = {rate_held_next, fraction_held_next, three_low_next, five_low_next,
+                      seven_low_next, advance_low_next,
+                      pending_three_next, pending_five_next, pending_seven_next, pending_advance_next,
+                      fraction_next, advance_state_next, wb_code_fraction_next, rate_load_next,
+                      rate_next, rate_three_next, rate_five_next, rate_seven_next, e1_coarse_phase_next};
 
 endmodule

@@ -49,6 +49,7 @@ module eolienne_core #(
   logic sample_rst_n;
   logic sequencer_sample_rst_n;
   logic engine_clk;
+  logic engine_clock_enable;
   logic engine_busy;
   logic datapath_busy;
 
@@ -76,9 +77,12 @@ module eolienne_core #(
     .rst_n_out (sample_rst_n)
   );
 
+  // Engine gate, checked inside the datapath
+  assign engine_clock_enable = engine_busy || datapath_busy;
+
   clock_gate u_engine_clock_gate (
     .clk         (clk),
-    .enable      (engine_busy || datapath_busy),
+    .enable      (engine_clock_enable),
     .test_enable (test_mode),
     .gclk        (engine_clk)
   );
@@ -366,6 +370,8 @@ module eolienne_core #(
   ) u_datapath (
     .clk                (engine_clk),
     .rst_n              (core_rst_n),
+    .core_clk           (clk),
+    .clock_enable       (engine_clock_enable),
     .e0_valid           (e0_valid),
     .e0_channel         (e0_channel),
     .e0_first           (e0_first),

@@ -11,7 +11,11 @@ module tap_accumulator (
   input  logic             e5_first,
   input  logic             e5_capture,
 
-  output logic [14:0]      sum
+  output logic [14:0]      sum,
+
+  // Engine gate check
+  output logic [20:0]      tap_next,
+  output logic [20:0]      tap_current
 );
 
   logic [7:0]         negate;
@@ -25,6 +29,9 @@ module tap_accumulator (
   logic               e6_capture;
   logic signed [14:0] block;
   logic signed [14:0] block_next;
+  logic [3:0]         e5_negate_next;
+  logic               e6_negate_next;
+  logic [14:0]        sum_next;
 
   // Stage E4 chip times product, first adder level
   // A negated term is the one's complement of the product. The missing ones
@@ -39,20 +46,24 @@ module tap_accumulator (
     end
   end
 
+  assign e5_negate_next = {negate[7], negate[5], negate[3], negate[1]};
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       e5_pair[j] <= pair[j];
     end
-    e5_negate <= {negate[7], negate[5], negate[3], negate[1]};
+    e5_negate <= e5_negate_next;
   end
 
   // Stage E5 remaining levels
   assign half[0] = 7'(e5_pair[0]) + 7'(e5_pair[1]) + 7'(e5_negate[0]);
   assign half[1] = 7'(e5_pair[2]) + 7'(e5_pair[3]) + 7'(e5_negate[1]);
 
+  assign e6_negate_next = e5_negate[3];
+
   always_ff @(posedge clk) begin
     e6_total <= 8'(half[0]) + 8'(half[1]) + 8'(e5_negate[2]);
-    e6_negate <= e5_negate[3];
+    e6_negate <= e6_negate_next;
   end
 
   // Stage controls, kept local to split their fanout
@@ -71,15 +82,21 @@ module tap_accumulator (
   // in E5, which keeps the shared first flag off the adder inputs.
   assign block_next = block + 15'(e6_total) + 15'(e6_negate);
 
+  assign sum_next = e6_capture ? block_next : sum;
+
   always_ff @(posedge clk) begin
     if (e5_first) begin
       block <= 15'sd0;
     end else begin
       block <= block_next;
     end
-    if (e6_capture) begin
-      sum <= block_next;
-    end
+    sum <= sum_next;
   end
+
+  // Registers under the gate check
+  // The pair sums, total and block carry sample data, which can change while
+  // the engine is idle, so they are left out.
+  assign tap_next = {e5_negate_next, e6_negate_next, e5_capture, sum_next};
+  assign tap_current = {e5_negate, e6_negate, e6_capture, sum};
 
 endmodule

@@ -10,7 +10,11 @@ module tap_select #(
   input  logic [7:0][17:0]           e1_coarse_phase,
   input  logic [9:0]                 e1_window,
 
-  output logic [TAPS-1:0][7:0][1:0]  e4_chip
+  output logic [TAPS-1:0][7:0][1:0]  e4_chip,
+
+  // Engine gate check
+  output logic [40*TAPS+25:0]        select_next,
+  output logic [40*TAPS+25:0]        select_current
 );
 
   // Offset of tap t in 2^-16 chip, rounded half away from zero
@@ -29,6 +33,10 @@ module tap_select #(
   logic [7:0][2:0][1:0]      reach;
   logic [TAPS-1:0][7:0][1:0] e3_chip;
 
+  logic [TAPS-1:0][7:0]      e2_carry_next;
+  logic [7:0][1:0]           e2_whole_next;
+  logic [TAPS-1:0][7:0][1:0] e3_chip_next;
+
   // Stage E1 threshold comparisons
   // An offset splits into an integer part of -1 or 0 and a fraction, so the
   // window index is the phase's whole chips, plus one for a non-negative
@@ -39,21 +47,25 @@ module tap_select #(
 
     for (genvar k = 0; k < 8; k++) begin : g_sample
       if (FRACTION == 0) begin : g_whole
-        always_ff @(posedge clk) begin
-          e2_carry[t][k] <= 1'b0;
-        end
+        assign e2_carry_next[t][k] = 1'b0;
       end else begin : g_split
-        always_ff @(posedge clk) begin
-          e2_carry[t][k] <= (e1_coarse_phase[k][15:0] >= 16'(65536 - FRACTION));
-        end
+        assign e2_carry_next[t][k] = (e1_coarse_phase[k][15:0] >= 16'(65536 - FRACTION));
+      end
+
+      always_ff @(posedge clk) begin
+        e2_carry[t][k] <= e2_carry_next[t][k];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      e2_whole[k] <= e1_coarse_phase[k][17:16];
+      e2_whole_next[k] = e1_coarse_phase[k][17:16];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_whole <= e2_whole_next;
     e2_window <= e1_window;
   end
 
@@ -77,10 +89,14 @@ module tap_select #(
   for (genvar t = 0; t < TAPS; t++) begin : g_choice
     localparam int BASE = (tap_offset(t) < 0) ? 0 : 1;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int k = 0; k < 8; k++) begin
-        e3_chip[t][k] <= reach[k][BASE + e2_carry[t][k]];
+        e3_chip_next[t][k] = reach[k][BASE + e2_carry[t][k]];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      e3_chip[t] <= e3_chip_next[t];
     end
   end
 
@@ -88,5 +104,9 @@ module tap_select #(
   always_ff @(posedge clk) begin
     e4_chip <= e3_chip;
   end
+
+  // Registers under the gate check
+  assign select_current = {e2_carry, e2_whole, e2_window, e3_chip, e4_chip};
+  assign select_next = {e2_carry_next, e2_whole_next, e1_window, e3_chip_next, e3_chip};
 
 endmodule
