@@ -478,6 +478,102 @@ functional mode already times the BIST port's paths as live beside the
 functional ports, and both modes time the same paths. A case analysis on the
 selects would only remove the functional paths, which ``func`` covers.
 
+7.4 Clock gating
+----------------
+
+Release 1.1 gates the core clock of every register group that holds its
+value for most cycles. Each gate is a ``clock_gate`` (the kit's
+``sg13g2_slgcp_1``) whose test enable is ``test_mode``, so scan shift and
+capture clock every flip-flop. The enable of each gate is a flip-flop output
+or a few gates after flip-flops, and it covers every cycle in which a
+register behind the gate would change. A gate whose registers have a reset
+is open while the reset is asserted, because the testbench's reset has no
+edge at power-up and a closed gate would leave such registers unknown.
+Synchronizers, reset synchronizers, the clock mux, free-running counters,
+the sequencer's switch counters, the TAP and the sample domain are never
+gated. The gates are listed in the table below.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 18 32 10 40
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Enable
+   * - correlator
+     - engine datapath (release 1.0)
+     - 3,535
+     - engine busy or datapath busy
+   * - loop processor
+     - each of the 31 registers of the register file, a gate each
+     - 992
+     - write-back valid and write, and the registered write-back index
+   * - loop processor
+     - multiplier stage rows
+     - 202
+     - multiply in execute
+   * - loop processor
+     - multiplier upper half and carries
+     - 65
+     - multiply in the memory stage
+   * - loop processor
+     - divider operands, remainder, quotient and result
+     - 263
+     - divide in execute or divider not idle
+   * - loop processor
+     - CSRs other than the counters, with the trap state
+     - 100
+     - pending CSR write, trap, return or clear
+   * - host interface
+     - host registers and the bus data registers
+     - 197
+     - reset, or a processor or host access in progress
+   * - host SPI
+     - shift register
+     - 32
+     - detected SCLK edge of a shift
+   * - host SPI
+     - word address
+     - 16
+     - reset or detected SCLK rising edge
+   * - 1PPS capture
+     - block and offset stamps
+     - 64
+     - reset or synchronized 1PPS rise
+   * - memory BIST
+     - controller, all but its start synchronizer
+     - 61
+     - reset, busy, busy in the cycle before, start pending, or a change of
+       the synchronized start level
+   * - memory BIST
+     - each of the twelve collars, a gate each
+     - 216
+     - reset or BIST busy
+   * - dump writer
+     - held sums, state, address, data and dumped flags
+     - 347
+     - reset, writer not idle, sum valid or swap
+   * - channel sequencer
+     - next-context rows
+     - 294
+     - registered ``eng_rvalid``
+
+The new gates hold 2,849 flip-flops. The host registers share one gate,
+because a gate for each register would need the write decode registered, at
+more flip-flops than the gating saves. The multiplier's upper half now loads
+only with a multiply in the memory stage, where release 1.0 loaded it every
+cycle, and the divider's operands only with a divide in execute. Both are
+read only in the cycle after such a load, so the function is unchanged.
+
+Every gate carries an assertion, checked in every run of the testbench,
+that no register behind it would take a new value while its enable is low.
+The engine's assertion holds from the first word after reset and leaves out
+1,146 of its 3,535 flip-flops: the sample word, the products, the pair and
+total stages and the block sums load in every cycle, also while the engine
+is idle, and the next word's first stage overwrites them before they are
+used.
+
 8. Pads and Floorplan
 =====================
 
@@ -828,8 +924,12 @@ west half has two quadrant roots. The east half has one root for each channel
 of the SRAM column, at the centre of its sinks, because a tree across the
 shelves would join leaves in one channel to branch points in the next. The
 engine's clock gate is copied into each region that holds its registers and
-fed from the H-tree one level above the region roots, and delay buffers bring
-the regions' median registers together. The SRAM clock pins of both clocks
+fed from the H-tree one level above the region roots. Every other gate is
+copied into each region that holds its registers as well, split into copies
+of at most 64 registers, each placed at the centre of its registers, and fed
+from a gate feed buffer of its region on the same bar, whose tree keeps the
+bar within the fanout limit. Delay buffers bring the regions' median
+registers, gated or not, together. The SRAM clock pins of both clocks
 run 0.1 ns ahead of their clock's median register to widen their read paths.
 The sample clock mux drives its tree through a root buffer. No repair after
 the tree may change a clock net. The insertion budget is listed in the
