@@ -499,7 +499,7 @@ gated. The gates are listed in the table below.
 
    * - Unit
      - Registers
-     - Flip-flops
+     - Flip-flops in the RTL
      - Enable
    * - correlator
      - engine datapath (release 1.0)
@@ -559,7 +559,8 @@ gated. The gates are listed in the table below.
      - 294
      - registered ``eng_rvalid``
 
-The new gates hold 2,849 flip-flops. The host registers share one gate,
+The new gates hold 2,849 flip-flops of the RTL, of which synthesis keeps
+2,841. The host registers share one gate,
 because a gate for each register would need the write decode registered, at
 more flip-flops than the gating saves. The multiplier's upper half now loads
 only with a multiply in the memory stage, where release 1.0 loaded it every

@@ -1,0 +1,161 @@
+.. ============================================================================
+.. clock_gating.rst  Clock gating of release 1.1, before routing
+.. ============================================================================
+
+==================================
+Clock Gating of Release 1.1
+==================================
+
+1. Gates in the Netlist
+=======================
+
+The gates and their enables are listed in ``doc/plan.rst``, section 7.4.
+Run J's clock-tree database (a clean checkout of 7c393e2) holds the copies
+and gated flip-flops by unit given in the table below, counted through the
+clock buffers below each copy. The engine's gate is the one of release 1.0.
+
+=====================  ===========  ===========
+Unit                   Gate copies  Flip-flops
+=====================  ===========  ===========
+register file          37           992
+multiplier             7            267
+divider                8            263
+CSRs and trap state    2            100
+host registers         5            197
+host SPI               2            48
+1PPS capture           2            64
+BIST controller        2            65
+BIST collars           18           216
+dump writer            6            335
+channel sequencer      8            294
+all new gates          97           2,841
+engine (release 1.0)   2            2,655
+=====================  ===========  ===========
+
+Synthesis keeps 2,841 of the 2,849 gated flip-flops of the RTL, and 2,655
+behind the engine's gate.
+
+2. Checks of the RTL
+====================
+
+CI on a clean checkout of 7c393e2 passed the locked testbench (16 of 16
+items, ``bench_block_cycles`` 3,139, ``bench_switch_cycles`` 2), coverage
+and mutants, then ``scripts/gating_bench.sh`` (four runs, 25 s),
+``scripts/bench_figures.sh`` (block cycles 3,139 and switch cycles 2, as in
+release 1.0) and ``scripts/gate_faults.sh`` (ten gates, 1,012 s). Each row
+of the last removes one enable term in a copy of the RTL, and each time the
+gate's own assertion fired in the named run of the locked testbench::
+
+    pass  row 1: dump_gate_holds fired
+    pass  row 2: controller_gate_holds fired
+    ...
+    pass  row 10: engine_gate_holds fired
+    GATE FAULTS PASS in 1012 s
+
+The register file and the sequencer have no row. A register's enable is an
+AND of the write-back valid and the index decode, so a removed term gives a
+wider enable, which no assertion can catch, and the sequencer's enable has a
+single term.
+
+Mutants caught 30 of 30 and 19 of 20 in control logic. The survivor is
+``take_copy`` of the top held word in the dump writer stuck at 0 (reported as
+``dump_current[92]``). The top word's shift then leaves its old value in
+place of zeros, but the word is never read again, because the dump ends
+after that word and the next ``sum_valid`` loads every held word. Coverage
+stays above 95% of lines and branches.
+
+3. Clock Tree
+=============
+
+Three trials in a scratch checkout judged the gate copies at the clock-tree
+stage, with latencies from placement parasitics at the slow corner:
+
+- all gates of the loop processor, each copy fed from the H-tree bar
+  through a feed buffer of its region: the register file's copies came
+  within 0.05 ns of their quadrants' medians;
+- all gates, one copy per gate and region: the dump writer's copy with 83
+  registers in region e2 came latest at 3.74 ns, and the copies of the host
+  registers and dump writer with 120 to 250 registers stood 0.3 to 0.4 ns
+  after their quadrants' medians on their deeper trees;
+- copies split to at most 64 registers: the latest register came at
+  3.59 ns, a host-register copy with 61 registers spread over the west half.
+
+The last is the flow of run J. Its clock-tree stage reported the following
+lines:
+
+::
+
+    quadrant sw: 39 small gate copies on clk_gates_sw
+    quadrant sw:  0 delay buffers before the gate feed, small gated 2.894 to 3.454 ns, median 3.360 ns, free median 3.386 ns
+    quadrant nw:  2 delay buffers before the gate feed, small gated 3.264 to 3.547 ns, median 3.430 ns, free median 3.393 ns
+    core registers 7773, latency 2.330 to 3.729 ns at the slow corner
+    worst slack max 0.18
+    worst slack min 0.05
+    u_core.u_regs.u_register_clock_gate.u_cell_sw_1/GATE (sg13g2_slgcp_1)    8.96    7.66    1.30 (MET)
+
+The worst clock-gating check, on a copy of the host registers' gate, has
+1.30 ns of slack against 0.18 ns for the worst setup path, so no enable
+needs a register or a move. Hold repair at the tree put in 857 buffers, where
+run I's put in 552, because gated and free registers of a quadrant now
+differ by up to 0.5 ns in the estimate.
+
+4. Power Before Routing
+=======================
+
+The power by unit on the sign-off workload (words pattern, tracking window)
+is listed in the table below, in mW at the typical corner. Release 1.0 is
+run I's sign-off power split by ``scripts/power_by_unit.py split`` over its
+final netlist. Release 1.1 is ``scripts/power_by_unit.py estimate`` on run
+J's clock-tree database: the locked testbench's workload run on that
+netlist, its activity over the window, and OpenROAD's power with placement
+parasitics. On run I's clock-tree database the same estimate read 99.85 mW,
+1.0% under sign-off's 100.91 mW.
+
+=======================  ===========  ===========
+Unit                     Run I        Run J
+                         sign-off     clock tree
+=======================  ===========  ===========
+correlator datapath      33.62        34.19
+loop processor           27.92        12.04
+shared clock tree        15.17        11.17
+channel sequencer        5.08         2.85
+dump writer              4.02         1.34
+twelve SRAMs             3.40         3.34
+pads                     1.90         0.09
+host registers           1.62         0.49
+host SPI                 1.18         0.91
+BIST collars             0.69         0.10
+1PPS capture             0.61         0.28
+BIST controller          0.45         0.01
+other units              5.24         6.35
+total                    100.91       73.16
+clock tree               43.70        32.89
+flip-flop clock pins     35.63        21.48
+=======================  ===========  ===========
+
+The split puts a clock buffer in the unit of the registers below it, and
+in the shared tree when they belong to several units. That line moves
+between runs: the engine's buffers were 13.3 mW of the datapath in run I and
+13.8 mW in run J. Inside the loop processor the register file fell from
+5.88 to 0.36 mW, the multiplier from 2.07 to 0.78 mW and the divider from
+1.78 to 0.29 mW. The pads' power is now the idle outputs alone, since the
+scan outputs stay low in functional mode. The estimate of 73.2 mW lies 6.8 mW
+under the 80 mW target, with the estimate's 1% added, so run J went on to
+detailed routing.
+
+5. Global Route
+===============
+
+Run J's global route had no overflow and, after repair, a worst setup slack
+of -0.43 ns (TNS -2.43 ns) and hold of -0.03 ns, against -0.37 ns, -2.52 ns
+and +0.03 ns for run I.
+
+6. Not Run
+==========
+
+The following was not run or not checked here:
+
+- the estimate at any corner but the typical one, and glitch power
+- power of the random and default patterns before routing
+- a gate for each host register, which the architecture's table names; the
+  host registers share one gate (``doc/plan.rst``, section 7.4)
