@@ -119,13 +119,9 @@ if {$mode eq "shift"} {
     set_output_delay -clock core -max 10.0 [get_ports {scan_out[*]}]
     set_output_delay -clock core -min 0.0  [get_ports {scan_out[*]}]
 } else {
-    # The tester holds the scan inputs low outside shift mode.
+    # The tester holds the scan inputs low outside shift mode. The scan
+    # outputs are held low by test_mode there, so they have no path.
     set_case_analysis 0 [get_ports {scan_in[*]}]
-    # The last register of each chain also drives a scan output, which the
-    # tester reads only in shift mode, so only a bound is kept.
-    set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
-    # Hold is not checked on an output that nothing samples in this mode.
-    set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # ----------------------------------------------------------------------------
