@@ -42,9 +42,13 @@ CI on a clean checkout of 7c393e2 passed the locked testbench (16 of 16
 items, ``bench_block_cycles`` 3,139, ``bench_switch_cycles`` 2), coverage
 and mutants, then ``scripts/gating_bench.sh`` (four runs, 25 s),
 ``scripts/bench_figures.sh`` (block cycles 3,139 and switch cycles 2, as in
-release 1.0) and ``scripts/gate_faults.sh`` (ten gates, 1,012 s). Each row
-of the last removes one enable term in a copy of the RTL, and each time the
-gate's own assertion fired in the named run of the locked testbench::
+release 1.0) and ``scripts/gate_faults.sh`` (ten gates, 1,012 s). The same CI
+then failed its early sign-off on the placed database: the bound and the hold
+exception on the scan outputs outside shift mode matched no path, since
+``test_mode`` now holds those outputs low. Both exceptions were removed in
+de2e4b6. Each row of ``scripts/gate_faults.sh`` removes one enable term in a
+copy of the RTL, and each time the gate's own assertion fired in the named
+run of the locked testbench::
 
     pass  row 1: dump_gate_holds fired
     pass  row 2: controller_gate_holds fired
@@ -148,7 +152,10 @@ detailed routing.
 
 Run J's global route had no overflow and, after repair, a worst setup slack
 of -0.43 ns (TNS -2.43 ns) and hold of -0.03 ns, against -0.37 ns, -2.52 ns
-and +0.03 ns for run I.
+and +0.03 ns for run I. Its detailed route ended in 29 minutes. Run J was
+then stopped, because its constraints still held the two scan-output
+exceptions, which sign-off's exceptions check fails, and run K started from a
+clean checkout of de2e4b6.
 
 6. Not Run
 ==========

@@ -535,3 +535,51 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - clock-gate trial, loop processor gates only, scratch checkout at b220f58 with the gate feed (clock_gating 3)
+     - clock tree
+     - 0.16
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - clock-gate trial, every gate, one copy per gate and region, at 194da99 (clock_gating 3)
+     - clock tree
+     - 0.20
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - clock-gate trial, every gate, copies of at most 64 registers (clock_gating 3)
+     - clock tree
+     - 0.13
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run J, clean checkout of 7c393e2, 12 threads, clock tree; workload estimate 73.16 mW (clock_gating 4)
+     - clock tree
+     - 0.18
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run J, global route
+     - global route
+     - -0.43
+     - -2.43
+     - -0.03
+     - 0
+     - -
+     - -
+   * - run J, stopped by hand after detailed routing: its constraints kept a bound and a hold exception on the scan outputs, which match no path once test_mode holds them low, and CI's early sign-off of 7c393e2 failed exceptions on them
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
