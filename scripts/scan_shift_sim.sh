@@ -32,7 +32,8 @@ fi
 # ----------------------------------------------------------------------------
 
 # Each chain is traced from its scan_in pad to its scan_out pad through scan
-# data inputs, buffers, inverters and lockup latches. Every scan register
+# data inputs, buffers, inverters, lockup latches and the gate on test_mode
+# in front of each scan output. Every scan register
 # must sit on exactly one chain, so a swapped link that closes a loop shows
 # up as registers left over.
 trace_chains() {
@@ -76,6 +77,8 @@ def successors(net, depth=0):
             found.append(("register", name, 0))
         elif pin == "c2p" and connections.get("pad", "").startswith("scan_out"):
             found.append(("output", connections["pad"], 0))
+        elif name.startswith("scan_out_gate_") and pin == "A":
+            found += successors(connections.get("X"), depth + 1)
         elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
             found += successors(connections.get("X"), depth + 1)
         elif re.match(r"sg13g2_inv", master) and pin == "A":

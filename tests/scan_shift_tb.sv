@@ -12,6 +12,7 @@ module scan_shift_tb;
   localparam int  MAX_CYCLES   = 32768;
 
   logic clk = 1'b0;
+  logic test_mode = 1'b1;
   logic [1:0] scan_in = 2'b00;
 
   wire spi_miso;
@@ -50,7 +51,7 @@ module scan_shift_tb;
     .trst_n    (1'b0),
     .tdo       (tdo),
     .scan_en   (1'b1),
-    .test_mode (1'b1),
+    .test_mode (test_mode),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
@@ -94,6 +95,30 @@ module scan_shift_tb;
   endtask
 
   // ==========================================================================
+  // Scan outputs outside test mode
+  // ==========================================================================
+
+  // With every register at 1, the scan outputs must fall with test_mode and
+  // rise again with it, between two clock edges.
+  task automatic expect_outputs(input logic [1:0] wanted, input string when);
+    if (scan_out !== wanted) begin
+      errors++;
+      $display("SCAN OUT %b %s, expected %b", scan_out, when, wanted);
+    end
+  endtask
+
+  task automatic check_output_gate();
+    scan_in = 2'b11;
+    repeat (longest + 2) @(negedge clk);
+    expect_outputs(2'b11, "after shifting ones");
+    #2 test_mode = 1'b0;
+    #2 expect_outputs(2'b00, "with test_mode low");
+    #2 test_mode = 1'b1;
+    #2 expect_outputs(2'b11, "with test_mode high again");
+    $display("SCAN OUT checked with test_mode low and high");
+  endtask
+
+  // ==========================================================================
   // Shift
   // ==========================================================================
 
@@ -115,6 +140,7 @@ module scan_shift_tb;
 
     measure(0);
     measure(1);
+    check_output_gate();
     $display("%0d shift cycles at %0.0f ns", cycles, SHIFT_PERIOD);
     if (errors == 0)
       $display("SCAN SHIFT PASS");
