@@ -567,6 +567,11 @@ only with a multiply in the memory stage, where release 1.0 loaded it every
 cycle, and the divider's operands only with a divide in execute. Both are
 read only in the cycle after such a load, so the function is unchanged.
 
+The gate copies put over a hundred loads on ``test_mode``, which is a
+constant in every mode, so the flow buffers it with a tree of at most 8 loads
+a buffer. The scan outputs are held low outside test mode by an AND gate on
+``test_mode`` in front of each pad, placed at the core's edge beside it.
+
 Every gate carries an assertion, checked in every run of the testbench,
 that no register behind it would take a new value while its enable is low.
 The engine's assertion holds from the first word after reset and leaves out
@@ -920,7 +925,11 @@ the minimum width and spacing. The pad drives only a short net to a
 ``sg13g2_buf_16`` at the core's edge, which drives the long part of the trunk,
 because the pad's own output gives that wire an edge of about 0.8 ns. An
 H-tree then feeds the region roots, and the tree builder builds the leaves
-with clusters of at most 8, which the kit's fanout limit of 8 requires. The
+with clusters of at most 8, which the kit's fanout limit of 8 requires. Its
+buffers are ``sg13g2_buf_8``, because with ``sg13g2_buf_16`` the gated tree
+of release 1.1 took 91,000 um2 and put the core over its utilization limit. A
+root that the builder leaves with more than 8 branches gets one more level
+of buffers, each for a group of nearby branches. The
 west half has two quadrant roots. The east half has one root for each channel
 of the SRAM column, at the centre of its sinks, because a tree across the
 shelves would join leaves in one channel to branch points in the next. The

@@ -326,6 +326,48 @@ dict for {side copies} $small_copies {
     dict set gate_feeds $side $feed
     puts [format "quadrant %s: %d small gate copies on clk_gates_%s" $side [llength $copies] $side]
 }
+
+# Loads of a net beyond the fanout limit go to buffers of nearby groups of
+# at most 8 loads, level by level.
+proc buffer_groups {block net master prefix} {
+    set level 0
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    while {[llength $loads] > 8} {
+        set inputs {}
+        set index 0
+        foreach group [split_loads $loads 8] {
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign [iterm_centre $load] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set name ${prefix}_${level}_$index
+            set inst [odb::dbInst_create $block $master ${name}_buf]
+            $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] [expr {$sum_y / [llength $group]}]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType [$net getSigType]
+            [$inst findITerm X] connect $output
+            foreach load $group {
+                $load disconnect
+                $load connect $output
+            }
+            [$inst findITerm A] connect $net
+            lappend inputs [$inst findITerm A]
+            incr index
+        }
+        puts "[$net getName] level $level: $index buffers"
+        set loads $inputs
+        incr level
+    }
+}
+
+# The gate copies put over a hundred loads on test_mode, and repair_design
+# leaves a net under case analysis alone.
+set group_master [$db findMaster sg13g2_buf_8]
+buffer_groups $block [pad_net $block test_mode] $group_master test_mode_tree
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -421,14 +463,19 @@ foreach inst $held_drivers {
     $inst setPlacementStatus FIRM
 }
 
+# The built trees use sg13g2_buf_8 throughout. With the tree builder's own
+# choice of sg13g2_buf_16 the gated tree took 2,016 of them (91,000 um2),
+# and the core reached 55.45% after detailed routing, over the 55% limit.
 # The kit's fanout limit of 8 binds clock nets too. The builder's obstruction
 # mode moved branch buffers off the column's shelves and the east channel to
 # points up to 1 mm from their leaves, so it is off, and detailed placement
 # legalizes the few that land on a macro.
 clock_tree_synthesis \
     -clk_nets [join $tree_names] \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 \
+    -tree_buf sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
@@ -465,6 +512,23 @@ foreach entry $sram_pins {
     $iterm connect [dict get $sram_branches $key]
 }
 
+detailed_placement
+check_placement
+
+# The tree builder left some roots with 16 branches (the TCK tree and the
+# dump writer's gate copies), over the kit's fanout limit of 8.
+set built_nets [list [pad_net $block clk] {*}[clock_nets_below [pad_net $block clk]]]
+foreach port {fe_clk tck} {
+    lappend built_nets [pad_net $block $port] {*}[clock_nets_below [pad_net $block $port]]
+}
+set index 0
+foreach net [lsort -unique $built_nets] {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 8} {
+        buffer_groups $block $net $group_master clk_fanout_$index
+        incr index
+    }
+}
 detailed_placement
 check_placement
 

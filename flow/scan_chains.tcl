@@ -80,9 +80,22 @@ foreach chain $chains ports $scan_chains {
 
     # The last register would otherwise drive the board's 8 pF at every
     # functional edge, so the output is held low unless test_mode is high.
+    # The gate stands at the core's edge in front of its pad, because its
+    # output is constant in the functional mode, where repair_design leaves
+    # it alone, and a long wire there broke the pad input's slew limit.
     set index [string map {scan_out "" \[ "" \] ""} $scan_out]
     set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
-    $gate setLocation {*}[[lindex $chain end] getLocation]
+    set out_net [pad_net $scan_out]
+    foreach iterm [$out_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            set pin_box [$iterm getBBox]
+        }
+    }
+    set core [$block getCoreArea]
+    set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+    set gate_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set gate_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode
@@ -90,7 +103,6 @@ foreach chain $chains ports $scan_chains {
     [$gate findITerm X] connect $gated
 
     # The core ties each scan output low, and the gate replaces the tie.
-    set out_net [pad_net $scan_out]
     foreach iterm [$out_net getITerms] {
         if {[[[$iterm getInst] getMaster] isPad]} {
             $iterm disconnect

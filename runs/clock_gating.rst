@@ -157,7 +157,51 @@ then stopped, because its constraints still held the two scan-output
 exceptions, which sign-off's exceptions check fails, and run K started from a
 clean checkout of de2e4b6.
 
-6. Not Run
+6. Utilization, Fanout and Slew
+===============================
+
+Run K started from a clean checkout of de2e4b6 at 14:01 and was stopped at
+its global route, because the scan simulation's chain trace did not pass the
+new gate in front of each scan output (fixed in 0d2aea8). Run L started from
+0d2aea8 and was stopped at its global route too, once
+``scripts/check_utilization.tcl`` had read run J's routed database:
+
+::
+
+    FAIL: utilization 55.45% is outside 53.0 +- 2.0%
+
+Run I's routed database read 54.49% and its final one 54.59%. Of the
+35,239 um2 that run J added, 18,752 um2 were clock buffers: the tree builder
+had used ``sg13g2_buf_16`` for every buffer of the tree, 2,016 of them
+against 1,607 in run I, for the 97 new gate copies and their feed trees.
+Another 7,764 um2 were 122 more flip-flops, nearly all in the BIST collars,
+whose address and data registers synthesis had merged across the twelve
+collars in release 1.0 and keeps apart behind a gate each. Hold buffers
+added 6,688 um2.
+
+Trials on run L's placement, at the clock-tree stage:
+
+=======================================  ==========  ============  ==============
+Tree buffers                             Clock area  Utilization   Latency, slow
+                                         (um2)       (%)           estimate (ns)
+=======================================  ==========  ============  ==============
+``sg13g2_buf_16`` (run L)                92,779      55.21         2.330 to 3.729
+``sg13g2_buf_8`` at the leaves           70,103      54.61         2.381 to 3.729
+``sg13g2_buf_8`` throughout              49,368      54.05         2.396 to 3.769
+=======================================  ==========  ============  ==============
+
+The same trials showed two electrical faults that run J would have carried
+to sign-off. ``test_mode`` drove the 99 gate copies' test enables unbuffered
+(slew 8.6 ns against 2.5 ns), because repair_design leaves a net under case
+analysis alone, and the AND gate of ``scan_out[1]``, placed at the chain's
+last register, drove a long constant wire into its pad (slew 4.1 ns). The
+builder also left the TCK tree's root and the dump writer's copies with 16
+branches. The flow now buffers ``test_mode`` with a tree of at most 8 loads a
+buffer, splits any tree root above 8 branches into groups, places the scan
+output gates at the core's edge beside their pads, and builds the tree with
+``sg13g2_buf_8``.
+
+7. Not Run
 ==========
 
 The following was not run or not checked here:
