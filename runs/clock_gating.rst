@@ -84,8 +84,9 @@ stage, with latencies from placement parasitics at the slow corner:
 - copies split to at most 64 registers: the latest register came at
   3.59 ns, a host-register copy with 61 registers spread over the west half.
 
-The last is the flow of run J. Its clock-tree stage reported the following
-lines:
+The last is the flow of run J. Run M builds the same copies with
+``sg13g2_buf_8`` and splits roots above 8 branches (section 6). Run J's
+clock-tree stage reported the following lines:
 
 ::
 
@@ -99,7 +100,9 @@ lines:
 
 The worst clock-gating check, on a copy of the host registers' gate, has
 1.30 ns of slack against 0.18 ns for the worst setup path, so no enable
-needs a register or a move. Hold repair at the tree put in 857 buffers, where
+needs a register or a move. Run M's tree read 2.340 to 3.769 ns, setup
++0.20 ns, hold +0.05 ns and 1.40 ns at the same gate, with 921 hold
+buffers. Hold repair at the tree put in 857 buffers, where
 run I's put in 552, because gated and free registers of a quadrant now
 differ by up to 0.5 ns in the estimate.
 
@@ -109,43 +112,43 @@ differ by up to 0.5 ns in the estimate.
 The power by unit on the sign-off workload (words pattern, tracking window)
 is listed in the table below, in mW at the typical corner. Release 1.0 is
 run I's sign-off power split by ``scripts/power_by_unit.py split`` over its
-final netlist. Release 1.1 is ``scripts/power_by_unit.py estimate`` on run
-J's clock-tree database: the locked testbench's workload run on that
+final netlist. The other columns are ``scripts/power_by_unit.py estimate``
+on a clock-tree database: the locked testbench's workload run on that
 netlist, its activity over the window, and OpenROAD's power with placement
-parasitics. On run I's clock-tree database the same estimate read 99.85 mW,
-1.0% under sign-off's 100.91 mW.
+parasitics. Run J's tree is built of ``sg13g2_buf_16``, run M's, the one
+signed off, of ``sg13g2_buf_8`` (section 6). On run I's clock-tree database
+the same estimate read 99.85 mW, 1.0% under sign-off's 100.91 mW.
 
-=======================  ===========  ===========
-Unit                     Run I        Run J
-                         sign-off     clock tree
-=======================  ===========  ===========
-correlator datapath      33.62        34.19
-loop processor           27.92        12.04
-shared clock tree        15.17        11.17
-channel sequencer        5.08         2.85
-dump writer              4.02         1.34
-twelve SRAMs             3.40         3.34
-pads                     1.90         0.09
-host registers           1.62         0.49
-host SPI                 1.18         0.91
-BIST collars             0.69         0.10
-1PPS capture             0.61         0.28
-BIST controller          0.45         0.01
-other units              5.24         6.35
-total                    100.91       73.16
-clock tree               43.70        32.89
-flip-flop clock pins     35.63        21.48
-=======================  ===========  ===========
+=======================  ===========  ===========  ===========
+Unit                     Run I        Run J        Run M
+                         sign-off     clock tree   clock tree
+=======================  ===========  ===========  ===========
+correlator datapath      33.62        34.19        28.56
+loop processor           27.92        12.04        10.81
+shared clock tree        15.17        11.17        7.34
+channel sequencer        5.08         2.85         2.43
+dump writer              4.02         1.34         1.29
+twelve SRAMs             3.40         3.34         3.41
+pads                     1.90         0.09         0.09
+host registers           1.62         0.49         0.46
+host SPI                 1.18         0.91         0.85
+BIST collars             0.69         0.10         0.10
+1PPS capture             0.61         0.28         0.26
+BIST controller          0.45         0.01         0.01
+other units              5.24         6.35         5.26
+total                    100.91       73.16        60.87
+clock tree               43.70        32.89        20.64
+flip-flop clock pins     35.63        21.48        21.43
+=======================  ===========  ===========  ===========
 
 The split puts a clock buffer in the unit of the registers below it, and
-in the shared tree when they belong to several units. That line moves
-between runs: the engine's buffers were 13.3 mW of the datapath in run I and
-13.8 mW in run J. Inside the loop processor the register file fell from
-5.88 to 0.36 mW, the multiplier from 2.07 to 0.78 mW and the divider from
-1.78 to 0.29 mW. The pads' power is now the idle outputs alone, since the
-scan outputs stay low in functional mode. The estimate of 73.2 mW lies 6.8 mW
-under the 80 mW target, with the estimate's 1% added, so run J went on to
-detailed routing.
+in the shared tree when they belong to several units. Inside the loop
+processor the register file fell from 5.88 to 0.36 mW, the multiplier from
+2.07 to 0.78 mW and the divider from 1.78 to 0.29 mW. The pads' power is now
+the idle outputs alone, since the scan outputs stay low in functional mode.
+The datapath's share falls in run M with its smaller clock buffers. Run J's
+estimate of 73.2 mW lay 6.8 mW under the 80 mW target with the estimate's 1%
+added, so run J went on to detailed routing. Run M's reads 60.9 mW.
 
 5. Global Route
 ===============
@@ -155,7 +158,8 @@ of -0.43 ns (TNS -2.43 ns) and hold of -0.03 ns, against -0.37 ns, -2.52 ns
 and +0.03 ns for run I. Its detailed route ended in 29 minutes. Run J was
 then stopped, because its constraints still held the two scan-output
 exceptions, which sign-off's exceptions check fails, and run K started from a
-clean checkout of de2e4b6.
+clean checkout of de2e4b6. Run M's global route had no overflow, -0.34 ns
+(TNS -1.96 ns) and hold -0.00 ns.
 
 6. Utilization, Fanout and Slew
 ===============================
@@ -199,7 +203,8 @@ builder also left the TCK tree's root and the dump writer's copies with 16
 branches. The flow now buffers ``test_mode`` with a tree of at most 8 loads a
 buffer, splits any tree root above 8 branches into groups, places the scan
 output gates at the core's edge beside their pads, and builds the tree with
-``sg13g2_buf_8``.
+``sg13g2_buf_8``. Run M, from a clean checkout of fe6d4ee, is that flow,
+and its clock-tree stage read 54.08%.
 
 7. Not Run
 ==========
