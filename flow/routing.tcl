@@ -5,20 +5,32 @@
 # The global router takes no layer range for one net, and a clock range above
 # the signal range stops it in updateDbCongestion. The trunk's guides are
 # therefore drawn after the last global route of a stage: down from the clk
-# pad on TopMetal1, then across to the branch buffer on Metal5.
+# pad on TopMetal1, then across to the branch buffer on Metal5. The guides at
+# the far end cover every load pin, the branch buffer's and its diodes',
+# because a diode placed 11 um west of the buffer lay outside them and the
+# router left it unconnected (DRT-0206 in run M's second ECO round).
 proc draw_trunk_guides {block} {
     set tech [[ord::get_db] getTech]
     set load [[$block findInst clk_htree_buf] findITerm A]
     set net  [$load getNet]
+    set load_pin [$load getBBox]
+    set low_x  [$load_pin xMin]
+    set low_y  [$load_pin yMin]
+    set high_x [$load_pin xMax]
+    set high_y [$load_pin yMax]
     foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
         if {[$iterm isOutputSignal]} {
-            set pad_pin [$iterm getBBox]
+            set pad_pin $box
+        } else {
+            set low_x  [expr {min($low_x, [$box xMin])}]
+            set low_y  [expr {min($low_y, [$box yMin])}]
+            set high_x [expr {max($high_x, [$box xMax])}]
+            set high_y [expr {max($high_y, [$box yMax])}]
         }
     }
-    set load_pin [$load getBBox]
     set pad_x    [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2}]
     set pad_y    [$pad_pin yMin]
-    set load_x   [expr {([$load_pin xMin] + [$load_pin xMax]) / 2}]
     set load_y   [expr {([$load_pin yMin] + [$load_pin yMax]) / 2}]
     set reach    [expr {10 * [$block getDbUnitsPerMicron]}]
 
@@ -28,9 +40,9 @@ proc draw_trunk_guides {block} {
         {TopMetal1} \
         [list [expr {$pad_x - $reach}] [expr {$load_y - $reach}] [expr {$pad_x + $reach}] $pad_y] \
         {Metal5} \
-        [list [expr {min($pad_x, $load_x) - $reach}] [expr {$load_y - $reach}] [expr {max($pad_x, $load_x) + $reach}] [expr {$load_y + $reach}]] \
+        [list [expr {min($pad_x, $low_x) - $reach}] [expr {min($load_y, $low_y) - $reach}] [expr {max($pad_x, $high_x) + $reach}] [expr {max($load_y, $high_y) + $reach}]] \
         {Metal1 Metal2 Metal3 Metal4} \
-        [list [expr {$load_x - $reach}] [expr {$load_y - $reach}] [expr {$load_x + $reach}] [expr {$load_y + $reach}]]]
+        [list [expr {$low_x - $reach}] [expr {$low_y - $reach}] [expr {$high_x + $reach}] [expr {$high_y + $reach}]]]
 
     # The four-number Rect constructor is not reachable from Tcl, so each box
     # is set with init.
