@@ -206,11 +206,41 @@ output gates at the core's edge beside their pads, and builds the tree with
 ``sg13g2_buf_8``. Run M, from a clean checkout of fe6d4ee, is that flow,
 and its clock-tree stage read 54.08%.
 
-7. Not Run
+7. Run M's ECO Rounds
+=====================
+
+Run M routed to 0 violations in 35 minutes. Its first ECO round put in 201
+hold buffers and routed, but its antenna rounds stopped, and the second
+round's route failed on the same net:
+
+::
+
+    Error: clk_trunk 1 pin not visited #guides = 171
+    Error: checkConnectivity break, net clk_trunk
+    Objs not visited:
+    frPathSeg: begin (1342080 1339380 ) end ( 1342560 1339380 ) layerNum 6
+    [ERROR DRT-0206] checkConnectivity error.
+
+The trunk's guides are drawn by hand for every detailed route
+(``draw_trunk_guides`` in ``flow/routing.tcl``), and at the far end they
+covered 10 um around the H-tree's branch buffer. The antenna diode that the
+detailed-route stage put on the trunk stood at x = 1330.1 um, 11 um west of
+the buffer's input at 1342.4 um, outside them. In run I the trunk's diode
+stood east of the buffer, inside them. Commit 02b4b6b draws the guides over
+every load of the trunk.
+
+The second round was repeated by hand on run M's first-round database with
+that flow and the trunk's wire removed. Its route ended with 0 violations and
+no connectivity error. The rounds after it were run by hand as well, as a
+check of the flow, and none of their figures is signed off.
+
+8. Not Run
 ==========
 
 The following was not run or not checked here:
 
+- a ``make signoff`` of release 1.1 to its end, and with it sign-off's
+  power of the three sample patterns, IR drop and current density
 - the estimate at any corner but the typical one, and glitch power
 - power of the random and default patterns before routing
 - a gate for each host register, which the architecture's table names; the

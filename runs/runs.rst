@@ -583,3 +583,67 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run K, clean checkout of de2e4b6, 12 threads, stopped by hand at global route: the scan simulation's chain trace did not pass the new gate in front of each scan output (clock_gating 6)
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run L, clean checkout of 0d2aea8, 12 threads, clock tree of sg13g2_buf_16, utilization 55.21% at the tree; stopped by hand at global route (clock_gating 6)
+     - clock tree
+     - 0.18
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - clock-tree trials on run L's placement: sg13g2_buf_8 at the leaves (54.61%), throughout (54.05%), with the test_mode tree and root splits (54.08%) (clock_gating 6)
+     - clock tree
+     - 0.20
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run M, clean checkout of fe6d4ee, 12 threads, clock tree; workload estimate 60.87 mW, utilization 54.08% (clock_gating 4, 6)
+     - clock tree
+     - 0.20
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run M, global route
+     - global route
+     - -0.34
+     - -1.96
+     - -0.00
+     - 0
+     - -
+     - -
+   * - run M, detailed route
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - run M, first ECO round: 201 hold buffers; its antenna rounds stopped on the trunk's connectivity (DRT-0206), so its route without them was kept
+     - ECO
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - run M, second ECO round, failed: the router's connectivity check found a piece of the clock trunk beside the H-tree's branch buffer unconnected (DRT-0206), and make stopped (clock_gating 7)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

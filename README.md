@@ -17,7 +17,10 @@ the sample buffers on the north and south edges, the context store beside
 straps, the clock trunk from the northeast pad to the core centre, and the
 H-tree below it.
 
-The design is **signed off**. Run I (`make signoff` with 12 threads from a
+Release 1.0 is **signed off**, and release 1.1, which gates the core clock
+of the register groups that hold their values for most cycles, is in
+progress on the head (section Release 1.1). The rest of this page up to that
+section describes release 1.0. Run I (`make signoff` with 12 threads from a
 clean checkout of b133426, with the ECO's lift steps of 6cdfa25 and the
 empty pending list of efab628 pulled in before their stages ran) ended with
 SIGNOFF PASS: 28 checks passed, none failed, and lock, frozen, rebuilt,
@@ -103,6 +106,57 @@ it and passed.
 CI (`.ci/run`) passed on a clean checkout of 9e6890f (the run I record);
 the commits after it change the README and the records only.
 
+## Release 1.1
+
+Release 1.1 gates the core clock of the register groups that hold their
+values for most cycles, for a peak power of at most 80.0 mW on the worst
+sample pattern with every target of release 1.0 kept. The RTL freeze was
+lifted for this change alone (`doc/design_review.rst`, section 4, review
+rows P1 to P5), and the function is cycle for cycle that of release 1.0: the
+locked testbench passes unchanged. The gates, their enables and the flow's
+handling of them are described in `doc/plan.rst` (sections 7.4 and 10) and
+recorded in `runs/clock_gating.rst`.
+
+Done and measured on the head:
+
+| Item | Result | Run |
+|---|---|---|
+| clock gates | 54 new gates (97 copies in the tree) over 2,841 flip-flops, beside the engine's | run M, clock tree |
+| locked testbench | 16 of 16 items, block cycles 3,139, switch cycles 2 | CI on fe6d4ee |
+| coverage, mutants | above 95% of lines and branches; 30 of 30 and 19 of 20 caught | CI on fe6d4ee |
+| gate assertions seen firing with an enable term removed | 10 of 10 listed gates | `scripts/gate_faults.sh`, CI on fe6d4ee |
+| review cases P1 to P4 on the RTL, release 1.0's figures (P2) | pass | `scripts/gating_bench.sh`, `scripts/bench_figures.sh`, CI on fe6d4ee |
+| BIST twice, after `trst_n` alone, no `BIST_EN` after a reset with the start level high (P5) | pass on release 1.0's final netlist and on run J's clock-tree netlist | `scripts/bist_netlist_sim.sh` |
+| scan outputs low outside test mode | pass on run J's clock-tree netlist, fails on release 1.0's | `scripts/scan_shift_sim.sh` |
+| workload power, tracking window, before routing | 60.87 mW (release 1.0: 100.91 mW at sign-off) | `scripts/power_by_unit.py estimate`, run M's clock tree |
+| utilization at the clock tree | 54.08% | `scripts/check_utilization.tcl`, run M |
+| worst clock-gating check at the tree | +1.40 ns (setup +0.20 ns) | run M, `4_cts.log` |
+
+Open:
+
+- No `make signoff` of release 1.1 has ended yet. Run M (clean checkout of
+  fe6d4ee, 12 threads) stopped in its second ECO round on the router's
+  connectivity check of the clock trunk (DRT-0206): an antenna diode 11 um
+  west of the H-tree's branch buffer lay outside the trunk's hand-drawn
+  guides. The guides now cover every load of the trunk (commit 02b4b6b).
+  The earlier runs J, K and L were stopped for faults that the head mends:
+  two scan-output exceptions that matched no path, the scan simulation's
+  chain trace, and a utilization of 55.45% after routing with a clock tree of
+  `sg13g2_buf_16` (`runs/clock_gating.rst`, sections 5 and 6).
+- Release 1.1 needs one `make signoff` from a clean checkout of one commit,
+  the three sample patterns through sign-off's power, IR drop and
+  `scripts/check_em.py` at the worst, and the `--release` run. Until then the
+  README's table, `doc/integration.rst` and `doc/power_grid.rst` give release
+  1.0's figures.
+- The host registers share one gate, where the architecture's table names a
+  gate for each register (`doc/plan.rst`, section 7.4).
+- The engine's gate assertion leaves out 1,146 of its 3,535 flip-flops of
+  the RTL, which load idle values while the engine waits and are overwritten
+  before use (`doc/plan.rst`, section 7.4).
+- A mutant survives in control logic: the dump writer's `take_copy` of the
+  top held word stuck at 0, whose shift is never read
+  (`runs/clock_gating.rst`, section 2).
+
 ## Release 1.0
 
 Release 1.0 is commit 9e6890f and run I's build. `signoff run
@@ -120,8 +174,14 @@ Frozen, rebuilt, levels and faults had nothing to judge: the configuration
 freezes nothing, lists no rebuilt view, holds no hardened block and plants no
 fault. The release leaves open only the test weakness listed above.
 
-RTL is frozen at the sources of commit c26f208 (unchanged through the head),
-with a core of 1,915 um and a die of 2,675 um.
+Release 1.0's RTL is that of commit c26f208, with a core of 1,915 um and a
+die of 2,675 um. Release 1.0 is rebuilt from its own commit, with the same
+tools, by
+
+    git checkout 9e6890f
+    make signoff NUM_CORES=12
+
+in a checkout with an empty build folder and the locked files beside it.
 
 ## Hand-off views
 
@@ -148,6 +208,11 @@ The test command, which CI runs from `.ci/run`:
 
     signoff run signoff/eolienne.toml --only lock,design,bench,mutants,coverage
 
+`.ci/run` then runs the clock-gating tests (`scripts/gating_bench.sh`,
+`scripts/bench_figures.sh`, `scripts/gate_faults.sh`), places the design
+with `make place`, runs `signoff run --early` on the placed database and
+holds it to the floorplan and scan targets.
+
 Other commands:
 
 | Command | Result |
@@ -157,6 +222,12 @@ Other commands:
 | `make cts route eco finish views` | the later stages |
 | `make signoff` | the whole chain to GDS, `signoff run` and the own checks |
 | `make check-layout` | the own checks of the final layout and netlist |
+| `scripts/gating_bench.sh` | the clock-gating review's cases on the RTL: bank words after each swap, MULH and DIV, traps and the interrupt |
+| `scripts/bench_figures.sh` | the workload's block and switch cycles, held to release 1.0's 3,139 and 2 |
+| `scripts/gate_faults.sh` | each listed gate's assertion seen firing with one enable term removed |
+| `python3 scripts/power_by_unit.py split TABLE --netlist V` | a per-instance power table by the core's units |
+| `python3 scripts/power_by_unit.py estimate --odb DB --out DIR` | workload power by unit of any database from the clock tree on |
+| `python3 scripts/feed_currents.py build/signoff/eolienne` | supply current at each feed point, from sign-off's drop tables |
 | `make -C fw install` | rebuilds the loop code image `tests/cases/loop_firmware.hex` |
 | `python3 -m model.make_cases` | rewrites the correlation vectors |
 | `python3 -m model.check_codes` | checks the code generators against the documents' values |
