@@ -231,8 +231,22 @@ every load of the trunk.
 
 The second round was repeated by hand on run M's first-round database with
 that flow and the trunk's wire removed. Its route ended with 0 violations and
-no connectivity error. The rounds after it were run by hand as well, as a
-check of the flow, and none of their figures is signed off.
+no connectivity error. The lift step after it then failed on the trunk
+again, now on its Metal5 run and its end at the trunk buffer:
+
+::
+
+    Error: clk_trunk 1 pin not visited #guides = 17
+    frPathSeg: begin (2217120 2276400 ) end ( 2219040 2276400 ) layerNum 6
+    frPathSeg: begin (1342560 1343580 ) end ( 1615700 1343580 ) layerNum 10
+    [ERROR DRT-0206] checkConnectivity error.
+
+So a trunk that an ECO round routes again does not survive the lift step's
+route either. The flow routes the trunk once, in the detailed-route stage,
+and keeps that route through the ECO. With the guides over every load, the
+diode's connection is made inside them in that first route, as in run I, but
+no run has shown it yet: the next ``make signoff`` from a clean checkout of
+the head is that test.
 
 8. Not Run
 ==========

@@ -647,3 +647,19 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run M's first-round database with the trunk's wire removed, second ECO round by hand at 02b4b6b: routed to 0 violations
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - the same, lift step by hand: failed on the trunk's connectivity again (DRT-0206) (clock_gating 7)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
