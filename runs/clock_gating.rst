@@ -244,9 +244,16 @@ again, now on its Metal5 run and its end at the trunk buffer:
 So a trunk that an ECO round routes again does not survive the lift step's
 route either. The flow routes the trunk once, in the detailed-route stage,
 and keeps that route through the ECO. With the guides over every load, the
-diode's connection is made inside them in that first route, as in run I, but
-no run has shown it yet: the next ``make signoff`` from a clean checkout of
-the head is that test.
+diode's connection is made inside them in that first route, as in run I.
+
+That flow (02b4b6b) was then run by hand from run M's global-route database
+through the detailed route, the first two ECO rounds and the lift step after
+the second. The diode stood where it had in run M, west of the buffer, and
+every route ended without a connectivity error: the detailed route's antenna
+took two rounds, the first ECO round's one, and the lift step left no net
+but the trunk on TopMetal1. The second round's report before its repairs
+read -0.18 ns (TNS -0.32 ns) and hold +0.01 ns. The third round, the
+sign-off and the own checks were not run, so none of this is signed off.
 
 8. Not Run
 ==========

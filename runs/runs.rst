@@ -663,3 +663,11 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run M's global-route database, flow of 02b4b6b by hand: detailed route, first and second ECO rounds and the lift step after the second, no connectivity error (clock_gating 7)
+     - ECO
+     - -0.18
+     - -0.32
+     - 0.01
+     - 0
+     - 0
+     - -

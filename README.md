@@ -138,9 +138,10 @@ Open:
   fe6d4ee, 12 threads) stopped in its second ECO round on the router's
   connectivity check of the clock trunk (DRT-0206): an antenna diode 11 um
   west of the H-tree's branch buffer lay outside the trunk's hand-drawn
-  guides. The guides now cover every load of the trunk (commit 02b4b6b),
-  which no whole run has tested yet; a trunk that an ECO round routes again
-  failed the lift step's route by hand too (`runs/clock_gating.rst`,
+  guides. The guides now cover every load of the trunk (commit 02b4b6b).
+  Run by hand from run M's global route with that flow, the detailed route,
+  the first two ECO rounds and the lift step after them ended without the
+  error; the rest of the chain was not run (`runs/clock_gating.rst`,
   section 7).
   The earlier runs J, K and L were stopped for faults that the head mends:
   two scan-output exceptions that matched no path, the scan simulation's
