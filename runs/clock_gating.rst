@@ -230,7 +230,8 @@ stood east of the buffer, inside them. Commit 02b4b6b draws the guides over
 every load of the trunk.
 
 The second round was repeated by hand on run M's first-round database with
-that flow and the trunk's wire removed. Its route ended with 0 violations and
+that flow. With the trunk's wire as run M had left it, the route failed as
+before. With the trunk's wire removed, its route ended with 0 violations and
 no connectivity error. The lift step after it then failed on the trunk
 again, now on its Metal5 run and its end at the trunk buffer:
 

@@ -647,6 +647,14 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run M's first-round database as run M left it, second ECO round by hand with the trunk guides of 02b4b6b: failed on the trunk's connectivity (DRT-0206), as run M's own round had
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - run M's first-round database with the trunk's wire removed, second ECO round by hand at 02b4b6b: routed to 0 violations
      - ECO
      - -
