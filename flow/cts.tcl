@@ -42,6 +42,17 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pins_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [iterm_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 proc is_macro {inst} {
     return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
 }
@@ -292,17 +303,12 @@ foreach iterm $gate_pins {
             set net [odb::dbNet_create $block [$gated getName]_$suffix]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
-            set sum_x 0
-            set sum_y 0
+            lassign [pins_centre $group] x y
             foreach load $group {
-                lassign [iterm_centre $load] x y
-                incr sum_x $x
-                incr sum_y $y
                 $load disconnect
                 $load connect $net
             }
-            set half [expr {[$master getWidth] / 2}]
-            $copy setLocation [expr {$sum_x / [llength $group] - $half}] [expr {$sum_y / [llength $group]}]
+            $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
             $copy setPlacementStatus PLACED
             if {$large} {
                 [$copy findITerm CLK] connect $bar($side)
@@ -336,16 +342,10 @@ proc buffer_groups {block net master prefix} {
         set inputs {}
         set index 0
         foreach group [split_loads $loads 8] {
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                lassign [iterm_centre $load] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
+            lassign [pins_centre $group] x y
             set name ${prefix}_${level}_$index
             set inst [odb::dbInst_create $block $master ${name}_buf]
-            $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] [expr {$sum_y / [llength $group]}]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
             $inst setPlacementStatus PLACED
             set output [odb::dbNet_create $block $name]
             $output setSigType [$net getSigType]
