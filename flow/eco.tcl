@@ -70,6 +70,15 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
+# The first round balances the routed clock tree (eco_edits.tcl), within a
+# window of 0.4 ns of the 0.6 ns allowed at the slow corner. The later
+# rounds and the lift step moved the branches of run M's routed tree by up
+# to 0.09 ns against each other.
+if {$round == 1} {
+    set ::clock_window 0.4
+    apply_clock_balance $block [plan_clock_balance $input.odb $input.spef ${prefix}_clock_balance.txt]
+}
+
 # Chains of rebuffer cells that repair_timing strung before the routes come
 # out: in run G, 19 single-load buf_2 in a row cost 2.3 ns on the worst path
 # (u_core.u_cpu.mem_result[8] at -0.12 ns after the first round), and 87 such

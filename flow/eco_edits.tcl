@@ -71,3 +71,192 @@ proc buffer_weak_drivers {block slew_limit margin} {
     }
     puts "weak drivers given a buffer: $count"
 }
+
+# ----------------------------------------------------------------------------
+# Clock branch balance on the routed tree
+# ----------------------------------------------------------------------------
+
+# The clock-tree stage balances the medians of its branches on placement
+# parasitics, which read the branches of one routed tree up to 0.35 ns apart
+# from one another: run M's tree spread 1.43 ns in that estimate and
+# 0.97 ns over every sink of the core clock once routed, against 0.6 ns
+# allowed. Routed, the gate copies of one to three registers came up to
+# 0.5 ns ahead of their quadrant, since they have no tree levels of their
+# own, and the gate copies far from the east feed buffers came last.
+#
+# A branch is the input pin that a group of sinks hangs from: a clock gate's
+# CLK, a quadrant root's A or an SRAM branch buffer's A. Every branch whose
+# earliest sink is more than the window ahead of the latest sink of the
+# clock gets sg13g2_buf_2 in front of its pin, one per round, as long as its
+# latest sink stays within the latest of the clock. One buffer adds about
+# 0.09 ns at the slow corner.
+
+# Branch pin above a sink, as an instance and pin name, or an empty list
+proc clock_branch {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set name   [$driver getName]
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            return [list $driver CLK]
+        }
+        if {[string match clk_quad_*_buf $name] || [string match clk_sram_*_buf $name]} {
+            return [list $driver A]
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# Sinks of a clock, as check_clock.tcl counts them: register and SRAM clock
+# pins that the clock reaches, clock gates left out
+proc clock_sink_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set clocks [lmap on_pin [get_property $pin clocks] {get_full_name $on_pin}]
+        if {$clock in $clocks && ![string match sg13g2_*lgcp_* $cell]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc sink_latency {pin} {
+    return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# Earliest and latest sink of each branch, and the clock's range
+proc branch_ranges {branches} {
+    set ranges [dict create]
+    set all {}
+    dict for {key pins} $branches {
+        set latencies [lmap pin $pins {sink_latency $pin}]
+        dict set ranges $key [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+        lappend all {*}$latencies
+    }
+    return [list $ranges [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+}
+
+# One sg13g2_buf_2 in front of a branch pin. The tree's nets are held
+# dont-touch, which forbids the reconnection, so the hold is lifted for it.
+proc insert_clock_delay {block key index} {
+    lassign $key inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set input [$iterm getNet]
+    set held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_balance_${index}_buf]
+    set output [odb::dbNet_create $block clk_balance_$index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input setDoNotTouch $held
+    $output setDoNotTouch $held
+}
+
+# Run in a session that times the slow corner of the functional mode alone,
+# as check_clock.tcl does, since with both modes loaded a pin's clocks and
+# arrivals are those of either mode. Returns the branches and the count of
+# buffers that each takes.
+proc balance_clock_branches {block clock window step} {
+    set branches [dict create]
+    set unbranched 0
+    foreach pin [clock_sink_pins $clock] {
+        set branch [clock_branch [sta::sta_to_db_pin $pin]]
+        if {![llength $branch]} {
+            incr unbranched
+            continue
+        }
+        lassign $branch inst pin_name
+        dict lappend branches [list [$inst getName] $pin_name] $pin
+    }
+    if {![dict size $branches]} {
+        utl::error FLW 70 "Clock $clock has no branch to balance."
+    }
+    lassign [branch_ranges $branches] ranges low high
+    puts [format "clock %s: %d branches, %d sinks on no branch, %.3f to %.3f ns (%.3f ns) before balance" \
+        $clock [dict size $branches] $unbranched $low $high [expr {$high - $low}]]
+
+    set floor [expr {$high - $window}]
+    set added [dict create]
+    set index 0
+    for {set round 0} {$round < 8} {incr round} {
+        set inserted 0
+        dict for {key range} $ranges {
+            lassign $range early late
+            if {$early >= $floor - 0.03 || $late + $step > $high} {
+                continue
+            }
+            insert_clock_delay $block $key $index
+            dict incr added $key
+            incr index
+            incr inserted
+        }
+        if {!$inserted} {
+            break
+        }
+        lassign [branch_ranges $branches] ranges
+    }
+    dict for {key count} $added {
+        lassign [dict get $ranges $key] early late
+        puts [format "  %-64s %d buffers, %.3f to %.3f ns" [join $key /] $count $early $late]
+    }
+    lassign [branch_ranges $branches] ranges low high
+    puts [format "clock %s: %d buffers on %d branches, %.3f to %.3f ns (%.3f ns) after balance" \
+        $clock $index [dict size $added] $low $high [expr {$high - $low}]]
+    return $added
+}
+
+# The balance is found in a session of its own on the extracted routes and
+# applied here with the same buffers.
+proc plan_clock_balance {odb spef plan} {
+    set script [file rootname $plan].tcl
+    set handle [open $script w]
+    puts $handle "source flow/settings.tcl"
+    puts $handle "source flow/eco_edits.tcl"
+    puts $handle "read_db $odb"
+    puts $handle "foreach file \[dict get \$::corner_libs slow\] { read_liberty \$file }"
+    puts $handle "set ::clock_tree_built 1"
+    puts $handle "read_constraints constraints/func.sdc"
+    puts $handle "set_propagated_clock \[all_clocks\]"
+    puts $handle "read_spef $spef"
+    puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.1\]"
+    puts $handle "set handle \[open $plan w\]"
+    puts $handle "puts \$handle \$added"
+    puts $handle "close \$handle"
+    close $handle
+    exec openroad -exit -no_splash -threads 4 $script >@ stdout 2>@ stderr
+    set handle [open $plan]
+    set added [read $handle]
+    close $handle
+    return $added
+}
+
+proc apply_clock_balance {block added} {
+    set index 0
+    dict for {key count} $added {
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_clock_delay $block $key $index
+            incr index
+        }
+    }
+    puts "clock balance: $index buffers on [dict size $added] branches"
+}
