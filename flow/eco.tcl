@@ -74,9 +74,12 @@ set before [net_signatures $block]
 # window of 0.4 ns of the 0.6 ns allowed at the slow corner. The later
 # rounds and the lift step moved the branches of run M's routed tree by up
 # to 0.09 ns against each other.
+# Branches that capture paths under 0.2 ns of setup slack then take delay
+# where the paths that they launch have room for it.
 if {$round == 1} {
     set ::clock_window 0.4
-    apply_clock_balance $block [plan_clock_balance $input.odb $input.spef ${prefix}_clock_balance.txt]
+    set ::setup_goal 0.2
+    apply_clock_balance $block [plan_clock_balance $input.odb ${input}_slow.spef ${prefix}_clock_balance.txt]
 }
 
 # Chains of rebuffer cells that repair_timing strung before the routes come

@@ -219,9 +219,72 @@ proc balance_clock_branches {block clock window step} {
         lassign [dict get $ranges $key] early late
         puts [format "  %-64s %d buffers, %.3f to %.3f ns" [join $key /] $count $early $late]
     }
-    lassign [branch_ranges $branches] ranges low high
+    lassign [branch_ranges $branches] ranges low
     puts [format "clock %s: %d buffers on %d branches, %.3f to %.3f ns (%.3f ns) after balance" \
         $clock $index [dict size $added] $low $high [expr {$high - $low}]]
+
+    # A branch that captures a path under the setup goal takes more delay
+    # while its latest sink stays within the clock's latest and every path
+    # that its sinks launch keeps the goal. In run M's ECO the divider's
+    # result bits ended 0.16 ns short, behind one gate copy, while the paths
+    # that they launch had 0.9 ns to spare.
+    set owner [dict create]
+    dict for {key pins} $branches {
+        foreach pin $pins {
+            dict set owner [get_full_name [get_cells -of_objects $pin]] $key
+        }
+    }
+    set skewed [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        set short [dict create]
+        foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $::setup_goal -sort_by_slack] {
+            set cell [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+            if {[dict exists $owner $cell]} {
+                set key [dict get $owner $cell]
+                if {![dict exists $short $key]} {
+                    dict set short $key [get_property $end slack]
+                }
+            }
+        }
+        set inserted 0
+        dict for {key slack} $short {
+            lassign [dict get $ranges $key] early late
+            if {$late + $step > $high} {
+                continue
+            }
+            set launched 1e30
+            foreach pin [dict get $branches $key] {
+                foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+                    set slack_out [get_property $output slack_max]
+                    if {[string is double -strict $slack_out]} {
+                        set launched [expr {min($launched, $slack_out)}]
+                    }
+                }
+            }
+            if {$launched - $step < $::setup_goal} {
+                continue
+            }
+            insert_clock_delay $block $key $index
+            dict incr added $key
+            dict incr skewed $key
+            incr index
+            incr inserted
+            puts [format "  %-64s setup %.3f ns, launched paths %.3f ns: one more buffer" [join $key /] $slack $launched]
+        }
+        if {!$inserted} {
+            break
+        }
+        lassign [branch_ranges $branches] ranges
+    }
+    lassign [branch_ranges $branches] ranges low high
+    set total 0
+    dict for {key count} $skewed {
+        incr total $count
+    }
+    puts [format "clock %s: %d buffers for setup on %d branches, %.3f to %.3f ns (%.3f ns)" \
+        $clock $total [dict size $skewed] $low $high [expr {$high - $low}]]
+    report_worst_slack -max
     return $added
 }
 
@@ -238,6 +301,7 @@ proc plan_clock_balance {odb spef plan} {
     puts $handle "read_constraints constraints/func.sdc"
     puts $handle "set_propagated_clock \[all_clocks\]"
     puts $handle "read_spef $spef"
+    puts $handle "set ::setup_goal $::setup_goal"
     puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.1\]"
     puts $handle "set handle \[open $plan w\]"
     puts $handle "puts \$handle \$added"
