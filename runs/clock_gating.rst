@@ -256,7 +256,89 @@ but the trunk on TopMetal1. The second round's report before its repairs
 read -0.18 ns (TNS -0.32 ns) and hold +0.01 ns. The third round, the
 sign-off and the own checks were not run, so none of this is signed off.
 
-8. Not Run
+The third round and the lift step after it were then run by hand on those
+databases too. The third round routed to 0 violations with no antenna
+left, and the lift found no net but the trunk on TopMetal1. The ECO report
+(``flow/eco_report.tcl``) on the result read:
+
+::
+
+    worst slack max -0.16
+    worst slack min 0.05
+    tns max -0.26
+
+So that chain misses the flow's setup target of +0.05 ns by 0.21 ns. Two
+endpoints fail, the divider's ``result[31]`` and ``result[30]``, on the
+path from ``remainder[0]`` through the divider's 32-bit subtraction: 6.68 ns
+from clock to D, against 5.82 ns for the same path in run I's database at
+the same step, where the netlist had fewer stages on it. Launch and capture
+sit behind two copies of the divider's gate (``u_cell_e1_5`` and
+``u_cell_e1_4``). The third round only resizes, and found no move.
+
+8. Clock Skew of the Routed Tree
+================================
+
+``scripts/check_clock.tcl`` was run by hand on that chain's database after
+the lift step of the second round:
+
+::
+
+    slow     core       7536    1.848    2.814    0.966  ...g_register[17]...  ...g_collar[5]...
+    FAIL: clock core skew 0.966 ns at slow, limit 0.6
+    typ      core       7536    1.182    1.838    0.656
+    FAIL: clock core skew 0.656 ns at typ, limit 0.6
+    fast     core       7536    0.800    1.271    0.471
+
+The clock-tree stage brings each group's median to its quadrant's, on
+placement parasitics. Routed, the sinks of one branch (a gate copy, a
+quadrant root or an SRAM's branch buffer) lie within 0.1 ns of each other,
+but the branches stand up to 0.27 ns apart from where the estimate put
+them: over the branches of five sinks or more, the estimate read 0.71 to
+0.99 ns above the routed latency, most in the southwest and least in the
+east. The earliest sinks were gate copies of one to
+three registers (register 17 of the register file in the southwest, at
+1.848 ns), which have no tree levels of their own, and the latest were
+small copies far from the east feed buffers (collar 5 at 2.814 ns). The
+estimate had shown both, 2.818 and 3.581 ns, but the stage delays only the
+median of the small copies of a quadrant together.
+
+The first ECO round now balances the routed tree before its repairs
+(``flow/eco_edits.tcl``, 7fe68e9 and a11c3a5). In a session that times the
+slow corner of the functional mode alone on the round's extracted
+parasitics, every branch whose earliest sink lies more than 0.4 ns ahead of
+the clock's latest sink gets ``sg13g2_buf_2`` in front of its pin, one per
+pass, as long as its own latest sink stays within the clock's latest. A
+branch that then captures a path under 0.2 ns of setup slack gets more
+delay, within the same bound, where the paths that its registers launch
+keep 0.2 ns. The same buffers are then put into the round's database, whose
+repairs, legalization and routing follow as before.
+
+On the detailed route of the hand chain above (run M's global route, flow
+of 02b4b6b), that session read, with the changed nets timed without wire:
+
+==================================  ===============  ===============
+Step                                Core clock (ns)  Worst setup (ns)
+==================================  ===============  ===============
+routed, before the balance          2.195 to 3.187   -0.14
+balance, 135 buffers, 75 branches   2.757 to 3.187   -
+setup delay, 47 buffers, 22 more    2.754 to 3.187   +0.04
+==================================  ===============  ===============
+
+The 22 branches are the gates of 20 registers of the register file, whose
+paths from the write-back had become the worst after the balance, and two
+copies of the divider's gate, among them ``u_cell_e1_4``, which captures the
+divider's result. After those edits the session's ``report_worst_slack``
+read -3.68 ns while ``find_timing_paths`` found no endpoint under -0.5 ns;
+the cause was not found, and the round's repair reads its own endpoints.
+
+Run N, a clean checkout of 3b29304 started at 18:02, was stopped by hand in
+its first ECO round once that check had read 0.966 ns on the same tree. Run
+O, of 7fe68e9 with the balance alone, was stopped in its detailed route
+once the hand chain's report had shown the divider's paths, which the
+balance alone leaves as they are. Run P, a clean checkout of a11c3a5, holds
+both.
+
+9. Not Run
 ==========
 
 The following was not run or not checked here:

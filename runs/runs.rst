@@ -679,3 +679,35 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - the same chain by hand: third ECO round, the lift step after it and the ECO report; setup misses on the divider's result (clock_gating 7)
+     - ECO
+     - -0.16
+     - -0.26
+     - 0.05
+     - -
+     - 0
+     - -
+   * - the same chain's database after the second round's lift, ``scripts/check_clock.tcl`` by hand: core clock 1.848 to 2.814 ns at the slow corner, skew 0.966 ns against 0.6 ns, fails (clock_gating 8)
+     - check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run N, clean checkout of 3b29304, 12 threads: stopped by hand in its first ECO round, since its tree is run M's and that check had failed (clock_gating 8)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run O, clean checkout of 7fe68e9 (balance of the routed tree), 12 threads: stopped by hand in its detailed route, since the balance alone leaves the divider's paths as they are (clock_gating 8)
+     - route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
