@@ -86,26 +86,42 @@ if {$round == 1} {
 # out: in run G, 19 single-load buf_2 in a row cost 2.3 ns on the worst path
 # (u_core.u_cpu.mem_result[8] at -0.12 ns after the first round), and 87 such
 # cells stood in chains. Setup and hold repair below mend what they held.
+# Runs of fewer than four are kept: they isolate the side loads of a
+# critical net, and removing the pairs on the divider's subtraction put a
+# sg13g2_buf_8 and two gates back on its nets, which cost that path 0.3 ns
+# once routed (run P's first round). Run P's routed database held one run
+# of 43 and one of 28, eleven pairs and one of three.
 proc rebuffer_chains {block} {
     set chained {}
     foreach inst [$block getInsts] {
         if {![string match rebuffer* [$inst getName]]} {
             continue
         }
-        set loads {}
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [[$iterm getInst] getName]
-            }
-        }
-        set driven_by_chain 0
+        set driven_by_rebuffer 0
         foreach iterm [[[$inst findITerm A] getNet] getITerms] {
             if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-                set driven_by_chain 1
+                set driven_by_rebuffer 1
             }
         }
-        if {$driven_by_chain || ([llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]])} {
-            lappend chained [$inst getName]
+        if {$driven_by_rebuffer} {
+            continue
+        }
+        # A run from its first cell, through cells whose only load is the next
+        set run [list $inst]
+        while {1} {
+            set loads {}
+            foreach iterm [[[[lindex $run end] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+                break
+            }
+            lappend run [lindex $loads 0]
+        }
+        if {[llength $run] >= 4} {
+            lappend chained {*}[lmap cell $run {$cell getName}]
         }
     }
     return $chained
