@@ -70,14 +70,18 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
-# The first round balances the routed clock tree (eco_edits.tcl), within a
-# window of 0.4 ns of the 0.6 ns allowed at the slow corner. The later
-# rounds and the lift step moved the branches of run M's routed tree by up
-# to 0.09 ns against each other.
-# Branches that capture paths under 0.2 ns of setup slack then take delay
-# where the paths that they launch have room for it.
-if {$round == 1} {
-    set ::clock_window 0.4
+# The second round balances the routed core and sample clock trees
+# (eco_edits.tcl), within a window of 0.3 ns of the 0.6 ns allowed at the
+# slow corner, since a window of 0.4 ns planned on run P's first round read
+# 0.599 ns once routed; and it gives
+# branches that capture paths under 0.2 ns of setup slack more delay where
+# the paths that they launch have room. It balances on the first round's
+# routes, since that round routes the H-tree's nets again: on run P, whose
+# first round balanced on the detailed route, its east branches came 0.2 ns
+# earlier than planned, and the core clock spread 0.637 ns.
+set balance [expr {$round == 2}]
+if {$balance} {
+    set ::clock_window 0.3
     set ::setup_goal 0.2
     apply_clock_balance $block [plan_clock_balance $input.odb ${input}_slow.spef ${prefix}_clock_balance.txt]
 }
@@ -193,7 +197,14 @@ buffer_sram_inputs $block 0.536 eco$round
 if {$round >= 3} {
     buffer_weak_drivers $block 0.3 0.1
 }
+set held_cells {}
+if {$balance} {
+    set held_cells [hold_clock_cells $block]
+}
 detailed_placement
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+}
 
 set after [net_signatures $block]
 set touched 0

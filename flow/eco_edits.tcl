@@ -150,26 +150,67 @@ proc branch_ranges {branches} {
     return [list $ranges [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 }
 
-# One sg13g2_buf_2 in front of a branch pin. The tree's nets are held
-# dont-touch, which forbids the reconnection, so the hold is lifted for it.
+# One buffer behind a branch cell, which takes over the cell's loads.
+# The buffer goes on the cell's output, so that the net into the cell, a
+# long branch of the H-tree or of a gate feed, keeps its route: on run P's
+# first round, the H-tree's nets that the balance had touched were routed
+# again, and the east branches then came 0.2 ns earlier than planned. The
+# tree's nets are held dont-touch, which forbids the reconnection, so the
+# hold is lifted for it.
 proc insert_clock_delay {block key index} {
-    lassign $key inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set input [$iterm getNet]
-    set held [$input isDoNotTouch]
-    $input setDoNotTouch 0
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_balance_${index}_buf]
+    lassign $key inst_name
+    set inst [$block findInst $inst_name]
+    # The buffer drives what the cell drove: a gate copy's tree root, a
+    # region root's first level or an SRAM pin. A sg13g2_buf_2 behind the
+    # region root of e1 drove its 0.25 pF with a 0.79 ns edge. So a buffer
+    # cell is repeated as it is, and a gate copy gets a sg13g2_buf_8.
+    set gate [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+    set output_pin [expr {$gate ? "GCLK" : "X"}]
+    set master [expr {$gate ? [[ord::get_db] findMaster sg13g2_buf_8] : [$inst getMaster]}]
+    set net [[$inst findITerm $output_pin] getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    # Names already taken, as by an earlier balance, are skipped.
+    while {[$block findNet clk_balance_$index] ne "NULL" || [$block findInst clk_balance_${index}_buf] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block $master clk_balance_${index}_buf]
     set output [odb::dbNet_create $block clk_balance_$index]
     $output setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm A] connect $input
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $output
+        }
+    }
+    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $input setDoNotTouch $held
+    $net setDoNotTouch $held
     $output setDoNotTouch $held
+}
+
+# Cells of the clock network, the balance's buffers left out, are held FIRM
+# while detailed placement legalizes the round's new cells, so that no net
+# of the tree moves. Returns the cells that were PLACED, to be set back.
+proc hold_clock_cells {block} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![string match clk_balance_* [$inst getName]]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
+    return $held
 }
 
 # Run in a session that times the slow corner of the functional mode alone,
@@ -181,28 +222,35 @@ proc balance_clock_branches {block clock window step} {
     set unbranched 0
     foreach pin [clock_sink_pins $clock] {
         set branch [clock_branch [sta::sta_to_db_pin $pin]]
+        # Sinks on no branch, such as the sample clock's registers below its
+        # mux, count towards the clock's range but take no delay.
         if {![llength $branch]} {
             incr unbranched
+            dict lappend branches {{} {}} $pin
             continue
         }
         lassign $branch inst pin_name
         dict lappend branches [list [$inst getName] $pin_name] $pin
     }
-    if {![dict size $branches]} {
+    if {[dict size $branches] - ($unbranched > 0) == 0} {
         utl::error FLW 70 "Clock $clock has no branch to balance."
     }
     lassign [branch_ranges $branches] ranges low high
     puts [format "clock %s: %d branches, %d sinks on no branch, %.3f to %.3f ns (%.3f ns) before balance" \
         $clock [dict size $branches] $unbranched $low $high [expr {$high - $low}]]
 
+    # A branch may end up to 0.05 ns after the clock's latest sink, so that
+    # a branch whose own sinks spread wide can still be lifted: with no such
+    # room, a window of 0.3 ns planned 0.417 ns on run P's first round.
     set floor [expr {$high - $window}]
+    set ceiling [expr {$high + 0.05}]
     set added [dict create]
     set index 0
     for {set round 0} {$round < 8} {incr round} {
         set inserted 0
         dict for {key range} $ranges {
             lassign $range early late
-            if {$early >= $floor - 0.03 || $late + $step > $high} {
+            if {[lindex $key 0] eq "" || $early >= $floor - 0.03 || $late + $step > $ceiling} {
                 continue
             }
             insert_clock_delay $block $key $index
@@ -250,7 +298,7 @@ proc balance_clock_branches {block clock window step} {
         set inserted 0
         dict for {key slack} $short {
             lassign [dict get $ranges $key] early late
-            if {$late + $step > $high} {
+            if {[lindex $key 0] eq "" || $late + $step > $ceiling} {
                 continue
             }
             set launched 1e30
@@ -302,7 +350,8 @@ proc plan_clock_balance {odb spef plan} {
     puts $handle "set_propagated_clock \[all_clocks\]"
     puts $handle "read_spef $spef"
     puts $handle "set ::setup_goal $::setup_goal"
-    puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.1\]"
+    puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.15\]"
+    puts $handle "set added \[dict merge \$added \[balance_clock_branches \[ord::get_db_block\] sample $::clock_window 0.15\]\]"
     puts $handle "set handle \[open $plan w\]"
     puts $handle "puts \$handle \$added"
     puts $handle "close \$handle"
