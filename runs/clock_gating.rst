@@ -302,16 +302,16 @@ small copies far from the east feed buffers (collar 5 at 2.814 ns). The
 estimate had shown both, 2.818 and 3.581 ns, but the stage delays only the
 median of the small copies of a quadrant together.
 
-The first ECO round now balances the routed tree before its repairs
-(``flow/eco_edits.tcl``, 7fe68e9 and a11c3a5). In a session that times the
-slow corner of the functional mode alone on the round's extracted
-parasitics, every branch whose earliest sink lies more than 0.4 ns ahead of
-the clock's latest sink gets ``sg13g2_buf_2`` in front of its pin, one per
-pass, as long as its own latest sink stays within the clock's latest. A
-branch that then captures a path under 0.2 ns of setup slack gets more
-delay, within the same bound, where the paths that its registers launch
-keep 0.2 ns. The same buffers are then put into the round's database, whose
-repairs, legalization and routing follow as before.
+A balance of the routed tree was first put into the first ECO round, ahead
+of its repairs (``flow/eco_edits.tcl``, 7fe68e9 and a11c3a5). In a session
+that times the slow corner of the functional mode alone on the round's
+extracted parasitics, every branch whose earliest sink lay more than 0.4 ns
+ahead of the clock's latest sink got ``sg13g2_buf_2`` in front of its pin,
+one per pass, as long as its own latest sink stayed within the clock's
+latest. A branch that then captured a path under 0.2 ns of setup slack got
+more delay, within the same bound, where the paths that its registers
+launch kept 0.2 ns. The same buffers were then put into the round's
+database, whose repairs, legalization and routing followed as before.
 
 On the detailed route of the hand chain above (run M's global route, flow
 of 02b4b6b), that session read, with the changed nets timed without wire:
@@ -335,8 +335,68 @@ Run N, a clean checkout of 3b29304 started at 18:02, was stopped by hand in
 its first ECO round once that check had read 0.966 ns on the same tree. Run
 O, of 7fe68e9 with the balance alone, was stopped in its detailed route
 once the hand chain's report had shown the divider's paths, which the
-balance alone leaves as they are. Run P, a clean checkout of a11c3a5, holds
-both.
+balance alone leaves as they are.
+
+Run P, a clean checkout of a11c3a5, planned 196 buffers on 86 branches in
+its first round (core clock 2.773 to 3.202 ns, 0.429 ns, in the plan).
+After that round's route, by hand on its database:
+
+::
+
+    slow     core       7536    2.280    2.917    0.637  ...g_collar[6]...  ...g_register[26]...
+    FAIL: clock core skew 0.637 ns at slow, limit 0.6
+
+    u_core.u_cpu.u_divider.result[31]$_DFFE_PP_/D    9.26    9.28   -0.02 (VIOLATED)
+
+Two causes were read off its database:
+
+- The round routes the H-tree's nets again. On the detailed route, the
+  H-tree's buffer took 0.40 ns behind ``clk_trunk`` (0.13 ns after the
+  round), and the first delay buffer of region e2 behind ``clk_hbar_e``
+  took 0.35 ns (0.18 ns after the round), with 0.467 pF on that net
+  against 0.319 pF. So the plan, made on the detailed route, put the east
+  branches about 0.2 ns too late against the west. The balance now runs in the
+  second round, on the first round's routes.
+- The first round removed every rebuffer cell driven by or driving another.
+  Eleven pairs were among them, and on the divider's subtraction their
+  removal put a ``sg13g2_buf_8`` and two gates back on the path's nets:
+  the same cells took 0.31 ns more from clock to D once routed. The round
+  now removes only runs of four or more (04f3783), which on run P's
+  detailed route are one of 43 and one of 28.
+
+Run P was stopped in its second round, and run Q, a clean checkout of
+04f3783, in its placement, once the second cause and then the first were
+found.
+
+A second round with the balance was then run by hand on run P's
+first-round database. With the buffers in front of the branch pins, as
+before, the H-tree's nets into them were routed again. With each buffer
+behind its branch cell instead, taking over the cell's loads, and the
+tree's cells held FIRM during legalization, the nets into the branches kept
+their routes:
+
+=================================================  ============  ============
+Second round by hand on run P's first round         Plan (ns)     Routed (ns)
+=================================================  ============  ============
+``sg13g2_buf_2`` behind each cell, window 0.4 ns    0.430         0.893
+the cell's own master behind it, window 0.4 ns      0.430         0.599
+=================================================  ============  ============
+
+In the first row ``sg13g2_buf_2`` behind the region root of e1 drove its
+0.25 pF with a 0.79 ns edge, and the SRAM ``u_imem3`` below it came last at
+3.351 ns. In the second, the latest sink was the SRAM ``u_acc1`` at
+3.044 ns against 2.988 ns planned, and the earliest collar 6's copy at
+2.446 ns against 2.558 ns: the plan times a branch cell with the wire that
+its output no longer drives. The sample clock spread 0.567 ns, its SRAM
+``u_sb_l2`` 0.1 ns earlier than before the round, since its root's net was
+routed again.
+
+The flow of 709765f therefore balances in the second round with the
+buffers behind the branch cells, a window of 0.3 ns and 0.05 ns of room
+above the clock's latest sink, and balances the sample clock's SRAM
+branches too. Its plan on run P's first-round database read 0.357 ns for
+the core clock and 0.415 ns for the sample clock, with 189 buffers on 92
+branches. Run R is a clean checkout of 709765f.
 
 9. Not Run
 ==========

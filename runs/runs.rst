@@ -711,3 +711,27 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run P, clean checkout of a11c3a5, 12 threads, first ECO round with the balance of the routed tree: 196 buffers; after its route, by hand, core clock 0.637 ns at the slow corner (fails) and setup -0.02 ns on the divider; stopped in its second round (clock_gating 8)
+     - ECO
+     - -0.02
+     - -
+     - -0.02
+     - -
+     - 0
+     - -
+   * - run Q, clean checkout of 04f3783 (rebuffer runs of four or more removed), 12 threads: stopped by hand in its placement, once the plan's error on the H-tree's nets was found (clock_gating 8)
+     - place
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run P's first-round database, second ECO round by hand with the balance behind the branch cells (copies of their masters), window 0.4 ns: core clock 0.599 ns and sample clock 0.567 ns once routed, before the lift (clock_gating 8)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
