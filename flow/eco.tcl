@@ -71,9 +71,11 @@ remove_fillers
 set before [net_signatures $block]
 
 # The second round balances the routed core and sample clock trees
-# (eco_edits.tcl), within a window of 0.3 ns of the 0.6 ns allowed at the
-# slow corner, since a window of 0.4 ns planned on run P's first round read
-# 0.599 ns once routed; and it gives
+# (eco_edits.tcl), within a window of 0.25 ns of the 0.6 ns allowed at the
+# slow corner: on run P's first round, windows of 0.4 and 0.3 ns planned
+# 0.430 and 0.357 ns and read 0.599 and 0.603 ns once routed, since the
+# plan times a branch cell with the wire that its output no longer drives.
+# It also gives
 # branches that capture paths under 0.2 ns of setup slack more delay where
 # the paths that they launch have room. It balances on the first round's
 # routes, since that round routes the H-tree's nets again: on run P, whose
@@ -81,7 +83,7 @@ set before [net_signatures $block]
 # earlier than planned, and the core clock spread 0.637 ns.
 set balance [expr {$round == 2}]
 if {$balance} {
-    set ::clock_window 0.3
+    set ::clock_window 0.25
     set ::setup_goal 0.2
     apply_clock_balance $block [plan_clock_balance $input.odb ${input}_slow.spef ${prefix}_clock_balance.txt]
 }

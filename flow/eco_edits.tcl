@@ -244,13 +244,36 @@ proc balance_clock_branches {block clock window step} {
     # room, a window of 0.3 ns planned 0.417 ns on run P's first round.
     set floor [expr {$high - $window}]
     set ceiling [expr {$high + 0.05}]
+    # An SRAM's branch buffer can hang below a region root or a gate copy
+    # that is a branch too. A branch is left for the next pass while its
+    # parent takes a buffer in this one, since each pass judges on the
+    # timing before it: on run P's first round the SRAM u_acc0 took two
+    # buffers in the pass in which its region root took one, and came
+    # 0.13 ns after the clock's latest planned sink.
+    set parents [dict create]
+    dict for {key range} $ranges {
+        if {[lindex $key 0] ne ""} {
+            lassign $key inst_name pin_name
+            set parent [clock_branch [[$block findInst $inst_name] findITerm $pin_name]]
+            if {[llength $parent]} {
+                dict set parents $key [list [[lindex $parent 0] getName] [lindex $parent 1]]
+            }
+        }
+    }
     set added [dict create]
     set index 0
-    for {set round 0} {$round < 8} {incr round} {
-        set inserted 0
+    for {set round 0} {$round < 10} {incr round} {
+        set chosen {}
         dict for {key range} $ranges {
             lassign $range early late
             if {[lindex $key 0] eq "" || $early >= $floor - 0.03 || $late + $step > $ceiling} {
+                continue
+            }
+            lappend chosen $key
+        }
+        set inserted 0
+        foreach key $chosen {
+            if {[dict exists $parents $key] && [dict get $parents $key] in $chosen} {
                 continue
             }
             insert_clock_delay $block $key $index
@@ -350,8 +373,8 @@ proc plan_clock_balance {odb spef plan} {
     puts $handle "set_propagated_clock \[all_clocks\]"
     puts $handle "read_spef $spef"
     puts $handle "set ::setup_goal $::setup_goal"
-    puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.15\]"
-    puts $handle "set added \[dict merge \$added \[balance_clock_branches \[ord::get_db_block\] sample $::clock_window 0.15\]\]"
+    puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.1\]"
+    puts $handle "set added \[dict merge \$added \[balance_clock_branches \[ord::get_db_block\] sample $::clock_window 0.1\]\]"
     puts $handle "set handle \[open $plan w\]"
     puts $handle "puts \$handle \$added"
     puts $handle "close \$handle"
