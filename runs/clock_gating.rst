@@ -391,12 +391,24 @@ its output no longer drives. The sample clock spread 0.567 ns, its SRAM
 ``u_sb_l2`` 0.1 ns earlier than before the round, since its root's net was
 routed again.
 
-The flow of 709765f therefore balances in the second round with the
-buffers behind the branch cells, a window of 0.3 ns and 0.05 ns of room
-above the clock's latest sink, and balances the sample clock's SRAM
-branches too. Its plan on run P's first-round database read 0.357 ns for
-the core clock and 0.415 ns for the sample clock, with 189 buffers on 92
-branches. Run R is a clean checkout of 709765f.
+The flow of 709765f balanced in the second round with the buffers behind
+the branch cells, a window of 0.3 ns and 0.05 ns of room above the clock's
+latest sink, and balanced the sample clock's SRAM branches too. Its plan on
+run P's first-round database read 0.357 ns for the core clock and 0.415 ns
+for the sample clock, with 189 buffers on 92 branches. Run by hand on that
+database, the round's route read 2.530 to 3.133 ns (0.603 ns) for the core
+clock and 0.390 ns for the sample clock. The latest sink was the SRAM
+``u_acc0``, whose branch buffer hangs below the region root of e2: in the
+pass in which the root took a buffer, the SRAM's branch took one as well,
+both judged on the timing before the pass. Run R, a clean checkout of
+709765f, was stopped in its detailed route.
+
+The flow of 45599e5 leaves a branch for the next pass while its parent
+takes a buffer, takes 0.1 ns as the step (a buffer behind a region root,
+gate copy or SRAM branch added 0.09 ns once routed) and a window of
+0.25 ns. Its plan on the same database reads 2.709 to 3.032 ns (0.323 ns)
+for the core clock with 217 buffers, and 0.415 ns for the sample clock.
+Run S is a clean checkout of 45599e5.
 
 9. Not Run
 ==========

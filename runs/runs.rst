@@ -735,3 +735,19 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run P's first-round database, second ECO round by hand with the flow of 709765f (window 0.3 ns, sample clock too): core clock 0.603 ns and sample clock 0.390 ns once routed, before the lift (clock_gating 8)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run R, clean checkout of 709765f, 12 threads: stopped by hand in its detailed route, once that hand round had read 0.603 ns (clock_gating 8)
+     - route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
