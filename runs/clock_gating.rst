@@ -408,7 +408,17 @@ takes a buffer, takes 0.1 ns as the step (a buffer behind a region root,
 gate copy or SRAM branch added 0.09 ns once routed) and a window of
 0.25 ns. Its plan on the same database reads 2.709 to 3.032 ns (0.323 ns)
 for the core clock with 217 buffers, and 0.415 ns for the sample clock.
-Run S is a clean checkout of 45599e5.
+Run by hand on that database, the round's route read:
+
+::
+
+    slow     core       7536    2.525    3.044    0.519  ...g_tap[4]...e5_pair[3][2]...  u_core.u_dmem1.u_macro/A_CLK
+    slow     sample      237    1.913    2.302    0.388
+    typ      core       7536    1.610    1.955    0.345
+    fast     core       7536    1.086    1.357    0.271
+
+That is before the lift step and the third round. Run S is a clean checkout
+of 45599e5.
 
 9. Not Run
 ==========

@@ -751,3 +751,11 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run P's first-round database, second ECO round by hand with the flow of 45599e5 (window 0.25 ns, a branch below another waits for its parent): core clock 2.525 to 3.044 ns (0.519 ns) and sample clock 0.388 ns at the slow corner once routed, before the lift (clock_gating 8)
+     - ECO
+     - 0.06
+     - -
+     - 0.05
+     - -
+     - -
+     - -
