@@ -942,12 +942,14 @@ bar within the fanout limit. Delay buffers bring the regions' median
 registers, gated or not, together. The SRAM clock pins of both clocks
 run 0.1 ns ahead of their clock's median register to widen their read paths.
 The sample clock mux drives its tree through a root buffer. No repair after
-the tree may change a clock net, except the balance of the first ECO round:
-on the extracted routes, every branch (a gate copy, a region root or an SRAM
-branch buffer) whose earliest sink is more than 0.4 ns ahead of the clock's
-latest gets delay buffers in front of its pin, and a branch that captures
-paths under 0.2 ns of setup slack gets more where the paths that it
-launches have room, always within the clock's latest sink. The placement
+the tree may change a clock net, except the balance of the second ECO round:
+on the first round's extracted routes, every branch of the core and sample
+clocks (a gate copy, a region root or an SRAM branch buffer) whose earliest
+sink is more than 0.25 ns ahead of the clock's latest gets buffers behind
+its cell, and a branch that captures paths under 0.2 ns of setup slack gets
+more where the paths that it launches have room, always within 0.05 ns of
+the clock's latest sink. The tree's cells stay in place while the round
+legalizes, so that the H-tree's nets keep their routes. The placement
 estimate that the tree stage balances on had put routed branches up to
 0.27 ns out of place against each other (``runs/clock_gating.rst``,
 section 8). The insertion budget is listed in the table below.

@@ -25,6 +25,7 @@ set prefix $build_dir/5_eco_$round
 
 extract_routes $input.odb $input.spef
 read_db $input.odb
+check_trunk_parasitics [ord::get_db_block] $input.spef
 load_scenes $input.spef
 set block [ord::get_db_block]
 

@@ -11,6 +11,7 @@ set last $::env(ECO_LAST)
 
 extract_routes $last.odb $last.spef
 read_db $last.odb
+check_trunk_parasitics [ord::get_db_block] $last.spef
 load_scenes $last.spef
 report_scenes
 file copy -force $last.odb $build_dir/5_eco.odb

@@ -27,6 +27,88 @@ proc extract_routes {odb spef} {
     }
 }
 
+# Every net with a non-default rule, the clock trunk, must reach all its
+# pins in the extracted parasitics. Run S's first ECO round left 36 um of
+# the trunk's Metal5 out between its buffer and the H-tree's, and neither
+# the router nor the flow's timing noticed: the trunk merely read 0.27 ns
+# faster, until sign-off's routing and parasitics checks failed on it.
+proc check_trunk_parasitics {block spef} {
+    set names [dict create]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set names [$net getName] 1
+        }
+    }
+    if {![dict size $names]} {
+        utl::error FLW 72 "No net with a non-default rule to check in $spef."
+    }
+    set handle [open $spef]
+    set indices [dict create]
+    set section ""
+    set current ""
+    set checked 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            if {[dict exists $names $name]} {
+                dict set indices $index $name
+            }
+            continue
+        }
+        if {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+            set current [expr {[dict exists $indices $index] ? $index : ""}]
+            set pins {}
+            set driver ""
+            set edges {}
+            continue
+        }
+        if {$current eq ""} {
+            continue
+        }
+        switch -glob -- $line {
+            "\*CONN*" { set section conn; continue }
+            "\*CAP*"  { set section cap; continue }
+            "\*RES*"  { set section res; continue }
+            "\*END*" {
+                set reached [dict create $driver 1]
+                set grown 1
+                while {$grown} {
+                    set grown 0
+                    foreach {a b} $edges {
+                        if {[dict exists $reached $a] != [dict exists $reached $b]} {
+                            dict set reached $a 1
+                            dict set reached $b 1
+                            set grown 1
+                        }
+                    }
+                }
+                set open [lmap pin $pins {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
+                set name [dict get $indices $current]
+                if {$driver eq "" || [llength $open]} {
+                    close $handle
+                    utl::error FLW 71 "$name is open in $spef: [join $open {, }] not reached from its driver."
+                }
+                incr checked
+                set current ""
+                continue
+            }
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {$section eq "conn" && [lindex $fields 0] eq "*I"} {
+            lappend pins [lindex $fields 1]
+            if {[lindex $fields 2] eq "O"} {
+                set driver [lindex $fields 1]
+            }
+        } elseif {$section eq "res" && [llength $fields] >= 4} {
+            lappend edges [lindex $fields 1] [lindex $fields 2]
+        }
+    }
+    close $handle
+    if {$checked != [dict size $names]} {
+        utl::error FLW 73 "$spef holds $checked of the [dict size $names] nets with a non-default rule."
+    }
+    puts "trunk parasitics: $checked nets with a non-default rule reach all their pins"
+}
+
 # The functional and shift modes at both corners. The BIST mode's
 # constraints equal the functional ones. Shift mode times the scan inputs
 # and the sample reset synchronizer against the core clock, which the

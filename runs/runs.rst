@@ -759,3 +759,43 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - run S, clean checkout of 45599e5, 12 threads, clock tree (as run M's: latency 2.340 to 3.769 ns in the estimate, 921 hold buffers)
+     - CTS
+     - 0.20
+     - 0.00
+     - 0.05
+     - -
+     - -
+     - -
+   * - run S, global route
+     - GRT
+     - -0.34
+     - -1.96
+     - -0.00
+     - 0
+     - -
+     - -
+   * - run S, first ECO round: 71 rebuffer cells in runs of four or more removed, 201 hold buffers; report at the second round's start
+     - ECO
+     - -0.07
+     - -0.07
+     - 0.03
+     - -
+     - 0
+     - -
+   * - run S, second ECO round: balance of 300 buffers on 96 branches (plan: core clock 0.291 ns, sample clock 0.423 ns), 152 hold buffers; after its lift step, by hand, ``scripts/check_clock.tcl`` passes with the core clock at 2.521 to 2.867 ns (0.345 ns) and the sample clock at 0.394 ns; report at the third round's start
+     - ECO
+     - -0.23
+     - -0.23
+     - -0.01
+     - -
+     - 0
+     - -
+   * - run S, ECO report after the third round (4 cells resized, 59 hold buffers) and the lift step; worst clock-gating check +1.82 ns
+     - ECO
+     - 0.12
+     - 0.00
+     - 0.05
+     - -
+     - 0
+     - -
