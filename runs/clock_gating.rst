@@ -420,13 +420,82 @@ Run by hand on that database, the round's route read:
 That is before the lift step and the third round. Run S is a clean checkout
 of 45599e5.
 
-9. Not Run
-==========
+9. Run S
+========
+
+Run S is ``make signoff NUM_CORES=12`` from a clean checkout of 45599e5,
+started at 21:01 with an empty build folder and the locked files beside it,
+with no commit pulled in while it ran. Its stages up to the global route
+gave run M's figures. Its ECO rounds:
+
+- The first round removed 71 rebuffer cells in the runs of 43 and 28 and
+  put in 201 hold buffers. At the second round's start the worst setup
+  slack read -0.07 ns, on the divider's ``result[31]``.
+- The second round balanced the tree with 300 buffers on 96 branches (plan
+  0.291 ns for the core clock and 0.423 ns for the sample clock) and put in
+  152 hold buffers. ``scripts/check_clock.tcl`` on the database after its
+  lift step, by hand, passed: core clock 2.521 to 2.867 ns (0.345 ns) at
+  the slow corner, 0.231 ns typical and 0.191 ns fast, sample clock
+  0.394 ns, TCK 0.365 ns, trunk rule met and no net but the trunk on
+  TopMetal1.
+- The third round started at -0.23 ns, now on ``ex_rs1_value[20]``,
+  resized four cells and put in 59 hold buffers. The ECO report read setup
+  +0.12 ns, hold +0.05 ns and TNS 0, with the worst clock-gating check at
+  +1.82 ns.
+
+Sign-off's power on the final netlist, tracking window, typical corner, for
+the three sample patterns (``signoff run`` with ``--only power,ir`` and a
+scratch copy of the configuration for the random and default patterns, as
+in ``runs/power_patterns.rst``):
+
+========  =========  ==========  =========  ===========  ===========
+Pattern   Total mW   Internal    Switching  IR VDD (mV)  IR VSS (mV)
+========  =========  ==========  =========  ===========  ===========
+words     62.399     45.389      16.992     2.73         2.21
+random    60.825     44.388      16.420     2.61         2.17
+default   60.280     44.049      16.213     2.53         2.14
+========  =========  ==========  =========  ===========  ===========
+
+The words pattern stays the worst, so it stays the sign-off workload; it
+was 100.91 mW in run I. Its power by unit is in
+``runs/power_units/run_S_signoff.txt``: correlator datapath 28.45 mW, loop
+processor 10.97 mW, shared clock tree 8.19 mW, all clock buffers
+21.65 mW. The estimate at the clock tree (60.87 mW) read 2.5% under it.
+``scripts/check_em.py`` on the words pattern passed, the worst wire at
+0.668 of its derated limit (a Metal1 rail; run I 0.746).
+
+Sign-off's setup read +0.117 ns (the divider's ``result[31]``) and hold
++0.050 ns. The own checks, run by hand on the final files (the README says
+why), passed: ``scripts/check_clock.tcl`` with the core clock at 2.521 to
+2.867 ns (0.345 ns) at the slow corner, ``scripts/check_utilization.tcl``
+at 54.70%, and the scan shift, X-after-reset and BIST netlist simulations,
+the last with BIST of all twelve SRAMs in 31,109 core cycles.
+
+Sign-off failed on one net. Its routing check found
+``clk_trunk`` open (``clk_trunk_buf/X`` on Metal1 does not reach
+``ANTENNA_231/A``) and its parasitics check found that net's parasitics
+partial at every corner, and LVS found it in two pieces. The trunk's wire
+shows why: after the first ECO
+round a jog on Metal5 at y = 1350.30 um had moved from x = 1611.84 to
+1612.80 um, and the 36 um of Metal5 from there to x = 1648.80 um was gone.
+The detailed route's extraction reaches all three pins of the net; the
+first round's and every later one reach only the driver. No router error
+was given, and the flow's timing read the trunk 0.27 ns faster. In run I
+the same round changed the trunk as well, but left it whole.
+
+The ECO rounds and the report now stop when a net with a non-default rule
+is open in the extracted parasitics (``flow/scenes.tcl``, ba3834f). That
+check passes on run S's detailed route and on run I's last lift step, and
+fails on run S's first round. It has not run inside a whole chain.
+
+10. Not Run
+===========
 
 The following was not run or not checked here:
 
-- a ``make signoff`` of release 1.1 to its end, and with it sign-off's
-  power of the three sample patterns, IR drop and current density
+- a ``make signoff`` of release 1.1 that passes: run S failed on the
+  trunk's open
+- a flow that keeps the trunk whole through the ECO rounds
 - the estimate at any corner but the typical one, and glitch power
 - power of the random and default patterns before routing
 - a gate for each host register, which the architecture's table names; the

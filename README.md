@@ -17,53 +17,180 @@ the sample buffers on the north and south edges, the context store beside
 straps, the clock trunk from the northeast pad to the core centre, and the
 H-tree below it.
 
-Release 1.0 is **signed off**, and release 1.1, which gates the core clock
-of the register groups that hold their values for most cycles, is in
-progress on the head (section Release 1.1). The rest of this page up to that
-section describes release 1.0. Run I (`make signoff` with 12 threads from a
-clean checkout of b133426, with the ECO's lift steps of 6cdfa25 and the
-empty pending list of efab628 pulled in before their stages ran) ended with
-SIGNOFF PASS: 28 checks passed, none failed, and lock, frozen, rebuilt,
-levels, faults and record had nothing to judge in that run. Every own check
-passed on its final database: clock and trunk, utilization, current
-density, scan shift, four-state reset and the BIST netlist simulation.
-`signoff/pending` is empty. Release 1.0 is declared on commit 9e6890f and
-run I's build, whose `--release` run passed (section Release 1.0).
+Release 1.0 is **signed off** (section Release 1.0). Release 1.1, which
+gates the core clock of the register groups that hold their values for most
+cycles, is **not declared**: its run S (`make signoff` with 12 threads from
+a clean checkout of 45599e5, nothing pulled in) brought the peak power on
+the worst sample pattern from 100.91 to 62.40 mW with setup, hold, clock
+skew, IR drop and current density inside their limits, but sign-off ended
+in SIGNOFF FAIL on one net: the clock trunk `clk_trunk` was left open by the
+first ECO round's router, which sign-off's routing, parasitics and LVS
+checks each found (section Release 1.1). The table below gives run S's
+figures beside release 1.0's.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`, records in `runs/`). Run I is
-`make signoff` with 12 threads from a clean checkout of b133426 whose stages
-from the first ECO round on ran with the flow of 6cdfa25 and whose sign-off
-ran at efab628 (record: `runs/closure.rst`, section 10). Its sign-off wrote
-`runs/signoff.csv`.
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run S is
+`make signoff` with 12 threads from a clean checkout of 45599e5, with the
+locked files beside it and nothing pulled in while it ran (record:
+`runs/clock_gating.rst`, section 9). Run I is release 1.0's (section
+Release 1.0). `runs/signoff.csv` holds run I's sign-off figures, since run
+S's sign-off failed.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Release 1.1, run S | Release 1.0, run I |
 |---|---|---|---|
-| block cycles, 24 channels | at most 3,216 | 3,139 | sign-off bench, run I |
-| channel switch | at most 6 cycles | 2 | sign-off bench, run I |
-| testbench, 11 runs | all pass | 16 of 16 items pass | sign-off bench, run I |
-| coverage | 90% lines and branches | 97.8% lines, 95.1% branches | sign-off coverage, run I, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (one other proved equivalent) | sign-off mutants, run I |
-| cells at TAPS 7 | nearest 30,000 | 51,277 logic cells and 7,710 registers without buffers (56,969 by unit, `doc/plan.rst` 8.2) | sign-off size, run C; synthesis of the frozen RTL |
-| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | sign-off goals, run I |
-| utilization, final layout | 53% +- 2 | 54.59% | `scripts/check_utilization.tcl`, run I |
-| setup, every mode, slow corner | 0 ns | +0.164 ns (worst over the modes) | sign-off slack, run I |
-| hold, every mode and corner | 0 ns | +0.044 ns | sign-off slack, run I |
-| flow's extracted setup | at least +0.05 ns | +0.16 ns, hold +0.04 ns | `5_eco_report.log`, run I |
-| slew, capacitance, fanout | Liberty limits | none over | sign-off electrical, run I |
-| core clock insertion and skew | 3.5 ns, 0.6 ns | 2.691 ns, 0.319 ns (slow) | `scripts/check_clock.tcl`, run I |
-| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,062 um, 1,917 um on those layers | same |
-| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | same |
-| detailed route, antennas | none | 0 violations, none | sign-off routing and antenna, run I |
-| peak power, words pattern, tracking window | - | 100.91 mW | sign-off power, run I |
-| IR drop at the workload's power | 1.6% | 0.353% VDD (4.23 mV), 0.284% VSS (3.41 mV) | sign-off ir, run I |
-| current density | 0.35 x LEF limit at 1.25 x current | 0.746 (Metal1 rail), 0.409 or less on every other layer and via | `scripts/check_em.py`, run I |
-| LVS of the routed GDS | clean | passes | sign-off lvs, run I |
-| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | sign-off drc, run I |
-| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles, the stuck bit in `u_acc1` reported as SRAM 5 | own scripts, run I |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: routing, parasitics and LVS each find `clk_trunk` open; every other check passes | SIGNOFF PASS |
+| peak power, worst sample pattern, tracking window | at most 80.0 mW (release 1.1) | **62.40 mW** (words; random 60.83, default 60.28) | 100.91 mW (words) |
+| block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 |
+| channel switch | at most 6 cycles | 2 | 2 |
+| testbench (locked), 11 runs | all pass | 16 of 16 items pass | 16 of 16 |
+| coverage | 90% lines and branches | 97.96% lines, 95.13% branches (CI on eba68fe, the same RTL and bench; run S's coverage check passes) | 97.8% lines, 95.1% branches |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is listed under Open) | 30 of 30, 20 of 20 |
+| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | the same |
+| utilization, final layout | 53% +- 2 | 54.70% | 54.59% |
+| setup, every mode, slow corner | 0 ns | +0.117 ns (the divider's `result[31]`, functional mode) | +0.164 ns |
+| hold, every mode and corner | 0 ns | +0.050 ns (functional mode, fast corner) | +0.044 ns |
+| flow's extracted setup | at least +0.05 ns | +0.12 ns, hold +0.05 ns, worst clock-gating check +1.82 ns | +0.16 ns, hold +0.04 ns |
+| slew, capacitance, fanout | Liberty limits | none over | none over |
+| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 2.867 ns, 0.345 ns (slow); 0.231 ns typical, 0.189 ns fast; sample 0.394 ns, TCK 0.365 ns. Timed with the open trunk, which read 0.27 ns faster than whole | 2.691 ns, 0.319 ns (slow) |
+| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,049 um, 1,898 um on those layers, but **open** after the first ECO round | 2,062 um, 1,917 um |
+| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same |
+| detailed route, antennas | none | **1 open net** (`clk_trunk`); antennas none | 0 violations, none |
+| IR drop at the workload's power | 1.6% | 0.23% VDD (2.73 mV), 0.18% VSS (2.21 mV) | 0.353% VDD, 0.284% VSS |
+| current density | 0.35 x LEF limit at 1.25 x current | 0.668 (Metal1 rail), 0.255 or less on every other layer and via | 0.746 (Metal1 rail) |
+| LVS of the routed GDS | clean | **fails**: `clk_trunk` in 2 pieces | passes |
+| DRC of the routed GDS | clean, main and extra rules | not ended when this table was written (run S's `drc` check was still running) | passes |
+| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles | all pass |
+
+Run S's timing figures were read with the trunk's partial parasitics that
+sign-off's parasitics check reports; the trunk is common to every core
+register, so it moves insertion, not skew or register-to-register slack.
+Run S's own checks (`scripts/check_clock.tcl`, `scripts/check_utilization.tcl`,
+`scripts/check_em.py` and the three netlist simulations) were run by hand on
+its final files, from its checkout, after its make was stopped during
+sign-off (section Release 1.1 says why).
 
 ## Closed and open
+
+Closed for release 1.1 on run S: the power target (62.40 mW on the worst
+pattern against 80.0 mW), and every sign-off check but routing, parasitics
+and LVS: lock, design, size, structure, placement, antenna, bench,
+crossings, equivalence, grid, electrical, corners, slack, coverage, clocks,
+constrained, SDC, exceptions, macros, gate simulation, mutants, power, IR
+drop and RTL match; DRC had not ended when this was written. The own checks listed above pass on its final
+files.
+
+Open:
+
+- **The clock trunk opens in the ECO rounds.** Run S's first ECO round
+  left 36 um of `clk_trunk`'s Metal5 out between the trunk buffer and the
+  H-tree's buffer; the router gave no error and the flow's timing read the
+  trunk 0.27 ns faster. Sign-off's routing, parasitics and LVS checks failed
+  on it. The ECO rounds and the ECO report now stop on such an open
+  (ba3834f, `flow/scenes.tcl`), a check that fails on run S's first round
+  and passes on its detailed route and on run I; it has not run in a whole
+  chain. A flow that keeps the trunk whole through the ECO rounds is the
+  next step; the record is `runs/clock_gating.rst`, section 9.
+- Release 1.1 therefore needs a passing `make signoff` of one commit and
+  the `--release` run; `doc/integration.rst` and `doc/power_grid.rst` still
+  give release 1.0's figures.
+- The host registers share one gate, where the architecture's table names a
+  gate for each register (`doc/plan.rst`, section 7.4).
+- The engine's gate assertion leaves out 1,146 of its 3,535 flip-flops of
+  the RTL, which load idle values while the engine waits and are overwritten
+  before use (`doc/plan.rst`, section 7.4).
+- A mutant survives in control logic: the dump writer's `take_copy` of the
+  top held word stuck at 0, whose shift is never read
+  (`runs/clock_gating.rst`, section 2).
+- Known test weakness, as in release 1.0: the scan simulation covers shift
+  only; capture through the scan chains is not simulated.
+
+CI (`.ci/run`) passed on a clean checkout of eba68fe, whose code is run S's
+(45599e5); the commits after it change the records, the README, and the
+ECO rounds' trunk check (ba3834f), which CI does not run.
+
+## Release 1.1
+
+Release 1.1 gates the core clock of the register groups that hold their
+values for most cycles, for a peak power of at most 80.0 mW on the worst
+sample pattern with every target of release 1.0 kept. The RTL freeze was
+lifted for this change alone (`doc/design_review.rst`, section 4, review
+rows P1 to P5), and the function is cycle for cycle that of release 1.0: the
+locked testbench passes unchanged. The gates, their enables and the flow's
+handling of them are described in `doc/plan.rst` (sections 7.4 and 10) and
+recorded in `runs/clock_gating.rst`.
+
+**Verdict: not declared.** Run S, a clean checkout of 45599e5 with 12
+threads, ended in SIGNOFF FAIL on the open clock trunk (section Closed and
+open); every other figure of the table meets its limit.
+
+What the release holds so far:
+
+- 54 new clock gates (97 copies in the tree) over 2,841 flip-flops, each
+  with an assertion checked in every run of the bench; 10 listed gates'
+  assertions seen firing with an enable term removed
+  (`scripts/gate_faults.sh`); the review's cases P1 to P4 on the RTL
+  (`scripts/gating_bench.sh`, `scripts/bench_figures.sh`) and P5 on the
+  final netlist (`scripts/bist_netlist_sim.sh`); scan outputs held low
+  outside test mode (`scripts/scan_shift_sim.sh`).
+- Power by unit: run I's sign-off 100.91 mW and run S's 62.40 mW are split
+  by `scripts/power_by_unit.py` in `runs/power_units/`. The clock network
+  fell from 43.70 to 21.65 mW, the loop processor from 27.92 to 10.97 mW.
+- The clock tree: gate copies per region, split to 64 registers and fed by
+  feed buffers, a tree of `sg13g2_buf_8`, and in the second ECO round a
+  balance of the routed tree that also gives useful delay to branches that
+  capture setup-critical paths (`flow/eco_edits.tcl`). Without it, run M's
+  routed tree spread 0.966 ns at the slow corner; with it, run S's spread
+  0.345 ns.
+- The first ECO round removes only runs of four or more rebuffer cells,
+  since removing pairs cost the divider's subtraction 0.31 ns.
+
+Runs J to R were each stopped for a fault that a later commit mends; their
+reasons are in `runs/runs.rst` and `runs/clock_gating.rst`, sections 5 to 8:
+scan-output exceptions (J), the scan trace (K), utilization with a tree of
+`sg13g2_buf_16` (L), the trunk's connectivity error (M), the routed tree's
+skew of 0.966 ns (N), the divider's setup (O), the balance planned on the
+detailed route and the rebuffer pairs (P, Q) and a window read 0.603 ns
+once routed (R).
+
+During run S's sign-off, a `make picture` pointed at run S's build folder
+from the head's checkout took that folder's stages for stale, since the
+head's scripts differ, and ran floorplan to clock tree again there with two
+threads before it was stopped in the global route. It did not touch the
+final files that sign-off reads (`6_final.*` and `1_synth.v`, written
+before it started), but the databases from floorplan to clock tree in that
+folder are no longer run S's, and its stage stamps no longer match. So run
+S's make was stopped before its own checks, which would have rebuilt the
+chain, while its `signoff run` went on to its end, and the own checks were
+run by hand on the final files. The README's picture is still run I's.
+
+## Release 1.0
+
+Release 1.0 is commit 9e6890f and run I's build. `signoff run
+signoff/eolienne.toml --release` on that build, from the project's checkout
+at 9e6890f, ended with:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        63 of 63 items passed, 168 s
+    PASS  drc          3 of 3 items passed, 1199 s
+    PASS  lvs          27 of 27 items passed, 1327 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eolienne: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Frozen, rebuilt, levels and faults had nothing to judge: the configuration
+freezes nothing, lists no rebuilt view, holds no hardened block and plants no
+fault. The release leaves open only the test weakness listed above.
+
+Release 1.0's RTL is that of commit c26f208, with a core of 1,915 um and a
+die of 2,675 um. Release 1.0 is rebuilt from its own commit, with the same
+tools, by
+
+    git checkout 9e6890f
+    make signoff NUM_CORES=12
+
+in a checkout with an empty build folder and the locked files beside it.
+
+Release 1.0's closure, from its README at release:
 
 Closed in run I: every sign-off check (bench, coverage, mutants, design,
 size, structure, placement, grid, antenna, crossings, equivalence,
@@ -94,98 +221,18 @@ was started again at 6cdfa25; it took up from the second round by the
 stages' content stamps. The stages before the ECO wrote databases byte for
 byte equal to run G's.
 
-Open:
+Left open at release 1.0:
 
 - known test weakness: the scan simulation covers shift only; capture
   through the scan chains is not simulated.
 
 In run I's own sign-off, lock had nothing to compare, because its checkout
-had no copy of the locked limits beside it; the release run below compared
+had no copy of the locked limits beside it; the release run above compared
 it and passed.
 
 CI (`.ci/run`) passed on a clean checkout of 9e6890f (the run I record);
 the commits after it change the README and the records only.
 
-## Release 1.1
-
-Release 1.1 gates the core clock of the register groups that hold their
-values for most cycles, for a peak power of at most 80.0 mW on the worst
-sample pattern with every target of release 1.0 kept. The RTL freeze was
-lifted for this change alone (`doc/design_review.rst`, section 4, review
-rows P1 to P5), and the function is cycle for cycle that of release 1.0: the
-locked testbench passes unchanged. The gates, their enables and the flow's
-handling of them are described in `doc/plan.rst` (sections 7.4 and 10) and
-recorded in `runs/clock_gating.rst`.
-
-Done and measured on the head:
-
-| Item | Result | Run |
-|---|---|---|
-| clock gates | 54 new gates (97 copies in the tree) over 2,841 flip-flops, beside the engine's | run M, clock tree |
-| locked testbench | 16 of 16 items, block cycles 3,139, switch cycles 2 | CI on fe6d4ee |
-| coverage, mutants | above 95% of lines and branches; 30 of 30 and 19 of 20 caught | CI on fe6d4ee |
-| gate assertions seen firing with an enable term removed | 10 of 10 listed gates | `scripts/gate_faults.sh`, CI on fe6d4ee |
-| review cases P1 to P4 on the RTL, release 1.0's figures (P2) | pass | `scripts/gating_bench.sh`, `scripts/bench_figures.sh`, CI on fe6d4ee |
-| BIST twice, after `trst_n` alone, no `BIST_EN` after a reset with the start level high (P5) | pass on release 1.0's final netlist and on run J's clock-tree netlist | `scripts/bist_netlist_sim.sh` |
-| scan outputs low outside test mode | pass on run J's clock-tree netlist, fails on release 1.0's | `scripts/scan_shift_sim.sh` |
-| workload power, tracking window, before routing | 60.87 mW (release 1.0: 100.91 mW at sign-off) | `scripts/power_by_unit.py estimate`, run M's clock tree |
-| utilization at the clock tree | 54.08% | `scripts/check_utilization.tcl`, run M |
-| worst clock-gating check at the tree | +1.40 ns (setup +0.20 ns) | run M, `4_cts.log` |
-
-Open:
-
-- No `make signoff` of release 1.1 has ended yet. Run M (clean checkout of
-  fe6d4ee, 12 threads) stopped in its second ECO round on the router's
-  connectivity check of the clock trunk (DRT-0206): an antenna diode 11 um
-  west of the H-tree's branch buffer lay outside the trunk's hand-drawn
-  guides. The guides now cover every load of the trunk (commit 02b4b6b).
-  Run by hand from run M's global route with that flow, the detailed route,
-  the first two ECO rounds and the lift step after them ended without the
-  error; the rest of the chain was not run (`runs/clock_gating.rst`,
-  section 7).
-  The earlier runs J, K and L were stopped for faults that the head mends:
-  two scan-output exceptions that matched no path, the scan simulation's
-  chain trace, and a utilization of 55.45% after routing with a clock tree of
-  `sg13g2_buf_16` (`runs/clock_gating.rst`, sections 5 and 6).
-- Release 1.1 needs one `make signoff` from a clean checkout of one commit,
-  the three sample patterns through sign-off's power, IR drop and
-  `scripts/check_em.py` at the worst, and the `--release` run. Until then the
-  README's table, `doc/integration.rst` and `doc/power_grid.rst` give release
-  1.0's figures.
-- The host registers share one gate, where the architecture's table names a
-  gate for each register (`doc/plan.rst`, section 7.4).
-- The engine's gate assertion leaves out 1,146 of its 3,535 flip-flops of
-  the RTL, which load idle values while the engine waits and are overwritten
-  before use (`doc/plan.rst`, section 7.4).
-- A mutant survives in control logic: the dump writer's `take_copy` of the
-  top held word stuck at 0, whose shift is never read
-  (`runs/clock_gating.rst`, section 2).
-
-## Release 1.0
-
-Release 1.0 is commit 9e6890f and run I's build. `signoff run
-signoff/eolienne.toml --release` on that build, from the project's checkout
-at 9e6890f, ended with:
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  slack        63 of 63 items passed, 168 s
-    PASS  drc          3 of 3 items passed, 1199 s
-    PASS  lvs          27 of 27 items passed, 1327 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS eolienne: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-Frozen, rebuilt, levels and faults had nothing to judge: the configuration
-freezes nothing, lists no rebuilt view, holds no hardened block and plants no
-fault. The release leaves open only the test weakness listed above.
-
-Release 1.0's RTL is that of commit c26f208, with a core of 1,915 um and a
-die of 2,675 um. Release 1.0 is rebuilt from its own commit, with the same
-tools, by
-
-    git checkout 9e6890f
-    make signoff NUM_CORES=12
-
-in a checkout with an empty build folder and the locked files beside it.
 
 ## Hand-off views
 
