@@ -52,7 +52,7 @@ S's sign-off failed.
 | hold, every mode and corner | 0 ns | +0.050 ns (functional mode, fast corner) | +0.044 ns |
 | flow's extracted setup | at least +0.05 ns | +0.12 ns, hold +0.05 ns, worst clock-gating check +1.82 ns | +0.16 ns, hold +0.04 ns |
 | slew, capacitance, fanout | Liberty limits | none over | none over |
-| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 2.867 ns, 0.345 ns (slow); 0.231 ns typical, 0.189 ns fast; sample 0.394 ns, TCK 0.365 ns. Timed with the open trunk, which read 0.27 ns faster than whole | 2.691 ns, 0.319 ns (slow) |
+| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 2.867 ns, 0.345 ns (slow); 0.231 ns typical, 0.189 ns fast; sample 0.394 ns, TCK 0.365 ns. Timed with the open trunk, which read about 0.3 ns faster than whole: about 3.2 ns with the trunk whole | 2.691 ns, 0.319 ns (slow) |
 | core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,049 um, 1,898 um on those layers, but **open** after the first ECO round | 2,062 um, 1,917 um |
 | signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same |
 | detailed route, antennas | none | **1 open net** (`clk_trunk`); antennas none | 0 violations, none |
@@ -64,7 +64,8 @@ S's sign-off failed.
 
 Run S's timing figures were read with the trunk's partial parasitics that
 sign-off's parasitics check reports; the trunk is common to every core
-register, so it moves insertion, not skew or register-to-register slack.
+register, so it moves insertion (by about 0.3 ns) and the timing of the
+ports, not skew or register-to-register slack.
 Run S's own checks (`scripts/check_clock.tcl`, `scripts/check_utilization.tcl`,
 `scripts/check_em.py` and the three netlist simulations) were run by hand on
 its final files, from its checkout, after its make was stopped during
@@ -77,8 +78,8 @@ pattern against 80.0 mW), and every sign-off check but routing, parasitics
 and LVS: lock, design, size, structure, placement, antenna, bench,
 crossings, equivalence, grid, electrical, corners, slack, coverage, clocks,
 constrained, SDC, exceptions, macros, gate simulation, mutants, power, IR
-drop and RTL match; DRC had not ended when this was written. The own checks listed above pass on its final
-files.
+drop and RTL match; DRC had not ended when this was written. The own checks
+listed above pass on its final files.
 
 Open:
 
