@@ -125,6 +125,13 @@ recorded in `runs/clock_gating.rst`.
 threads, ended in SIGNOFF FAIL on the open clock trunk (section Closed and
 open); every other figure of the table meets its limit.
 
+![Run S's final layout](doc/images/layout_run_S.png)
+
+Run S's final database, drawn by `flow/picture.tcl` and `flow/picture.py`
+(as `make picture` does) with `PICTURE_ODB` set to its `6_final.odb`. The
+trunk's missing 36 um shows as a gap in its horizontal run on Metal5, just
+east of the H-tree's centre.
+
 What the release holds so far:
 
 - 54 new clock gates (97 copies in the tree) over 2,841 flip-flops, each
