@@ -129,8 +129,8 @@ open); every other figure of the table meets its limit.
 
 Run S's final database, drawn by `flow/picture.tcl` and `flow/picture.py`
 (as `make picture` does) with `PICTURE_ODB` set to its `6_final.odb`. The
-trunk's missing 36 um shows as a gap in its horizontal run on Metal5, just
-east of the H-tree's centre.
+trunk's missing 36 um shows as a gap in its horizontal run on Metal5, from
+x = 1612.8 to 1648.8 um, about 270 um east of the H-tree's buffer.
 
 What the release holds so far:
 
