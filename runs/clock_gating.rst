@@ -471,7 +471,8 @@ why), passed: ``scripts/check_clock.tcl`` with the core clock at 2.521 to
 at 54.70%, and the scan shift, X-after-reset and BIST netlist simulations,
 the last with BIST of all twelve SRAMs in 31,109 core cycles.
 
-Sign-off failed on one net. Its routing check found
+Sign-off ended in SIGNOFF FAIL with 26 checks passed, DRC among them
+(2,812 s), and three failed, all on one net. Its routing check found
 ``clk_trunk`` open (``clk_trunk_buf/X`` on Metal1 does not reach
 ``ANTENNA_231/A``) and its parasitics check found that net's parasitics
 partial at every corner, and LVS found it in two pieces. The trunk's wire

@@ -799,7 +799,7 @@ marks a figure that the stage does not give.
      - -
      - 0
      - -
-   * - run S, sign-off: SIGNOFF FAIL; routing (1 open net, ``clk_trunk``), parasitics (that net partial at every corner) and LVS (``clk_trunk`` in 2 pieces) fail, every other check passes; setup +0.117 ns, hold +0.050 ns; power 62.40 mW on the words pattern (random 60.83, default 60.28); own checks by hand on its final files all pass: core clock 0.345 ns at 2.867 ns, utilization 54.70%, current density 0.668, scan shift, X after reset and BIST netlist simulations (clock_gating 9)
+   * - run S, sign-off: SIGNOFF FAIL, 26 checks passed (DRC among them, 2,812 s); routing (1 open net, ``clk_trunk``), parasitics (that net partial at every corner) and LVS (``clk_trunk`` in 2 pieces) fail, every other check passes; setup +0.117 ns, hold +0.050 ns; power 62.40 mW on the words pattern (random 60.83, default 60.28); own checks by hand on its final files all pass: core clock 0.345 ns at 2.867 ns, utilization 54.70%, current density 0.668, scan shift, X after reset and BIST netlist simulations (clock_gating 9)
      - sign-off
      - 0.117
      - -

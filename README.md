@@ -39,7 +39,7 @@ S's sign-off failed.
 
 | Target | Limit | Release 1.1, run S | Release 1.0, run I |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: routing, parasitics and LVS each find `clk_trunk` open; every other check passes | SIGNOFF PASS |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed: routing, parasitics and LVS each find `clk_trunk` open; every other check passes | SIGNOFF PASS |
 | peak power, worst sample pattern, tracking window | at most 80.0 mW (release 1.1) | **62.40 mW** (words; random 60.83, default 60.28) | 100.91 mW (words) |
 | block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 |
 | channel switch | at most 6 cycles | 2 | 2 |
@@ -59,7 +59,7 @@ S's sign-off failed.
 | IR drop at the workload's power | 1.6% | 0.23% VDD (2.73 mV), 0.18% VSS (2.21 mV) | 0.353% VDD, 0.284% VSS |
 | current density | 0.35 x LEF limit at 1.25 x current | 0.668 (Metal1 rail), 0.255 or less on every other layer and via | 0.746 (Metal1 rail) |
 | LVS of the routed GDS | clean | **fails**: `clk_trunk` in 2 pieces | passes |
-| DRC of the routed GDS | clean, main and extra rules | not ended when this table was written (run S's `drc` check was still running) | passes |
+| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes |
 | scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles | all pass |
 
 Run S's timing figures were read with the trunk's partial parasitics that
@@ -78,8 +78,8 @@ pattern against 80.0 mW), and every sign-off check but routing, parasitics
 and LVS: lock, design, size, structure, placement, antenna, bench,
 crossings, equivalence, grid, electrical, corners, slack, coverage, clocks,
 constrained, SDC, exceptions, macros, gate simulation, mutants, power, IR
-drop and RTL match; DRC had not ended when this was written. The own checks
-listed above pass on its final files.
+drop, RTL match, DRC and goals: 26 checks passed and 3 failed. The own
+checks listed above pass on its final files.
 
 Open:
 
