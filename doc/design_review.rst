@@ -365,3 +365,10 @@ release 1.1 RTL.
      - BIST netlist simulation on the final netlist: two runs in a row, a
        run after ``trst_n`` alone, and no ``BIST_EN`` pulse after a chip
        reset with the start level high
+
+The RTL is frozen again for release 1.1 at the sources of commit 1a2544a,
+the last change to ``rtl/``. Run S, a clean ``make signoff`` of 45599e5,
+built those sources unchanged, and its sign-off's bench, equivalence, gate
+simulation, coverage and mutant checks passed on them
+(``runs/clock_gating.rst``, section 9). Later changes to release 1.1 are to
+the flow.
