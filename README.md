@@ -117,7 +117,8 @@ values for most cycles, for a peak power of at most 80.0 mW on the worst
 sample pattern with every target of release 1.0 kept. The RTL freeze was
 lifted for this change alone (`doc/design_review.rst`, section 4, review
 rows P1 to P5), and the function is cycle for cycle that of release 1.0: the
-locked testbench passes unchanged. The gates, their enables and the flow's
+locked testbench passes unchanged. The RTL is frozen again at the sources
+of 1a2544a (`doc/design_review.rst`, section 4). The gates, their enables and the flow's
 handling of them are described in `doc/plan.rst` (sections 7.4 and 10) and
 recorded in `runs/clock_gating.rst`.
 
