@@ -106,9 +106,9 @@ Open:
 - Known test weakness, as in release 1.0: the scan simulation covers shift
   only; capture through the scan chains is not simulated.
 
-CI (`.ci/run`) passed on a clean checkout of eba68fe, whose code is run S's
-(45599e5); the commits after it change the records, the README, and the
-ECO rounds' trunk check (ba3834f), which CI does not run.
+CI (`.ci/run`) passed on a clean checkout of 6bf5513, which holds run S's
+code with the ECO rounds' trunk check (ba3834f); the commits after it change
+the README and `doc/design_review.rst` only.
 
 ## Release 1.1
 
