@@ -76,12 +76,11 @@ set before [net_signatures $block]
 # slow corner: on run P's first round, windows of 0.4 and 0.3 ns planned
 # 0.430 and 0.357 ns and read 0.599 and 0.603 ns once routed, since the
 # plan times a branch cell with the wire that its output no longer drives.
-# It also gives
-# branches that capture paths under 0.2 ns of setup slack more delay where
-# the paths that they launch have room. It balances on the first round's
-# routes, since that round routes the H-tree's nets again: on run P, whose
-# first round balanced on the detailed route, its east branches came 0.2 ns
-# earlier than planned, and the core clock spread 0.637 ns.
+# It also gives branches that capture paths under 0.2 ns of setup slack
+# more delay where the paths that they launch have room. It balances on the
+# first round's routes, since that round routes the H-tree's nets again: on
+# run P, whose first round balanced on the detailed route, its east branches
+# came 0.2 ns earlier than planned, and the core clock spread 0.637 ns.
 set balance [expr {$round == 2}]
 if {$balance} {
     set ::clock_window 0.25

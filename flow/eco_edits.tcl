@@ -77,19 +77,21 @@ proc buffer_weak_drivers {block slew_limit margin} {
 # ----------------------------------------------------------------------------
 
 # The clock-tree stage balances the medians of its branches on placement
-# parasitics, which read the branches of one routed tree up to 0.35 ns apart
-# from one another: run M's tree spread 1.43 ns in that estimate and
-# 0.97 ns over every sink of the core clock once routed, against 0.6 ns
-# allowed. Routed, the gate copies of one to three registers came up to
-# 0.5 ns ahead of their quadrant, since they have no tree levels of their
-# own, and the gate copies far from the east feed buffers came last.
+# parasitics, which put the branches of one routed tree up to 0.27 ns out
+# of place against one another: run M's tree spread 1.43 ns in that
+# estimate and 0.97 ns over every sink of the core clock once routed,
+# against 0.6 ns allowed. Routed, the gate copies of one to three registers
+# came up to 0.5 ns ahead of their quadrant, since they have no tree levels
+# of their own, and the gate copies far from the east feed buffers came
+# last.
 #
-# A branch is the input pin that a group of sinks hangs from: a clock gate's
-# CLK, a quadrant root's A or an SRAM branch buffer's A. Every branch whose
-# earliest sink is more than the window ahead of the latest sink of the
-# clock gets sg13g2_buf_2 in front of its pin, one per round, as long as its
-# latest sink stays within the latest of the clock. One buffer adds about
-# 0.09 ns at the slow corner.
+# A branch is the cell that a group of sinks hangs from: a clock gate copy,
+# a quadrant root or an SRAM branch buffer, named by its input pin. Every
+# branch whose earliest sink is more than the window ahead of the latest
+# sink of the clock gets a buffer behind its cell, one per pass, as long as
+# its latest sink stays within 0.05 ns of the latest of the clock with room
+# for one step; each buffer added 0.09 ns at the slow corner once routed
+# (run P's first round, by hand).
 
 # Branch pin above a sink, as an instance and pin name, or an empty list
 proc clock_branch {iterm} {
