@@ -108,7 +108,12 @@ Open:
 
 CI (`.ci/run`) passed on a clean checkout of 6bf5513, which holds run S's
 code with the ECO rounds' trunk check (ba3834f); the commits after it change
-the README and `doc/design_review.rst` only.
+the README, `doc/design_review.rst` and comments in `flow/eco.tcl` and
+`flow/eco_edits.tcl` only.
+
+`signoff/pending` is empty: the open trunk is a fault of the project's
+flow, not a limit that misstates the requirements or a fault of the
+sign-off tool.
 
 ## Release 1.1
 
