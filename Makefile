@@ -119,11 +119,12 @@ $(BUILD_DIR)/4_cts.odb: $(call stale,4_cts.odb,$(CTS_INPUTS)) | $(CTS_INPUTS)
 
 route: $(BUILD_DIR)/5_route.odb
 
-# Detailed routing and the ECO rounds start antenna_rounds.tcl in a session
-# of its own, from routing.tcl.
+# Detailed routing and the ECO rounds start antenna_rounds.tcl, and
+# trunk_route.tcl where the trunk is open, in sessions of their own, from
+# routing.tcl.
 GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing.tcl $(SETTINGS) $(SDC)
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl \
-                       flow/antenna_rounds.tcl $(SETTINGS)
+                       flow/antenna_rounds.tcl flow/trunk_route.tcl $(SCENES) $(SETTINGS)
 
 $(BUILD_DIR)/5_1_global_route.odb: $(call stale,5_1_global_route.odb,$(GLOBAL_ROUTE_INPUTS)) | $(GLOBAL_ROUTE_INPUTS)
 	$(call stage,5_1_global_route) $(OPENROAD) -log $(BUILD_DIR)/5_1_global_route.log flow/global_route.tcl
@@ -133,10 +134,10 @@ $(BUILD_DIR)/5_route.odb: $(call stale,5_route.odb,$(DETAIL_ROUTE_INPUTS)) | $(D
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-ECO_SCRIPTS       := flow/eco.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SCENES) $(SETTINGS)
+ECO_SCRIPTS       := flow/eco.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/trunk_route.tcl $(SCENES) $(SETTINGS)
 ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
-LIFT_SCRIPTS      := flow/eco_lift.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl $(SETTINGS)
+LIFT_SCRIPTS      := flow/eco_lift.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/trunk_route.tcl $(SCENES) $(SETTINGS)
 ECO_2_LIFT_INPUTS := $(BUILD_DIR)/5_eco_2.odb $(LIFT_SCRIPTS)
 ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2_lift.odb $(ECO_SCRIPTS)
 ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb $(LIFT_SCRIPTS)

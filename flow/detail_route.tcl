@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
+source flow/scenes.tcl
 read_db $build_dir/5_1_global_route.odb
 
-route_with_antenna_rounds [ord::get_db_block] $build_dir/5_2_route $build_dir/5_route.odb 1
+route_trunk_whole [ord::get_db_block] $build_dir/5_2_route $build_dir/5_route.odb 1

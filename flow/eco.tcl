@@ -250,4 +250,4 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-route_with_antenna_rounds $block $prefix $prefix.odb
+route_trunk_whole $block $prefix $prefix.odb

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
+source flow/scenes.tcl
 source flow/eco_edits.tcl
 set ::clock_tree_built 1
 
@@ -66,7 +67,7 @@ if {[llength $lifted] == 0 || $pass > $passes} {
     # Guides from a whole global route, as in the ECO's first round, whose
     # detailed route kept the other nets' wires.
     route_globally $block ${prefix}_congestion.rpt
-    route_with_antenna_rounds $block $prefix ${prefix}.odb 1
+    route_trunk_whole $block $prefix ${prefix}.odb 1
 
     # The next pass reads this pass's database in a session of its own.
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]

@@ -207,6 +207,55 @@ proc route_in_detail {block prefix {block_top 0}} {
     }
 }
 
+# The clock trunk is routed anew in every route, and the database that the
+# route writes is extracted and checked for it (check_trunk_parasitics,
+# scenes.tcl, which the caller sources). In run S's first ECO round the
+# detailed router, mending faults among the round's new wires, moved a Metal5
+# jog of the trunk that the database already held by 0.96 um and left 36 um
+# of it out, with no error; the flow's timing then read the trunk 0.27 ns
+# faster, and sign-off's routing, parasitics and LVS checks failed on that one
+# net. On run S's detailed route, the same round with the trunk's wires taken
+# off before the route left it open again after the diode round, whose route
+# changed the trunk that the round's route had laid. A route of the trunk
+# alone, with every other net routed, laid it whole, as the first route of
+# each run had. The nets with a non-default rule therefore lose their wires
+# before each route, and if the trunk is open after the diode rounds, it is
+# routed once more alone on their database (trunk_route.tcl, in a session of
+# its own); open again, the stage stops.
+proc trunk_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc route_trunk_whole {block prefix output {block_top 0}} {
+    foreach net [trunk_nets $block] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    route_with_antenna_rounds $block $prefix $output $block_top
+    set spef ${prefix}_trunk_check.spef
+    extract_routes $output $spef
+    if {![catch {check_trunk_parasitics $block $spef}]} {
+        return
+    }
+    utl::warn FLW 74 "The trunk is open in $output (FLW-0071 above), so it is routed once more alone."
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+    set ::env(TRUNK_ODB)    $output
+    set ::env(TRUNK_PREFIX) ${prefix}_trunk
+    exec openroad -exit -no_splash -no_init -threads $threads flow/trunk_route.tcl >@ stdout 2>@ stderr
+    extract_routes $output $spef
+    if {[catch {check_trunk_parasitics $block $spef}]} {
+        utl::error FLW 75 "The trunk is still open in $output after it was routed alone."
+    }
+}
+
 proc route_with_antenna_rounds {block prefix output {block_top 0}} {
     route_in_detail $block $prefix $block_top
     write_stage ${prefix}_routed.odb
