@@ -954,6 +954,15 @@ estimate that the tree stage balances on had put routed branches up to
 0.27 ns out of place against each other (``runs/clock_gating.rst``,
 section 8). The insertion budget is listed in the table below.
 
+The trunk's nets, the two with a non-default rule, lose their wires before
+every detailed route of the flow and are routed anew from their own guides.
+Each route's database is then extracted and the trunk's parasitics must
+reach every pin from the driver; where they do not, the trunk alone is
+routed once more on that database, and if it is still open the stage stops.
+The detailed router had left the trunk open with no error where it changed
+a trunk that the database already held (``runs/clock_gating.rst``,
+section 10).
+
 .. list-table:: Core clock insertion budget
    :header-rows: 1
 

@@ -489,7 +489,51 @@ is open in the extracted parasitics (``flow/scenes.tcl``, ba3834f). That
 check passes on run S's detailed route and on run I's last lift step, and
 fails on run S's first round. It has not run inside a whole chain.
 
-10. Not Run
+10. The Trunk Through the Routes
+================================
+
+Run S's first ECO round, extracted before its diode rounds
+(``5_eco_1_routed.odb``), already had ``clk_trunk`` open: the round's own
+detailed route had changed the trunk that the detailed route before it had
+laid.
+
+A first version of cac7b2f's change took the trunk's two nets off their
+wires before each route, so that the router would lay them anew from their
+guides, and checked the extracted trunk after the diode rounds. Run by hand
+as the first ECO round on run S's detailed route, 12 threads
+(``/var/cache`` scratch folder, not kept):
+
+- The round's route and one diode round (129 violations, then 0) left
+  ``clk_trunk`` open again, ``clk_htree_buf/A`` and ``ANTENNA_231/A`` not
+  reached. A connectivity check of the wire's shapes, written for this by
+  hand and not kept, found two pieces: the TopMetal1 run from the pad down
+  to y = 1395.4 um, and the Metal5 run at y = 1339 to 1344 um from the
+  H-tree's buffer east to x = 2217.9 um. The TopMetal1 between them was
+  gone.
+- That version then took the trunk's wires off the round's pre-diode
+  database once more and routed it again, with the diode round after it.
+  The route alone laid the trunk whole (the same shape check: one piece
+  holding all three pins). The diode round's route opened it again, at the
+  same two pins, and the version stopped with FLW-0075.
+
+So each route that changes a trunk already on the database may open it,
+while every route that laid the trunk from no wire, with the other nets in
+place, laid it whole. ``flow/trunk_route.tcl`` routes the trunk alone on
+the database that the diode rounds leave, in a session of its own, where
+the check finds it open. Run by hand on that open database with 12 threads,
+its route started at 148 violations (the trunk's new wires against the nets
+that had taken its old place) and ended at 0 after the second iteration,
+in 1 min 37 s; the antenna check found no violation, and the extracted
+trunk reached all its pins.
+
+The first ECO round of cac7b2f itself was run by hand on run S's detailed
+route with 3 threads. After its route and one diode round the check found
+the trunk open at the same two pins (FLW-0071, then FLW-0074);
+``flow/trunk_route.tcl`` routed it alone (148 violations, then 0; no
+antenna violation), and the extracted trunk reached all its pins. Run T is
+a clean checkout of cac7b2f.
+
+11. Not Run
 ===========
 
 The following was not run or not checked here:

@@ -807,3 +807,35 @@ marks a figure that the stage does not give.
      - -
      - 1 open
      - -
+   * - run T, clean checkout of cac7b2f, 12 threads, global route (the clock tree and global route as run S's)
+     - GRT
+     - -0.34
+     - -1.96
+     - -0.00
+     - 0
+     - -
+     - -
+   * - run T, first ECO round: as run S's, 71 rebuffer cells removed and 201 hold buffers; the trunk open after its diode round, routed alone and whole (clock_gating 10); report at the second round's start
+     - ECO
+     - -0.07
+     - -0.07
+     - 0.03
+     - -
+     - 0
+     - -
+   * - run T, second ECO round: balance of 300 buffers on 96 branches, 152 hold buffers, the trunk routed alone again; report at the third round's start
+     - ECO
+     - -0.22
+     - -0.22
+     - -0.01
+     - -
+     - 0
+     - -
+   * - run T, ECO report after the third round (4 cells resized, 61 hold buffers, the trunk routed alone again) and the lift step; worst clock-gating check +1.83 ns
+     - ECO
+     - 0.11
+     - 0.00
+     - 0.05
+     - -
+     - 0
+     - -
