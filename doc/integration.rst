@@ -188,57 +188,60 @@ restarts the sample side at half A of the buffers.
 =====================
 
 Six VDD and six VSS pads feed the core ring on TopMetal1 and TopMetal2, and six
-IOVDD and six IOVSS pads feed the pad ring. Peak power is 100.42 mW at the
+IOVDD and six IOVSS pads feed the pad ring. Peak power is 62.41 mW at the
 typical corner (1.2 V, 25 C), taken over the tracking window of the
 testbench's workload run with the words sample pattern, the highest of its
-three patterns: 24 channels on three bands with the loop code running. The
-figures come from run C's netlist and are recorded in ``runs/power_patterns.rst``;
-on run I's final netlist the same workload gives 100.91 mW (sign-off's
-power check).
+three patterns (random 60.84 mW, default 60.29 mW): 24 channels on three
+bands with the loop code running. The figures come from sign-off's power
+check on the final netlist of run T, release 1.1's run
+(``runs/clock_gating.rst``, section 11). Release 1.0, without the clock
+gates, drew 100.91 mW on the same workload (run I).
 The power splits as listed in the table below.
 
 ==================  ===========
 Group               Power (mW)
 ==================  ===========
-clock network            43.64
-sequential               42.75
-combinational             8.69
-SRAMs                     3.07
-pads                      2.28
-total                   100.42
+clock network            21.65
+sequential               27.79
+combinational             9.82
+SRAMs                     3.06
+pads                      0.09
+total                    62.41
 ==================  ===========
 
 The current that each core supply pad carries is listed in the table below.
 It was taken from the static IR analysis of the same case, which feeds each
 net at the ring beside its six pads, as the current into the grid at each
-feed. The last column is scaled by 1.25, the margin at which the grid is
-judged (plan, section 9). The pads' own power is not in these currents.
+feed (``scripts/feed_currents.py`` on run T's sign-off tables). The last
+column is scaled by 1.25, the margin at which the grid is judged (plan,
+section 9). The pads' own power is not in these currents.
 
 ==============  ======  ==========================  ====================  ====================
 Pad             Edge    Feed centre x, y (um)        Current (mA)          At 1.25 times (mA)
 ==============  ======  ==========================  ====================  ====================
-u_pad_vdd_w0    West    340.2, 1126.0                             19.20                 24.00
-u_pad_vdd_n0    North   1090.0, 2334.5                            15.60                 19.50
-u_pad_vdd_n1    North   1738.0, 2334.5                            10.99                 13.74
-u_pad_vdd_e0    East    2334.9, 1488.0                            12.68                 15.85
-u_pad_vdd_s0    South   1099.0, 341.8                             12.55                 15.69
-u_pad_vdd_s1    South   1801.0, 341.8                             10.76                 13.45
-VDD total                                                         81.79                102.24
-u_pad_vss_w0    West    365.2, 1408.0                             25.30                 31.63
-u_pad_vss_n0    North   1252.0, 2309.5                            11.88                 14.85
-u_pad_vss_n1    North   1900.0, 2309.5                             7.60                  9.50
-u_pad_vss_e0    East    2309.9, 1337.0                            17.05                 21.31
-u_pad_vss_s0    South   1216.0, 366.8                             12.31                 15.39
-u_pad_vss_s1    South   1918.0, 366.8                              7.64                  9.55
-VSS total                                                         81.79                102.24
+u_pad_vdd_w0    West    340.2, 1126.0                             11.98                 14.97
+u_pad_vdd_n0    North   1090.0, 2334.5                             9.82                 12.28
+u_pad_vdd_n1    North   1738.0, 2334.5                             6.97                  8.71
+u_pad_vdd_e0    East    2334.9, 1488.0                             7.86                  9.82
+u_pad_vdd_s0    South   1099.0, 341.8                              8.37                 10.46
+u_pad_vdd_s1    South   1801.0, 341.8                              6.94                  8.68
+VDD total                                                         51.93                 64.92
+u_pad_vss_w0    West    365.2, 1408.0                             15.66                 19.58
+u_pad_vss_n0    North   1252.0, 2309.5                             7.56                  9.45
+u_pad_vss_n1    North   1900.0, 2309.5                             5.02                  6.27
+u_pad_vss_e0    East    2309.9, 1337.0                            10.90                 13.62
+u_pad_vss_s0    South   1216.0, 366.8                              7.72                  9.65
+u_pad_vss_s1    South   1918.0, 366.8                              5.08                  6.34
+VSS total                                                         51.94                 64.92
 ==============  ======  ==========================  ====================  ====================
 
-On run C's layout the worst static drop was 4.28 mV (0.357%) on VDD and
-3.49 mV (0.291%) on VSS. On run I's final layout, with the same workload at
-100.91 mW, it is 4.23 mV (0.353%) on VDD and 3.41 mV (0.284%) on VSS, and
-the worst supply current density 0.746 of the derated limit
-(``doc/power_grid.rst``). The I/O supply pads were not analysed, and their
-current depends on the board's switching of the 8 pF loads.
+The two totals agree with sign-off's power without the pads' own (62.32 mW,
+51.94 mA per net at 1.2 V). On run T's final layout the worst static drop is
+2.73 mV (0.228%) on VDD and 2.21 mV (0.184%) on VSS, and the worst supply
+current density 0.667 of the derated limit (``doc/power_grid.rst``). Release
+1.0's run I, at 100.91 mW, dropped 4.23 mV on VDD and 3.41 mV on VSS, with a
+worst current density of 0.746. The I/O supply pads were not analysed, and
+their current depends on the board's switching of the 8 pF loads.
 
 7. Test Modes
 =============

@@ -59,11 +59,11 @@ The power and the supply current are listed in the table below.
 ==========================================  ============
 Figure                                      Value
 ==========================================  ============
-total power                                 100.91 mW
-pads' own power, left out of the drop        1.90 mW
-power drawn from the grid                   99.01 mW
-current per net at 1.2 V                    82.5 mA
-current per net at 1.25 times the power     103.1 mA
+total power                                 62.41 mW
+pads' own power, left out of the drop        0.09 mW
+power drawn from the grid                   62.32 mW
+current per net at 1.2 V                    51.9 mA
+current per net at 1.25 times the power     64.9 mA
 ==========================================  ============
 
 3. Static IR Drop
@@ -80,15 +80,15 @@ The worst drop of each rail is listed in the table below.
 ======  =========  =========  ==================  =============================================  ============
 Rail    Drop (mV)  Drop (%)   At 1.25 times (%)   Worst pin, x, y (um)                           Limit (%)
 ======  =========  =========  ==================  =============================================  ============
-VDD     4.23       0.353      0.441               ``ANTENNA_172``, 1114.8, 1315.4                1.6 (2 at
+VDD     2.73       0.228      0.285               ``clkbuf_1_0_0_u_core.engine_clk_nw``,         1.6 (2 at
+                                                  789.1, 1769.5                                  1.25 times)
+VSS     2.21       0.184      0.230               ``clk_balance_11_buf``, 859.0, 1811.0          1.6 (2 at
                                                                                                  1.25 times)
-VSS     3.41       0.284      0.355               ``clkbuf_leaf_123_clk_quad_sw_regs``,          1.6 (2 at
-                                                  1275.1, 1258.4                                 1.25 times)
 ======  =========  =========  ==================  =============================================  ============
 
-Both rails use under a quarter of the limit. The drop of both rails is
-highest in the middle of the core, farthest from the feed points, west of
-the SRAM column.
+Both rails use under a sixth of the limit. The drop of both rails is
+highest in the core's west half, north of its centre, farthest from the
+feed points, and the worst pins of both are clock buffers there.
 
 .. figure:: images/ir_drop.png
 
@@ -154,27 +154,26 @@ the limit.
 ==========  =======  ==============  ====  ==================  ======================================
 Layer       Ratio    Worst           Net   x, y (um)           Place
 ==========  =======  ==============  ====  ==================  ======================================
-Metal1      0.746    0.2611 mA/um    VSS   1898.49, 1349.46    follow-pin rail, east of the
-                                                               processor's channel
-Via1        0.054    0.0076 mA/cut   VSS   1428.40, 1213.38    follow-pin via stack
-Metal2      0.074    0.0520 mA/um    VDD   342.62, 907.20      beside the west VDD ring
-Via2        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
-Metal3      0.099    0.0691 mA/um    VDD   309.00, 1332.00     pad ring's VDD rail beside the
+Metal1      0.667    0.2336 mA/um    VDD   1813.49, 1262.52    follow-pin rail
+Via1        0.050    0.0070 mA/cut   VDD   1159.09, 1731.24    follow-pin via stack
+Metal2      0.037    0.0256 mA/um    VDD   342.62, 1171.80     beside the west VDD ring
+Via2        0.050    0.0070 mA/cut   VDD   1158.97, 1731.24    follow-pin via stack, as Via1
+Metal3      0.063    0.0441 mA/um    VDD   309.00, 1332.00     pad ring's VDD rail beside the
                                                                ``fe_clk`` pad
-Via3        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
-Metal4      0.124    0.0871 mA/um    VSS   1065.80, 446.06     SRAM supply pin in the south row
-Via4        0.054    0.0076 mA/cut   VSS   1428.97, 1213.38    follow-pin via stack, as Via1
-Metal5      0.280    0.1963 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
-TopVia1     0.195    0.0954 mA/cut   VDD   1038.97, 2289.60    SRAM strap over the north row
-TopMetal1   0.409    2.1498 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
-TopVia2     0.063    0.2215 mA/cut   VDD   438.98, 1079.28     strap crossing near the west VDD
+Via3        0.050    0.0070 mA/cut   VDD   1158.97, 1731.24    follow-pin via stack, as Via1
+Metal4      0.078    0.0544 mA/um    VSS   1065.80, 446.06     SRAM supply pin in the south row
+Via4        0.050    0.0070 mA/cut   VDD   1158.97, 1731.24    follow-pin via stack, as Via1
+Metal5      0.166    0.1160 mA/um    VDD   332.60, 1073.52     via stack under the west VDD ring
+TopVia1     0.134    0.0656 mA/cut   VDD   1038.97, 2289.60    SRAM strap over the north row
+TopMetal1   0.255    1.3363 mA/um    VDD   2334.88, 1527.12    east VDD ring beside its feed point
+TopVia2     0.035    0.1228 mA/cut   VDD   438.98, 1079.28     strap crossing near the west VDD
                                                                feed
-TopMetal2   0.161    0.8990 mA/um    VDD   348.98, 1079.28     west VDD ring beside its feed point
+TopMetal2   0.094    0.5292 mA/um    VDD   348.98, 1079.28     west VDD ring beside its feed point
 ==========  =======  ==============  ====  ==================  ======================================
 
-Every layer and via is within its limit, the worst at 0.746 on a Metal1
-rail. With the TopMetal1 straps every 60 um per net (4 um wide) instead of
-90 um (6 um wide), a rail carries the current of its cells at most 30 um to
+Every layer and via is within its limit, the worst at 0.667 on a Metal1
+rail (0.746 in release 1.0's run I). With the TopMetal1 straps every 60 um
+per net (4 um wide) instead of 90 um (6 um wide), a rail carries the current of its cells at most 30 um to
 the nearest via stack of its net. The top layers carry the pads' currents at
 less than half of their limits, and the worst segment of TopMetal1 lies on
 the VDD ring next to a feed point.
@@ -189,13 +188,16 @@ the VDD ring next to a feed point.
 6. Source of the Figures
 ========================
 
-Every figure in sections 2, 3 and 5 comes from run I, the final database
-and netlist of ``make signoff`` from a clean checkout of b133426 with the
-lift steps of 6cdfa25, signed off at efab628 (``runs/closure.rst``, section
-10), with the workload and window described in section 2, and the current
-density from ``scripts/check_em.py`` on that run's tables, as ``make
-signoff`` ran it. ``runs/power_patterns.rst`` gives the same analysis of run
-C's layout for all three sample patterns. The commands
+Every figure in sections 2, 3 and 5 comes from run T, release 1.1's run:
+the final database and netlist of ``make signoff NUM_CORES=12`` from a
+clean checkout of cac7b2f (``runs/clock_gating.rst``, section 11), with the
+workload and window described in section 2, and the current density from
+``scripts/check_em.py`` on that run's tables, as ``make signoff`` ran it.
+Release 1.0's run I drew 100.91 mW (99.01 mW from the grid), with drops of
+4.23 mV on VDD and 3.41 mV on VSS and a worst current density of 0.746.
+``runs/power_patterns.rst`` gives the same analysis of run C's layout for
+all three sample patterns, and ``runs/clock_gating.rst`` (section 11) run
+T's power and drop for all three. The commands
 are listed below, with BUILD
 as the build folder of the run and RUN as the sign-off output folder.
 
@@ -223,7 +225,7 @@ The analysis leaves out the following, which chip integration must
 account for:
 
 - the path from each bond pad through its pad cell to the feed point, since
-  the feed points are ideal supplies, and the pads' own current (1.90 mW)
+  the feed points are ideal supplies, and the pads' own current (0.09 mW)
 - the package and the bond wires
 - dynamic drop, which the clock edges and the correlator's switching cause
   within a cycle

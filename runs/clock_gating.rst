@@ -533,14 +533,79 @@ the trunk open at the same two pins (FLW-0071, then FLW-0074);
 antenna violation), and the extracted trunk reached all its pins. Run T is
 a clean checkout of cac7b2f.
 
-11. Not Run
+11. Run T
+=========
+
+Run T is ``make signoff NUM_CORES=12`` from a clean checkout of cac7b2f,
+started at 00:51 with an empty build folder and the locked files beside it,
+with no commit pulled in while it ran. Its stages up to the global route
+gave run S's figures (``runs/runs.rst``). Its first detailed route left the
+trunk whole at the check. Its ECO rounds made run S's edits in the first
+round (71 rebuffer cells removed, 201 hold buffers) and nearly run S's after
+it:
+
+- After each of the three rounds' route and diode round, the check found
+  ``clk_trunk`` open at ``clk_htree_buf/A`` and ``ANTENNA_231/A``
+  (FLW-0071, FLW-0074), and ``flow/trunk_route.tcl`` routed it alone: 148
+  violations, then 0, no antenna violation, and the trunk whole. Both lift
+  steps, which routed 11 and 2 nets under the TopMetal1 blockage, left it
+  whole.
+- The second round started at -0.07 ns, balanced the tree with 300 buffers
+  on 96 branches and put in 152 hold buffers. The third started at
+  -0.22 ns, resized four cells and put in 61 hold buffers. The ECO report
+  read setup +0.11 ns, hold +0.05 ns and TNS 0, with the worst clock-gating
+  check at +1.83 ns. Its fanout list gives ``place27533/X`` 10 loads
+  against 8: six of them are diodes that the third round's diode round put
+  on that net, which sign-off's fanout check sets aside (4 loads).
+
+Sign-off ended in SIGNOFF PASS with 29 checks passed (DRC 3,130 s, LVS
+1,465 s): setup +0.115 ns (the divider's ``result[31]``, functional and
+BIST modes, slow corner), hold +0.050 ns (a scan path in the sequencer,
+shift mode, fast corner), no open net, and LVS clean.
+
+Sign-off's power on the final netlist, tracking window, typical corner, for
+the three sample patterns (the words pattern in the run itself, the random
+and default patterns by ``signoff run`` with ``--only power,ir`` and a
+scratch copy of the configuration with the pattern's ``workload`` line, as
+in section 9):
+
+========  =========  ==========  =========  ===========  ===========
+Pattern   Total mW   Internal    Switching  IR VDD (mV)  IR VSS (mV)
+========  =========  ==========  =========  ===========  ===========
+words     62.410     45.389      17.003     2.73         2.21
+random    60.836     44.388      16.431     2.62         2.17
+default   60.291     44.049      16.224     2.53         2.14
+========  =========  ==========  =========  ===========  ===========
+
+The words pattern stays the worst, so it stays the sign-off workload:
+62.41 mW against release 1.0's 100.91 mW and the target of 80.0 mW. Its
+power by unit is in ``runs/power_units/run_T_signoff.txt``: correlator
+datapath 28.45 mW, loop processor 10.97 mW, shared clock tree 8.13 mW, all
+clock buffers 21.66 mW.
+
+The own checks of ``make signoff`` passed: ``scripts/check_clock.tcl`` with
+the core clock at 2.807 to 3.153 ns (0.346 ns) at the slow corner,
+0.231 ns typical and 0.190 ns fast, the sample clock at 0.394 ns and TCK at
+0.366 ns, the trunk rule met (2,080 um, 1,927 um of it on Metal5 and
+TopMetal1) and no net but the trunk on TopMetal1;
+``scripts/check_utilization.tcl`` at 54.70%; ``scripts/check_em.py`` with
+the worst wire at 0.667 of its derated limit (a Metal1 rail); and the scan
+shift, X-after-reset and BIST netlist simulations, the last with BIST of all
+twelve SRAMs in 31,109 core cycles, the review's P5 cases (twice, after
+``trst_n`` alone, after a chip reset with the start level high) passing and
+the planted fault in ``u_acc1`` reported.
+
+The trunk is whole in run T where it was open in run S, so the clock
+arrives about 0.3 ns later than run S's figures read: 3.153 ns against
+2.867 ns for the latest core sink.
+
+12. Not Run
 ===========
 
 The following was not run or not checked here:
 
-- a ``make signoff`` of release 1.1 that passes: run S failed on the
-  trunk's open
-- a flow that keeps the trunk whole through the ECO rounds
+- a router setting or flow that keeps a routed trunk whole when the
+  detailed router changes it; the flow routes an open trunk again alone
 - the estimate at any corner but the typical one, and glitch power
 - power of the random and default patterns before routing
 - a gate for each host register, which the architecture's table names; the

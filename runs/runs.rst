@@ -839,3 +839,11 @@ marks a figure that the stage does not give.
      - -
      - 0
      - -
+   * - run T, sign-off: SIGNOFF PASS, 29 checks passed (DRC 3,130 s, LVS 1,465 s); setup +0.115 ns, hold +0.050 ns; power 62.41 mW on the words pattern (random 60.84, default 60.29); own checks of ``make signoff`` all pass: core clock 0.346 ns at 3.153 ns, utilization 54.70%, current density 0.667, scan shift, X after reset and BIST netlist simulations (clock_gating 11)
+     - sign-off
+     - 0.115
+     - -
+     - 0.050
+     - -
+     - 0
+     - 1,137,941

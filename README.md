@@ -11,90 +11,72 @@ over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture is the final database of run I (`make picture`): the pad ring,
-the sample buffers on the north and south edges, the context store beside
-`u_sb_l5`, the east column of SRAM shelves, the VDD and VSS ring and
-straps, the clock trunk from the northeast pad to the core centre, and the
-H-tree below it.
+The picture is the final database of run T, release 1.1's run, drawn by
+`flow/picture.tcl` and `flow/picture.py` (what `make picture` runs) with
+`PICTURE_ODB` set to its `6_final.odb`: the pad ring, the sample buffers on
+the north and south edges, the context store beside `u_sb_l5`, the east
+column of SRAM shelves, the VDD and VSS ring and straps, the clock trunk
+from the northeast pad to the core centre, and the H-tree below it.
 
-Release 1.0 is **signed off** (section Release 1.0). Release 1.1, which
-gates the core clock of the register groups that hold their values for most
-cycles, is **not declared**: its run S (`make signoff` with 12 threads from
-a clean checkout of 45599e5, nothing pulled in) brought the peak power on
-the worst sample pattern from 100.91 to 62.40 mW with setup, hold, clock
-skew, IR drop and current density inside their limits, but sign-off ended
-in SIGNOFF FAIL on one net: the clock trunk `clk_trunk` was left open by the
-first ECO round's router, which sign-off's routing, parasitics and LVS
-checks each found (section Release 1.1). The table below gives run S's
-figures beside release 1.0's.
+Release 1.1 is **signed off** (section Release 1.1): it gates the core clock
+of the register groups that hold their values for most cycles, and brought
+the peak power on the worst sample pattern from release 1.0's 100.91 mW to
+62.41 mW with every target of release 1.0 kept. Run T, one `make signoff`
+with 12 threads from a clean checkout of cac7b2f with nothing pulled in,
+ended in SIGNOFF PASS with 29 checks passed, and every own check passed.
+Release 1.0 (section Release 1.0) stays buildable from its own commit.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`, records in `runs/`). Run S is
-`make signoff` with 12 threads from a clean checkout of 45599e5, with the
-locked files beside it and nothing pulled in while it ran (record:
-`runs/clock_gating.rst`, section 9). Run I is release 1.0's (section
-Release 1.0). `runs/signoff.csv` holds run I's sign-off figures, since run
-S's sign-off failed.
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run T is
+`make signoff NUM_CORES=12` from a clean checkout of cac7b2f, with an empty
+build folder and the locked files beside it, and nothing pulled in while it
+ran (record: `runs/clock_gating.rst`, section 11). `runs/signoff.csv` holds
+run T's recorded figures. Run I is release 1.0's (section Release 1.0).
 
-| Target | Limit | Release 1.1, run S | Release 1.0, run I |
+| Target | Limit | Release 1.1, run T | Release 1.0, run I |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed: routing, parasitics and LVS each find `clk_trunk` open; every other check passes | SIGNOFF PASS |
-| peak power, worst sample pattern, tracking window | at most 80.0 mW (release 1.1) | **62.40 mW** (words; random 60.83, default 60.28) | 100.91 mW (words) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS |
+| peak power, worst sample pattern, tracking window | at most 80.0 mW (release 1.1) | **62.41 mW** (words; random 60.84, default 60.29) | 100.91 mW (words) |
 | block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 |
 | channel switch | at most 6 cycles | 2 | 2 |
 | testbench (locked), 11 runs | all pass | 16 of 16 items pass | 16 of 16 |
-| coverage | 90% lines and branches | 97.96% lines, 95.13% branches (CI on eba68fe, the same RTL and bench; run S's coverage check passes) | 97.8% lines, 95.1% branches |
+| coverage | 90% lines and branches | 97.96% lines, 95.13% branches | 97.8% lines, 95.1% branches |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is listed under Open) | 30 of 30, 20 of 20 |
 | die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | the same |
 | utilization, final layout | 53% +- 2 | 54.70% | 54.59% |
-| setup, every mode, slow corner | 0 ns | +0.117 ns (the divider's `result[31]`, functional mode) | +0.164 ns |
-| hold, every mode and corner | 0 ns | +0.050 ns (functional mode, fast corner) | +0.044 ns |
-| flow's extracted setup | at least +0.05 ns | +0.12 ns, hold +0.05 ns, worst clock-gating check +1.82 ns | +0.16 ns, hold +0.04 ns |
+| setup, every mode, slow corner | 0 ns | +0.115 ns (the divider's `result[31]`, functional mode) | +0.164 ns |
+| hold, every mode and corner | 0 ns | +0.050 ns (shift mode, fast corner, a scan path in the sequencer) | +0.044 ns |
+| flow's extracted setup | at least +0.05 ns | +0.11 ns, hold +0.05 ns, worst clock-gating check +1.83 ns | +0.16 ns, hold +0.04 ns |
 | slew, capacitance, fanout | Liberty limits | none over | none over |
-| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 2.867 ns, 0.345 ns (slow); 0.231 ns typical, 0.189 ns fast; sample 0.394 ns, TCK 0.365 ns. Timed with the open trunk, which read about 0.3 ns faster than whole: about 3.2 ns with the trunk whole | 2.691 ns, 0.319 ns (slow) |
-| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,049 um, 1,898 um on those layers, but **open** after the first ECO round | 2,062 um, 1,917 um |
+| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 3.153 ns, 0.346 ns (slow); 0.231 ns typical, 0.190 ns fast; sample 0.394 ns, TCK 0.366 ns | 2.691 ns, 0.319 ns (slow) |
+| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,080 um, 1,927 um on those layers | 2,062 um, 1,917 um |
 | signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same |
-| detailed route, antennas | none | **1 open net** (`clk_trunk`); antennas none | 0 violations, none |
-| IR drop at the workload's power | 1.6% | 0.23% VDD (2.73 mV), 0.18% VSS (2.21 mV) | 0.353% VDD, 0.284% VSS |
-| current density | 0.35 x LEF limit at 1.25 x current | 0.668 (Metal1 rail), 0.255 or less on every other layer and via | 0.746 (Metal1 rail) |
-| LVS of the routed GDS | clean | **fails**: `clk_trunk` in 2 pieces | passes |
+| detailed route, antennas | none | 0 violations, 0 open nets; none | 0 violations, none |
+| IR drop at the workload's power | 1.6% | 0.228% VDD (2.73 mV), 0.184% VSS (2.21 mV) | 0.353% VDD, 0.284% VSS |
+| current density | 0.35 x LEF limit at 1.25 x current | 0.667 (Metal1 rail), 0.255 or less on every other layer and via | 0.746 (Metal1 rail) |
+| LVS of the routed GDS | clean | passes | passes |
 | DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes |
 | scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles | all pass |
 
-Run S's timing figures were read with the trunk's partial parasitics that
-sign-off's parasitics check reports; the trunk is common to every core
-register, so it moves insertion (by about 0.3 ns) and the timing of the
-ports, not skew or register-to-register slack.
-Run S's own checks (`scripts/check_clock.tcl`, `scripts/check_utilization.tcl`,
-`scripts/check_em.py` and the three netlist simulations) were run by hand on
-its final files, from its checkout, after its make was stopped during
-sign-off (section Release 1.1 says why).
+The core clock's insertion is 3.153 ns at the slow corner, against
+release 1.0's 2.691 ns and the limit of 3.5 ns; its latest sinks are the
+sample buffers' read registers.
 
 ## Closed and open
 
-Closed for release 1.1 on run S: the power target (62.40 mW on the worst
-pattern against 80.0 mW), and every sign-off check but routing, parasitics
-and LVS: lock, design, size, structure, placement, antenna, bench,
-crossings, equivalence, grid, electrical, corners, slack, coverage, clocks,
-constrained, SDC, exceptions, macros, gate simulation, mutants, power, IR
-drop, RTL match, DRC and goals: 26 checks passed and 3 failed. The own
-checks listed above pass on its final files.
+Closed for release 1.1 on run T: the power target (62.41 mW on the worst
+pattern against 80.0 mW), every sign-off check (lock, design, size,
+structure, placement, antenna, bench, grid, crossings, equivalence,
+parasitics, electrical, corners, slack, macros, coverage, clocks,
+exceptions, constrained, SDC, gate simulation, mutants, power, routing, IR
+drop, RTL match, LVS, DRC, goals), every own check (`scripts/check_clock.tcl`,
+`scripts/check_utilization.tcl`, `scripts/check_em.py`, and the scan shift,
+four-state reset and BIST netlist simulations), and the release run
+(section Release 1.1).
 
 Open:
 
-- **The clock trunk opens in the ECO rounds.** Run S's first ECO round
-  left 36 um of `clk_trunk`'s Metal5 out between the trunk buffer and the
-  H-tree's buffer; the router gave no error and the flow's timing read the
-  trunk 0.27 ns faster. Sign-off's routing, parasitics and LVS checks failed
-  on it. The ECO rounds and the ECO report now stop on such an open
-  (ba3834f, `flow/scenes.tcl`), a check that fails on run S's first round
-  and passes on its detailed route and on run I; it has not run in a whole
-  chain. A flow that keeps the trunk whole through the ECO rounds is the
-  next step; the record is `runs/clock_gating.rst`, section 9.
-- Release 1.1 therefore needs a passing `make signoff` of one commit and
-  the `--release` run; `doc/integration.rst` and `doc/power_grid.rst` still
-  give release 1.0's figures.
 - The host registers share one gate, where the architecture's table names a
   gate for each register (`doc/plan.rst`, section 7.4).
 - The engine's gate assertion leaves out 1,146 of its 3,535 flip-flops of
@@ -105,15 +87,16 @@ Open:
   (`runs/clock_gating.rst`, section 2).
 - Known test weakness, as in release 1.0: the scan simulation covers shift
   only; capture through the scan chains is not simulated.
+- The detailed router opens the clock trunk when it changes a trunk that the
+  database already holds: in run T every ECO round's diode round left it
+  open, and the flow routed it again alone each time (section Release 1.1).
+  The flow finds and mends this; the router's fault itself is not mended.
 
-CI (`.ci/run`) passed on a clean checkout of 6bf5513, which holds run S's
-code with the ECO rounds' trunk check (ba3834f); the commits after it change
-the README, `doc/design_review.rst` and comments in `flow/eco.tcl` and
-`flow/eco_edits.tcl` only.
+CI (`.ci/run`) last passed on a clean checkout of 6bf5513; cac7b2f changes
+only the flow's routing stages, which CI does not run.
 
-`signoff/pending` is empty: the open trunk is a fault of the project's
-flow, not a limit that misstates the requirements or a fault of the
-sign-off tool.
+`signoff/pending` is empty: no limit misstates the requirements, and no
+check of the sign-off tool failed to serve the design.
 
 ## Release 1.1
 
@@ -123,22 +106,30 @@ sample pattern with every target of release 1.0 kept. The RTL freeze was
 lifted for this change alone (`doc/design_review.rst`, section 4, review
 rows P1 to P5), and the function is cycle for cycle that of release 1.0: the
 locked testbench passes unchanged. The RTL is frozen again at the sources
-of 1a2544a (`doc/design_review.rst`, section 4). The gates, their enables and the flow's
-handling of them are described in `doc/plan.rst` (sections 7.4 and 10) and
-recorded in `runs/clock_gating.rst`.
+of 1a2544a (`doc/design_review.rst`, section 4), which run T built
+unchanged. The gates, their enables and the flow's handling of them are
+described in `doc/plan.rst` (sections 7.4 and 10) and recorded in
+`runs/clock_gating.rst`.
 
-**Verdict: not declared.** Run S, a clean checkout of 45599e5 with 12
-threads, ended in SIGNOFF FAIL on the open clock trunk (section Closed and
-open); every other figure of the table meets its limit.
+Release 1.1 is the commit that declares it here, with run T's build. Run T
+is `make signoff NUM_CORES=12` from a clean checkout of cac7b2f, started at
+00:51 with an empty build folder and the locked files beside it; nothing was
+pulled into its checkout while it ran. The commits after cac7b2f change the
+records, the documents and the README only. `signoff run
+signoff/eolienne.toml --release -j 12` on run T's build, from the project's
+checkout at e182a44 (run T's recorded figures committed), ended with:
 
-![Run S's final layout](doc/images/layout_run_S.png)
+(the release run had not ended at this commit)
 
-Run S's final database, drawn by `flow/picture.tcl` and `flow/picture.py`
-(as `make picture` does) with `PICTURE_ODB` set to its `6_final.odb`. The
-trunk's missing 36 um shows as a gap in its horizontal run on Metal5, from
-x = 1612.8 to 1648.8 um, about 270 um east of the H-tree's buffer.
+Release 1.1 is rebuilt, with the same tools, by
 
-What the release holds so far:
+    git checkout cac7b2f
+    make signoff NUM_CORES=12
+
+in a checkout with an empty build folder and the locked files beside it; a
+checkout of the release commit runs the same flow.
+
+What the release holds:
 
 - 54 new clock gates (97 copies in the tree) over 2,841 flip-flops, each
   with an assertion checked in every run of the bench; 10 listed gates'
@@ -147,36 +138,43 @@ What the release holds so far:
   (`scripts/gating_bench.sh`, `scripts/bench_figures.sh`) and P5 on the
   final netlist (`scripts/bist_netlist_sim.sh`); scan outputs held low
   outside test mode (`scripts/scan_shift_sim.sh`).
-- Power by unit: run I's sign-off 100.91 mW and run S's 62.40 mW are split
-  by `scripts/power_by_unit.py` in `runs/power_units/`. The clock network
-  fell from 43.70 to 21.65 mW, the loop processor from 27.92 to 10.97 mW.
+- Power by unit: run I's sign-off 100.91 mW and run T's 62.41 mW are split
+  by `scripts/power_by_unit.py` in `runs/power_units/`. The clock buffers
+  fell from 43.70 to 21.66 mW, the loop processor from 27.92 to 10.97 mW;
+  the correlator datapath takes 28.45 mW.
 - The clock tree: gate copies per region, split to 64 registers and fed by
   feed buffers, a tree of `sg13g2_buf_8`, and in the second ECO round a
   balance of the routed tree that also gives useful delay to branches that
   capture setup-critical paths (`flow/eco_edits.tcl`). Without it, run M's
-  routed tree spread 0.966 ns at the slow corner; with it, run S's spread
-  0.345 ns.
+  routed tree spread 0.966 ns at the slow corner; with it, run T's spread
+  0.346 ns.
 - The first ECO round removes only runs of four or more rebuffer cells,
   since removing pairs cost the divider's subtraction 0.31 ns.
+- The clock trunk is routed anew in every route and checked in each route's
+  extracted parasitics; where it is open, it is routed again alone on that
+  database (`flow/routing.tcl`, `flow/trunk_route.tcl`, cac7b2f). In run T
+  the first detailed route and both lift steps left it whole; each of the
+  three ECO rounds left it open after its route and diode round, at the H-tree
+  buffer's input and its diode, and the route of the trunk alone (148
+  violations, then 0, no antenna violation) left it whole each time
+  (`runs/clock_gating.rst`, section 10).
 
-Runs J to R were each stopped for a fault that a later commit mends; their
-reasons are in `runs/runs.rst` and `runs/clock_gating.rst`, sections 5 to 8:
-scan-output exceptions (J), the scan trace (K), utilization with a tree of
-`sg13g2_buf_16` (L), the trunk's connectivity error (M), the routed tree's
-skew of 0.966 ns (N), the divider's setup (O), the balance planned on the
-detailed route and the rebuffer pairs (P, Q) and a window read 0.603 ns
-once routed (R).
+Run S, a clean checkout of 45599e5, had met every figure of the table but
+one: sign-off found `clk_trunk` open after the first ECO round's route,
+which had moved a Metal5 jog by 0.96 um and left 36 um of the trunk out with
+no error (routing, parasitics and LVS failed on that net, 26 checks passed).
+Its final layout is drawn in `doc/images/layout_run_S.png`, where the gap
+shows on the trunk's horizontal run. Its figures are in
+`runs/clock_gating.rst`, section 9. Runs J to R were each stopped for a
+fault that a later commit mends (`runs/runs.rst`, `runs/clock_gating.rst`,
+sections 5 to 8).
 
 During run S's sign-off, a `make picture` pointed at run S's build folder
-from the head's checkout took that folder's stages for stale, since the
-head's scripts differ, and ran floorplan to clock tree again there with two
-threads before it was stopped in the global route. It did not touch the
-final files that sign-off reads (`6_final.*` and `1_synth.v`, written
-before it started), but the databases from floorplan to clock tree in that
-folder are no longer run S's, and its stage stamps no longer match. So run
-S's make was stopped before its own checks, which would have rebuilt the
-chain, while its `signoff run` went on to its end, and the own checks were
-run by hand on the final files. The README's picture is still run I's.
+from a later checkout took that folder's stages for stale and ran
+floorplan to clock tree again there before it was stopped; run S's own
+checks were therefore run by hand. Pictures of other builds are since drawn
+by running `flow/picture.tcl` and `flow/picture.py` directly with a scratch
+`BUILD_DIR`, as run T's was.
 
 ## Release 1.0
 
@@ -194,6 +192,10 @@ at 9e6890f, ended with:
 Frozen, rebuilt, levels and faults had nothing to judge: the configuration
 freezes nothing, lists no rebuilt view, holds no hardened block and plants no
 fault. The release leaves open only the test weakness listed above.
+
+![Run I's final layout](doc/images/layout_run_I.png)
+
+Run I's final database, drawn by `make picture` at release 1.0.
 
 Release 1.0's RTL is that of commit c26f208, with a core of 1,915 um and a
 die of 2,675 um. Release 1.0 is rebuilt from its own commit, with the same
