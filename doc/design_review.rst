@@ -371,4 +371,6 @@ the last change to ``rtl/``. Run S, a clean ``make signoff`` of 45599e5,
 built those sources unchanged, and its sign-off's bench, equivalence, gate
 simulation, coverage and mutant checks passed on them
 (``runs/clock_gating.rst``, section 9). Later changes to release 1.1 are to
-the flow.
+the flow. Run T, the release run of 1.1, a clean ``make signoff`` of
+cac7b2f, built the same sources and passed the same checks
+(``runs/clock_gating.rst``, section 11).

@@ -88,12 +88,14 @@ Open:
 - Known test weakness, as in release 1.0: the scan simulation covers shift
   only; capture through the scan chains is not simulated.
 - The detailed router opens the clock trunk when it changes a trunk that the
-  database already holds: in run T every ECO round's diode round left it
-  open, and the flow routed it again alone each time (section Release 1.1).
+  database already holds: in run T each ECO round's route and diode round
+  left it open, and the flow routed it again alone each time (section
+  Release 1.1).
   The flow finds and mends this; the router's fault itself is not mended.
 
-CI (`.ci/run`) last passed on a clean checkout of 6bf5513; cac7b2f changes
-only the flow's routing stages, which CI does not run.
+CI (`.ci/run`) passed on a clean checkout of ab97a47, which holds run T's
+flow and its records; the commits after it change the README's text and
+the design review's freeze paragraph only.
 
 `signoff/pending` is empty: no limit misstates the requirements, and no
 check of the sign-off tool failed to serve the design.
@@ -119,7 +121,17 @@ records, the documents and the README only. `signoff run
 signoff/eolienne.toml --release -j 12` on run T's build, from the project's
 checkout at e182a44 (run T's recorded figures committed), ended with:
 
-(the release run had not ended at this commit)
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        60 of 60 items passed, 135 s
+    PASS  power        4 of 4 items passed, 466 s
+    PASS  drc          3 of 3 items passed, 1177 s
+    PASS  lvs          27 of 27 items passed, 1214 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eolienne: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check held run T's build to `runs/signoff.csv` as committed at
+e182a44. Frozen, rebuilt, levels and faults had nothing to judge, as at
+release 1.0.
 
 Release 1.1 is rebuilt, with the same tools, by
 
@@ -154,8 +166,8 @@ What the release holds:
   extracted parasitics; where it is open, it is routed again alone on that
   database (`flow/routing.tcl`, `flow/trunk_route.tcl`, cac7b2f). In run T
   the first detailed route and both lift steps left it whole; each of the
-  three ECO rounds left it open after its route and diode round, at the H-tree
-  buffer's input and its diode, and the route of the trunk alone (148
+  three ECO rounds left it open after its route and diode round, at the
+  H-tree buffer's input and its diode, and the route of the trunk alone (148
   violations, then 0, no antenna violation) left it whole each time
   (`runs/clock_gating.rst`, section 10).
 
