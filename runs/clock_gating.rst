@@ -500,13 +500,13 @@ laid.
 A first version of cac7b2f's change took the trunk's two nets off their
 wires before each route, so that the router would lay them anew from their
 guides, and checked the extracted trunk after the diode rounds. Run by hand
-as the first ECO round on run S's detailed route, 12 threads
-(``/var/cache`` scratch folder, not kept):
+as the first ECO round on run S's detailed route, 12 threads, in a
+scratch folder that was not kept:
 
 - The round's route and one diode round (129 violations, then 0) left
   ``clk_trunk`` open again, ``clk_htree_buf/A`` and ``ANTENNA_231/A`` not
-  reached. A connectivity check of the wire's shapes, written for this by
-  hand and not kept, found two pieces: the TopMetal1 run from the pad down
+  reached. A one-off connectivity check of the wire's shapes, not kept,
+  found two pieces: the TopMetal1 run from the pad down
   to y = 1395.4 um, and the Metal5 run at y = 1339 to 1344 um from the
   H-tree's buffer east to x = 2217.9 um. The TopMetal1 between them was
   gone.
