@@ -506,10 +506,10 @@ scratch folder that was not kept:
 - The round's route and one diode round (129 violations, then 0) left
   ``clk_trunk`` open again, ``clk_htree_buf/A`` and ``ANTENNA_231/A`` not
   reached. A one-off connectivity check of the wire's shapes, not kept,
-  found two pieces: the TopMetal1 run from the pad down
-  to y = 1395.4 um, and the Metal5 run at y = 1339 to 1344 um from the
-  H-tree's buffer east to x = 2217.9 um. The TopMetal1 between them was
-  gone.
+  found two pieces: the run from the pad down to y = 1395.4 um, and the
+  run at y = 1339 to 1344 um from the H-tree's buffer east to
+  x = 2217.9 um. The wire between them, which the detailed route before
+  the round had laid on TopMetal1, was gone.
 - That version then took the trunk's wires off the round's pre-diode
   database once more and routed it again, with the diode round after it.
   The route alone laid the trunk whole (the same shape check: one piece
