@@ -93,9 +93,9 @@ Open:
   Release 1.1).
   The flow finds and mends this; the router's fault itself is not mended.
 
-CI (`.ci/run`) passed on a clean checkout of ab97a47, which holds run T's
-flow and its records; the commits after it change the README's text and
-the design review's freeze paragraph only.
+CI (`.ci/run`) passed on clean checkouts of ab97a47, which holds run T's
+flow and its records, and of 2702970; the commit after 2702970 changes
+this paragraph only.
 
 `signoff/pending` is empty: no limit misstates the requirements, and no
 check of the sign-off tool failed to serve the design.
