@@ -599,6 +599,29 @@ The trunk is whole in run T where it was open in run S, so the clock
 arrives about 0.3 ns later than run S's figures read: 3.153 ns against
 2.867 ns for the latest core sink.
 
+Weaknesses of the trunk step, read from its code after run T and not
+mended, since a change to the flow after run T would no longer be the
+flow that release 1.1 ran:
+
+- The loop that takes the trunk's wires off is written twice, in
+  ``route_trunk_whole`` and in ``flow/trunk_route.tcl``, and
+  ``trunk_nets`` repeats the non-default-rule test that
+  ``check_trunk_parasitics`` makes for itself. ``flow/eco_lift.tcl`` names
+  the trunk as the trunk buffer's input and output nets, and
+  ``scripts/check_clock.tcl`` traces it from the clk pad: three
+  definitions, which agree on ``core_clk`` and ``clk_trunk`` today.
+- The step extracts each routed database, and the next ECO round extracts
+  the same database again (about 30 s each, and a spare set of SPEF files
+  per stage).
+- The step catches any error of ``check_trunk_parasitics``, not only an
+  open trunk (FLW-0071): a missing net or a SPEF that cannot be read would
+  also start the trunk's route alone before the stage stops with FLW-0075,
+  whose message then names an open trunk. The FLW-0071 line of a trunk that
+  is then mended stays in the round's log.
+- The trunk's route alone reports its antenna violations but does not stop
+  on them or repair them; sign-off's antenna check is what would find one.
+  Run T's three such routes had none.
+
 12. Not Run
 ===========
 

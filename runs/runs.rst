@@ -807,6 +807,14 @@ marks a figure that the stage does not give.
      - -
      - 1 open
      - -
+   * - by hand on run S's detailed route: the first ECO round with the trunk's wires taken off before its route left the trunk open after the diode round, at 12 and at 3 threads; the trunk routed alone on that database came out whole, 148 violations then 0, no antenna violation (clock_gating 10)
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
    * - run T, clean checkout of cac7b2f, 12 threads, global route (the clock tree and global route as run S's)
      - GRT
      - -0.34

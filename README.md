@@ -94,8 +94,10 @@ Open:
   The flow finds and mends this; the router's fault itself is not mended.
 
 CI (`.ci/run`) passed on clean checkouts of ab97a47, which holds run T's
-flow and its records, and of 2702970; the commit after 2702970 changes
-this paragraph only.
+flow and its records, and of 2702970; the commits after 2702970 change the
+README and the records in `runs/` only. The trunk step's weaknesses that
+were read from its code but not mended are listed in
+`runs/clock_gating.rst`, section 10.
 
 `signoff/pending` is empty: no limit misstates the requirements, and no
 check of the sign-off tool failed to serve the design.
