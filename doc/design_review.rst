@@ -374,3 +374,68 @@ simulation, coverage and mutant checks passed on them
 the flow. Run T, the release run of 1.1, a clean ``make signoff`` of
 cac7b2f, built the same sources and passed the same checks
 (``runs/clock_gating.rst``, section 11).
+
+5. Release 1.2 sample-clock loss monitor
+========================================
+
+Release 1.2 adds the sample-clock loss monitor as an engineering change on
+release 1.1's final database (``doc/plan.rst``, section 13). The plan of the
+change was read against release 1.1's RTL, sample-reset and BIST sequences
+and final database, and the cases below were found. Their fixes are part of
+the change.
+
+.. list-table:: Findings on the ECO plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A release while ``fe_clk`` is stopped silences the monitor for good.
+       The host pulses the sample-alone reset to restart a dead front end,
+       and the core side then waits for an acknowledge that needs ``fe_clk``
+       edges, so STATUS[0] stays high. A count held by STATUS[0] stays 0.
+       The end of a BIST run does the same.
+     - high
+     - The count is held only while the core asserts the hold (chip reset,
+       CONTROL.sample_reset, the BIST sample hold) and runs while the
+       acknowledge is awaited. The first block after a release comes about
+       4,130 cycles later, under the threshold.
+     - ECO bench, run ``sample_loss``: ``fe_clk`` stopped across the release
+       of a chip reset, a sample-alone reset and a BIST run, ``irq`` rising
+       at the edge that the interface specification, section 5.5, gives
+       (the BIST case bounded, see ``tb/README.rst`` of the patched bench)
+   * - E2
+     - The change has no repair step. The monitor's block-ready input comes
+       from the sequencer, and the copied cones are unsized. With placement
+       frozen and routing alone, slew, capacitance, setup on the new cones
+       and hold on the new scan hops could not be mended.
+     - medium
+     - One repair pass after placement, on new cells and new nets only.
+       Start nets whose new loads would pass the fanout limit of 8 give
+       those loads a buffer of their own.
+     - level ``eolienne_eco`` sign-off: electrical, slack and hold in every
+       mode and corner
+   * - E3
+     - New flip-flops overload the nearest leaf. 18 registers placed
+       together would join one or two leaves, one of them gaining at least
+       nine sinks, and its delay and slew would move for its existing sinks.
+     - low
+     - One new leaf buffer, a copy of the nearest ungated leaf of the core
+       clock driven by that leaf's parent, clocks the new registers alone. It
+       is listed in the ``[frozen]`` table.
+     - ``scripts/check_clock.tcl`` on the ECO's database (insertion and skew
+       over every sink); ``[frozen]`` clock tree
+   * - E4
+     - Dead gates are removed against "no cell removed". The copied read
+       data and ``irq`` cones leave the old ones without loads. Removing them
+       fails the ``[frozen]`` placement rule, and keeping them leaves dead
+       logic.
+     - low
+     - Cells left without loads are removed and listed, beside the fill
+       cells, as the only removed cells. No start cell moves.
+     - level ``eolienne_eco`` sign-off: frozen (placement, with its
+       exceptions) and structure

@@ -400,7 +400,7 @@ map is listed in the table below. Bits not listed read 0 and ignore writes.
      - IRQ_STATUS
      - R/W1C
      - 0
-     - [0] swap, [1] 1PPS
+     - [0] swap, [1] 1PPS, [2] sample loss
    * - 0x0B
      - PPS_BLOCK
      - RO
@@ -462,6 +462,10 @@ The CONTROL bits are listed in the table below.
    * - 4
      - irq_pps_enable
      - IRQ_STATUS[1] drives ``irq``
+   * - 5
+     - irq_sample_lost_enable
+     - IRQ_STATUS[2] drives ``irq`` (release 1.2; reads 0 and ignores
+       writes in release 1.1)
 
 5.3 STATUS
 ----------
@@ -502,14 +506,101 @@ STATUS_CLEAR clears them.
      - bist_active
      - level
      - memory BIST holds the functional users
+   * - 6
+     - sample_lost
+     - sticky
+     - no block-ready event for 8,192 core cycles (section 5.5; release
+       1.2, reads 0 in release 1.1)
 
 5.4 Interrupts
 --------------
 
 The processor's machine external interrupt is pending from a swap until the
 processor writes SWAP_ACK. The ``irq`` pin is high while any bit of IRQ_STATUS
-is set whose enable bit in CONTROL is set. A swap sets IRQ_STATUS[0] and a
-1PPS rising edge sets IRQ_STATUS[1].
+is set whose enable bit in CONTROL is set. A swap sets IRQ_STATUS[0], a
+1PPS rising edge sets IRQ_STATUS[1], and the sample-clock loss monitor of
+section 5.5 sets IRQ_STATUS[2]. ``irq`` is registered: it follows a change of
+IRQ_STATUS or of an enable bit at the next core clock rising edge.
+
+5.5 Sample-clock loss monitor
+-----------------------------
+
+Release 1.2 tells the host and the processor within about 60 us that the
+front end has stopped delivering samples. The monitor counts core cycles
+since the last block-ready event, the core-side event of the block-ready
+crossing that BLOCK_COUNT counts. Blocks come every 4,096 core cycles at the
+nominal rates of ``clk`` and ``fe_clk``, and the first block after a release
+of the sample domain follows the release by 4,096 cycles plus about 30 cycles
+of handshake and synchronizers.
+
+Count
+   The count is a core-cycle counter on the ungated core clock. At each core
+   clock rising edge it becomes 0 when, before that edge, the hold of this
+   section is asserted or a block-ready event was registered; otherwise it
+   grows by one, and it saturates at 8,192. It counts whether or not
+   CONTROL.engine_run is set.
+
+Block-ready event
+   Let E be the core clock rising edge at which BLOCK_COUNT increments. The
+   engine registers a block's start at the same edge, so a swap at that
+   block's start sets IRQ_STATUS[0] at edge E + 1 (``irq`` follows at
+   E + 2), and the PPS_OFFSET count of that block is 0 after edge E + 1. The
+   monitor's count is 0 after edge E + 1 and, with no further event or hold,
+   k after edge E + 1 + k.
+
+Hold
+   The count is held at 0 while the core itself holds the sample side: while
+   the chip reset is asserted, while CONTROL.sample_reset is 1, and while
+   memory BIST holds the sample side. It is not held by STATUS[0]: while the
+   core waits for the sample domain to acknowledge a release, which needs
+   ``fe_clk`` edges, the count runs, so a front end that is dead at a release
+   is still reported.
+
+   - Chip reset: the core reset is released at the second core clock rising
+     edge after ``rst_n`` rises (edge R). The count is 0 after edge R and k
+     after edge R + k.
+   - Sample-alone reset: let W be the edge at which a write that clears
+     CONTROL.sample_reset takes effect (CONTROL reads the new value after W,
+     and ``irq`` follows an enable bit written by the same write at W + 1).
+     The count is 0 after edge W and k after edge W + k.
+   - BIST: memory BIST holds the sample side from its start until its release
+     step, which ends the hold at the edge two core cycles before the one at
+     which STATUS.bist_active falls. The count is 0 after the edge that ends
+     the hold and k after k more edges.
+
+Set
+   In every core cycle in which the count is 8,192, the monitor requests a
+   set, and STATUS[6] ``sample_lost`` and IRQ_STATUS[2] are 1 after the next
+   core clock rising edge. With the count last cleared as above at edge C and
+   no event or hold since, both bits are therefore 1 after edge C + 8,193
+   (58.5 us at 7.142 ns), and ``irq``, where CONTROL[5] is 1, is high after
+   edge C + 8,194. After a chip reset with ``fe_clk`` stopped, that is the
+   8,195th and the 8,196th core clock rising edge after ``rst_n`` rises.
+
+Clear
+   A 1 written to bit 6 of STATUS_CLEAR clears STATUS[6], and a 1 written to
+   bit 2 of IRQ_STATUS clears IRQ_STATUS[2]; each bit is cleared alone. A set
+   request in the cycle of a clear wins, as for every sticky bit, so the bit
+   stays 1. While the count is saturated the set is requested in every
+   cycle, so a clear while ``fe_clk`` is still absent leaves both bits at 1.
+   Once block-ready events come again, the count restarts at each event and
+   a clear takes effect.
+
+Resets and BIST
+   The chip reset clears the count, STATUS[6], IRQ_STATUS[2] and CONTROL[5]
+   asynchronously. The sample-alone reset and BIST hold the count at 0 and
+   leave the three bits as they are. The processor-alone reset changes
+   nothing in the monitor or its bits.
+
+Writes
+   CONTROL[5] is written with the rest of CONTROL. Where the host and the
+   processor write registers in the same cycle, the processor's write is
+   applied first and the host's in the next cycle (section 4.3); a set
+   request wins over either write's clear.
+
+The loss changes nothing else: the engine, the processor's interrupt, the
+other STATUS and IRQ_STATUS bits and every other register behave as in
+release 1.1.
 
 6. Context Store and Banks
 ==========================

@@ -1002,3 +1002,105 @@ changes of ``runs/placement_second.rst`` the sign-off size check counts
 51,277 logic cells and 7,710 registers at 7 taps (commit ea38c56), about 70%
 above the plan and below the check's bar of 90,000, 1.5 times the ceiling.
 Nothing was cut or added to move the count.
+
+13. Release 1.2: Sample-Clock Loss Monitor
+==========================================
+
+13.1 Function
+-------------
+
+Release 1.2 adds one unit, ``sample_monitor``, beside the 1PPS capture on the
+ungated core clock. It counts core cycles since the last block-ready event of
+the channel sequencer, saturates at 8,192 (58.5 us, two block periods), and at
+the limit sets STATUS[6] ``sample_lost`` and IRQ_STATUS[2], which CONTROL[5]
+lets drive ``irq``. The count is held at 0 only while the core holds the sample
+side (chip reset, CONTROL.sample_reset, the BIST sample hold), never by
+STATUS[0], so a front end that is already dead at a release is still reported.
+Blocks come every 4,096 core cycles and the first block after a release about
+4,130 cycles after it, so the threshold gives no false set at the nominal
+rates. The register bits, the exact set cycle and the outcome of every reset
+and clear are specified in the interface specification, section 5.5.
+
+The unit and its bits add the registers listed in the table below. Every one
+is reset asynchronously by the chip reset and clocked by the ungated core
+clock, so none joins a gated group.
+
+.. list-table:: Registers of release 1.2
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Register
+     - Bits
+     - Function
+   * - ``u_core.u_monitor.count``
+     - 14
+     - core cycles since the last block-ready event; bit 13 is the set
+       request
+   * - ``u_core.u_regs.sample_lost``
+     - 1
+     - STATUS[6]
+   * - ``u_core.u_regs.irq_sample_lost``
+     - 1
+     - IRQ_STATUS[2]
+   * - ``u_core.u_regs.irq_sample_lost_enable``
+     - 1
+     - CONTROL[5], a register of its own beside the gated CONTROL bits
+   * - ``u_core.u_sequencer.block_ready``
+     - 1
+     - the registered block-ready event, present in the RTL of release 1.1
+       but removed by its synthesis, which found no load
+
+13.2 Engineering change
+-----------------------
+
+Release 1.1 stays frozen: its RTL, testbench, constraints and flow are
+unchanged, so ``make`` rebuilds its final database and its sign-off record
+still holds. The change is one patch of the RTL and one of the testbench in
+``eco/``, which ``make`` applies to copies in ``build/eolienne_eco/src``, and a
+script that edits release 1.1's final database. Its steps are listed in the
+table below.
+
+.. list-table:: ECO steps
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Method
+   * - synthesis
+     - the patched RTL with the release's synthesis settings
+       (``flow/config.mk``)
+   * - cones
+     - ``eco/cones.py`` compares the release's synthesized netlist with the
+       new one. Registers, clock gates, memories and pads keep their names,
+       and the function at each of their input pins is compared, first by
+       structure and then, where the structure differs, by Yosys's
+       equivalence proof on the combinational logic between them. Registers
+       whose names synthesis moved inside a merged group are paired by the
+       nets they drive or by the functions at their inputs
+   * - netlist edit
+     - ``eco/edit.tcl`` copies the combinational cone behind each changed pin
+       and each new register into the final database, connects its leaves to
+       the registers of the same names, and removes the cells that the new
+       cones leave without loads
+   * - placement
+     - new cells start at the mean of their placed neighbours and are
+       legalized into the rows that the removed fill cells leave free, with
+       every start cell locked; fill cells are placed again after
+   * - clock
+     - one new leaf buffer, a copy of the nearest ungated leaf of the core
+       clock, driven by that leaf's parent, clocks the new registers alone
+   * - scan
+     - the new registers go into both chains, at the link of each chain
+       nearest to them, so the chains end within one register of each other
+       and their ends do not change
+   * - repair
+     - one pass of design, setup and hold repair in which every start cell
+       and every start net whose pins did not change are marked dont-touch,
+       so only new cells and changed nets are buffered or sized; hold repair
+       keeps 0.15 ns on the new paths, scan hops included
+   * - route
+     - the nets whose pins changed lose their wires and are routed from an
+       incremental global route by the release's routing step, with its
+       diode rounds, its trunk check and its lone route of the trunk, then
+       its step that takes nets off TopMetal1, its timing report, finish and
+       views
