@@ -372,3 +372,38 @@ check (no net but the core clock trunk on TopMetal1), utilization, current
 density, scan shift, four-state reset and the BIST netlist simulation.
 ``signoff/pending`` is empty. The README's table of targets and results
 gives each figure with its run.
+
+10. Release 1.2: Sample-Clock Loss
+==================================
+
+Release 1.2 reports a front end that has stopped delivering samples. The
+core counts its own cycles since the last block-ready event, and when 8,192
+cycles (58.5 us) pass without one it sets a sticky status bit and an
+interrupt bit. No pad, clock or crossing is added, and every other register
+and the processor's interrupt behave as in release 1.1. The new bits are
+listed in the table below. The exact set cycle and the effect of each reset
+and clear are given in the interface specification, section 5.5.
+
+==============  ===  ========================  ======  ===================================
+Register        Bit  Name                      Reset   Function
+==============  ===  ========================  ======  ===================================
+CONTROL         5    irq_sample_lost_enable    0       IRQ_STATUS[2] drives ``irq``
+STATUS          6    sample_lost               0       sticky, cleared by STATUS_CLEAR[6]
+IRQ_STATUS      2    sample loss               0       cleared by a write of 1 to bit 2
+==============  ===  ========================  ======  ===================================
+
+``irq`` is now the registered OR of three sources, each with its enable in
+CONTROL: the swap (IRQ_STATUS[0], CONTROL[3]), the 1PPS edge (IRQ_STATUS[1],
+CONTROL[4]) and the sample loss (IRQ_STATUS[2], CONTROL[5]). A host that
+takes ``irq`` reads IRQ_STATUS to tell them apart.
+
+The count is held while the chip reset, CONTROL.sample_reset or the BIST
+sample hold is asserted, and it runs while the core waits for the front end
+to acknowledge a release, so a front end that is already dead when the host
+restarts it with the sample-alone reset is still reported 58.5 us later. A
+clear of either bit while ``fe_clk`` is still absent does not take effect,
+because the saturated count sets the bits again in every cycle. The board
+must therefore restore ``fe_clk`` before it clears them. A stopped ``fe_clk``
+also sets the bits during configuration, where the front end is often held
+off, so software clears them once blocks arrive and before it enables the
+interrupt.

@@ -82,7 +82,7 @@ proc scan_master {type} {
     set name [string map {sg13g2_df sg13g2_sdf} $type]
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
-        utl::error ECO 1 "No scan cell for $type."
+        utl::error FLW 81 "No scan cell for $type."
     }
     return $master
 }
@@ -95,7 +95,7 @@ proc database_name {name} {
 proc find_cell {name} {
     set inst [$::block findInst [database_name $name]]
     if {$inst eq "NULL"} {
-        utl::error ECO 2 "$name is not in the start database."
+        utl::error FLW 82 "$name is not in the start database."
     }
     return $inst
 }
@@ -104,7 +104,7 @@ set new_nets {}
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-        utl::error ECO 3 "[$inst getName] has no pin $pin."
+        utl::error FLW 83 "[$inst getName] has no pin $pin."
     }
     if {[$iterm getNet] eq "NULL"} {
         set net [odb::dbNet_create $::block eco_[llength $::new_nets]_[string map {. _ [ _ ] _ $ _ \\ {}} [$inst getName]]_$pin]
@@ -141,7 +141,7 @@ proc resolve {reference} {
             return $net
         }
     }
-    utl::error ECO 4 "Unknown reference $reference."
+    utl::error FLW 84 "Unknown reference $reference."
 }
 
 set new_registers {}
@@ -157,7 +157,7 @@ foreach entry $eco_cone_cells {
     lassign $entry name type pins
     set master [[ord::get_db] findMaster $type]
     if {$master eq "NULL"} {
-        utl::error ECO 5 "No cell $type for $name."
+        utl::error FLW 85 "No cell $type for $name."
     }
     set inst [odb::dbInst_create $block $master eco_cone_[incr cone_count]]
     lappend added $inst
@@ -306,7 +306,7 @@ proc settle {cells} {
     }
     foreach inst $cells {
         if {[$inst getPlacementStatus] eq "NONE"} {
-            utl::error ECO 6 "[$inst getName] has no placed neighbour."
+            utl::error FLW 86 "[$inst getName] has no placed neighbour."
         }
     }
 }
@@ -347,7 +347,7 @@ proc pad_core_net {port} {
             return [[$inst findITerm $pin] getNet]
         }
     }
-    utl::error ECO 9 "No pad on $port."
+    utl::error FLW 89 "No pad on $port."
 }
 set clock_pad [net_driver [pad_core_net clk]]
 
@@ -419,7 +419,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$nearest eq ""} {
-    utl::error ECO 7 "No ungated clock leaf found."
+    utl::error FLW 87 "No ungated clock leaf found."
 }
 set parent [[$nearest findITerm A] getNet]
 set leaf [odb::dbInst_create $block [$nearest getMaster] clkbuf_eco_leaf]
@@ -459,7 +459,7 @@ foreach entry $eco_new_registers register $new_registers {
         }
         set best [nearest_with_room $siblings $sibling_pin $x $y]
         if {$best eq ""} {
-            utl::error ECO 8 "No start register shares the reset of [$register getName]."
+            utl::error FLW 88 "No start register shares the reset of [$register getName]."
         }
         [$register findITerm $pin_name] connect [[$best findITerm $sibling_pin] getNet]
     }
@@ -480,7 +480,7 @@ proc scan_source {iterm} {
         }
         set input [$driver findITerm A]
         if {$input eq "NULL"} {
-            utl::error ECO 10 "Scan hop into [[$iterm getInst] getName] passes [$driver getName]."
+            utl::error FLW 90 "Scan hop into [[$iterm getInst] getName] passes [$driver getName]."
         }
         set net [$input getNet]
     }
@@ -606,7 +606,7 @@ foreach net [$block getNets] {
         }
     }
     if {$target eq ""} {
-        utl::error ECO 13 "[$net getName] has no room for [llength $new_pins] new loads."
+        utl::error FLW 93 "[$net getName] has no room for [llength $new_pins] new loads."
     }
     foreach iterm $new_pins {
         $iterm disconnect
@@ -704,15 +704,16 @@ dict for {name state} $start_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         lappend gone $name
-    } elseif {[$inst getLocation] ne [lindex $state 0] || [[$inst getMaster] getName] ne [lindex $state 2]} {
+    } elseif {([$inst getLocation] ne [lindex $state 0] || [[$inst getMaster] getName] ne [lindex $state 2])
+              && ![is_diode $inst]} {
         lappend moved $name
     }
 }
 if {[llength $moved]} {
-    utl::error ECO 11 "[llength $moved] start cells moved or changed, first [lindex $moved 0]."
+    utl::error FLW 91 "[llength $moved] start cells moved or changed, first [lindex $moved 0]."
 }
 if {[llength $gone] != [llength $removed]} {
-    utl::error ECO 12 "[llength $gone] start cells are gone, against [llength $removed] removed as dead."
+    utl::error FLW 92 "[llength $gone] start cells are gone, against [llength $removed] removed as dead."
 }
 set new_cells [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? [continue] : [$inst getName]}}]
 # The list of changed cells goes beside the database for the picture and

@@ -16,7 +16,7 @@ while {[gets $cells line] >= 0} {
     }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        utl::error ECO 20 "Added cell $name is not in the database."
+        utl::error FLW 100 "Added cell $name is not in the database."
     }
     put_box [expr {[$inst findITerm CLK] ne "NULL" || [string match clkbuf_* $name] ? "eco_register" : "eco_cell"}] [$inst getBBox]
 }
