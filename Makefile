@@ -21,7 +21,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
         check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean \
         eco-src eco-synth eco-edit eco-route eco-finish eco-views eco-check-layout eco-check-clock \
-        eco-check-utilization eco-scan-shift-sim eco-x-after-reset-sim eco-bist-netlist-sim eco-check-em \
+        eco-check-new-branch eco-check-utilization eco-scan-shift-sim eco-x-after-reset-sim eco-bist-netlist-sim eco-check-em \
         eco-signoff base-signoff eco-picture FORCE
 
 # ----------------------------------------------------------------------------
@@ -290,10 +290,16 @@ $(ECO_DIR)/views/eolienne_slow.lib: $(call eco_stale,views/eolienne_slow.lib,$(E
 	BUILD_DIR=$(ECO_DIR) $(call eco_stage,views) $(OPENROAD) -log $(ECO_DIR)/views.log flow/views.tcl
 
 # Own checks of the ECO's final layout, by the release's scripts
-eco-check-layout: eco-check-clock eco-check-utilization eco-scan-shift-sim eco-x-after-reset-sim eco-bist-netlist-sim
+eco-check-layout: eco-check-clock eco-check-new-branch eco-check-utilization eco-scan-shift-sim \
+                  eco-x-after-reset-sim eco-bist-netlist-sim
 
 eco-check-clock: $(ECO_DIR)/6_final.gds
 	BUILD_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit scripts/check_clock.tcl
+
+# The new leaves against the release's latest register, on the clock
+# parasitics that the clock check writes
+eco-check-new-branch: eco-check-clock
+	BUILD_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit eco/check_new_branch.tcl
 
 eco-check-utilization: $(ECO_DIR)/6_final.gds
 	BUILD_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit scripts/check_utilization.tcl

@@ -424,9 +424,11 @@ the change.
        together would join one or two leaves, one of them gaining at least
        nine sinks, and its delay and slew would move for its existing sinks.
      - low
-     - One new leaf buffer, a copy of the nearest ungated leaf of the core
-       clock driven by that leaf's parent, clocks the new registers alone. It
-       is listed in the ``[frozen]`` table.
+     - New leaf buffers, copies of the nearest ungated leaf of the core clock
+       driven by that leaf's parent, clock the new registers alone. The
+       kit's fanout limit of 8 takes one leaf for each eight registers (three
+       for 18), where the plan had named one. They are listed in the
+       ``[frozen]`` table.
      - ``scripts/check_clock.tcl`` on the ECO's database (insertion and skew
        over every sink); ``[frozen]`` clock tree
    * - E4

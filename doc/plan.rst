@@ -1087,17 +1087,22 @@ table below.
        legalized into the rows that the removed fill cells leave free, with
        every start cell locked; fill cells are placed again after
    * - clock
-     - one new leaf buffer, a copy of the nearest ungated leaf of the core
-       clock, driven by that leaf's parent, clocks the new registers alone
+     - the new registers are drawn together, split by height into groups of
+       at most eight (the kit's fanout limit), and each group gets a new
+       leaf buffer of its own, a copy of the nearest ungated leaf of the core
+       clock whose parent has room, driven by that parent. No existing leaf
+       gains a sink
    * - scan
      - the new registers go into both chains, at the link of each chain
        nearest to them, so the chains end within one register of each other
        and their ends do not change
    * - repair
-     - one pass of design, setup and hold repair in which every start cell
-       and every start net whose pins did not change are marked dont-touch,
-       so only new cells and changed nets are buffered or sized; hold repair
-       keeps 0.15 ns on the new paths, scan hops included
+     - start nets whose new loads would pass the fanout limit of 8 give
+       those loads a buffer of their own. Then one pass of design, setup and
+       hold repair runs on placement estimates, with every start net and
+       every start cell that loads no new net marked dont-touch, so only new
+       cells and nets are buffered or sized; hold repair keeps 0.15 ns on
+       the new paths, scan hops included
    * - route
      - the nets whose pins changed lose their wires and are routed from an
        incremental global route by the release's routing step, with its

@@ -394,9 +394,19 @@ proc nearest_with_room {cells pin x y} {
     return $best
 }
 
+# The kit's fanout limit of 8 binds the clock tree too, so the new registers
+# take one new leaf for each eight of them, split by height. They are first
+# drawn together around their centre, so that the new leaves drive short
+# nets and add no insertion beyond the release's (review row E3), and their
+# cones settle again around them.
 lassign [centre $new_registers] register_x register_y
-set nearest ""
-set nearest_distance 0
+foreach register $new_registers {
+    lassign [$register getLocation] x y
+    $register setLocation [expr {round($register_x + 0.4 * ($x - $register_x))}] [expr {round($register_y + 0.4 * ($y - $register_y))}]
+}
+settle [lmap inst $added {expr {$inst in $new_registers ? [continue] : $inst}}]
+
+set candidates {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
@@ -408,33 +418,46 @@ foreach inst [$block getInsts] {
             incr sinks
         }
     }
-    if {!$sinks || ![is_ungated_core_leaf $inst]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
+    if {$sinks && [is_ungated_core_leaf $inst]} {
+        lappend candidates $inst
     }
 }
-if {$nearest eq ""} {
+if {![llength $candidates]} {
     utl::error FLW 87 "No ungated clock leaf found."
 }
-set parent [[$nearest findITerm A] getNet]
-set leaf [odb::dbInst_create $block [$nearest getMaster] clkbuf_eco_leaf]
-set leaf_net [odb::dbNet_create $block clknet_eco_leaf]
-$leaf_net setSigType CLOCK
-[$leaf findITerm A] connect $parent
-[$leaf findITerm X] connect $leaf_net
-foreach register $new_registers {
-    [$register findITerm CLK] connect $leaf_net
+
+# Each new leaf copies the nearest ungated leaf whose parent has room for
+# one more load, and hangs on that parent.
+set group_count [expr {([llength $new_registers] + 7) / 8}]
+set group_size [expr {([llength $new_registers] + $group_count - 1) / $group_count}]
+set by_height [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $new_registers]
+set leaves {}
+set leaf_nets {}
+for {set index 0} {$index < $group_count} {incr index} {
+    set group [lrange $by_height [expr {$index * $group_size}] [expr {($index + 1) * $group_size - 1}]]
+    lassign [centre $group] group_x group_y
+    set nearest [nearest_with_room $candidates A $group_x $group_y]
+    if {$nearest eq ""} {
+        utl::error FLW 94 "No ungated clock leaf has a parent with room for a new leaf."
+    }
+    set parent [[$nearest findITerm A] getNet]
+    set leaf [odb::dbInst_create $block [$nearest getMaster] clkbuf_eco_leaf_$index]
+    set leaf_net [odb::dbNet_create $block clknet_eco_leaf_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $parent
+    [$leaf findITerm X] connect $leaf_net
+    foreach register $group {
+        [$register findITerm CLK] connect $leaf_net
+    }
+    $leaf setLocation $group_x $group_y
+    $leaf setPlacementStatus PLACED
+    lappend added $leaf
+    lappend leaves $leaf
+    lappend leaf_nets $leaf_net
+    lassign [$nearest getLocation] x y
+    puts [format "new leaf %s on %s, copy of leaf %s (%.1f um away), %d registers" [$leaf getName] \
+        [$parent getName] [$nearest getName] [expr {(abs($x - $group_x) + abs($y - $group_y)) / double($dbu)}] [llength $group]]
 }
-$leaf setLocation $register_x $register_y
-$leaf setPlacementStatus PLACED
-lappend added $leaf
-puts [format "new leaf clkbuf_eco_leaf on %s, beside leaf %s (%.1f um away), %d registers" \
-    [$parent getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}] [llength $new_registers]]
 
 # ----------------------------------------------------------------------------
 # Reset pins
@@ -668,11 +691,17 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-$leaf setDoNotTouch 1
+foreach leaf $leaves {
+    $leaf setDoNotTouch 1
+}
 puts "new nets open to repair: [llength $changed_nets]"
 
+# The new nets have no extracted parasitics, and the repairs saw no wire
+# on them in the first ECO run, which left a 317 fF net and 2.68 ns edges
+# among the new cones. Every net is estimated from the placement instead.
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 foreach mode {func shift} {
     set_mode $mode
     set_max_transition $max_transition [current_design]
@@ -692,7 +721,9 @@ foreach inst [$block getInsts] {
     set key inst:[$inst getName]
     $inst setDoNotTouch [expr {[dict exists $held_flags $key] ? [dict get $held_flags $key] : 0}]
 }
-$leaf_net setDoNotTouch 1
+foreach leaf_net $leaf_nets {
+    $leaf_net setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Check of the start cells

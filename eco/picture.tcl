@@ -10,8 +10,8 @@ set block  [ord::get_db_block]
 set handle [open $build_dir/picture.txt a]
 set cells  [open $build_dir/eco_cells.txt]
 while {[gets $cells line] >= 0} {
-    lassign $line change name
-    if {$change ne "added"} {
+    # The names hold the database's escapes, which list parsing would drop.
+    if {![regexp {^(\S+)\s+(\S+)} $line -> change name] || $change ne "added"} {
         continue
     }
     set inst [$block findInst $name]

@@ -59,3 +59,39 @@ crashed. On the routed database with the three highest-numbered diodes
 renamed into the gaps, the same step inserted its 3 diodes. The edit now
 renames them so, and the variable clash is mended. The run was stopped
 before the lift step.
+
+4. Second run: one clock leaf
+=============================
+
+Run E2 repeated the edit with both faults mended and went through the
+release's steps to the final database. The diode round inserted its three
+diodes, and, as in every ECO round of run T, its route left the trunk open
+(``FLW-0071``, ``clk_trunk`` at the H-tree buffer's input and its diode);
+the route of the trunk alone (148 violations, then 0) left it whole. The
+lift step routed five nets off TopMetal1. Sign-off at level
+``eolienne_eco`` (``-D start=`` run T's build) passed 29 checks and failed
+two::
+
+    FAIL  electrical   13 of 28 items passed, 341 s
+        fail fanout/func/fast_1p32V_m40C: 1 pins over; worst clkbuf_eco_leaf/X 18 (at most 8)
+        fail slew/shift/slow_1p08V_125C: 3 pins over; worst eco_cone_277/A2 2.684 ns (at most 2.507)
+        fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst eco_cone_48/Y 316.8 fF (at most 300)
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for eolienne_eco
+
+The plan's one leaf for the new registers breaks the kit's fanout limit of
+8, which binds the tree as it binds every net. Its 18 registers, spread by
+their cones over 120 by 227 um, also arrived 0.020 ns after the release's
+latest register (3.176 against 3.156 ns, ``eco/check_new_branch.tcl``, which
+therefore fails on this database). The slew and capacitance misses sit on
+new cone nets: the repairs had timed the new nets without wire, as their
+parasitics came only from the start's extraction (``EST-0027``). The
+record check needs the level's row in ``runs/signoff.csv``, which a run
+with ``--record`` writes. The other checks passed, DRC (3,230 s) and LVS
+among them; setup +0.106 ns, hold +0.050 ns, power 62.61 mW on the words
+pattern.
+
+The edit now draws the new registers together around their centre, splits
+them by height into groups of at most eight with a leaf each, copies of the
+nearest ungated leaf whose parent has room, and estimates every net from
+the placement before the repairs.
