@@ -363,8 +363,9 @@ fast      1.32 V, -40 C         1.32 V, 3.6 V, -40 C   1.32 V, -55 C
 9. Sign-off Status
 ==================
 
-**The design is signed off.** Run I gave SIGNOFF PASS at the level
-``eolienne``: every timing check passes in every mode and corner (worst
+**Release 1.1 is signed off.** Its run T gave SIGNOFF PASS at the level
+``eolienne`` with every own check passing (README, section Release 1.1).
+Release 1.0's run I did the same before it: every timing check passes in every mode and corner (worst
 setup +0.164 ns, worst hold +0.044 ns), with DRC (main and extra rules),
 LVS, IR drop, the grid, routing, antennas and the electrical limits, and
 every own check of the final layout and netlist passes: the clock and trunk
@@ -372,6 +373,12 @@ check (no net but the core clock trunk on TopMetal1), utilization, current
 density, scan shift, four-state reset and the BIST netlist simulation.
 ``signoff/pending`` is empty. The README's table of targets and results
 gives each figure with its run.
+
+Release 1.2 is not signed off yet. Its ECO on run T's final database (run
+E3) is recorded in ``runs/eco_release_1_2.rst``; the release needs one clean
+``make signoff`` that signs off both levels. Until then the views of release
+1.1 stand, and a chip that integrates release 1.2's views must take them
+from that run's ``build/eolienne_eco/views``.
 
 10. Release 1.2: Sample-Clock Loss
 ==================================

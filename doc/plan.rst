@@ -1019,7 +1019,9 @@ STATUS[0], so a front end that is already dead at a release is still reported.
 Blocks come every 4,096 core cycles and the first block after a release about
 4,130 cycles after it, so the threshold gives no false set at the nominal
 rates. The register bits, the exact set cycle and the outcome of every reset
-and clear are specified in the interface specification, section 5.5.
+and clear are specified in the interface specification, section 5.5. The
+reference model (``model/``) covers the correlator's arithmetic and no
+register, so it is unchanged.
 
 The unit and its bits add the registers listed in the table below. Every one
 is reset asynchronously by the chip reset and clocked by the ungated core

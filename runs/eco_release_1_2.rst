@@ -95,3 +95,75 @@ The edit now draws the new registers together around their centre, splits
 them by height into groups of at most eight with a leaf each, copies of the
 nearest ungated leaf whose parent has room, and estimates every net from
 the placement before the repairs.
+
+5. Third run
+============
+
+Run E3 ran the edit of 4dc81ac and the release's later steps with 8
+threads. The stages took the times listed in the table below.
+
+=========  ========  =================================================
+Stage      Minutes   Events
+=========  ========  =================================================
+edit       2         18 new registers, 406 cone cells, 164 cells
+                     removed, 3 diodes renamed, 3 leaves on
+                     ``clknet_4_11_0_clk_quad_nw``, 40 buffers and 15
+                     resizes from the repairs, 479 cells added
+route      26        3,545 violations, then 0; one diode round; the
+                     round's route left ``clk_trunk`` open, the trunk
+                     alone left it whole
+lift       6.5       two new nets taken off TopMetal1, one pass
+report     1         setup +0.11 ns, hold +0.05 ns
+finish     14        fill and GDS
+views      1.5       hand-off views
+=========  ========  =================================================
+
+The sign-off of E3's build (``-D build=build/eolienne_eco_r3``, ``-D
+start=`` run T's build, ``--record``, 11 threads) is summarized in the
+README (section Release 1.2) with its figures. Its own checks, run by hand
+with ``BUILD_DIR`` set to E3's build: ``scripts/check_clock.tcl`` passed
+(core 2.817 to 3.163 ns, skew 0.346 ns at slow, 0.231 typical, 0.188
+fast; sample 0.387 ns; TCK 0.365 ns; trunk 2,080 um, 1,927 um on Metal5 and
+TopMetal1); ``eco/check_new_branch.tcl`` passed (new registers 3.150 ns,
+the release's 3.163 ns); ``scripts/check_utilization.tcl`` passed (54.80%);
+the scan shift simulation passed through both chains of 3,888 registers;
+the four-state reset simulation passed; the BIST netlist simulation passed
+(all twelve SRAMs in 31,109 core cycles).
+
+The core tree reads 0.010 ns later than in run T at both its earliest and
+its latest register, while the new leaves hang on a branch
+(``clknet_4_11_0``) that feeds neither. The shift is common to the whole
+tree, so it comes from the path that every register shares above the
+quadrant buffers: the trunk, which the release's routing step lays again in
+every route, and the H-tree. Which of the two moved was not measured. Run
+E2's database read 0.003 ns later than run T.
+
+Sign-off of E3's build ended with::
+
+    PASS  electrical   28 of 28 items passed, 145 s
+    PASS  slack        60 of 60 items passed, 149 s
+    PASS  frozen       7 of 7 items passed, 296 s
+    PASS  power        4 of 4 items passed, 498 s
+    PASS  lvs          27 of 27 items passed, 1348 s
+    PASS  drc          3 of 3 items passed, 3217 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eolienne_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst hold path is now ``u_core.u_regs.bank_addr[3]`` to ``u_acc1``'s
+A_ADDR[2] at the fast corner, +0.049 ns, where run T's was a scan path in
+the sequencer at +0.050 ns; the register sits among the new cells, and its
+route was laid again. Power on the random and default patterns came from
+``--only power,ir`` runs of scratch copies of the configuration with the
+workload changed (61.08 and 60.54 mW); the drop passed in both.
+``scripts/check_em.py`` on the sign-off's tables passed, worst 0.668 of the
+derated limit on a Metal1 rail.
+
+6. Not run
+==========
+
+No clean ``make signoff`` of the ECO's commit has run, so the Makefile's
+ECO chain has run only stage by stage: the patched synthesis and the cone
+step through ``make``, and the later stages by hand in its order. The
+``--release`` runs of both levels have not run. The power of the three
+patterns was not split by unit.

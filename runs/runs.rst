@@ -855,3 +855,27 @@ marks a figure that the stage does not give.
      - -
      - 0
      - 1,137,941
+   * - run E1, release 1.2 ECO on run T's final database (303dfd7): edit wrote its database under a wrong name; the route converged (3,741 violations, then 0) and the diode rounds crashed on the diodes' numbering gap (eco_release_1_2 3)
+     - ECO route
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - run E2, the same with both mended (92a6f14): sign-off at ``eolienne_eco`` passed 29 checks, failed electrical (one leaf with 18 sinks, two cone nets over slew and capacitance) and record (eco_release_1_2 4)
+     - sign-off
+     - 0.106
+     - -
+     - 0.050
+     - -
+     - 0
+     - 1,140,835
+   * - run E3, three leaves and repairs on placement estimates (4dc81ac): sign-off at ``eolienne_eco`` SIGNOFF PASS, 30 checks passed (DRC 3,217 s, LVS 1,348 s); power 62.66 mW on the words pattern (random 61.08, default 60.54); 479 cells added, 161 removed, 0 moved, 1,376 nets routed again; own checks all pass: core clock 0.346 ns at 3.163 ns, new leaves 3.150 ns, utilization 54.80%, current density 0.668, scan shift, X after reset and BIST netlist simulations (eco_release_1_2 5)
+     - sign-off
+     - 0.110
+     - -
+     - 0.049
+     - -
+     - 0
+     - 1,141,508

@@ -18,6 +18,16 @@ the north and south edges, the context store beside `u_sb_l5`, the east
 column of SRAM shelves, the VDD and VSS ring and straps, the clock trunk
 from the northeast pad to the core centre, and the H-tree below it.
 
+Release 1.2 (section Release 1.2) adds a sample-clock loss monitor as an
+engineering change on release 1.1's routed database: STATUS[6], IRQ_STATUS[2]
+and CONTROL[5] tell the host and the processor within 58.5 us that the front
+end has stopped delivering samples. Its RTL and bench patches, the ECO
+scripts and the sign-off configuration of level `eolienne_eco` have landed,
+and run E3, the ECO on run T's final database with its stages started by
+hand, gave SIGNOFF PASS at level `eolienne_eco` with every own check passing. **Release 1.2 is not declared yet**: it needs
+one clean `make signoff` of one commit that signs off both levels, with
+`--record` and `--release` for both.
+
 Release 1.1 is **signed off** (section Release 1.1): it gates the core clock
 of the register groups that hold their values for most cycles, and brought
 the peak power on the worst sample pattern from release 1.0's 100.91 mW to
@@ -75,6 +85,10 @@ drop, RTL match, LVS, DRC, goals), every own check (`scripts/check_clock.tcl`,
 four-state reset and BIST netlist simulations), and the release run
 (section Release 1.1).
 
+Open for release 1.2: the release run (one clean `make signoff` of one
+commit, `--record` and `--release` at both levels), two bounded cases of the
+new bench run, and the items of section Release 1.2.
+
 Open:
 
 - The host registers share one gate, where the architecture's table names a
@@ -94,13 +108,122 @@ Open:
   The flow finds and mends this; the router's fault itself is not mended.
 
 CI (`.ci/run`) passed on clean checkouts of ab97a47, which holds run T's
-flow and its records, and of 2702970; the commits after 2702970 change the
-README and the records in `runs/` only. The trunk step's weaknesses that
+flow and its records, and of 2702970, and, with release 1.2's level added,
+on a clean checkout of 92a6f14 (CI_LATEST). The trunk step's weaknesses that
 were read from its code but not mended are listed in
 `runs/clock_gating.rst`, section 10.
 
 `signoff/pending` is empty: no limit misstates the requirements, and no
 check of the sign-off tool failed to serve the design.
+
+## Release 1.2
+
+Release 1.2 adds the sample-clock loss monitor (`doc/interface.rst`, section
+5.5; `doc/plan.rst`, section 13; review rows E1 to E4 in
+`doc/design_review.rst`, section 5; integration notes in
+`doc/integration.rst`, section 10). It is made as a late change to a
+signed-off block: release 1.1's RTL, testbench, constraints and flow stay as
+released, so `make` still rebuilds run T's database and level `eolienne`
+still signs it off, and the change is
+
+- `eco/rtl.patch` (the new module `sample_monitor`, the three bits, the
+  `irq` term, the sequencer's `block_ready` connected) and `eco/tb.patch`
+  (the eleven runs kept and checking the new bits, and the new run
+  `sample_loss`), which `make eco-src` applies to copies in
+  `build/eolienne_eco/src`;
+- `eco/cones.py`, which finds the register pins whose function the patch
+  changes (7 of the 4,712 whose structure differs after synthesis, by
+  random simulation and ABC's equivalence check) and the 18 new registers;
+- `eco/edit.tcl`, which copies their cones into release 1.1's final
+  database, removes the cells left without loads, places the new cells
+  with every start cell locked, gives the new registers three new clock
+  leaves of their own, stitches them into both scan chains, repairs only
+  new cells and nets, and leaves guides from an incremental global route;
+  `eco/route.tcl` and the release's own lift, report, finish and views
+  scripts then route, check the trunk, fill and write the GDS and views;
+- `signoff/eolienne_eco.toml`, level `eolienne_eco`, which includes the
+  release's limits (`signoff/eolienne_eco.limits.toml`), reads the patched
+  copies through `eco/design.json`, takes the patched synthesis as
+  `files.synth`, holds a `[frozen]` table against release 1.1's final
+  database (ports, pins, pin order, outline, placement and clock tree, with
+  the removed cells and the new leaves and registers as listed exceptions,
+  `eco/frozen_except.py`) and goals of its own on the cells added, removed,
+  resized and moved and the nets routed again.
+
+`make signoff` builds release 1.1 to its views, then runs its sign-off and
+own checks beside the ECO's build, sign-off and own checks, each half with
+half the cores.
+
+### Run E3
+
+Run E3 is the ECO on run T's final database, in the working checkout at
+92a6f14 with the edit of 4dc81ac: the patched synthesis and the cone
+step ran through `make`, and the later stages were started by hand in the
+Makefile's order with 8 threads, because `make` would first have rebuilt
+release 1.1 in that checkout. It is not the release run. The runs before it
+(E1 and E2) and what each mended are in `runs/eco_release_1_2.rst`.
+
+![Run E3's final layout with the new cells](doc/images/layout_eco_run_E3.png)
+
+The picture is run E3's final database drawn by `eco/picture.tcl` and
+`eco/picture.py` (`make eco-picture`): the release's layout in light
+colours, the 458 new logic cells and buffers in green and the 18 new registers and three
+new clock leaves in orange, each drawn as a 14 um square. The registers sit
+together at the host registers west of `u_imem0`; the read data cones reach
+out to the read registers of the SRAMs they select from, north to `u_acc0`
+and south to `u_dmem0`.
+
+Sign-off at level `eolienne_eco` on run E3's build (`signoff run
+signoff/eolienne_eco.toml -D build=build/eolienne_eco_r3 -D start=<run T's
+build> -j 11 --record`) ended with SIGNOFF PASS, 30 checks passed (DRC
+3,217 s, LVS 1,348 s); rebuilt, levels and faults had nothing to judge, and
+the record check wrote the level's first 15 figures into
+`runs/signoff.csv` instead of comparing them. The own checks were run by
+hand on the same build. The figures are listed in the table below, beside
+release 1.1's.
+
+| Target | Limit | Release 1.2 ECO, run E3 (not the release run) | Release 1.1, run T |
+|---|---|---|---|
+| sign-off verdict, level `eolienne_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | (level `eolienne`) SIGNOFF PASS |
+| ECO: cells added, removed, resized, moved; nets routed again | goals 527, 177, 0, 0; 1,514 | 479, 161, 0, 0; 1,376 | - |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | all pass (161 removed cells and 21 clock tree cells listed) | - |
+| peak power, worst of three sample patterns | at most 80.0 mW | 62.66 mW (words; random 61.08, default 60.54) | 62.41 mW |
+| block cycles, channel switch | at most 3,216 and 6 | 3,139 and 2 | 3,139 and 2 |
+| testbench, 12 runs (11 of the release and `sample_loss`) | all pass | 17 of 17 items pass | 16 of 16 (11 runs) |
+| coverage | 90% lines and branches | 97.97% lines, 95.10% branches | 97.96%, 95.13% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the dump writer's listed survivor) | 30 of 30, 19 of 20 |
+| setup, every mode, slow corner | 0 ns | +0.110 ns (the fetch unit to `ex_rs1_value[20]`) | +0.115 ns |
+| hold, every mode and corner | 0 ns | +0.049 ns (`bank_addr[3]` to `u_acc1` A_ADDR[2], fast) | +0.050 ns |
+| flow's extracted setup and hold | at least +0.05 ns | +0.11 ns, +0.05 ns | +0.11 ns, +0.05 ns |
+| slew, capacitance, fanout | Liberty limits | none over | none over |
+| core clock insertion and skew, every sink | 3.5 ns, 0.6 ns | 3.163 ns, 0.346 ns (slow); 0.231 ns typical, 0.188 ns fast; sample 0.387 ns, TCK 0.365 ns | 3.153 ns, 0.346 ns |
+| new leaves against the release's registers | no later | 3.150 ns against 3.163 ns | - |
+| core clock trunk; no net but the trunk on TopMetal1 | rule met | 2,080 um, 1,927 um on Metal5 and TopMetal1; no other net | the same |
+| utilization, final layout | 53% +- 2 | 54.80% | 54.70% |
+| IR drop at the workload's power | 1.6% | 0.229% VDD (2.74 mV), 0.186% VSS (2.23 mV) | 0.228%, 0.184% |
+| current density (`scripts/check_em.py`) | under the derated limit | 0.668 of the limit (Metal1 rail), 0.256 or less elsewhere | 0.667 |
+| routing, antennas, DRC, LVS | clean | 0 violations, none, pass, pass | the same |
+| scan shift, X after reset, BIST netlist simulations | pass | all pass; chains of 3,888 and 3,888; BIST in 31,109 core cycles | all pass; 3,879 and 3,879 |
+
+What is open for release 1.2:
+
+- One clean `make signoff` of one commit, with its sign-off at both levels
+  recorded (`--record`) and `--release` runs of both on its build; until
+  then the rows of `eolienne_eco` in `runs/signoff.csv` hold run E3's recorded figures, and those of `eolienne` run T's.
+- Two cases of the run `sample_loss` are bounded rather than exact: the
+  release of a BIST run, whose edge the pins show only through SPI reads of
+  STATUS.bist_active (a window of 546 core cycles), and the STATUS[6] reads,
+  whose sampling cycle an SPI read frame gives only to within its
+  turnaround bits; `irq` is checked at the exact edge in every case but the
+  BIST release (`tb/README.rst` of the patched bench).
+- Found while writing the bench and not changed, since release 1.1 is
+  frozen: a BIST run started while a sample-alone release still waits for
+  `fe_clk`'s acknowledge never finishes (BIST_RESULT stays busy).
+- The ECO's routes lay the clock trunk again each time, as the release's
+  routing step does, and the whole core tree reads about 0.010 ns later than
+  in run T at the slow corner (3.163 against 3.153 ns at its latest
+  register, 2.817 against 2.807 ns at its earliest); the new leaves' latest
+  register arrives at 3.150 ns (`eco/check_new_branch.tcl`).
 
 ## Release 1.1
 
@@ -289,6 +412,11 @@ The test command, which CI runs from `.ci/run`:
 
     signoff run signoff/eolienne.toml --only lock,design,bench,mutants,coverage
 
+and, beside it, release 1.2's level on the patched copies of the RTL and
+the bench (`make eco-src` first):
+
+    signoff run signoff/eolienne_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eolienne_eco_ci
+
 `.ci/run` then runs the clock-gating tests (`scripts/gating_bench.sh`,
 `scripts/bench_figures.sh`, `scripts/gate_faults.sh`), places the design
 with `make place`, runs `signoff run --early` on the placed database and
@@ -303,6 +431,11 @@ Other commands:
 | `make cts route eco finish views` | the later stages |
 | `make signoff` | the whole chain to GDS, `signoff run` and the own checks |
 | `make check-layout` | the own checks of the final layout and netlist |
+| `make eco-src` | the patched RTL and bench copies in `build/eolienne_eco/src` |
+| `make eco-synth eco-edit eco-route eco-finish eco-views` | the ECO's stages in `build/eolienne_eco`, from release 1.1's final database in `build/eolienne` |
+| `make eco-signoff` | the ECO's sign-off at level `eolienne_eco` and its own checks (`make eco-check-layout`, which adds `eco/check_new_branch.tcl`) |
+| `make eco-picture` | the ECO's final database drawn with its new cells marked, into `build/eolienne_eco/layout.png` |
+| `python3 eco/frozen_except.py build/eolienne_eco/eco_cells.txt signoff/eolienne_eco.toml` | rewrites the `[frozen]` exceptions from the edit's cell list |
 | `scripts/gating_bench.sh` | the clock-gating review's cases on the RTL: bank words after each swap, MULH and DIV, traps and the interrupt |
 | `scripts/bench_figures.sh` | the workload's block and switch cycles, held to release 1.0's 3,139 and 2 |
 | `scripts/gate_faults.sh` | each listed gate's assertion seen firing with one enable term removed |
