@@ -159,11 +159,40 @@ workload changed (61.08 and 60.54 mW); the drop passed in both.
 ``scripts/check_em.py`` on the sign-off's tables passed, worst 0.668 of the
 derated limit on a Metal1 rail.
 
-6. Not run
+6. The Makefile's ECO chain
+===========================
+
+Run E4 checked the Makefile's ECO targets: ``make eco-views NUM_CORES=6`` in
+a clean clone of 92f4dad whose ``build/eolienne`` was a copy of run T's
+build folder, so that every stage of release 1.1 read as fresh and none ran
+again. The stages took the times listed in the table below (6 threads).
+
+==========  ========
+Stage       Seconds
+==========  ========
+eco_synth         66
+eco_cones         51
+eco_edit         136
+eco_route      1,569
+eco_lift         423
+eco_report        66
+6_finish         770
+views             86
+==========  ========
+
+The edit gave the same cells as E3 (479 added, 164 removed, the same three
+leaves), its route's diode round left the trunk open and the trunk alone
+mended it, as in E3, and the lift step took the same two nets off
+TopMetal1. The frozen check on its final database gave the same figures as
+E3 (479 added, 161 removed, none resized or moved, 1,376 nets routed again)
+and passed with the exceptions generated from E3's cell list. Its sign-off
+was not run.
+
+7. Not run
 ==========
 
-No clean ``make signoff`` of the ECO's commit has run, so the Makefile's
-ECO chain has run only stage by stage: the patched synthesis and the cone
-step through ``make``, and the later stages by hand in its order. The
-``--release`` runs of both levels have not run. The power of the three
+No clean ``make signoff`` of the ECO's commit has run: the ECO chain ran
+through ``make`` only in run E4, from a copy of run T's build, and the
+``signoff`` target, which runs both levels' sign-offs side by side, has not
+run at all. The ``--release`` runs of both levels have not run. The power of the three
 patterns was not split by unit.

@@ -109,7 +109,7 @@ Open:
 
 CI (`.ci/run`) passed on clean checkouts of ab97a47, which holds run T's
 flow and its records, and of 2702970, and, with release 1.2's level added,
-on a clean checkout of 92a6f14 (CI_LATEST). The trunk step's weaknesses that
+on clean checkouts of 92a6f14 and 92f4dad (25 minutes, beside an ECO run of 6 threads on the same machine); the commits after 92f4dad change the README and the records only. The trunk step's weaknesses that
 were read from its code but not mended are listed in
 `runs/clock_gating.rst`, section 10.
 
@@ -204,6 +204,16 @@ release 1.1's.
 | current density (`scripts/check_em.py`) | under the derated limit | 0.668 of the limit (Metal1 rail), 0.256 or less elsewhere | 0.667 |
 | routing, antennas, DRC, LVS | clean | 0 violations, none, pass, pass | the same |
 | scan shift, X after reset, BIST netlist simulations | pass | all pass; chains of 3,888 and 3,888; BIST in 31,109 core cycles | all pass; 3,879 and 3,879 |
+
+Run E4 then ran the Makefile's ECO chain itself, `make eco-views
+NUM_CORES=6` in a clean clone of 92f4dad with a copy of run T's build
+folder: from synthesis to views in 53 minutes (route 26, finish 13), with
+the same cells as E3 and the same frozen figures (479 added, 161 removed,
+none resized or moved, 1,376 nets routed again); its sign-off was not run
+(`runs/eco_release_1_2.rst`, section 6). In the release run the ECO half
+runs after release 1.1's build of about 2 hours (run T: 48 minutes to the
+detailed route, 57 for its ECO rounds, 14 for finish and views), and its
+sign-off of about an hour runs beside release 1.1's.
 
 What is open for release 1.2:
 
