@@ -879,3 +879,11 @@ marks a figure that the stage does not give.
      - -
      - 0
      - 1,141,508
+   * - run E4, the Makefile's ECO chain (``make eco-views NUM_CORES=6``) in a clean clone of 92f4dad with a copy of run T's build: synthesis to views in 53 minutes, the same cells as E3, frozen passed with 479 added, 161 removed, 1,376 nets routed again; sign-off not run (eco_release_1_2 6)
+     - views
+     - 0.11
+     - -
+     - 0.05
+     - -
+     - 0
+     - -
