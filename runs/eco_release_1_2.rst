@@ -134,9 +134,20 @@ The core tree reads 0.010 ns later than in run T at both its earliest and
 its latest register, while the new leaves hang on a branch
 (``clknet_4_11_0``) that feeds neither. The shift is common to the whole
 tree, so it comes from the path that every register shares above the
-quadrant buffers: the trunk, which the release's routing step lays again in
-every route, and the H-tree. Which of the two moved was not measured. Run
-E2's database read 0.003 ns later than run T.
+quadrant buffers. Run E2's database read 0.003 ns later than run T.
+
+``eco/clock_shift.tcl`` on both final databases (slow corner, each
+extracted with the kit's rules) and ``eco/clock_shift.py`` comparing them
+(section 8) place it: the trunk buffer's output arrives at the same time,
+the H-tree buffer's 5.3 ps later and the two H-tree bars' 10.2 and 12.3 ps
+later; below them every level of the tree is 6 to 15 ps later on average.
+The trunk and the H-tree keep their routes (the same routed length and
+the same number of shapes), but two new nets of the read data cones,
+``eco_net_213`` (60 um on Metal5) and ``eco_net_348`` (103 um on Metal5),
+run beside the H-tree net ``clk_htree``, which lies on Metal5 without a
+non-default rule: its coupling rose from 29.4 to 47.7 fF and its
+capacitance from 117.5 to 132.7 fF. A third, ``eco_net_282``, adds 0.85 fF
+to the trunk, which its double spacing keeps small.
 
 Sign-off of E3's build ended with::
 
@@ -196,3 +207,49 @@ through ``make`` only in run E4, from a copy of run T's build, and the
 ``signoff`` target, which runs both levels' sign-offs side by side, has not
 run at all. The ``--release`` runs of both levels have not run. The power of the three
 patterns was not split by unit.
+
+8. Where the tree's shift comes from
+====================================
+
+``eco/clock_shift.tcl`` writes, for one routed database at the slow corner,
+the arrival at the output of every buffer, inverter and clock gate of the
+core clock's tree, found from the clock pad down, and the database's
+extracted parasitics. ``eco/clock_shift.py`` compares two such outputs: the
+shift by tree depth, then each tree net whose capacitance changed by 1 fF
+or whose routed length changed by 0.5 um, with the neighbours whose
+coupling to it changed by 0.5 fF or more. It stops with an error on a
+missing or unreadable file, or when a cell of the first tree is missing
+from the second (tried on a copy of E3's output with its first line cut).
+Run T against E3, the head of its output::
+
+    tree cells: 2452 in both, 3 only in E3
+    depth  cells   min_ps  mean_ps   max_ps
+        1      1      0.0      0.0      0.0
+        2      1      5.3      5.3      5.3
+        3      2     10.2     11.3     12.3
+        4     14     10.3     12.2     14.2
+      ...
+       17     72      6.2     13.1     43.9
+       18      1     10.4     10.4     10.4
+    tree nets whose capacitance changed by 1.0 fF or length by 0.5 um: 88
+      depth 2 clk_htree: 117.5 to 132.7 fF, routed length +0.0 um
+          coupling to eco_net_213: 0.00 to 6.73 fF
+          coupling to eco_net_348: 0.00 to 11.56 fF
+      depth 3 clk_hbar_e: 429.2 to 431.8 fF, routed length +0.0 um
+          coupling to eco_net_173: 0.00 to 2.50 fF
+
+Depth 1 is the trunk buffer, depth 2 the H-tree buffer that ``clk_htree``
+loads, depth 3 the bar buffers. The three cells only in E3 are the new
+leaves. Of the 88 changed nets, those below depth 3 are leaf and branch
+nets whose neighbours the ECO's route laid again or which feed the new
+leaves (``clknet_4_11_0_clk_quad_nw``); a few grew by up to 11 um, since
+the detailed router also re-routes clock nets beside a changed net. No
+H-tree or trunk net changed its route.
+
+The ECO's route treats ``clk_htree`` as any other net: its neighbours on
+Metal5 are free tracks. A blockage or a spacing rule for the H-tree's nets
+during the ECO's route would have kept the new nets off them; the ECO's
+scripts are not changed for this after run E3, since the shift is
+0.010 ns against 0.337 ns of margin under the insertion limit, and the
+release run is of those scripts.
+

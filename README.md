@@ -229,11 +229,17 @@ What is open for release 1.2:
 - Found while writing the bench and not changed, since release 1.1 is
   frozen: a BIST run started while a sample-alone release still waits for
   `fe_clk`'s acknowledge never finishes (BIST_RESULT stays busy).
-- The ECO's routes lay the clock trunk again each time, as the release's
-  routing step does, and the whole core tree reads about 0.010 ns later than
-  in run T at the slow corner (3.163 against 3.153 ns at its latest
-  register, 2.817 against 2.807 ns at its earliest); the new leaves' latest
-  register arrives at 3.150 ns (`eco/check_new_branch.tcl`).
+- The whole core tree reads about 0.010 ns later than in run T at the slow
+  corner (3.163 against 3.153 ns at its latest register, 2.817 against
+  2.807 ns at its earliest); the new leaves' latest register arrives at
+  3.150 ns (`eco/check_new_branch.tcl`). The cause, measured by
+  `eco/clock_shift.tcl` and `eco/clock_shift.py` on run T's and E3's
+  databases: two new cone nets run 60 and 103 um on Metal5 beside the
+  H-tree net `clk_htree`, which has no non-default rule, and raise its
+  capacitance from 117.5 to 132.7 fF; the trunk and H-tree keep their
+  routes (`runs/eco_release_1_2.rst`, section 8). The ECO's route does not
+  keep new nets off the H-tree; not mended, since the release run is of
+  the scripts as they stand.
 
 ## Release 1.1
 
