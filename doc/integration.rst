@@ -316,6 +316,15 @@ and reads the result register through Capture-DR and Shift-DR, or polls it
 until ``done`` is set. Loading another instruction, Test-Logic-Reset or a
 chip reset aborts a run.
 
+A run started after CONTROL.sample_reset is released but before the sample
+domain has acknowledged the release, which takes ``fe_clk`` edges, does not
+end: BIST_RESULT stays busy. This is release 1.1's logic, kept unchanged in
+release 1.2, and was seen in release 1.2's bench (run ``sample_loss``),
+whose BIST case therefore gives ``fe_clk`` four edges first. A tester
+starts MBIST with ``fe_clk`` running, or with STATUS.sample_in_reset read
+as 0 after the release. Whether restoring ``fe_clk`` or an abort then ends
+such a run was not simulated.
+
 7.4 Identification
 ------------------
 
