@@ -1,19 +1,19 @@
 name,figure,value
 eolienne,bench_block_cycles,3139
 eolienne,bench_switch_cycles,2
-eolienne,cell_area_um2,1.13794e+06
+eolienne,cell_area_um2,1.13802e+06
 eolienne,core_area_um2,3.66225e+06
 eolienne,die_area_um2,7.15562e+06
-eolienne,excepted_endpoints,4044
+eolienne,excepted_endpoints,4056
 eolienne,exceptions,16
-eolienne,hold_slack_ns,0.050236
+eolienne,hold_slack_ns,0.049785
 eolienne,max_delays_ns,57.142
 eolienne,period_ns,7.142
-eolienne,power_mw,62.4101
-eolienne,setup_slack_ns,0.114863
+eolienne,power_mw,62.4006
+eolienne,setup_slack_ns,0.145038
 eolienne,synth_cells,109442
-eolienne,timed_endpoints,55663
-eolienne,wire_length_um,3.95376e+06
+eolienne,timed_endpoints,55669
+eolienne,wire_length_um,3.955e+06
 eolienne_eco,bench_block_cycles,3139
 eolienne_eco,bench_switch_cycles,2
 eolienne_eco,cell_area_um2,1.14151e+06
