@@ -119,8 +119,8 @@ views      1.5       hand-off views
 =========  ========  =================================================
 
 The sign-off of E3's build (``-D build=build/eolienne_eco_r3``, ``-D
-start=`` run T's build, ``--record``, 11 threads) is summarized in the
-README (section Release 1.2) with its figures. Its own checks, run by hand
+start=`` run T's build, ``--record``, 11 threads) gave the figures in the
+table below. Its own checks, run by hand
 with ``BUILD_DIR`` set to E3's build: ``scripts/check_clock.tcl`` passed
 (core 2.817 to 3.163 ns, skew 0.346 ns at slow, 0.231 typical, 0.188
 fast; sample 0.387 ns; TCK 0.365 ns; trunk 2,080 um, 1,927 um on Metal5 and
@@ -148,6 +148,94 @@ run beside the H-tree net ``clk_htree``, which lies on Metal5 without a
 non-default rule: its coupling rose from 29.4 to 47.7 fF and its
 capacitance from 117.5 to 132.7 fF. A third, ``eco_net_282``, adds 0.85 fF
 to the trunk, which its double spacing keeps small.
+
+.. list-table:: Run E3 against run T
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 ECO, run E3 (not the release run)
+     - Release 1.1, run T
+   * - sign-off verdict, level ``eolienne_eco``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks passed
+     - (level ``eolienne``) SIGNOFF PASS
+   * - ECO: cells added, removed, resized, moved; nets routed again
+     - goals 527, 177, 0, 0; 1,514
+     - 479, 161, 0, 0; 1,376
+     - -
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - unchanged but the listed exceptions
+     - all pass (161 removed cells and 21 clock tree cells listed)
+     - -
+   * - peak power, worst of three sample patterns
+     - at most 80.0 mW
+     - 62.66 mW (words; random 61.08, default 60.54)
+     - 62.41 mW
+   * - block cycles, channel switch
+     - at most 3,216 and 6
+     - 3,139 and 2
+     - 3,139 and 2
+   * - testbench, 12 runs (11 of the release and ``sample_loss``)
+     - all pass
+     - 17 of 17 items pass
+     - 16 of 16 (11 runs)
+   * - coverage
+     - 90% lines and branches
+     - 97.97% lines, 95.10% branches
+     - 97.96%, 95.13%
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 19 of 20 (the dump writer's listed survivor)
+     - 30 of 30, 19 of 20
+   * - setup, every mode, slow corner
+     - 0 ns
+     - +0.110 ns (the fetch unit to ``ex_rs1_value[20]``)
+     - +0.115 ns
+   * - hold, every mode and corner
+     - 0 ns
+     - +0.049 ns (``bank_addr[3]`` to ``u_acc1`` A_ADDR[2], fast)
+     - +0.050 ns
+   * - flow's extracted setup and hold
+     - at least +0.05 ns
+     - +0.11 ns, +0.05 ns
+     - +0.11 ns, +0.05 ns
+   * - slew, capacitance, fanout
+     - Liberty limits
+     - none over
+     - none over
+   * - core clock insertion and skew, every sink
+     - 3.5 ns, 0.6 ns
+     - 3.163 ns, 0.346 ns (slow); 0.231 ns typical, 0.188 ns fast; sample 0.387 ns, TCK 0.365 ns
+     - 3.153 ns, 0.346 ns
+   * - new leaves against the release's registers
+     - no later
+     - 3.150 ns against 3.163 ns
+     - -
+   * - core clock trunk; no net but the trunk on TopMetal1
+     - rule met
+     - 2,080 um, 1,927 um on Metal5 and TopMetal1; no other net
+     - the same
+   * - utilization, final layout
+     - 53% +- 2
+     - 54.80%
+     - 54.70%
+   * - IR drop at the workload's power
+     - 1.6%
+     - 0.229% VDD (2.74 mV), 0.186% VSS (2.23 mV)
+     - 0.228%, 0.184%
+   * - current density (``scripts/check_em.py``)
+     - under the derated limit
+     - 0.668 of the limit (Metal1 rail), 0.256 or less elsewhere
+     - 0.667
+   * - routing, antennas, DRC, LVS
+     - clean
+     - 0 violations, none, pass, pass
+     - the same
+   * - scan shift, X after reset, BIST netlist simulations
+     - pass
+     - all pass; chains of 3,888 and 3,888; BIST in 31,109 core cycles
+     - all pass; 3,879 and 3,879
 
 Sign-off of E3's build ended with::
 
