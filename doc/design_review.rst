@@ -430,7 +430,11 @@ the change.
        for 18), where the plan had named one. They are listed in the
        ``[frozen]`` table.
      - ``scripts/check_clock.tcl`` on the ECO's database (insertion and skew
-       over every sink); ``[frozen]`` clock tree
+       over every sink); ``[frozen]`` clock tree. Left open: the new leaves'
+       inputs load their parent net, whose four existing leaves arrive 37 to
+       39 ps later at the slow corner in run X; the worst hold fell from
+       +0.050 to +0.041 ns on a scan hop that one of them clocks
+       (``runs/eco_release_1_2.rst``, section 9)
    * - E4
      - Dead gates are removed against "no cell removed". The copied read
        data and ``irq`` cones leave the old ones without loads. Removing them

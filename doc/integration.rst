@@ -372,22 +372,24 @@ fast      1.32 V, -40 C         1.32 V, 3.6 V, -40 C   1.32 V, -55 C
 9. Sign-off Status
 ==================
 
-**Release 1.1 is signed off.** Its run T gave SIGNOFF PASS at the level
-``eolienne`` with every own check passing (README, section Release 1.1).
-Release 1.0's run I did the same before it: every timing check passes in every mode and corner (worst
-setup +0.164 ns, worst hold +0.044 ns), with DRC (main and extra rules),
-LVS, IR drop, the grid, routing, antennas and the electrical limits, and
-every own check of the final layout and netlist passes: the clock and trunk
-check (no net but the core clock trunk on TopMetal1), utilization, current
-density, scan shift, four-state reset and the BIST netlist simulation.
-``signoff/pending`` is empty. The README's table of targets and results
-gives each figure with its run.
+**Release 1.2 is signed off.** Its run X, one clean ``make signoff``,
+rebuilt release 1.1 and gave SIGNOFF PASS at level ``eolienne``, then built
+the ECO on that database and gave SIGNOFF PASS at level ``eolienne_eco``,
+with every own check passing on both final databases: every timing check
+passes in every mode and corner (worst setup +0.145 ns, worst hold
++0.041 ns at ``eolienne_eco``), with DRC (main and extra rules), LVS, IR
+drop, the grid, routing, antennas, the electrical limits, the frozen
+comparison against release 1.1's database and the ECO's goals, and the
+clock and trunk check (no net but the core clock trunk on TopMetal1),
+utilization, current density, the new leaves' arrival, scan shift,
+four-state reset and the BIST netlist simulation. ``signoff/pending`` is
+empty. The README's table of targets and results gives each figure with
+its run, and its section Release 1.2 the release run.
 
-Release 1.2 is not signed off yet. Its ECO on run T's final database (run
-E3) is recorded in ``runs/eco_release_1_2.rst``; the release needs one clean
-``make signoff`` that signs off both levels. Until then the views of release
-1.1 stand, and a chip that integrates release 1.2's views must take them
-from that run's ``build/eolienne_eco/views``.
+A chip that integrates release 1.2 takes the views from
+``build/eolienne_eco/views`` of ``make signoff``; release 1.1's views, in
+``build/eolienne/views``, hold no sample-loss monitor. Releases 1.1
+(run T) and 1.0 (run I) were signed off before it.
 
 10. Release 1.2: Sample-Clock Loss
 ==================================

@@ -287,14 +287,13 @@ E3 (479 added, 161 removed, none resized or moved, 1,376 nets routed again)
 and passed with the exceptions generated from E3's cell list. Its sign-off
 was not run.
 
-7. Not run
-==========
+7. Before the release run
+=========================
 
-No clean ``make signoff`` of the ECO's commit has run: the ECO chain ran
-through ``make`` only in run E4, from a copy of run T's build, and the
-``signoff`` target, which runs both levels' sign-offs side by side, has not
-run at all. The ``--release`` runs of both levels have not run. The power of the three
-patterns was not split by unit.
+Until run X, no clean ``make signoff`` of the ECO's commit had run: the ECO
+chain had run through ``make`` only in run E4, from a copy of run T's
+build, and the ``signoff`` target, which runs both levels' sign-offs side
+by side, had not run at all.
 
 8. Where the tree's shift comes from
 ====================================
@@ -340,4 +339,73 @@ during the ECO's route would have kept the new nets off them; the ECO's
 scripts are not changed for this after run E3, since the shift is
 0.010 ns against 0.337 ns of margin under the insertion limit, and the
 release run is of those scripts.
+
+9. Run X, the release run
+=========================
+
+Run X is ``make signoff NUM_CORES=12`` from a clean checkout of 483aa98 in
+a folder of its own, started at 10:44 with an empty build folder and the
+locked files beside it. Nothing was pulled into its checkout while it ran.
+It built release 1.1 to its views in 2 hours 6 minutes with 12 threads,
+then ran release 1.1's sign-off (55 minutes) and own checks (10 minutes)
+beside the ECO's build (57 minutes), sign-off (57 minutes) and own checks,
+each half with 6 threads. Both sign-offs ended in SIGNOFF PASS (29 checks
+at ``eolienne``, 30 at ``eolienne_eco``), and every own check passed on
+both final databases. The README (section Release 1.2) lists the parts'
+times, the verdicts, the ``--release`` runs and the figures.
+
+Release 1.1's database in run X is not run T's. The stage databases are
+equal byte for byte from the floorplan to detailed placement. The clock
+tree stage's database differs, while its log differs only in the order of
+two lines printed by the tree builder (``clknet_0_core_tck level 0: 2
+buffers`` among the others); global route's log is the same as run T's;
+the detailed route's first iteration laid 60,478 vertical wires where run
+T's laid 60,582, and the runs part from there. Setup came out +0.145 ns
+(run T +0.115 ns), hold +0.050 ns (+0.050), power 62.40 mW (62.41), core
+clock 2.811 to 3.164 ns (2.807 to 3.153). Whether the tree stage's
+database differs only in the order of its objects was not examined.
+
+The ECO on run X's database copied the same cones, removed the same 164
+cells (161 and three diodes) and added 479 cells of the same names and
+masters in the cones as in run E4; five cone cells were placed a few
+micrometres apart from E4's places, and the repair buffers of the split
+and repair steps took other numbers and sizes. ``eco/frozen_except.py`` on
+run X's cell list gave exceptions identical to the committed ones. The
+ECO's route left the trunk open at the H-tree buffer's input
+(``FLW-0071``), and the trunk's lone route closed it, as in E3 and E4.
+Sign-off's frozen check: 0 changes outside the listed exceptions; goals:
+479 added, 161 removed, 0 resized, 0 moved, 1,392 nets routed again.
+
+The worst hold at ``eolienne_eco`` is +0.041 ns, on the scan hop from
+``u_core.u_mbist.bist_select[11]`` to ``u_core.u_bank.rd_ack``'s scan
+input at the fast corner, against +0.050 ns at ``eolienne`` in the same
+run. The hop is release 1.1's (the same scan input net in both netlists).
+``eco/clock_shift.tcl`` on both of run X's final databases and
+``eco/clock_shift.py`` comparing them give the cause: the three new leaves
+hang on ``clknet_4_11_0_clk_quad_nw``, and their inputs load it, so that
+its buffer's output is 22.9 ps later at the slow corner (2.928 to
+2.951 ns) and its four existing leaves 36.6 to 39.4 ps later; leaf 25
+clocks ``u_bank.rd_ack`` (3.076 to 3.114 ns). A later capture clock
+shortens hold. The edit's repairs touch only new cells and nets (review
+row E2), so the sibling leaves were not rebalanced. The head of the
+comparison::
+
+    tree cells: 2461 in both, 3 only in run X's ECO
+    depth  cells   min_ps  mean_ps   max_ps
+        1      1      0.0      0.0      0.0
+        2      1      3.8      3.8      3.8
+        3      2      5.5      5.8      6.1
+      ...
+       16    135      3.3      7.1     26.0
+       17     70      3.6      9.6     39.4
+       18      4      6.2      6.8      7.0
+    tree nets whose capacitance changed by 1.0 fF or length by 0.5 um: 76
+      depth 1 clk_trunk: 194.1 to 195.3 fF, routed length -0.7 um
+      depth 2 clk_htree: 144.8 to 150.2 fF, routed length +0.0 um
+          coupling to eco_net_196: 0.00 to 4.47 fF
+          coupling to eco_net_56: 0.00 to 0.83 fF
+
+The H-tree net again couples to new cone nets (5.4 fF more), less than in
+E3, and the trunk, which the release's routing step lays again after the
+ECO's route, is 0.7 um shorter with 1.2 fF more.
 

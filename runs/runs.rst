@@ -887,3 +887,19 @@ marks a figure that the stage does not give.
      - -
      - 0
      - -
+   * - run X, the release 1.2 run: ``make signoff NUM_CORES=12`` from a clean checkout of 483aa98, release 1.1 rebuilt (level ``eolienne``): SIGNOFF PASS, 29 checks passed (DRC 3,278 s, LVS 1,729 s); 62.40 mW; own checks all pass: core clock 0.352 ns at 3.164 ns, utilization 54.70%, current density 0.626 (eco_release_1_2 9)
+     - sign-off
+     - 0.145
+     - -
+     - 0.050
+     - -
+     - 0
+     - 1,138,019
+   * - run X, the ECO on that database (level ``eolienne_eco``): SIGNOFF PASS, 30 checks passed (DRC 3,425 s, LVS 1,604 s); power 62.64 mW on the words pattern (random 61.06, default 60.51); 479 cells added, 161 removed, 0 resized or moved, 1,392 nets routed again; own checks all pass: core clock 0.352 ns at 3.170 ns, new leaves 3.152 ns, utilization 54.80%, current density 0.626, scan shift, X after reset and BIST netlist simulations; ``--release`` of both levels passed (eco_release_1_2 9)
+     - sign-off
+     - 0.145
+     - -
+     - 0.041
+     - -
+     - 0
+     - 1,141,575
