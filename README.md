@@ -9,88 +9,124 @@ L5) eight samples a cycle and sums 7 complex taps per channel from -0.5 to
 integration and computes the deformation metrics. A host reaches everything
 over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
-![Routed chip](doc/images/layout.png)
+![Routed chip, release 1.2](doc/images/layout_eco_run_X.png)
 
-The picture is the final database of run T, release 1.1's run, drawn by
-`flow/picture.tcl` and `flow/picture.py` (what `make picture` runs) with
-`PICTURE_ODB` set to its `6_final.odb`: the pad ring, the sample buffers on
-the north and south edges, the context store beside `u_sb_l5`, the east
-column of SRAM shelves, the VDD and VSS ring and straps, the clock trunk
-from the northeast pad to the core centre, and the H-tree below it.
+The picture is release 1.2's final database, the ECO's database of run X,
+drawn by `eco/picture.tcl` and `eco/picture.py` (what `make eco-picture`
+runs): the pad ring, the sample buffers on the north and south edges, the
+context store beside `u_sb_l5`, the east column of SRAM shelves, the VDD
+and VSS ring and straps, the clock trunk from the northeast pad to the core
+centre and the H-tree below it, and the cells that release 1.2 added: 458
+logic cells and buffers in green, the 18 new registers and three new clock
+leaves in orange, each drawn as a 14 um square.
 
-Release 1.2 (section Release 1.2) adds a sample-clock loss monitor as an
-engineering change on release 1.1's routed database: STATUS[6], IRQ_STATUS[2]
-and CONTROL[5] tell the host and the processor within 58.5 us that the front
-end has stopped delivering samples. Its RTL and bench patches, the ECO
-scripts and the sign-off configuration of level `eolienne_eco` have landed,
-and run E3, the ECO on run T's final database with its stages started by
-hand, gave SIGNOFF PASS at level `eolienne_eco` with every own check passing. **Release 1.2 is not declared yet**: it needs
-one clean `make signoff` of one commit that signs off both levels, with
-`--record` and `--release` for both.
+Release 1.2 is **signed off** (section Release 1.2): it adds a sample-clock
+loss monitor as an engineering change on release 1.1's routed database.
+STATUS[6], IRQ_STATUS[2] and CONTROL[5] tell the host and the processor
+within 58.5 us that the front end has stopped delivering samples. Run X,
+one `make signoff NUM_CORES=12` from a clean checkout of 483aa98 with
+nothing pulled in, rebuilt release 1.1, built the ECO on its final database
+and ended in SIGNOFF PASS at both levels, `eolienne` (29 checks passed) and
+`eolienne_eco` (30 checks passed), with every own check passing on both
+final databases, in 4 hours 13 minutes. The `--release` runs of both levels
+on run X's build passed.
 
-Release 1.1 is **signed off** (section Release 1.1): it gates the core clock
-of the register groups that hold their values for most cycles, and brought
-the peak power on the worst sample pattern from release 1.0's 100.91 mW to
-62.41 mW with every target of release 1.0 kept. Run T, one `make signoff`
-with 12 threads from a clean checkout of cac7b2f with nothing pulled in,
-ended in SIGNOFF PASS with 29 checks passed, and every own check passed.
-Release 1.0 (section Release 1.0) stays buildable from its own commit.
+Release 1.1 (section Release 1.1) gates the core clock and brought the peak
+power from release 1.0's 100.91 mW to 62.41 mW; release 1.0 (section
+Release 1.0) is the first signed-off design. Both stay buildable from
+their own commits.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`, records in `runs/`). Run T is
-`make signoff NUM_CORES=12` from a clean checkout of cac7b2f, with an empty
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run X is
+`make signoff NUM_CORES=12` from a clean checkout of 483aa98, with an empty
 build folder and the locked files beside it, and nothing pulled in while it
-ran (record: `runs/clock_gating.rst`, section 11). `runs/signoff.csv` holds
-run T's recorded figures. Run I is release 1.0's (section Release 1.0).
+ran (record: `runs/eco_release_1_2.rst`, section 9). `runs/signoff.csv`
+holds run X's recorded figures of both levels. Run T is release 1.1's run
+(section Release 1.1), run I release 1.0's (section Release 1.0).
 
-| Target | Limit | Release 1.1, run T | Release 1.0, run I |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS |
-| peak power, worst sample pattern, tracking window | at most 80.0 mW (release 1.1) | **62.41 mW** (words; random 60.84, default 60.29) | 100.91 mW (words) |
-| block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 |
-| channel switch | at most 6 cycles | 2 | 2 |
-| testbench (locked), 11 runs | all pass | 16 of 16 items pass | 16 of 16 |
-| coverage | 90% lines and branches | 97.96% lines, 95.13% branches | 97.8% lines, 95.1% branches |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is listed under Open) | 30 of 30, 20 of 20 |
-| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | the same |
-| utilization, final layout | 53% +- 2 | 54.70% | 54.59% |
-| setup, every mode, slow corner | 0 ns | +0.115 ns (the divider's `result[31]`, functional mode) | +0.164 ns |
-| hold, every mode and corner | 0 ns | +0.050 ns (shift mode, fast corner, a scan path in the sequencer) | +0.044 ns |
-| flow's extracted setup | at least +0.05 ns | +0.11 ns, hold +0.05 ns, worst clock-gating check +1.83 ns | +0.16 ns, hold +0.04 ns |
-| slew, capacitance, fanout | Liberty limits | none over | none over |
-| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 3.153 ns, 0.346 ns (slow); 0.231 ns typical, 0.190 ns fast; sample 0.394 ns, TCK 0.366 ns | 2.691 ns, 0.319 ns (slow) |
-| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,080 um, 1,927 um on those layers | 2,062 um, 1,917 um |
-| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same |
-| detailed route, antennas | none | 0 violations, 0 open nets; none | 0 violations, none |
-| IR drop at the workload's power | 1.6% | 0.228% VDD (2.73 mV), 0.184% VSS (2.21 mV) | 0.353% VDD, 0.284% VSS |
-| current density | 0.35 x LEF limit at 1.25 x current | 0.667 (Metal1 rail), 0.255 or less on every other layer and via | 0.746 (Metal1 rail) |
-| LVS of the routed GDS | clean | passes | passes |
-| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes |
-| scan shift, X after reset, BIST netlist simulations | pass | all pass; BIST of all twelve SRAMs in 31,109 core cycles | all pass |
+| Target | Limit | Release 1.2, run X (level `eolienne_eco`) | Release 1.1, run T | Release 1.0, run I |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; level `eolienne` of the same run 29 | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS |
+| ECO: cells added, removed, resized, moved; nets routed again | goals 527, 177, 0, 0; 1,514 | 479, 161, 0, 0; 1,392 | - | - |
+| frozen against release 1.1's final database: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | all pass, 0 changes outside the 161 removed cells and 21 new clock cells listed | - | - |
+| peak power, worst sample pattern, tracking window | at most 80.0 mW | **62.64 mW** (words; random 61.06, default 60.51) | 62.41 mW (words; random 60.84, default 60.29) | 100.91 mW (words) |
+| block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 | 3,139 |
+| channel switch | at most 6 cycles | 2 | 2 | 2 |
+| testbench | all pass | 12 runs (the release's 11 and `sample_loss`), 17 of 17 items | 11 runs, 16 of 16 items | 16 of 16 |
+| coverage | 90% lines and branches | 97.97% lines, 95.10% branches | 97.96%, 95.13% | 97.8%, 95.1% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is listed under Open) | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | the same | the same |
+| utilization, final layout | 53% +- 2 | 54.80% | 54.70% | 54.59% |
+| setup, every mode, slow corner | 0 ns | +0.145 ns (`ex_rs2_value[30]` to `redirect_pending` in the processor) | +0.115 ns | +0.164 ns |
+| hold, every mode and corner | 0 ns | +0.041 ns (fast corner, the scan hop `u_mbist.bist_select[11]` to `u_bank.rd_ack`) | +0.050 ns | +0.044 ns |
+| flow's extracted setup | at least +0.05 ns | +0.15 ns, hold +0.04 ns | +0.11 ns, hold +0.05 ns | +0.16 ns, hold +0.04 ns |
+| slew, capacitance, fanout | Liberty limits | none over | none over | none over |
+| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 3.170 ns, 0.352 ns (slow); 0.252 ns typical, 0.202 ns fast; sample 0.395 ns, TCK 0.371 ns | 3.153 ns, 0.346 ns | 2.691 ns, 0.319 ns |
+| new clock leaves against the release's registers | no later | 3.152 ns against 3.170 ns | - | - |
+| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,082 um, 1,927 um on those layers | 2,080 um, 1,927 um | 2,062 um, 1,917 um |
+| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same | the same |
+| detailed route, antennas | none | 0 violations, none | the same | the same |
+| IR drop at the workload's power | 1.6% | 0.229% VDD (2.75 mV), 0.186% VSS (2.23 mV) | 0.228%, 0.184% | 0.353%, 0.284% |
+| current density | 0.35 x LEF limit at 1.25 x current | 0.626 of the limit (Metal1 rail), 0.256 or less on every other layer and via | 0.667 | 0.746 |
+| LVS of the routed GDS | clean | passes | passes | passes |
+| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes | passes |
+| scan shift, X after reset, BIST netlist simulations | pass | all pass; chains of 3,888 and 3,888; BIST of all twelve SRAMs in 31,109 core cycles | all pass; 3,879 and 3,879 | all pass |
 
-The core clock's insertion is 3.153 ns at the slow corner, against
-release 1.0's 2.691 ns and the limit of 3.5 ns; its latest sinks are the
-sample buffers' read registers.
+Run X's level `eolienne`, release 1.1 rebuilt from the same commit, gave
+setup +0.145 ns, hold +0.050 ns, 62.40 mW, core clock 2.811 to 3.164 ns
+(skew 0.352 ns), utilization 54.70% and current density 0.626; its
+figures differ from run T's because the detailed route is not repeatable
+between runs at 12 threads (section Release 1.2).
 
 ## Closed and open
 
-Closed for release 1.1 on run T: the power target (62.41 mW on the worst
-pattern against 80.0 mW), every sign-off check (lock, design, size,
-structure, placement, antenna, bench, grid, crossings, equivalence,
-parasitics, electrical, corners, slack, macros, coverage, clocks,
-exceptions, constrained, SDC, gate simulation, mutants, power, routing, IR
-drop, RTL match, LVS, DRC, goals), every own check (`scripts/check_clock.tcl`,
-`scripts/check_utilization.tcl`, `scripts/check_em.py`, and the scan shift,
-four-state reset and BIST netlist simulations), and the release run
-(section Release 1.1).
-
-Open for release 1.2: the release run (one clean `make signoff` of one
-commit, `--record` and `--release` at both levels), two bounded cases of the
-new bench run, and the items of section Release 1.2.
+Closed for release 1.2 on run X: every sign-off check at both levels (lock,
+design, size, structure, placement, antenna, bench, grid, crossings,
+equivalence, parasitics, electrical, corners, slack, macros, coverage,
+clocks, exceptions, constrained, SDC, gate simulation, mutants, power,
+routing, IR drop, RTL match, LVS, DRC, goals, and at level `eolienne_eco`
+frozen), every own check on both final databases
+(`scripts/check_clock.tcl`, `scripts/check_utilization.tcl`,
+`scripts/check_em.py`, the scan shift, four-state reset and BIST netlist
+simulations, and at level `eolienne_eco` `eco/check_new_branch.tcl`), the
+power target on all three sample patterns, and the `--release` runs of
+both levels (section Release 1.2).
 
 Open:
 
+- Two cases of the new run `sample_loss` are bounded rather than exact: the
+  release of a BIST run, whose edge the pins show only through SPI reads of
+  STATUS.bist_active (a window of 546 core cycles), and the STATUS[6]
+  reads, whose sampling cycle an SPI read frame gives only to within its
+  turnaround bits; `irq` is checked at the exact edge in every case but the
+  BIST release (`tb/README.rst` of the patched bench).
+- Release 1.1's logic, kept in release 1.2: a BIST run started while a
+  sample-alone release still waits for `fe_clk`'s acknowledge never
+  finishes (BIST_RESULT stays busy). Found while writing release 1.2's
+  bench; not changed, since release 1.1 is frozen; the integration notes
+  tell the tester to avoid it (`doc/integration.rst`, section 7.3).
+- The ECO's three new clock leaves hang on the existing branch net
+  `clknet_4_11_0_clk_quad_nw` and load it: its buffer's output is 23 ps
+  later at the slow corner in run X, and its four existing leaves 37 to
+  39 ps later. The worst hold of release 1.2, +0.041 ns at the fast corner
+  on the scan hop into `u_bank.rd_ack` that leaf 25 clocks, comes from
+  this; release 1.1 had +0.050 ns. The ECO's repair touches new cells and
+  nets only, so the sibling leaves are not rebalanced (measured with
+  `eco/clock_shift.tcl` and `eco/clock_shift.py`, `runs/eco_release_1_2.rst`,
+  section 9).
+- New cone nets routed beside the H-tree net `clk_htree`, which lies on
+  Metal5 without a non-default rule, make the whole tree a few picoseconds
+  later (3.8 ps at the H-tree buffer in run X, 5.3 ps in run E3); the ECO's
+  route does not keep new nets off the H-tree (`runs/eco_release_1_2.rst`,
+  section 8).
+- A rebuild of release 1.1 does not repeat run T's database byte for
+  byte, though the thread count is the same: in run X the clock tree
+  stage's database already differed, and the detailed route went other
+  ways (section Release 1.2). The ECO's committed `[frozen]` exceptions
+  name the cells that its edit removes; they matched run X's rebuild
+  exactly, but a rebuild that removed other cells would fail the frozen
+  check until `eco/frozen_except.py` regenerated them.
 - The host registers share one gate, where the architecture's table names a
   gate for each register (`doc/plan.rst`, section 7.4).
 - The engine's gate assertion leaves out 1,146 of its 3,535 flip-flops of
@@ -102,19 +138,18 @@ Open:
 - Known test weakness, as in release 1.0: the scan simulation covers shift
   only; capture through the scan chains is not simulated.
 - The detailed router opens the clock trunk when it changes a trunk that the
-  database already holds: in run T each ECO round's route and diode round
-  left it open, and the flow routed it again alone each time (section
-  Release 1.1).
-  The flow finds and mends this; the router's fault itself is not mended.
+  database already holds; the flow finds this and routes the trunk again
+  alone (in run X after the ECO's route as in each of release 1.1's ECO
+  rounds). The router's fault itself is not mended, and the trunk step's
+  weaknesses read from its code are listed in `runs/clock_gating.rst`,
+  section 10.
 
-CI (`.ci/run`) passed on clean checkouts of ab97a47, which holds run T's
-flow and its records, and of 2702970, and, with release 1.2's level added,
-on clean checkouts of 92a6f14 and 92f4dad (25 minutes, beside an ECO run of 6 threads on the same machine); the commits after 92f4dad change the README and the records only. The trunk step's weaknesses that
-were read from its code but not mended are listed in
-`runs/clock_gating.rst`, section 10.
-
-`signoff/pending` is empty: no limit misstates the requirements, and no
-check of the sign-off tool failed to serve the design.
+CI (`.ci/run`) passed on clean checkouts of 92a6f14 and 92f4dad with
+release 1.2's level (25 minutes), and on a clean checkout of af7ba7d,
+which holds run X's records (29 minutes, beside the ECO's `--release` run
+on the same machine); the commits after af7ba7d change the README only.
+`signoff/pending` is empty: no limit misstates the requirements, and no check of the sign-off
+tool failed to serve the design.
 
 ## Release 1.2
 
@@ -123,8 +158,8 @@ Release 1.2 adds the sample-clock loss monitor (`doc/interface.rst`, section
 `doc/design_review.rst`, section 5; integration notes in
 `doc/integration.rst`, section 10). It is made as a late change to a
 signed-off block: release 1.1's RTL, testbench, constraints and flow stay as
-released, so `make` still rebuilds run T's database and level `eolienne`
-still signs it off, and the change is
+released, so `make` still rebuilds release 1.1's database and level
+`eolienne` still signs it off, and the change is
 
 - `eco/rtl.patch` (the new module `sample_monitor`, the three bits, the
   `irq` term, the sequencer's `block_ready` connected) and `eco/tb.patch`
@@ -150,96 +185,121 @@ still signs it off, and the change is
   `eco/frozen_except.py`) and goals of its own on the cells added, removed,
   resized and moved and the nets routed again.
 
-`make signoff` builds release 1.1 to its views, then runs its sign-off and
-own checks beside the ECO's build, sign-off and own checks, each half with
-half the cores.
+### The release run
 
-### Run E3
+Release 1.2 is commit 483aa98 with run X's build. Run X is `make signoff
+NUM_CORES=12` from a clean checkout of 483aa98, started at 10:44 with an
+empty build folder and the locked files beside it; nothing was pulled into
+its checkout while it ran. `make signoff` built release 1.1 to its views
+with 12 threads, then ran release 1.1's sign-off and own checks beside the
+ECO's build, sign-off and own checks, each half with 6 threads. Both
+sign-offs ran with `--record`, and their figures are `runs/signoff.csv` as
+committed at bc7d17e. The commits after 483aa98 change the records, the
+documents and the README, and add `eco/clock_shift.tcl` and
+`eco/clock_shift.py`, which no stage runs.
 
-Run E3 is the ECO on run T's final database, in the working checkout at
-92a6f14 with the edit of 4dc81ac: the patched synthesis and the cone
-step ran through `make`, and the later stages were started by hand in the
-Makefile's order with 8 threads, because `make` would first have rebuilt
-release 1.1 in that checkout. It is not the release run. The runs before it
-(E1 and E2) and what each mended are in `runs/eco_release_1_2.rst`.
+| Part | Threads | From | To | Time |
+|---|---|---|---|---|
+| release 1.1 build: synthesis to detailed route | 12 | 10:44 | 11:31 | 47 min |
+| release 1.1 build: three ECO rounds and lift steps, report | 12 | 11:31 | 12:33 | 62 min |
+| release 1.1 build: finish and views | 12 | 12:33 | 12:50 | 17 min |
+| release 1.1 sign-off (`eolienne`), DRC 3,278 s, LVS 1,729 s | 6 | 12:50 | 13:45 | 55 min |
+| release 1.1 own checks | 1 to 6 | 13:45 | 13:55 | 10 min |
+| ECO build: synthesis 70 s, cones 56 s, edit 135 s, route 1,744 s, lift 481 s, report 71 s, finish 794 s, views 86 s | 6 | 12:50 | 13:48 | 57 min |
+| ECO sign-off (`eolienne_eco`), DRC 3,425 s, LVS 1,604 s | 6 | 13:48 | 14:45 | 57 min |
+| ECO own checks | 1 to 6 | 14:45 | 14:57 | 12 min |
+| whole run | 12 | 10:44 | 14:57 | 4 h 13 min |
 
-![Run E3's final layout with the new cells](doc/images/layout_eco_run_E3.png)
+Run X's verdicts:
 
-The picture is run E3's final database drawn by `eco/picture.tcl` and
-`eco/picture.py` (`make eco-picture`): the release's layout in light
-colours, the 458 new logic cells and buffers in green and the 18 new registers and three
-new clock leaves in orange, each drawn as a 14 um square. The registers sit
-together at the host registers west of `u_imem0`; the read data cones reach
-out to the read registers of the SRAMs they select from, north to `u_acc0`
-and south to `u_dmem0`.
+    SIGNOFF PASS eolienne: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS eolienne_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Sign-off at level `eolienne_eco` on run E3's build (`signoff run
-signoff/eolienne_eco.toml -D build=build/eolienne_eco_r3 -D start=<run T's
-build> -j 11 --record`) ended with SIGNOFF PASS, 30 checks passed (DRC
-3,217 s, LVS 1,348 s); rebuilt, levels and faults had nothing to judge, and
-the record check wrote the level's first 15 figures into
-`runs/signoff.csv` instead of comparing them. The own checks were run by
-hand on the same build. The figures are listed in the table below, beside
-release 1.1's.
+Record had nothing to compare in either, since `--record` writes the
+figures. The `--release` runs on run X's build, from the project's checkout
+with run X's figures committed (`signoff run signoff/eolienne.toml
+--release -D build=<run X>/build/eolienne -j 6` at 71f09e0, and `signoff
+run signoff/eolienne_eco.toml --release -D build=<run X>/build/eolienne_eco
+-D start=<run X>/build/eolienne -j 8` at bc7d17e, each with its own
+`--out`), ended with:
 
-| Target | Limit | Release 1.2 ECO, run E3 (not the release run) | Release 1.1, run T |
-|---|---|---|---|
-| sign-off verdict, level `eolienne_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | (level `eolienne`) SIGNOFF PASS |
-| ECO: cells added, removed, resized, moved; nets routed again | goals 527, 177, 0, 0; 1,514 | 479, 161, 0, 0; 1,376 | - |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | all pass (161 removed cells and 21 clock tree cells listed) | - |
-| peak power, worst of three sample patterns | at most 80.0 mW | 62.66 mW (words; random 61.08, default 60.54) | 62.41 mW |
-| block cycles, channel switch | at most 3,216 and 6 | 3,139 and 2 | 3,139 and 2 |
-| testbench, 12 runs (11 of the release and `sample_loss`) | all pass | 17 of 17 items pass | 16 of 16 (11 runs) |
-| coverage | 90% lines and branches | 97.97% lines, 95.10% branches | 97.96%, 95.13% |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the dump writer's listed survivor) | 30 of 30, 19 of 20 |
-| setup, every mode, slow corner | 0 ns | +0.110 ns (the fetch unit to `ex_rs1_value[20]`) | +0.115 ns |
-| hold, every mode and corner | 0 ns | +0.049 ns (`bank_addr[3]` to `u_acc1` A_ADDR[2], fast) | +0.050 ns |
-| flow's extracted setup and hold | at least +0.05 ns | +0.11 ns, +0.05 ns | +0.11 ns, +0.05 ns |
-| slew, capacitance, fanout | Liberty limits | none over | none over |
-| core clock insertion and skew, every sink | 3.5 ns, 0.6 ns | 3.163 ns, 0.346 ns (slow); 0.231 ns typical, 0.188 ns fast; sample 0.387 ns, TCK 0.365 ns | 3.153 ns, 0.346 ns |
-| new leaves against the release's registers | no later | 3.150 ns against 3.163 ns | - |
-| core clock trunk; no net but the trunk on TopMetal1 | rule met | 2,080 um, 1,927 um on Metal5 and TopMetal1; no other net | the same |
-| utilization, final layout | 53% +- 2 | 54.80% | 54.70% |
-| IR drop at the workload's power | 1.6% | 0.229% VDD (2.74 mV), 0.186% VSS (2.23 mV) | 0.228%, 0.184% |
-| current density (`scripts/check_em.py`) | under the derated limit | 0.668 of the limit (Metal1 rail), 0.256 or less elsewhere | 0.667 |
-| routing, antennas, DRC, LVS | clean | 0 violations, none, pass, pass | the same |
-| scan shift, X after reset, BIST netlist simulations | pass | all pass; chains of 3,888 and 3,888; BIST in 31,109 core cycles | all pass; 3,879 and 3,879 |
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        60 of 60 items passed, 278 s
+    PASS  drc          3 of 3 items passed, 1350 s
+    PASS  lvs          27 of 27 items passed, 1863 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eolienne: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Run E4 then ran the Makefile's ECO chain itself, `make eco-views
-NUM_CORES=6` in a clean clone of 92f4dad with a copy of run T's build
-folder: from synthesis to views in 53 minutes (route 26, finish 13), with
-the same cells as E3 and the same frozen figures (479 added, 161 removed,
-none resized or moved, 1,376 nets routed again); its sign-off was not run
-(`runs/eco_release_1_2.rst`, section 6). In the release run the ECO half
-runs after release 1.1's build of about 2 hours (run T: 48 minutes to the
-detailed route, 57 for its ECO rounds, 14 for finish and views), and its
-sign-off of about an hour runs beside release 1.1's.
+and
 
-What is open for release 1.2:
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        60 of 60 items passed, 250 s
+    PASS  frozen       7 of 7 items passed, 275 s
+    PASS  drc          3 of 3 items passed, 1502 s
+    PASS  lvs          27 of 27 items passed, 1800 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eolienne_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-- One clean `make signoff` of one commit, with its sign-off at both levels
-  recorded (`--record`) and `--release` runs of both on its build; until
-  then the rows of `eolienne_eco` in `runs/signoff.csv` hold run E3's recorded figures, and those of `eolienne` run T's.
-- Two cases of the run `sample_loss` are bounded rather than exact: the
-  release of a BIST run, whose edge the pins show only through SPI reads of
-  STATUS.bist_active (a window of 546 core cycles), and the STATUS[6] reads,
-  whose sampling cycle an SPI read frame gives only to within its
-  turnaround bits; `irq` is checked at the exact edge in every case but the
-  BIST release (`tb/README.rst` of the patched bench).
-- Found while writing the bench and not changed, since release 1.1 is
-  frozen: a BIST run started while a sample-alone release still waits for
-  `fe_clk`'s acknowledge never finishes (BIST_RESULT stays busy).
-- The whole core tree reads about 0.010 ns later than in run T at the slow
-  corner (3.163 against 3.153 ns at its latest register, 2.817 against
-  2.807 ns at its earliest); the new leaves' latest register arrives at
-  3.150 ns (`eco/check_new_branch.tcl`). The cause, measured by
-  `eco/clock_shift.tcl` and `eco/clock_shift.py` on run T's and E3's
-  databases: two new cone nets run 60 and 103 um on Metal5 beside the
-  H-tree net `clk_htree`, which has no non-default rule, and raise its
-  capacitance from 117.5 to 132.7 fF; the trunk and H-tree keep their
-  routes (`runs/eco_release_1_2.rst`, section 8). The ECO's route does not
-  keep new nets off the H-tree; not mended, since the release run is of
-  the scripts as they stand.
+The record checks held run X's builds to `runs/signoff.csv` as committed
+at 71f09e0 and bc7d17e.
+
+The DRC of both of run X's sign-offs ran the kit's main and extra rules;
+the `--release` runs leave the extra rules out, as the sign-off tool does
+for a release of over 10,000 cells.
+
+Power on the random and default patterns at level `eolienne_eco` came from
+`--only power,ir` runs of scratch copies of the configuration with the
+workload changed, on run X's ECO build (61.06 and 60.51 mW; the drop passed
+in both). They were not run at level `eolienne` in run X.
+
+The ECO's figures in run X: 479 cells added (458 logic cells and buffers,
+18 registers, three clock leaves), 161 removed (and 3 antenna diodes, which
+sign-off does not count), none resized or moved, 1,392 nets routed again;
+the edit removed the same cells and added the same cells by name and master
+as in run E4 (five cone cells placed a few micrometres apart, and the
+repair buffers numbered and sized differently), and the `[frozen]`
+exceptions generated from run X's cell list are identical to the committed
+ones. Run X's own checks on both final
+databases, as `make signoff` ran them: `scripts/check_clock.tcl` (core
+clock 2.811 to 3.164 ns at level `eolienne`, 2.818 to 3.170 ns at
+`eolienne_eco`; no net but the trunk on TopMetal1), `eco/check_new_branch.tcl`
+(new registers' latest 3.152 ns against the release's 3.170 ns),
+`scripts/check_utilization.tcl` (54.70% and 54.80%), `scripts/check_em.py`
+(0.626 of the derated limit on a Metal1 rail at both), the scan shift
+simulation (chains of 3,879 registers at `eolienne`, 3,888 at
+`eolienne_eco`), the four-state reset simulation and the BIST netlist
+simulation (31,109 core cycles) passed on both.
+
+Run X's level `eolienne` is not run T's database: the databases are equal
+byte for byte up to detailed placement; the clock tree stage's differs
+while its log differs only in the order of two lines that the tree builder
+prints; global route's log is the same, and the detailed route's first
+iteration differs in its wire counts. The router at 12 threads did not
+repeat run T's routes, and setup came out +0.145 ns against run T's
++0.115 ns. The ECO is made on the database that `make` rebuilds, as in
+run X.
+
+Release 1.2 is rebuilt, with the same tools, by
+
+    git checkout 483aa98
+    make signoff NUM_CORES=12
+
+in a checkout with an empty build folder and the locked files beside it;
+a checkout of a later commit runs the same flow. The hand-off views of
+release 1.2 are written by `make eco-views` (inside `make signoff`) into
+`build/eolienne_eco/views` (section Hand-off views).
+
+### Runs before the release run
+
+Run E3 was the ECO on run T's final database, with its stages started by
+hand in the Makefile's order with 8 threads: SIGNOFF PASS at level
+`eolienne_eco`, 30 checks passed, with the cells that run X added and
+removed, by name (setup +0.110 ns, hold +0.049 ns, 62.66 mW; table and own checks in
+`runs/eco_release_1_2.rst`, section 5). Run E4 ran the Makefile's ECO chain
+in a clean clone with a copy of run T's build (53 minutes at 6 threads;
+section 6). Runs E1 and E2 failed and what each mended is in sections 3
+and 4. The picture of run E3's database is `doc/images/layout_eco_run_E3.png`.
 
 ## Release 1.1
 
@@ -274,13 +334,24 @@ The record check held run T's build to `runs/signoff.csv` as committed at
 e182a44. Frozen, rebuilt, levels and faults had nothing to judge, as at
 release 1.0.
 
+![Run T's final layout](doc/images/layout.png)
+
+Run T's final database, release 1.1's, drawn by `flow/picture.tcl` and
+`flow/picture.py` (what `make picture` runs) with `PICTURE_ODB` set to its
+`6_final.odb`.
+
 Release 1.1 is rebuilt, with the same tools, by
 
     git checkout cac7b2f
     make signoff NUM_CORES=12
 
 in a checkout with an empty build folder and the locked files beside it; a
-checkout of the release commit runs the same flow.
+checkout of the release commit runs the same flow. Such a rebuild is not
+run T's database byte for byte: run X rebuilt it from 483aa98, whose
+RTL, constraints, flow and stage recipes are cac7b2f's (its Makefile adds
+the ECO's targets and runs the sign-off with 6 threads beside the ECO's),
+and its detailed route went other ways
+(section Release 1.2), with every figure within release 1.1's limits.
 
 What the release holds:
 
@@ -405,8 +476,10 @@ the commits after it change the README and the records only.
 
 ## Hand-off views
 
-`make views`, inside `make signoff`, writes from the final database into
-`build/eolienne/views`: `eolienne.gds` (seal ring and fill), `eolienne.lef`,
+Release 1.2's views are the ECO's: `make eco-views`, inside `make signoff`,
+writes them from the ECO's final database into `build/eolienne_eco/views`,
+with the same files and names as release 1.1's. `make views` writes
+release 1.1's from its final database into `build/eolienne/views`: `eolienne.gds` (seal ring and fill), `eolienne.lef`,
 `eolienne_slow.lib`, `eolienne_typ.lib` and `eolienne_fast.lib` (each corner
 in a session of its own), `eolienne.v` and `eolienne_power.v` (without and
 with supplies), `eolienne_typ.spef`, `eolienne_slow.spef` and
@@ -452,6 +525,8 @@ Other commands:
 | `make eco-signoff` | the ECO's sign-off at level `eolienne_eco` and its own checks (`make eco-check-layout`, which adds `eco/check_new_branch.tcl`) |
 | `make eco-picture` | the ECO's final database drawn with its new cells marked, into `build/eolienne_eco/layout.png` |
 | `python3 eco/frozen_except.py build/eolienne_eco/eco_cells.txt signoff/eolienne_eco.toml` | rewrites the `[frozen]` exceptions from the edit's cell list |
+| `CHECK_DATABASE=DB SHIFT_OUT=PREFIX openroad -exit -no_splash -threads 1 eco/clock_shift.tcl` | arrival at each core clock tree cell of a routed database (slow corner) and its parasitics |
+| `python3 eco/clock_shift.py PREFIX_A PREFIX_B` | where two databases' trees begin to differ, and which neighbours changed the coupling of the tree's nets |
 | `scripts/gating_bench.sh` | the clock-gating review's cases on the RTL: bank words after each swap, MULH and DIV, traps and the interrupt |
 | `scripts/bench_figures.sh` | the workload's block and switch cycles, held to release 1.0's 3,139 and 2 |
 | `scripts/gate_faults.sh` | each listed gate's assertion seen firing with one enable term removed |
