@@ -120,6 +120,9 @@ def main():
     totals_b, coupling_b = read_spef(prefix_b + ".spef", nets)
     depth_of = {entry[2]: (entry[0], entry[4]) for entry in tree_a.values()}
     length_b = {entry[2]: entry[4] for entry in tree_b.values()}
+    renamed = sorted(nets - set(length_b))
+    if renamed:
+        fail(f"{len(renamed)} tree nets of the reference drive no tree cell's output in the other, first {renamed[0]}")
     changed = []
     for net in nets:
         step = totals_b[net] - totals_a[net]
