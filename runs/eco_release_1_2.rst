@@ -354,6 +354,19 @@ at ``eolienne``, 30 at ``eolienne_eco``), and every own check passed on
 both final databases. The README (section Release 1.2) lists the parts'
 times, the verdicts, the ``--release`` runs and the figures.
 
+After run X, from the project's checkout with run X's figures committed
+and run X's build named by ``-D``: ``signoff run signoff/eolienne.toml
+--release`` (6 threads, at 71f09e0) ended in ``SIGNOFF PASS eolienne: 30
+passed`` (DRC 1,350 s, LVS 1,863 s), and ``signoff run
+signoff/eolienne_eco.toml --release`` (8 threads, at bc7d17e) in
+``SIGNOFF PASS eolienne_eco: 31 passed`` (frozen, goals and record
+passing; DRC 1,502 s, LVS 1,800 s). Both leave out the kit's extra DRC
+rules, as the tool does at a release of over 10,000 cells; run X's own
+sign-offs ran them. Scratch copies of the ECO's configuration with the
+random and the default sample pattern, run ``--only power,ir`` on run X's
+ECO build, gave 61.06 and 60.51 mW, with the drop passing in both. These
+four runs were not cut; no other run of this record was.
+
 Release 1.1's database in run X is not run T's. The stage databases are
 equal byte for byte from the floorplan to detailed placement. The clock
 tree stage's database differs, while its log differs only in the order of
