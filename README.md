@@ -147,7 +147,7 @@ Open:
 CI (`.ci/run`) passed on clean checkouts of 92a6f14 and 92f4dad with
 release 1.2's level (25 minutes), and on a clean checkout of af7ba7d,
 which holds run X's records (29 minutes, beside the ECO's `--release` run
-on the same machine); the commits after af7ba7d change the README and
+on the same machine); the commits after af7ba7d change the README, a record and
 `eco/clock_shift.py`, which neither CI nor any stage runs.
 `signoff/pending` is empty: no limit misstates the requirements, and no check of the sign-off
 tool failed to serve the design.
