@@ -19,10 +19,7 @@ SCENES      := flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constr
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
-        check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean \
-        eco-src eco-synth eco-edit eco-route eco-finish eco-views eco-check-layout eco-check-clock \
-        eco-check-new-branch eco-check-utilization eco-scan-shift-sim eco-x-after-reset-sim eco-bist-netlist-sim eco-check-em \
-        eco-signoff base-signoff eco-picture FORCE
+        check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -211,150 +208,20 @@ check-em:
 	python3 scripts/check_em.py build/signoff/eolienne
 
 # ----------------------------------------------------------------------------
-# Release 1.2: functional ECO on the final database
+# Sign-off and the layout picture
 # ----------------------------------------------------------------------------
 
-# The frozen release builds in BUILD_DIR as above. The ECO reads its final
-# database and builds in a folder of its own, whose patched sources the
-# ECO level's design list (eco/design.json) names, so the folder is fixed.
-ECO_DIR    := build/eolienne_eco
-ECO_SRC    := $(ECO_DIR)/src
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_TIMES  := $(ECO_DIR)/stage_times.txt
-ECO_WORK   := $(abspath $(ECO_DIR))/orfs
-ECO_YOSYS  := $(ECO_WORK)/results/ihp-sg13g2/eolienne/base/1_2_yosys.v
-ECO_ORFS   := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK)
-
-eco_fresh = $(and $(if $(filter $(STALE),$2),,yes),$(filter fresh,$(shell scripts/stamp.sh check $(ECO_STAMPS)/$1.sha256 $2)))
-eco_stale = $(if $(call eco_fresh,$1,$2),,$(eval STALE += $(ECO_DIR)/$1)FORCE)
-eco_stage = scripts/stamp.sh run $(patsubst $(ECO_DIR)/%,$(ECO_STAMPS)/%.sha256,$@) $(ECO_TIMES) $1 $| --
-
-# The finish stage writes the database beside its target, the GDS.
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.gds ;
-
-# Patched copies of the RTL and the bench, which the ECO level's bench,
-# mutants and coverage read
-eco-src:
-	ECO_SRC=$(ECO_SRC) eco/apply_patches.sh
-
-ECO_SYNTH_INPUTS   := $(RTL) eco/rtl.patch eco/tb.patch eco/apply_patches.sh flow/config.mk
-ECO_CONES_INPUTS   := $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v eco/cones.py eco/netlist_json.sh
-ECO_EDIT_INPUTS    := $(BUILD_DIR)/6_final.odb $(ECO_DIR)/eco_cones.tcl eco/edit.tcl flow/routing.tcl $(SCENES) $(SETTINGS)
-ECO_ROUTE_INPUTS   := $(ECO_DIR)/5_eco_edit.odb eco/route.tcl flow/routing.tcl flow/antenna_rounds.tcl \
-                      flow/trunk_route.tcl $(SCENES) $(SETTINGS)
-ECO_LIFTED_INPUTS  := $(ECO_DIR)/5_eco_route.odb $(LIFT_SCRIPTS)
-ECO_TIMING_INPUTS  := $(ECO_DIR)/5_eco_lift.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
-ECO_FINISH_INPUTS  := $(ECO_DIR)/5_eco.odb flow/finish.tcl flow/fill.py $(SETTINGS)
-ECO_VIEWS_INPUTS   := $(ECO_DIR)/6_final.gds flow/views.tcl $(SETTINGS) $(CONSTRAINTS)
-
-eco-synth: $(ECO_DIR)/1_synth.v
-eco-edit: $(ECO_DIR)/5_eco_edit.odb
-eco-route: $(ECO_DIR)/5_eco.odb
-eco-finish: $(ECO_DIR)/6_final.gds
-eco-views: $(ECO_DIR)/views/eolienne_slow.lib
-
-# The patched RTL is synthesized with the release's settings.
-$(ECO_DIR)/1_synth.v: $(call eco_stale,1_synth.v,$(ECO_SYNTH_INPUTS)) | $(ECO_SYNTH_INPUTS)
-	mkdir -p $(ECO_DIR)
-	$(call eco_stage,eco_synth) sh -c 'ECO_SRC=$(ECO_SRC) eco/apply_patches.sh && \
-	    files="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" && \
-	    $(ECO_ORFS) clean_synth && $(ECO_ORFS) VERILOG_FILES="$$files" $(ECO_YOSYS) && cp $(ECO_YOSYS) $@'
-
-$(ECO_DIR)/eco_cones.tcl: $(call eco_stale,eco_cones.tcl,$(ECO_CONES_INPUTS)) | $(ECO_CONES_INPUTS)
-	$(call eco_stage,eco_cones) sh -c 'eco/netlist_json.sh $(BUILD_DIR)/1_synth.v $(ECO_DIR)/start.json && \
-	    eco/netlist_json.sh $(ECO_DIR)/1_synth.v $(ECO_DIR)/patched.json && \
-	    python3 eco/cones.py $(ECO_DIR)/start.json $(ECO_DIR)/patched.json eolienne $@ $(ECO_DIR)/eco_cones.txt $(ECO_DIR)/proof'
-
-$(ECO_DIR)/5_eco_edit.odb: $(call eco_stale,5_eco_edit.odb,$(ECO_EDIT_INPUTS)) | $(ECO_EDIT_INPUTS)
-	ECO_START=$(BUILD_DIR)/6_final.odb BUILD_DIR=$(ECO_DIR) $(call eco_stage,eco_edit) \
-	    $(OPENROAD) -log $(ECO_DIR)/5_eco_edit.log eco/edit.tcl
-
-$(ECO_DIR)/5_eco_route.odb: $(call eco_stale,5_eco_route.odb,$(ECO_ROUTE_INPUTS)) | $(ECO_ROUTE_INPUTS)
-	BUILD_DIR=$(ECO_DIR) $(call eco_stage,eco_route) $(OPENROAD) -log $(ECO_DIR)/5_eco_route.log eco/route.tcl
-
-# Nets that the route left on TopMetal1 are routed again under a blockage,
-# and the extracted timing is reported, by the release's own scripts.
-$(ECO_DIR)/5_eco_lift.odb: $(call eco_stale,5_eco_lift.odb,$(ECO_LIFTED_INPUTS)) | $(ECO_LIFTED_INPUTS)
-	LIFT_FROM=$(ECO_DIR)/5_eco_route LIFT_TO=$(ECO_DIR)/5_eco_lift BUILD_DIR=$(ECO_DIR) \
-	    $(call eco_stage,eco_lift) $(OPENROAD) -log $(ECO_DIR)/5_eco_lift.log flow/eco_lift.tcl
-
-$(ECO_DIR)/5_eco.odb: $(call eco_stale,5_eco.odb,$(ECO_TIMING_INPUTS)) | $(ECO_TIMING_INPUTS)
-	ECO_LAST=$(ECO_DIR)/5_eco_lift BUILD_DIR=$(ECO_DIR) $(call eco_stage,eco_report) \
-	    $(OPENROAD) -log $(ECO_DIR)/5_eco_report.log flow/eco_report.tcl
-
-$(ECO_DIR)/6_final.gds: $(call eco_stale,6_final.gds,$(ECO_FINISH_INPUTS)) | $(ECO_FINISH_INPUTS)
-	BUILD_DIR=$(ECO_DIR) $(call eco_stage,6_finish) $(OPENROAD) -log $(ECO_DIR)/6_finish.log flow/finish.tcl
-
-$(ECO_DIR)/views/eolienne_slow.lib: $(call eco_stale,views/eolienne_slow.lib,$(ECO_VIEWS_INPUTS)) | $(ECO_VIEWS_INPUTS)
-	BUILD_DIR=$(ECO_DIR) $(call eco_stage,views) $(OPENROAD) -log $(ECO_DIR)/views.log flow/views.tcl
-
-# Own checks of the ECO's final layout, by the release's scripts
-eco-check-layout: eco-check-clock eco-check-new-branch eco-check-utilization eco-scan-shift-sim \
-                  eco-x-after-reset-sim eco-bist-netlist-sim
-
-eco-check-clock: $(ECO_DIR)/6_final.gds
-	BUILD_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit scripts/check_clock.tcl
-
-# The new leaves against the release's latest register, on the clock
-# parasitics that the clock check writes
-eco-check-new-branch: eco-check-clock
-	BUILD_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit eco/check_new_branch.tcl
-
-eco-check-utilization: $(ECO_DIR)/6_final.gds
-	BUILD_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit scripts/check_utilization.tcl
-
-eco-scan-shift-sim: $(ECO_DIR)/6_final.gds
-	BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/6_final.v scripts/scan_shift_sim.sh
-
-eco-x-after-reset-sim: $(ECO_DIR)/6_final.gds
-	BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/6_final.v scripts/x_after_reset_sim.sh
-
-eco-bist-netlist-sim: $(ECO_DIR)/6_final.gds
-	BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/6_final.v scripts/bist_netlist_sim.sh
-
-eco-check-em:
-	python3 scripts/check_em.py build/signoff/eolienne_eco
-
-# ----------------------------------------------------------------------------
-# Sign-off of the whole chain and the layout picture
-# ----------------------------------------------------------------------------
-
-# The release is built to its views first. Its sign-off and own checks then
-# run beside the ECO's build, sign-off and own checks, each half with half
-# of the cores. Every check and every own script runs, whatever the verdict
-# of the one before, and the target fails if any of them failed.
-HALF_CORES := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-
-base-signoff: $(BUILD_DIR)/6_final.gds views
-	status=0; \
-	signoff run signoff/eolienne.toml -D build=$(BUILD_DIR) -j $(HALF_CORES) --record || status=1; \
-	$(MAKE) check-em || status=1; \
-	$(MAKE) -k check-layout || status=1; \
-	exit $$status
-
-eco-signoff: $(ECO_DIR)/6_final.gds eco-views
-	status=0; \
-	signoff run signoff/eolienne_eco.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) eco-check-em || status=1; \
-	$(MAKE) -k eco-check-layout || status=1; \
-	exit $$status
-
+# The own checks of the layout run beside sign-off, and the current density
+# check after it, since it reads sign-off's current tables. Every check runs,
+# whatever the verdict of the one before, and the target fails if any failed.
 signoff: views
-	$(MAKE) eco-src
-	mkdir -p $(ECO_DIR)
 	status=0; \
-	$(MAKE) base-signoff > $(BUILD_DIR)/base_signoff.log 2>&1 & base=$$!; \
-	$(MAKE) NUM_CORES=$(HALF_CORES) eco-signoff > $(ECO_DIR)/eco_signoff.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD_DIR)/base_signoff.log $(ECO_DIR)/eco_signoff.log; \
+	$(MAKE) -k check-layout > $(BUILD_DIR)/check_layout.log 2>&1 & checks=$$!; \
+	signoff run signoff/eolienne.toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) check-em || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD_DIR)/check_layout.log; \
 	exit $$status
-
-# The ECO's picture marks the cells that the change added.
-eco-picture: $(ECO_DIR)/6_final.gds eco/picture.tcl eco/picture.py flow/picture.tcl $(SETTINGS)
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/picture.log eco/picture.tcl
-	BUILD_DIR=$(ECO_DIR) $${PYTHON_EXE:-python3} eco/picture.py
 
 picture: $(BUILD_DIR)/6_final.gds flow/picture.tcl flow/picture.py $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/picture.log flow/picture.tcl

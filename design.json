@@ -37,6 +37,7 @@
     "rtl/jtag_tap.sv",
     "rtl/mbist_collar.sv",
     "rtl/mbist_controller.sv",
+    "rtl/sample_monitor.sv",
     "rtl/eolienne_core.sv",
     "rtl/eolienne.sv"
   ],
@@ -94,7 +95,8 @@
       "+test=bank +seed=4",
       "+test=pps",
       "+test=jtag",
-      "+test=processor"
+      "+test=processor",
+      "+test=sample_loss"
     ],
     "timescale": "1ns/1ps"
   },

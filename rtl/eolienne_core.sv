@@ -244,6 +244,7 @@ module eolienne_core #(
   logic        sample_in_reset;
   logic [23:0] channel_enable;
   logic [23:0] channel_idle;
+  logic        block_ready;
   logic        block_start;
   logic [31:0] block_count;
   logic        block_overrun_set;
@@ -311,7 +312,7 @@ module eolienne_core #(
     .channel_enable     (channel_enable),
     .channel_idle       (channel_idle),
     .engine_busy        (engine_busy),
-    .block_ready        (),
+    .block_ready        (block_ready),
     .block_start        (block_start),
     .block_count        (block_count),
     .block_overrun_set  (block_overrun_set),
@@ -784,6 +785,8 @@ module eolienne_core #(
   logic [31:0] pps_block;
   logic [31:0] pps_offset;
   logic        pps_pulse;
+  logic        monitor_hold;
+  logic        sample_lost_set;
 
   host_spi u_spi (
     .clk        (clk),
@@ -854,6 +857,7 @@ module eolienne_core #(
     .pps_pulse              (pps_pulse),
     .ctx_error_set          (ctx_error_set),
     .block_overrun_set      (block_overrun_set),
+    .sample_lost_set        (sample_lost_set),
     .engine_run             (engine_run),
     .sample_reset_req       (sample_reset_req),
     .cpu_reset              (cpu_reset),
@@ -874,6 +878,18 @@ module eolienne_core #(
     .pps_block   (pps_block),
     .pps_offset  (pps_offset),
     .pps_pulse   (pps_pulse)
+  );
+
+  // The monitor is held only by the core's own requests. STATUS[0] would
+  // hold it for good when a dead front end never acknowledges a release.
+  assign monitor_hold = sample_reset_req || bist_sample_hold;
+
+  sample_monitor u_monitor (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .hold            (monitor_hold),
+    .block_ready     (block_ready),
+    .sample_lost_set (sample_lost_set)
   );
 
   // ==========================================================================

@@ -54,6 +54,7 @@ module host_regs #(
   input  logic        pps_pulse,
   input  logic        ctx_error_set,
   input  logic        block_overrun_set,
+  input  logic        sample_lost_set,
   output logic        engine_run,
   output logic        sample_reset_req,
   output logic        cpu_reset,
@@ -144,6 +145,10 @@ module host_regs #(
   logic        swap_ack_write;
   logic        status_clear_write;
   logic        irq_status_write;
+  logic        control_write;
+  logic        irq_sample_lost_enable;
+  logic        sample_lost;
+  logic        irq_sample_lost;
 
   logic         register_clk;
   logic         register_clock_enable;
@@ -410,14 +415,14 @@ module host_regs #(
     for (int port = 0; port < 2; port++) begin
       case (read_offset[port])
         REG_ID:                     read_value[port] = ID_VALUE;
-        REG_CONTROL:                read_value[port] = {27'd0, control};
-        REG_STATUS:                 read_value[port] = {26'd0, bist_active, block_overrun, ctx_error, overrun, engine_busy, sample_in_reset};
+        REG_CONTROL:                read_value[port] = {26'd0, irq_sample_lost_enable, control};
+        REG_STATUS:                 read_value[port] = {25'd0, sample_lost, bist_active, block_overrun, ctx_error, overrun, engine_busy, sample_in_reset};
         REG_CHANNEL_ENABLE:         read_value[port] = {8'd0, channel_enable_reg};
         REG_CHANNEL_IDLE:           read_value[port] = {8'd0, channel_idle};
         REG_BLOCKS_PER_INTEGRATION: read_value[port] = {24'd0, blocks_per_integration_reg};
         REG_INTEGRATION_COUNT:      read_value[port] = integration_count;
         REG_BLOCK_COUNT:            read_value[port] = block_count;
-        REG_IRQ_STATUS:             read_value[port] = {30'd0, irq_status};
+        REG_IRQ_STATUS:             read_value[port] = {29'd0, irq_sample_lost, irq_status};
         REG_PPS_BLOCK:              read_value[port] = pps_block;
         REG_PPS_OFFSET:             read_value[port] = pps_offset;
         REG_LAST_BLOCK_CYCLES:      read_value[port] = {16'd0, last_block_cycles};
@@ -562,6 +567,35 @@ module host_regs #(
     end
   end
 
+  // Sample-clock loss
+  // CONTROL[5] is a flop of its own on the ungated clock, so the gated
+  // CONTROL flops stay exactly as they are in the routed database.
+  assign control_write = reg_write && reg_offset == REG_CONTROL;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_sample_lost_enable <= 1'b0;
+      sample_lost <= 1'b0;
+      irq_sample_lost <= 1'b0;
+    end else begin
+      if (control_write) begin
+        irq_sample_lost_enable <= reg_wdata[5];
+      end
+
+      if (sample_lost_set) begin
+        sample_lost <= 1'b1;
+      end else if (status_clear_write && reg_wdata[6]) begin
+        sample_lost <= 1'b0;
+      end
+
+      if (sample_lost_set) begin
+        irq_sample_lost <= 1'b1;
+      end else if (irq_status_write && reg_wdata[2]) begin
+        irq_sample_lost <= 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // Outputs
   // ==========================================================================
@@ -572,7 +606,7 @@ module host_regs #(
       irq <= 1'b0;
       max_switch_clear <= 1'b0;
     end else begin
-      irq <= |(irq_status & control[4:3]);
+      irq <= |(irq_status & control[4:3]) || (irq_sample_lost && irq_sample_lost_enable);
       max_switch_clear <= reg_write && reg_offset == REG_MAX_SWITCH_CYCLES;
     end
   end

@@ -92,11 +92,13 @@ module eolienne_tb;
   localparam int REG_SCRATCH                = 'h0F;
   localparam int REG_BIST_RESULT            = 'h10;
 
-  localparam logic [31:0] ENGINE_RUN      = 32'h01;
-  localparam logic [31:0] SAMPLE_RESET    = 32'h02;
-  localparam logic [31:0] CPU_RESET       = 32'h04;
-  localparam logic [31:0] IRQ_SWAP_ENABLE = 32'h08;
-  localparam logic [31:0] IRQ_PPS_ENABLE  = 32'h10;
+  localparam logic [31:0] ENGINE_RUN             = 32'h01;
+  localparam logic [31:0] SAMPLE_RESET           = 32'h02;
+  localparam logic [31:0] CPU_RESET              = 32'h04;
+  localparam logic [31:0] IRQ_SWAP_ENABLE        = 32'h08;
+  localparam logic [31:0] IRQ_PPS_ENABLE         = 32'h10;
+  localparam logic [31:0] IRQ_SAMPLE_LOST_ENABLE = 32'h20;
+  localparam logic [31:0] CONTROL_BITS           = 32'h3F;
 
   localparam logic [31:0] SAMPLE_IN_RESET = 32'h01;
   localparam logic [31:0] ENGINE_BUSY     = 32'h02;
@@ -104,6 +106,11 @@ module eolienne_tb;
   localparam logic [31:0] CTX_ERROR       = 32'h08;
   localparam logic [31:0] BLOCK_OVERRUN   = 32'h10;
   localparam logic [31:0] BIST_ACTIVE     = 32'h20;
+  localparam logic [31:0] SAMPLE_LOST     = 32'h40;
+
+  localparam logic [31:0] IRQ_SWAP        = 32'h1;
+  localparam logic [31:0] IRQ_PPS         = 32'h2;
+  localparam logic [31:0] IRQ_SAMPLE_LOST = 32'h4;
 
   localparam logic [15:0] IMEM_BASE     = 16'h0000;
   localparam logic [15:0] DMEM_BASE     = 16'h0400;
@@ -145,6 +152,8 @@ module eolienne_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    if (loss_undecided > 0)
+      $display("%0d reads of the sample-loss bits could fall either side of a set", loss_undecided);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -205,6 +214,7 @@ module eolienne_tb;
   `include "tb_channels.svh"
   `include "tb_codes.svh"
   `include "tb_chip.svh"
+  `include "tb_loss.svh"
 
   `include "run_workload.svh"
   `include "run_correlation.svh"
@@ -215,6 +225,7 @@ module eolienne_tb;
   `include "run_pps.svh"
   `include "run_jtag.svh"
   `include "run_processor.svh"
+  `include "run_sample_loss.svh"
 
   // ==========================================================================
   // Run selection
@@ -243,7 +254,7 @@ module eolienne_tb;
     chosen = "workload";
     void'($value$plusargs("test=%s", chosen));
     if (!(chosen inside {"workload", "correlation", "spi", "resets", "bist_resets",
-                         "context", "bank", "pps", "jtag", "processor"}))
+                         "context", "bank", "pps", "jtag", "processor", "sample_loss"}))
       give_up($sformatf("unknown test %s", chosen));
   end
 
@@ -304,6 +315,12 @@ module eolienne_tb;
   initial if (selected("processor")) begin
     start_run();
     run_processor();
+    finish_run();
+  end
+
+  initial if (selected("sample_loss")) begin
+    start_run();
+    run_sample_loss();
     finish_run();
   end
 

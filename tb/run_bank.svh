@@ -153,6 +153,7 @@
     reg_read(REG_INTEGRATION_COUNT, count);
     expect_register(REG_SCRATCH, 32'hFFFF_FFFF, count, "processor acknowledged the last swap");
     expect_register(REG_STATUS, OVERRUN | BLOCK_OVERRUN | CTX_ERROR, 32'h0, "no overrun with acknowledgement");
+    expect_loss_bits("bank: fe_clk running since STATUS_CLEAR");
 
     // ------------------------------------------------------------------------
     // Block overrun: fe_clk faster than the engine can follow
@@ -187,4 +188,5 @@
     reg_read(REG_LAST_BLOCK_CYCLES, value);
     if (value < 16 * 128 || value > 3216)
       fail($sformatf("sixteen channels: LAST_BLOCK_CYCLES %0d", value));
+    expect_loss_bits("bank: end of run");
   endtask

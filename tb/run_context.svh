@@ -159,4 +159,5 @@
     // ------------------------------------------------------------------------
 
     check_code_generator();
+    expect_loss_bits("context: end of run");
   endtask

@@ -110,6 +110,7 @@
     reg_write(REG_BLOCKS_PER_INTEGRATION, case_config[1]);
     reg_write(REG_CONTROL, ENGINE_RUN | IRQ_SWAP_ENABLE | CPU_RESET);
     play_case(name, 0);
+    clear_loss_bits(name);
 
     // Swap interrupt
     wait_irq(1'b1, 8 * SAMPLES_PER_BLOCK, {name, ": swap interrupt"});
@@ -125,4 +126,5 @@
     expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, {name, ": IRQ_STATUS after clearing"});
     if (irq !== 1'b0)
       fail({name, ": irq still high after IRQ_STATUS was cleared"});
+    expect_loss_bits("correlation: end of run");
   endtask

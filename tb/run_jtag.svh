@@ -2,11 +2,6 @@
 // run_jtag.svh  TAP instructions and memory BIST under traffic
 // ============================================================================
 
-  // March C- makes ten accesses to each of 256 words in each of the twelve
-  // SRAMs, one a core cycle. A run may take 5% longer for its handshakes,
-  // the quiet cycles around each BIST_EN change and the TAP's polling.
-  localparam int MARCH_CYCLES = 12 * 10 * 256;
-
   // A word after March C- holds a background, never the pattern before it.
   task automatic expect_background(input logic [15:0] address, input logic [15:0] tag, input string what);
     logic [31:0] value;
@@ -31,6 +26,7 @@
     bit          done;
     logic [15:0] addresses[$];
     realtime     start_time;
+    realtime     load_time;
     int          run_cycles;
 
     start_watchdog(8000.0);
@@ -88,9 +84,12 @@
     fe_last_index = -1;
     fe_start();
     fe_wait_index(2 * SAMPLES_PER_BLOCK);
+    clear_loss_bits("jtag");
 
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
     start_time  = $realtime;
+    loss_bist_started(load_time);
     active_seen = 1'b0;
     busy_seen   = 1'b0;
     done        = 1'b0;
@@ -143,6 +142,7 @@
     reg_read(REG_BIST_RESULT, value);
     bist_expect_pass(value, "BIST_RESULT after the run");
     expect_register(REG_STATUS, BIST_ACTIVE, 32'h0, "STATUS.bist_active after the run");
+    loss_bist_stopped(load_time + real'(MARCH_CYCLES) * period_ns);
     foreach (addresses[i])
       expect_background(addresses[i], 16'hBEEF, "memory");
     expect_background(DMEM_BASE + 16'h101, 16'hD00D, "write dropped during BIST");
@@ -159,21 +159,30 @@
     // ------------------------------------------------------------------------
 
     tap_load_instruction(IR_IDCODE);
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
+    loss_bist_started(load_time);
     core_cycles(3000);
     expect_register(REG_STATUS, BIST_ACTIVE, BIST_ACTIVE, "second run started");
+    load_time = $realtime;
     tap_load_instruction(IR_BYPASS);
     wait_register(REG_STATUS, BIST_ACTIVE, 32'h0, 4, "run aborted by a new instruction");
+    loss_bist_stopped(load_time);
     expect_register(REG_BIST_RESULT, 32'h40, 32'h0, "BIST_RESULT.busy after the abort");
     write_pattern(DMEM_BASE + 16'h40, 4, 16'hABAB);
     expect_pattern(DMEM_BASE + 16'h40, 4, 16'hABAB, "memory after the abort");
 
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
+    loss_bist_started(load_time);
     core_cycles(3000);
     expect_register(REG_STATUS, BIST_ACTIVE, BIST_ACTIVE, "third run started");
+    load_time = $realtime;
     tap_reset_tms();
     wait_register(REG_STATUS, BIST_ACTIVE, 32'h0, 4, "run aborted by Test-Logic-Reset");
+    loss_bist_stopped(load_time);
     expect_register(REG_BIST_RESULT, 32'h40, 32'h0, "BIST_RESULT.busy after Test-Logic-Reset");
     expect_no_bist("after Test-Logic-Reset");
     fe_stop();
+    expect_loss_bits("jtag: end of run");
   endtask

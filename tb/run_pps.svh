@@ -84,6 +84,7 @@
                    32'(longint'((second_edge - first_edge) / period_ns)));
     else
       fail("1PPS: second edge fell into the next block");
+    clear_loss_bits("pps");
 
     // The irq pin follows IRQ_STATUS and its enables
     reg_write(REG_CONTROL, CPU_RESET | IRQ_PPS_ENABLE);
@@ -120,4 +121,5 @@
     wait_irq(1'b1, 20, "1PPS status with both enables");
     reg_write(REG_IRQ_STATUS, 32'h2);
     wait_irq(1'b0, 20, "both bits cleared");
+    expect_loss_bits("pps: end of run");
   endtask

@@ -164,4 +164,5 @@
     // The processor stays in its final loop.
     reg_read(REG_SCRATCH, value);
     expect_equal("processor test: SCRATCH after the end", value, 32'h600D);
+    expect_loss_bits("processor: end of run");
   endtask

@@ -162,13 +162,13 @@
 
     spi_read(REGISTER_BASE, 17, data);
     expect_equal("chip reset: CONTROL", data[REG_CONTROL], 32'h4);
-    expect_equal("chip reset: STATUS", data[REG_STATUS], 32'h0);
+    expect_word("chip reset: STATUS", REG_STATUS, REG_STATUS, data[REG_STATUS], 32'h0);
     expect_equal("chip reset: CHANNEL_ENABLE", data[REG_CHANNEL_ENABLE], 32'h0);
     expect_equal("chip reset: CHANNEL_IDLE", data[REG_CHANNEL_IDLE], 32'h00FF_FFFF);
     expect_equal("chip reset: BLOCKS_PER_INTEGRATION", data[REG_BLOCKS_PER_INTEGRATION], 32'd34);
     expect_equal("chip reset: INTEGRATION_COUNT", data[REG_INTEGRATION_COUNT], 32'h0);
     expect_equal("chip reset: BLOCK_COUNT", data[REG_BLOCK_COUNT], 32'h0);
-    expect_equal("chip reset: IRQ_STATUS", data[REG_IRQ_STATUS], 32'h0);
+    expect_word("chip reset: IRQ_STATUS", REG_IRQ_STATUS, REG_IRQ_STATUS, data[REG_IRQ_STATUS], 32'h0);
     expect_equal("chip reset: LAST_BLOCK_CYCLES", data[REG_LAST_BLOCK_CYCLES], 32'h0);
     expect_equal("chip reset: MAX_SWITCH_CYCLES", data[REG_MAX_SWITCH_CYCLES], 32'h0);
     expect_equal("chip reset: BIST_RESULT", data[REG_BIST_RESULT], 32'h0);
@@ -217,6 +217,7 @@
     reg_read(REG_BLOCK_COUNT, count_start);
     core_cycles(5000);
     expect_register(REG_SCRATCH, 32'hFFFF_FFFF, earlier, "processor reset: counter stopped");
+    clear_loss_bits("resets");
     reg_read(REG_BLOCK_COUNT, value);
     if (!(value > count_start))
       fail("processor reset: blocks stopped with it");
@@ -256,6 +257,7 @@
     tap_shift_dr(64'h0, 32, data_out);
     expect_equal("sample reset: TAP keeps working", data_out[31:0], IDCODE);
     expect_register(REG_STATUS, CTX_ERROR | BLOCK_OVERRUN, 32'h0, "sample reset: STATUS");
+    expect_loss_bits("resets: fe_clk running, then a sample-alone reset");
 
     reg_read(REG_INTEGRATION_COUNT, count_start);
     reg_write(REG_CHANNEL_ENABLE, 32'h7);
@@ -373,6 +375,7 @@
     fe_stop();
     expect_idcode("chip and TAP reset together");
     expect_reset_registers("chip and TAP reset together");
+    expect_loss_bits("resets: end of run");
   endtask
 
   // ==========================================================================
@@ -383,6 +386,7 @@
   // high when a reset ends, or one that falls, must start nothing.
   task automatic run_bist_resets();
     logic [31:0] result;
+    realtime     load_time;
     bit          ignored;
 
     start_watchdog(8000.0);
@@ -392,9 +396,13 @@
 
     // First run, then each reset alone with the start level still high
     tap_clock(1'b0, 1'b0, ignored);
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
+    loss_bist_started(load_time);
     bist_wait_done(result, "first run");
     bist_expect_pass(result, "first run");
+    wait_register(REG_STATUS, BIST_ACTIVE, 32'h0, 20, "first run: bist_active");
+    loss_bist_stopped(load_time + real'(MARCH_CYCLES) * period_ns);
 
     reg_write(REG_CONTROL, CPU_RESET | SAMPLE_RESET);
     wait_register(REG_STATUS, SAMPLE_IN_RESET, SAMPLE_IN_RESET, 20, "sample reset after BIST");
@@ -412,6 +420,7 @@
 
     chip_reset(CHIP_RESET_MIN_NS);
     expect_register(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "chip reset: BIST_RESULT cleared");
+    expect_loss_bits("bist_resets: after a chip reset");
     expect_no_bist("chip reset with the MBIST instruction current");
 
     tap_reset_trst(TRST_MIN_NS);
@@ -419,15 +428,21 @@
     expect_idcode("trst_n after BIST");
 
     // Second run, then Test-Logic-Reset through TMS
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
+    loss_bist_started(load_time);
     bist_wait_done(result, "second run");
     bist_expect_pass(result, "second run");
+    wait_register(REG_STATUS, BIST_ACTIVE, 32'h0, 20, "second run: bist_active");
+    loss_bist_stopped(load_time + real'(MARCH_CYCLES) * period_ns);
     tap_reset_tms();
     expect_no_bist("TMS reset after BIST");
 
     // A chip reset aborts a run, and the level left high starts nothing.
     tap_clock(1'b0, 1'b0, ignored);
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
+    loss_bist_started(load_time);
     core_cycles(3000);
     expect_register(REG_STATUS, BIST_ACTIVE, BIST_ACTIVE, "third run started");
     chip_reset(CHIP_RESET_MIN_NS);
@@ -436,10 +451,15 @@
 
     // trst_n during a run aborts it.
     tap_load_instruction(IR_IDCODE);
+    load_time = $realtime;
     tap_load_instruction(IR_MBIST);
+    loss_bist_started(load_time);
     core_cycles(3000);
     expect_register(REG_STATUS, BIST_ACTIVE, BIST_ACTIVE, "fourth run started");
+    load_time = $realtime;
     tap_reset_trst(TRST_MIN_NS);
     wait_register(REG_STATUS, BIST_ACTIVE, 32'h0, 4, "trst_n during a run");
+    loss_bist_stopped(load_time);
     expect_no_bist("trst_n during a run");
+    expect_loss_bits("bist_resets: end of run");
   endtask

@@ -20,14 +20,20 @@
     expect_register(offset, 32'hFFFF_FFFF, value & bits, $sformatf("%s after writing 0x%08h", name, value));
   endtask
 
+  // STATUS.sample_lost may set between the two reads, so it is checked in
+  // each read against the bench's expectation instead.
   task automatic check_read_only(input int offset, input string name);
     logic [31:0] earlier;
     logic [31:0] later;
+    logic [31:0] moving;
 
+    moving = (offset == REG_STATUS) ? SAMPLE_LOST : 32'h0;
     reg_read(offset, earlier);
+    expect_word({name, " before a write"}, offset, 0, earlier & moving, 32'h0);
     reg_write(offset, ~earlier);
     reg_read(offset, later);
-    if (later !== earlier)
+    expect_word({name, " after a write"}, offset, 0, later & moving, 32'h0);
+    if ((later & ~moving) !== (earlier & ~moving))
       fail($sformatf("%s is read only but changed from 0x%08h to 0x%08h", name, earlier, later));
   endtask
 
@@ -79,12 +85,12 @@
 
     // Read-write bits. cpu_reset stays set, because the instruction
     // memory holds no program in this run.
-    check_read_write(REG_CONTROL, 32'hFFFF_FFFD, 32'h0000_001F, "CONTROL");
-    check_read_write(REG_CONTROL, 32'h0000_0004, 32'h0000_001F, "CONTROL");
-    check_read_write(REG_CONTROL, 32'hFFFF_FFE6, 32'h0000_001F, "CONTROL");
+    check_read_write(REG_CONTROL, 32'hFFFF_FFFD, CONTROL_BITS, "CONTROL");
+    check_read_write(REG_CONTROL, 32'h0000_0004, CONTROL_BITS, "CONTROL");
+    check_read_write(REG_CONTROL, 32'hFFFF_FFE6, CONTROL_BITS, "CONTROL");
     wait_register(REG_STATUS, SAMPLE_IN_RESET, SAMPLE_IN_RESET, 20, "STATUS.sample_in_reset with sample_reset set");
-    check_read_write(REG_CONTROL, 32'h0000_001D, 32'h0000_001F, "CONTROL");
-    check_read_write(REG_CONTROL, 32'h0000_0004, 32'h0000_001F, "CONTROL");
+    check_read_write(REG_CONTROL, 32'h0000_001D, CONTROL_BITS, "CONTROL");
+    check_read_write(REG_CONTROL, 32'h0000_0004, CONTROL_BITS, "CONTROL");
     check_read_write(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, 32'h00FF_FFFF, "CHANNEL_ENABLE");
     check_read_write(REG_CHANNEL_ENABLE, 32'h5A5A_A5A5, 32'h00FF_FFFF, "CHANNEL_ENABLE");
     check_read_write(REG_CHANNEL_ENABLE, 32'h0000_0000, 32'h00FF_FFFF, "CHANNEL_ENABLE");
@@ -260,4 +266,5 @@
     for (int i = 0; i < 4; i++)
       host_write(16'h0440 + 16'(i), pattern_word(16'h0440 + 16'(i), 16'h9999));
     expect_pattern(16'h0440, 4, 16'h9999, "frames at the shortest gap");
+    expect_loss_bits("spi: end of run");
   endtask

@@ -81,6 +81,10 @@
     if (value < WORKLOAD_SWAPS)
       fail($sformatf("workload: INTEGRATION_COUNT reached only %0d", value));
 
+    // The loop code took longer to load than the threshold, with fe_clk
+    // stopped, so the loss bits are set.
+    clear_loss_bits("workload");
+
     reg_read(REG_STATUS, status);
     if (status & OVERRUN)
       fail("workload: the loop code missed a swap (STATUS.overrun)");
@@ -124,4 +128,5 @@
     wait_register(REG_STATUS, ENGINE_BUSY, 32'h0, 20, "workload: engine idle after fe_clk stops");
     reg_write(REG_MAX_SWITCH_CYCLES, 32'h1234_5678);
     expect_register(REG_MAX_SWITCH_CYCLES, 32'hFFFF_FFFF, 32'h0, "workload: MAX_SWITCH_CYCLES after a write");
+    expect_loss_bits("workload: end of run");
   endtask

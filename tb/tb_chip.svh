@@ -112,13 +112,13 @@
 
     spi_read(REGISTER_BASE, 17, data);
     expect_equal({what, ": CONTROL"}, data[REG_CONTROL], 32'h4);
-    expect_equal({what, ": STATUS"}, data[REG_STATUS], 32'h0);
+    expect_word({what, ": STATUS"}, REG_STATUS, REG_STATUS, data[REG_STATUS], 32'h0);
     expect_equal({what, ": CHANNEL_ENABLE"}, data[REG_CHANNEL_ENABLE], 32'h0);
     expect_equal({what, ": CHANNEL_IDLE"}, data[REG_CHANNEL_IDLE], 32'h00FF_FFFF);
     expect_equal({what, ": BLOCKS_PER_INTEGRATION"}, data[REG_BLOCKS_PER_INTEGRATION], 32'd34);
     expect_equal({what, ": INTEGRATION_COUNT"}, data[REG_INTEGRATION_COUNT], 32'h0);
     expect_equal({what, ": BLOCK_COUNT"}, data[REG_BLOCK_COUNT], 32'h0);
-    expect_equal({what, ": IRQ_STATUS"}, data[REG_IRQ_STATUS], 32'h0);
+    expect_word({what, ": IRQ_STATUS"}, REG_IRQ_STATUS, REG_IRQ_STATUS, data[REG_IRQ_STATUS], 32'h0);
     expect_equal({what, ": PPS_BLOCK"}, data[REG_PPS_BLOCK], 32'h0);
     expect_equal({what, ": PPS_OFFSET"}, data[REG_PPS_OFFSET], 32'h0);
     expect_equal({what, ": LAST_BLOCK_CYCLES"}, data[REG_LAST_BLOCK_CYCLES], 32'h0);

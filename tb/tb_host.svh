@@ -20,6 +20,8 @@
   bit      spi_busy         = 1'b0;
   bit      spi_abort        = 1'b0;
   int      spi_frames       = 0;
+  realtime spi_rise_time    = 0.0;
+  longint  spi_rise_edge    = 0;
 
   // ==========================================================================
   // Frame primitives
@@ -61,8 +63,10 @@
       spi_first_bit = 1'b0;
       if (spi_abort)
         return;
-      in[i]    = spi_miso;
-      spi_sclk = 1'b1;
+      in[i]         = spi_miso;
+      spi_sclk      = 1'b1;
+      spi_rise_time = $realtime;
+      spi_rise_edge = core_edges;
       #(spi_high_periods * period_ns);
       spi_sclk = 1'b0;
     end
@@ -106,8 +110,19 @@
   event        spi_reply;
   bit          spi_service_busy = 1'b0;
 
+  // Sample-loss bits expected for each word of the last read frame, and the
+  // edge before the 32nd SCLK rising edge of the last word written
+  int          spi_fetch_status[$];
+  int          spi_fetch_irq[$];
+  longint      spi_write_edge = 0;
+
   initial begin
     logic [31:0] value;
+    logic [31:0] word;
+    int          status_bits[$];
+    int          irq_bits[$];
+    int          status_bit;
+    int          irq_bit;
 
     forever begin
       @(spi_request);
@@ -116,23 +131,49 @@
       if (spi_request_write) begin
         spi_shift(32'h02, 8, value);
         spi_shift({16'h0, spi_request_address}, 16, value);
-        if (spi_request_single)
-          spi_shift(spi_request_word, 32, value);
-        else
-          foreach (spi_request_data[i])
-            spi_shift(spi_request_data[i], 32, value);
+        for (int i = 0; i < (spi_request_single ? 1 : spi_request_data.size()); i++) begin
+          word = spi_request_single ? spi_request_word : spi_request_data[i];
+          spi_shift(word, 32, value);
+          if (!spi_abort) begin
+            spi_write_edge = spi_rise_edge;
+            loss_register_write(spi_request_address + 16'(i), word, spi_rise_time);
+          end
+        end
       end else begin
+        // A word is fetched while the address, the turnaround bits or the
+        // word before it shifts, so the bits expected before and after the
+        // two groups ahead of it and the word itself are kept.
+        status_bits = {};
+        irq_bits    = {};
         spi_shift(32'h03, 8, value);
+        loss_now(status_bit, irq_bit);
+        status_bits.push_back(status_bit);
+        irq_bits.push_back(irq_bit);
         spi_shift({16'h0, spi_request_address}, 16, value);
+        loss_now(status_bit, irq_bit);
+        status_bits.push_back(status_bit);
+        irq_bits.push_back(irq_bit);
         spi_shift(32'h0, 8, value);
         if (value[7:0] !== 8'h00)
           fail($sformatf("SPI read of 0x%04h: turnaround bits 0x%02h, expected 0",
                          spi_request_address, value[7:0]));
         for (int i = 0; i < spi_request_count; i++) begin
+          loss_now(status_bit, irq_bit);
+          status_bits.push_back(status_bit);
+          irq_bits.push_back(irq_bit);
           spi_shift(32'h0, 32, value);
           spi_reply_word = value;
           if (!spi_request_single)
             spi_reply_data.push_back(value);
+        end
+        loss_now(status_bit, irq_bit);
+        status_bits.push_back(status_bit);
+        irq_bits.push_back(irq_bit);
+        spi_fetch_status = {};
+        spi_fetch_irq    = {};
+        for (int i = 0; i < spi_request_count; i++) begin
+          spi_fetch_status.push_back(loss_merge(status_bits[i], status_bits[i + 3]));
+          spi_fetch_irq.push_back(loss_merge(irq_bits[i], irq_bits[i + 3]));
         end
       end
       spi_end();
@@ -204,13 +245,20 @@
     host_read(REGISTER_BASE + 16'(offset), value);
   endtask
 
+  // STATUS[6] and IRQ_STATUS[2] are expected as the bench works them out
+  // from fe_clk and the holds, whatever the caller gives for them.
   task automatic expect_register(input int offset, input logic [31:0] mask, input logic [31:0] wanted, input string what);
     logic [31:0] value;
+    logic [31:0] checked;
+    logic [31:0] expected;
 
     reg_read(offset, value);
-    if ((value & mask) !== (wanted & mask))
+    checked  = mask;
+    expected = wanted;
+    loss_adjust(offset, 0, checked, expected);
+    if ((value & checked) !== (expected & checked))
       fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
-                     what, offset, value, wanted, mask));
+                     what, offset, value, expected, checked));
   endtask
 
   // Polls a register until the masked value matches, within a number of reads.

@@ -88,6 +88,7 @@
   task automatic fe_cycle();
     fe_clk = 1'b1;
     fe_edges++;
+    loss_fe_edge(fe_index);
     if (fe_index >= 0 && (fe_index % SAMPLES_PER_BLOCK) == SAMPLES_PER_BLOCK - 1
         && fe_index / SAMPLES_PER_BLOCK < MAX_BLOCKS)
       block_end_time[fe_index / SAMPLES_PER_BLOCK] = $realtime;
@@ -104,6 +105,7 @@
   task automatic fe_restart_stream();
     fe_index = -2;
     drive_sample(fe_index);
+    loss_stream_restarted();
   endtask
 
   // The pins are driven again before the first edge, because the source

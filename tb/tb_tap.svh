@@ -146,6 +146,11 @@
 
   localparam int BIST_POLLS = 400;
 
+  // March C- makes ten accesses to each of 256 words in each of the twelve
+  // SRAMs, one a core cycle. A run may take 5% longer for its handshakes,
+  // the quiet cycles around each BIST_EN change and the TAP's polling.
+  localparam int MARCH_CYCLES = 12 * 10 * 256;
+
   // Polls BIST_RESULT over SPI until done, and returns the last value.
   task automatic bist_wait_done(output logic [31:0] result, input string what);
     for (int i = 0; i < BIST_POLLS; i++) begin
