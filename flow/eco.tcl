@@ -23,7 +23,7 @@ set prefix $build_dir/5_eco_$round
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_routes $input.odb $input.spef
+routed_parasitics $input.odb $input.spef
 read_db $input.odb
 check_trunk_parasitics [ord::get_db_block] $input.spef
 load_scenes $input.spef

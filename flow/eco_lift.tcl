@@ -38,9 +38,7 @@ set prefix [expr {$pass == 1 ? $target : "${target}_$pass"}]
 read_db $input
 set block [ord::get_db_block]
 
-# The trunk: the clk pad's core net and the trunk buffer's output
-set trunk_buffer [$block findInst clk_trunk_buf]
-set trunk [list [[$trunk_buffer findITerm A] getNet] [[$trunk_buffer findITerm X] getNet]]
+set trunk [trunk_nets $block]
 
 set lifted {}
 foreach net [$block getNets] {
@@ -57,6 +55,7 @@ if {[llength $lifted] == 0 || $pass > $passes} {
     }
     if {$input ne $output} {
         file copy -force $input $output
+        copy_parasitics $input $output
     }
     puts "lift passes: [expr {$pass - 1}]"
 } else {

@@ -3,13 +3,14 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/routing.tcl
 source flow/scenes.tcl
 set ::clock_tree_built 1
 
 # The last round's database, without its extension, from the Makefile
 set last $::env(ECO_LAST)
 
-extract_routes $last.odb $last.spef
+routed_parasitics $last.odb $last.spef
 read_db $last.odb
 check_trunk_parasitics [ord::get_db_block] $last.spef
 load_scenes $last.spef

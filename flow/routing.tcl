@@ -208,8 +208,8 @@ proc route_in_detail {block prefix {block_top 0}} {
 }
 
 # The clock trunk is routed anew in every route, and the database that the
-# route writes is extracted and checked for it (check_trunk_parasitics,
-# scenes.tcl, which the caller sources). In run S's first ECO round the
+# route writes is extracted and checked for it (open_trunk_nets, scenes.tcl,
+# which the caller sources). In run S's first ECO round the
 # detailed router, mending faults among the round's new wires, moved a Metal5
 # jog of the trunk that the database already held by 0.96 um and left 36 um
 # of it out, with no error; the flow's timing then read the trunk 0.27 ns
@@ -232,17 +232,23 @@ proc trunk_nets {block} {
     return $nets
 }
 
-proc route_trunk_whole {block prefix output {block_top 0}} {
+proc unroute_trunk {block} {
     foreach net [trunk_nets $block] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+}
+
+# The database's own parasitics are written here, and the next stage reads
+# them again (routed_parasitics, scenes.tcl).
+proc route_trunk_whole {block prefix output {block_top 0}} {
+    unroute_trunk $block
     route_with_antenna_rounds $block $prefix $output $block_top
-    set spef ${prefix}_trunk_check.spef
+    set spef [file rootname $output].spef
     extract_routes $output $spef
-    if {![catch {check_trunk_parasitics $block $spef}]} {
+    if {![llength [open_trunk_nets $block $spef]]} {
         return
     }
     utl::warn FLW 74 "The trunk is open in $output (FLW-0071 above), so it is routed once more alone."
@@ -251,7 +257,7 @@ proc route_trunk_whole {block prefix output {block_top 0}} {
     set ::env(TRUNK_PREFIX) ${prefix}_trunk
     exec openroad -exit -no_splash -no_init -threads $threads flow/trunk_route.tcl >@ stdout 2>@ stderr
     extract_routes $output $spef
-    if {[catch {check_trunk_parasitics $block $spef}]} {
+    if {[llength [open_trunk_nets $block $spef]]} {
         utl::error FLW 75 "The trunk is still open in $output after it was routed alone."
     }
 }

@@ -25,6 +25,38 @@ proc extract_routes {odb spef} {
         puts -nonewline $handle $scaled
         close $handle
     }
+    set handle [open [file rootname $spef].source w]
+    puts $handle [lindex [exec sha256sum $odb] 0]
+    close $handle
+}
+
+# A routed database is extracted once. The stage that routes it writes its
+# parasitics, and the stage after it reads them again only while the
+# database's hash equals the one recorded beside them.
+proc routed_parasitics {odb spef} {
+    set source [file rootname $spef].source
+    set files [list $spef $source {*}[lmap corner [dict keys $::capacitance_scale] {
+        expr {"[file rootname $spef]_$corner.spef"}
+    }]]
+    if {[llength [lmap file $files {expr {[file exists $file] ? [continue] : $file}}]] == 0} {
+        set handle [open $source]
+        set recorded [string trim [read $handle]]
+        close $handle
+        if {$recorded eq [lindex [exec sha256sum $odb] 0]} {
+            puts "parasitics of $odb taken from $spef"
+            return
+        }
+    }
+    extract_routes $odb $spef
+}
+
+# The parasitics of one database copied beside another, equal one
+proc copy_parasitics {from to} {
+    foreach suffix [list .spef .source {*}[lmap corner [dict keys $::capacitance_scale] {expr {"_$corner.spef"}}]] {
+        if {[file exists [file rootname $from]$suffix]} {
+            file copy -force [file rootname $from]$suffix [file rootname $to]$suffix
+        }
+    }
 }
 
 # Every net with a non-default rule, the clock trunk, must reach all its
@@ -32,12 +64,12 @@ proc extract_routes {odb spef} {
 # the trunk's Metal5 out between its buffer and the H-tree's, and neither
 # the router nor the flow's timing noticed: the trunk merely read 0.27 ns
 # faster, until sign-off's routing and parasitics checks failed on it.
-proc check_trunk_parasitics {block spef} {
+# The open nets are returned with their unreached pins, and any other fault
+# of the file stops the stage.
+proc open_trunk_nets {block spef} {
     set names [dict create]
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            dict set names [$net getName] 1
-        }
+    foreach net [trunk_nets $block] {
+        dict set names [$net getName] 1
     }
     if {![dict size $names]} {
         utl::error FLW 72 "No net with a non-default rule to check in $spef."
@@ -47,6 +79,7 @@ proc check_trunk_parasitics {block spef} {
     set section ""
     set current ""
     set checked 0
+    set open_nets {}
     while {[gets $handle line] >= 0} {
         if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
             if {[dict exists $names $name]} {
@@ -81,11 +114,11 @@ proc check_trunk_parasitics {block spef} {
                         }
                     }
                 }
-                set open [lmap pin $pins {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
+                set unreached [lmap pin $pins {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
                 set name [dict get $indices $current]
-                if {$driver eq "" || [llength $open]} {
-                    close $handle
-                    utl::error FLW 71 "$name is open in $spef: [join $open {, }] not reached from its driver."
+                if {$driver eq "" || [llength $unreached]} {
+                    utl::warn FLW 71 "$name is open in $spef: [join $unreached {, }] not reached from its driver."
+                    lappend open_nets $name
                 }
                 incr checked
                 set current ""
@@ -106,7 +139,16 @@ proc check_trunk_parasitics {block spef} {
     if {$checked != [dict size $names]} {
         utl::error FLW 73 "$spef holds $checked of the [dict size $names] nets with a non-default rule."
     }
-    puts "trunk parasitics: $checked nets with a non-default rule reach all their pins"
+    if {![llength $open_nets]} {
+        puts "trunk parasitics: $checked nets with a non-default rule reach all their pins"
+    }
+    return $open_nets
+}
+
+proc check_trunk_parasitics {block spef} {
+    if {[llength [open_trunk_nets $block $spef]]} {
+        utl::error FLW 76 "The trunk is open in $spef."
+    }
 }
 
 # The functional and shift modes at both corners. The BIST mode's
