@@ -445,3 +445,71 @@ the change.
        cells, as the only removed cells. No start cell moves.
      - level ``eolienne_eco`` sign-off: frozen (placement, with its
        exceptions) and structure
+
+6. Release 1.3 all-layer revision
+=================================
+
+Release 1.3 carries the loss monitor in the RTL, mends the BIST start,
+places spare cells for metal-only changes, simulates scan capture and makes
+the base layers repeatable (``doc/plan.rst``, section 14). The plan was read
+against release 1.2's flow, scan stitching and sign-off checks, and the
+cases below were found. Their fixes are part of the revision.
+
+.. list-table:: Findings on the release 1.3 plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Databases that are byte-equal only up to the clock tree stage do not
+       give the released base layers. A later metal-only change starts from
+       the database that ``make`` rebuilds, and two builds of release 1.1 at
+       12 threads differed from the tree stage on, so its masks would land
+       on cells that are not on the wafer.
+     - high
+     - The causes are named and pinned in the flow. Each release commits a
+       SHA-256 digest of every instance's name, master, place and
+       orientation (fill, decap, taps and diodes included) with the count of
+       each master, and ``make signoff`` compares its build's digest with it.
+     - two builds of the release commit with equal digests; the digest
+       comparison, seen to fail on a database with one filler moved
+   * - S2
+     - Spare flip-flops with a tied clock and off the chains break the
+       stitcher, the chain checks and the timing checks. The stitcher takes
+       every scan register after global placement, so a tied-clock spare
+       stops its chain, and a register with a constant clock is reported
+       unclocked.
+     - medium
+     - Spare flip-flops are ordinary sinks of the ungated tree and ordinary
+       registers of the chains, with data tied low and reset inactive.
+       Spares are placed before stitching. Tied spare gates that the
+       structure check flags are listed with their reason.
+     - sign-off's logic and timing checks on the first database with
+       spares; the scan shift simulation; ``scripts/check_spares.tcl``
+   * - S3
+     - The capture check cannot predict the SRAM read capture registers.
+       During shift the SRAMs read and write at random addresses, so at the
+       capture edge about 480 read capture registers load a macro output
+       that the synthesized netlist's simulation cannot give.
+     - medium
+     - Each macro's data outputs are forced to one shared random word across
+       the capture edge in both simulations, and the macros' input pins are
+       compared between the netlists at that edge.
+     - ``scripts/scan_capture_sim.sh``, seen to fail on a swapped scan hop,
+       a changed gate and a fault on an SRAM read capture path
+   * - S4
+     - The spare set could not absorb a change of the size that it exists
+       for, and its area was understated. One flip-flop, one xor and one
+       strong buffer per tile spread a counter over 1.2 mm of new wire, with
+       no delay cell for hold repair.
+     - medium
+     - A stated reference change for metal-only fixes, logic clusters on a
+       5 by 5 grid and register banks beside the late-change units, with
+       delay cells, about 4,700 um2 in all. Area is recovered at its cause.
+     - the first placement's utilization budget;
+       ``scripts/check_utilization.tcl`` on the final database; the spare
+       check

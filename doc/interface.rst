@@ -134,7 +134,7 @@ The sample-domain reset is released through a two-stage synchronizer on
 ``fe_clk``. The sample present on the pins at the third rising edge of
 ``fe_clk`` after the raw reset rises is sample 0 of block 0. Block b holds
 samples 1,024b to 1,024b + 1,023. The raw reset is ``rst_n`` or the
-sample-alone reset of section 6.
+sample-alone reset of section 8.
 
 3. Host SPI
 ===========
@@ -451,7 +451,7 @@ The CONTROL bits are listed in the table below.
        counted and no channel runs.
    * - 1
      - sample_reset
-     - Requests the sample-alone reset while 1 (section 6)
+     - Requests the sample-alone reset while 1 (section 8)
    * - 2
      - cpu_reset
      - Holds the loop processor in reset while 1. It is 1 after a chip reset
@@ -484,7 +484,9 @@ STATUS_CLEAR clears them.
    * - 0
      - sample_in_reset
      - level
-     - the sample domain and the core side of its crossing are in reset
+     - the core holds the sample domain and the core side of its crossing in
+       reset, or has released them and waits for the sample domain's
+       acknowledge
    * - 1
      - engine_busy
      - level
@@ -565,8 +567,9 @@ Hold
      The count is 0 after edge W and k after edge W + k.
    - BIST: memory BIST holds the sample side from its start until its release
      step, which ends the hold at the edge two core cycles before the one at
-     which STATUS.bist_active falls. The count is 0 after the edge that ends
-     the hold and k after k more edges.
+     which STATUS.bist_active falls (edge D + 1 of section 7.2, whatever the
+     state of ``fe_clk``). The count is 0 after the edge that ends the hold
+     and k after k more edges.
 
 Set
    In every core cycle in which the count is 8,192, the monitor requests a
@@ -746,8 +749,11 @@ the banks. The swap increments INTEGRATION_COUNT, sets IRQ_STATUS[0] and raises
 the processor's interrupt. So integration 0 holds blocks 0 to N-1 in bank 0,
 and bank 0 becomes readable at the start of block N.
 
-7. Test Access Port
-===================
+7. Test Access Port and Memory BIST
+===================================
+
+7.1 Instructions
+----------------
 
 The TAP follows IEEE 1149.1 (IEEE Standard Test Access Port and Boundary-Scan
 Architecture) with a 4-bit instruction register. There is no boundary-scan
@@ -779,12 +785,15 @@ high. Five TCK cycles with TMS high also reach Test-Logic-Reset.
 
 The MBIST result register is captured in Capture-DR and holds, from bit 0:
 done, fail, the first failing SRAM index (4 bits), busy, and a constant 1.
-Memory BIST starts when MBIST becomes the current instruction at Update-IR.
-Loading another instruction or entering Test-Logic-Reset aborts a run, and so
-does a chip reset. A run also needs a low level first, so an instruction that
-was already current when a reset ended starts nothing.
+Bits 6 to 0 are the same bits as BIST_RESULT, taken through a two-stage
+synchronizer on TCK.
 
-The SRAMs are tested one at a time in the order listed in the table below.
+7.2 BIST run
+------------
+
+A run tests the twelve SRAMs with March C-, one at a time, in the order listed
+in the table below. Every BIST port, the sample buffers' write ports included,
+runs on ``clk``, so a run needs no ``fe_clk`` edge.
 
 .. list-table:: BIST order
    :header-rows: 1
@@ -801,6 +810,167 @@ The SRAMs are tested one at a time in the order listed in the table below.
      - ``u_imem0`` to ``u_imem3``
    * - 10, 11
      - ``u_dmem0``, ``u_dmem1``
+
+The TAP raises its start level at the falling TCK edge of the Update-IR that
+makes MBIST the current instruction, and the level crosses to the core through
+a two-stage synchronizer. A run starts only on a rise of that level, so an
+instruction that was already current when a chip reset ended starts nothing.
+Edge S is the core clock rising edge at which the synchronizer's first stage
+takes the high level: the first core edge after the TCK edge, or the second if
+the synchronizer resolves late. Core edges are counted from S, and "after edge
+N" is the value that a register holds from edge N to edge N + 1.
+
+A run first holds every functional user of the SRAMs: the processor stops at
+an instruction boundary, the engine finishes a block in progress, a host
+memory access in progress completes, and the sample side is held in reset.
+Then the context store and the banks are held, and the test starts. Each SRAM
+takes 2,592 core cycles: 8 quiet cycles, 8 cycles with its BIST_EN set, 2,560
+March C- accesses (ten to each of its 256 words), 8 cycles with its BIST port
+idle, and 8 cycles after its BIST_EN has cleared. The twelve SRAMs take
+31,104 cycles. The events of a run are listed in the table below. H is the
+time that the hold takes.
+
+.. list-table:: Events of a BIST run
+   :header-rows: 1
+   :widths: 30 70
+
+   * - After edge
+     - Event
+   * - S + 3
+     - STATUS.bist_active and BIST_RESULT.busy rise, and done, fail and the
+       index clear. The hold starts.
+   * - S + 3 + H
+     - The test of SRAM 0 starts. SRAM k starts 2,592 k cycles later.
+   * - D = S + 3 + H + 31,104
+     - BIST_RESULT.done rises. BIST_RESULT.fail and the index name the
+       first SRAM that gave a wrong word, if any.
+   * - D + 1
+     - The hold ends.
+   * - F = D + 3
+     - STATUS.bist_active and BIST_RESULT.busy fall.
+
+H depends on the state of the sample side when the hold starts, as listed in
+the table below, for a run in which the processor is held by
+CONTROL.cpu_reset and no block or host memory access is in progress. A run
+with the processor running takes longer by the cycles until its next
+instruction boundary, and one that meets a block in progress by the rest of
+that block (at most 3,216 cycles). ``fe_clk`` itself does not change H or the
+test, whether it runs, stopped before the run or stops or starts during it.
+
+.. list-table:: Hold time by the state of the sample side
+   :header-rows: 1
+   :widths: 40 12 8 20 20
+
+   * - Sample side at edge S + 3
+     - STATUS.sample_in_reset
+     - H
+     - done after edge
+     - bist_active falls after edge
+   * - running (released and acknowledged), with ``fe_clk`` running or
+       stopped since
+     - 0
+     - 8
+     - S + 31,115
+     - S + 31,118
+   * - in reset since a chip reset, ``fe_clk`` stopped with fewer than three
+       rising edges since ``rst_n`` rose
+     - 0
+     - 6
+     - S + 31,113
+     - S + 31,116
+   * - released by CONTROL.sample_reset, the acknowledge not yet seen
+     - 1
+     - 5
+     - S + 31,112
+     - S + 31,115
+   * - held by CONTROL.sample_reset
+     - 1
+     - 4
+     - S + 31,111
+     - S + 31,114
+
+With the processor held, done therefore rises after the 31,112th to the
+31,117th core edge that follows the TCK edge of Update-IR. Where the
+acknowledge of a release reaches the core in the cycle in which the hold
+starts, H lies between 5 and 9.
+
+While a run is active, BIST_RESULT reads busy (0x40), with fail and the index
+set from the first wrong word on. After a run, it reads done (0x01), or done
+and fail with the index of the first failing SRAM, until the next run starts
+or a chip reset clears it.
+
+7.3 Sample side during a run
+----------------------------
+
+The run holds the sample side in reset from the hold's start until edge
+D + 1. The sample domain enters reset asynchronously, so holding it needs no
+``fe_clk`` edge, and only its release needs one. A run that starts while the
+core waits for the sample domain to acknowledge a release (three ``fe_clk``
+rising edges and the core's two-stage synchronizer, section 8) asserts the
+sample reset again at once and does not wait for that acknowledge.
+
+STATUS.sample_in_reset is 1 after edge S + H at the latest and stays 1
+through the run. Where it was 1 before the run (the last two rows of the
+table in section 7.2), it never reads 0 between that release or request and
+the run.
+
+After edge D + 1 the core releases the sample side as after a sample-alone
+reset, unless CONTROL.sample_reset is 1, in which case the sample side stays
+in reset until the bit is cleared. The sample-domain reset rises after edge
+F - 1, and STATUS.sample_in_reset falls once the core sees the acknowledge.
+The sample present on the pins at the third rising edge of ``fe_clk`` after
+that reset rises is the first sample of the next block. BLOCK_COUNT keeps
+counting from its value before the run. What the run does for each state of
+``fe_clk`` is listed in the table below.
+
+.. list-table:: BIST run and ``fe_clk``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``fe_clk``
+     - Run and sample side
+   * - running
+     - The run ends as in section 7.2. STATUS.sample_in_reset falls after
+       the third core edge that follows the third ``fe_clk`` rising edge
+       after the release (the fourth if the synchronizer resolves late), and
+       blocks follow.
+   * - stopped before the start, for good
+     - The run ends as in section 7.2. After it the sample side stays in
+       reset, waiting for the acknowledge, and STATUS.sample_in_reset stays 1
+       for as long as ``fe_clk`` stays stopped. The sample-loss monitor
+       counts from edge D + 1, so STATUS[6] and IRQ_STATUS[2] are 1 after
+       edge D + 8,194 (section 5.5). When ``fe_clk`` returns, the sample side
+       restarts as after a sample-alone release.
+   * - stopped in the middle of a release, with fewer than three edges since
+       it
+     - As stopped before the start. The partial release is taken back.
+   * - stopping during the run
+     - The run ends as in section 7.2. After it, as stopped before the start.
+   * - restored during the run
+     - The run ends as in section 7.2. The edges during the run find the
+       sample domain in reset and change nothing. After the run, as running.
+
+7.4 Aborts
+----------
+
+A run ends early when the start level falls, whatever the state of ``fe_clk``
+and of the sample side. The level falls at the falling TCK edge of an
+Update-IR that loads another instruction, in Test-Logic-Reset (five TCK cycles
+with TMS high, or ``trst_n`` low), and at no other time.
+Edge A is the core edge after which the synchronized level is low, the second
+core edge after the TCK edge or the third. BIST_RESULT.busy and
+STATUS.bist_active then fall after edge A + 4 when the level falls during the
+hold or the quiet cycles before an SRAM's BIST_EN is set, after edge A + 20
+when it falls during an SRAM's March, and after an edge between the two in
+the other quiet and settle cycles, which clear BIST_EN first. The hold ends
+two edges before that fall, and the sample side is released as in
+section 7.3. An aborted run leaves BIST_RESULT.done at 0, while fail and the
+index keep what the run found before it stopped. MBIST must be loaded again to start a
+new run.
+
+A chip reset ends a run at once. It clears BIST_RESULT and STATUS.bist_active
+and every BIST_EN asynchronously, and resets the sample side as every chip
+reset does.
 
 8. Resets
 =========
@@ -841,5 +1011,11 @@ The sample-alone reset stops the engine at the end of the current block, then
 resets the sample domain and the core side of the crossing together. When
 CONTROL.sample_reset returns to 0, the sample domain is released, and the core
 side is released only after the sample domain acknowledges through a
-synchronizer. Both then restart at half A of the buffers, and the next sample
-becomes sample 0 of the following block as in section 2.
+synchronizer. The acknowledge comes at the third rising edge of ``fe_clk``
+after the release, so with ``fe_clk`` stopped the core waits for it with
+STATUS.sample_in_reset at 1. Both then restart at half A of the buffers, and
+the next sample becomes sample 0 of the following block as in section 2.
+
+A memory BIST run that starts during that wait asserts the sample reset again
+at once (section 7.3). A write that sets CONTROL.sample_reset during the wait
+takes effect only after the acknowledge, and then as in the first paragraph.

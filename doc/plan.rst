@@ -1111,3 +1111,60 @@ table below.
        diode rounds, its trunk check and its lone route of the trunk, then
        its step that takes nets off TopMetal1, its timing report, finish and
        views
+
+14. Release 1.3
+===============
+
+14.1 RTL changes
+----------------
+
+Release 1.3 is an all-layer revision, so its RTL carries release 1.2's
+sample-clock loss monitor natively, with the bits, count, threshold and hold
+of section 13.1 exactly. The register map is unchanged. The RTL changes
+against release 1.1 are listed in the table below.
+
+.. list-table:: RTL changes of release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``rtl/sample_monitor.sv``
+     - the loss monitor of section 13.1, as a unit of its own
+   * - ``rtl/host_regs.sv``
+     - STATUS[6], IRQ_STATUS[2] and CONTROL[5], as in release 1.2
+   * - ``rtl/eolienne_core.sv``
+     - the monitor, held by the chip reset, CONTROL.sample_reset or the BIST
+       hold, never by STATUS[0]
+   * - ``rtl/channel_sequencer.sv``
+     - the BIST start mend below
+
+In releases 1.1 and 1.2 a BIST run that started after CONTROL.sample_reset was
+cleared, but before the sample domain had acknowledged that release, never
+ended. The BIST hold reaches the sample side as a reset request to the
+sequencer, whose release state waited only for the acknowledge. That
+acknowledge needs three ``fe_clk`` edges, so with ``fe_clk`` stopped, or
+stopped in mid-handshake, the sample side never reported itself held and the
+controller stayed in its hold step. The sample domain enters reset
+asynchronously, so the sequencer now answers a BIST hold in its release
+state by asserting the sample reset again at once. Its new state
+``SAMPLE_REASSERT`` waits, as the assert step does, until the core's
+synchronizers of the sample domain's running flags read 0, which takes one
+to three core cycles and no ``fe_clk`` edge, and STATUS.sample_in_reset
+stays 1 through it. An acknowledge that arrives in the same cycle as the hold
+still wins, so every sequence in which the acknowledge comes first runs cycle
+for cycle as in release 1.2. Only a run whose hold finds a release still
+waiting starts its test sooner, with a hold of 5 cycles where release 1.2
+took 9 or more or never finished. The BIST controller, the collars, the
+monitor and the registers are unchanged, and the run's events for every
+state of ``fe_clk`` are given in the interface specification, sections 7.2
+to 7.4.
+
+The sample buffers' write port changes from ``fe_clk`` to ``clk`` inside the
+macro when its BIST_EN changes. The kit's datasheet gives this as a plain
+select, with MEN and BIST_MEN low for one cycle around the change and no
+handshake with either clock, so the switch leaves a stopped ``fe_clk``. The
+controller changes BIST_EN only while the sample side is held in reset, which
+holds the write enable low, and while the BIST port is idle, for 8 core
+cycles (two ``fe_clk`` periods) on either side. No switch therefore needed a
+change, and the constraints are unchanged.

@@ -91,7 +91,8 @@ module channel_sequencer (
     SAMPLE_STOP,
     SAMPLE_ASSERT,
     SAMPLE_HELD,
-    SAMPLE_RELEASE
+    SAMPLE_RELEASE,
+    SAMPLE_REASSERT
   } sample_state_t;
 
   sample_state_t sample_state;
@@ -224,9 +225,21 @@ module channel_sequencer (
           end
         end
 
+        // A BIST hold that comes before the acknowledge takes the reset back
+        // at once. The acknowledge needs fe_clk edges, which may never come,
+        // and the reset asserts without them.
         SAMPLE_RELEASE: begin
           if (running_sync == 3'b111) begin
             sample_state <= SAMPLE_RUN;
+          end else if (sample_hold) begin
+            sample_state <= SAMPLE_REASSERT;
+            sample_rst_n <= 1'b0;
+          end
+        end
+
+        SAMPLE_REASSERT: begin
+          if (running_sync == 3'b000) begin
+            sample_state <= SAMPLE_HELD;
           end
         end
 
@@ -238,7 +251,7 @@ module channel_sequencer (
     end
   end
 
-  assign sample_in_reset = (sample_state == SAMPLE_HELD) || (sample_state == SAMPLE_RELEASE);
+  assign sample_in_reset = (sample_state == SAMPLE_HELD) || (sample_state == SAMPLE_RELEASE) || (sample_state == SAMPLE_REASSERT);
   assign sample_hold_ack = sample_hold && (sample_state == SAMPLE_HELD);
 
   // Block start
