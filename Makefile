@@ -19,7 +19,7 @@ SCENES      := flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constr
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
-        check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
+        check-utilization check-spares scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -82,28 +82,32 @@ $(BUILD_DIR)/2_4_grid.odb: $(call stale,2_4_grid.odb,$(GRID_INPUTS)) | $(GRID_IN
 # Placement
 # ----------------------------------------------------------------------------
 
-place: $(BUILD_DIR)/3_5_report.txt
+place: $(BUILD_DIR)/3_6_report.txt
 
 GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/2_4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC)
-SCAN_CHAINS_INPUTS  := $(BUILD_DIR)/3_1_global_place.odb flow/scan_chains.tcl $(SETTINGS) $(SDC)
-REPAIR_INPUTS       := $(BUILD_DIR)/3_2_scan_chains.odb flow/repair.tcl $(SETTINGS) $(SDC)
-DETAIL_PLACE_INPUTS := $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl $(SETTINGS) $(SDC)
-REPORT_INPUTS       := $(BUILD_DIR)/3_4_detail_place.odb flow/report.tcl $(SETTINGS) $(SDC)
+SPARES_INPUTS       := $(BUILD_DIR)/3_1_global_place.odb flow/spares.tcl $(SETTINGS)
+SCAN_CHAINS_INPUTS  := $(BUILD_DIR)/3_2_spares.odb flow/scan_chains.tcl $(SETTINGS) $(SDC)
+REPAIR_INPUTS       := $(BUILD_DIR)/3_3_scan_chains.odb flow/repair.tcl $(SETTINGS) $(SDC)
+DETAIL_PLACE_INPUTS := $(BUILD_DIR)/3_4_repair.odb flow/detail_place.tcl $(SETTINGS) $(SDC)
+REPORT_INPUTS       := $(BUILD_DIR)/3_5_detail_place.odb flow/report.tcl $(SETTINGS) $(SDC)
 
 $(BUILD_DIR)/3_1_global_place.odb: $(call stale,3_1_global_place.odb,$(GLOBAL_PLACE_INPUTS)) | $(GLOBAL_PLACE_INPUTS)
 	$(call stage,3_1_global_place) $(OPENROAD) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl
 
-$(BUILD_DIR)/3_2_scan_chains.odb: $(call stale,3_2_scan_chains.odb,$(SCAN_CHAINS_INPUTS)) | $(SCAN_CHAINS_INPUTS)
-	$(call stage,3_2_scan_chains) $(OPENROAD) -log $(BUILD_DIR)/3_2_scan_chains.log flow/scan_chains.tcl
+$(BUILD_DIR)/3_2_spares.odb: $(call stale,3_2_spares.odb,$(SPARES_INPUTS)) | $(SPARES_INPUTS)
+	$(call stage,3_2_spares) $(OPENROAD) -log $(BUILD_DIR)/3_2_spares.log flow/spares.tcl
 
-$(BUILD_DIR)/3_3_repair.odb: $(call stale,3_3_repair.odb,$(REPAIR_INPUTS)) | $(REPAIR_INPUTS)
-	$(call stage,3_3_repair) $(OPENROAD) -log $(BUILD_DIR)/3_3_repair.log flow/repair.tcl
+$(BUILD_DIR)/3_3_scan_chains.odb: $(call stale,3_3_scan_chains.odb,$(SCAN_CHAINS_INPUTS)) | $(SCAN_CHAINS_INPUTS)
+	$(call stage,3_3_scan_chains) $(OPENROAD) -log $(BUILD_DIR)/3_3_scan_chains.log flow/scan_chains.tcl
 
-$(BUILD_DIR)/3_4_detail_place.odb: $(call stale,3_4_detail_place.odb,$(DETAIL_PLACE_INPUTS)) | $(DETAIL_PLACE_INPUTS)
-	$(call stage,3_4_detail_place) $(OPENROAD) -log $(BUILD_DIR)/3_4_detail_place.log flow/detail_place.tcl
+$(BUILD_DIR)/3_4_repair.odb: $(call stale,3_4_repair.odb,$(REPAIR_INPUTS)) | $(REPAIR_INPUTS)
+	$(call stage,3_4_repair) $(OPENROAD) -log $(BUILD_DIR)/3_4_repair.log flow/repair.tcl
 
-$(BUILD_DIR)/3_5_report.txt: $(call stale,3_5_report.txt,$(REPORT_INPUTS)) | $(REPORT_INPUTS)
-	$(call stage,3_5_report) $(OPENROAD) -log $(BUILD_DIR)/3_5_report.log flow/report.tcl
+$(BUILD_DIR)/3_5_detail_place.odb: $(call stale,3_5_detail_place.odb,$(DETAIL_PLACE_INPUTS)) | $(DETAIL_PLACE_INPUTS)
+	$(call stage,3_5_detail_place) $(OPENROAD) -log $(BUILD_DIR)/3_5_detail_place.log flow/detail_place.tcl
+
+$(BUILD_DIR)/3_6_report.txt: $(call stale,3_6_report.txt,$(REPORT_INPUTS)) | $(REPORT_INPUTS)
+	$(call stage,3_6_report) $(OPENROAD) -log $(BUILD_DIR)/3_6_report.log flow/report.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and ECO
@@ -111,7 +115,7 @@ $(BUILD_DIR)/3_5_report.txt: $(call stale,3_5_report.txt,$(REPORT_INPUTS)) | $(R
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-CTS_INPUTS := $(BUILD_DIR)/3_4_detail_place.odb flow/cts.tcl flow/routing.tcl $(SETTINGS) $(SDC)
+CTS_INPUTS := $(BUILD_DIR)/3_5_detail_place.odb flow/cts.tcl flow/routing.tcl $(SETTINGS) $(SDC)
 
 $(BUILD_DIR)/4_cts.odb: $(call stale,4_cts.odb,$(CTS_INPUTS)) | $(CTS_INPUTS)
 	$(call stage,4_cts) $(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
@@ -186,13 +190,16 @@ $(BUILD_DIR)/views/eolienne_slow.lib: $(call stale,views/eolienne_slow.lib,$(VIE
 # Own checks of the final layout and netlist
 # ----------------------------------------------------------------------------
 
-check-layout: check-clock check-utilization scan-shift-sim x-after-reset-sim bist-netlist-sim
+check-layout: check-clock check-utilization check-spares scan-shift-sim x-after-reset-sim bist-netlist-sim
 
 check-clock: $(BUILD_DIR)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_clock.tcl
 
 check-utilization: $(BUILD_DIR)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_utilization.tcl
+
+check-spares: $(BUILD_DIR)/6_final.gds
+	openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 scan-shift-sim: $(BUILD_DIR)/6_final.gds
 	NETLIST=$(BUILD_DIR)/6_final.v scripts/scan_shift_sim.sh
@@ -227,7 +234,7 @@ picture: $(BUILD_DIR)/6_final.gds flow/picture.tcl flow/picture.py $(SETTINGS)
 	$(OPENROAD) -log $(BUILD_DIR)/picture.log flow/picture.tcl
 	$${PYTHON_EXE:-python3} flow/picture.py
 
-check-floorplan: $(BUILD_DIR)/3_4_detail_place.odb
+check-floorplan: $(BUILD_DIR)/3_5_detail_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 clean:

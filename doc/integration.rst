@@ -316,14 +316,20 @@ and reads the result register through Capture-DR and Shift-DR, or polls it
 until ``done`` is set. Loading another instruction, Test-Logic-Reset or a
 chip reset aborts a run.
 
-A run started after CONTROL.sample_reset is released but before the sample
-domain has acknowledged the release, which takes ``fe_clk`` edges, does not
-end: BIST_RESULT stays busy. This is release 1.1's logic, kept unchanged in
-release 1.2, and was seen in release 1.2's bench (run ``sample_loss``),
-whose BIST case therefore gives ``fe_clk`` four edges first. A tester
-starts MBIST with ``fe_clk`` running, or with STATUS.sample_in_reset read
-as 0 after the release. Whether restoring ``fe_clk`` or an abort then ends
-such a run was not simulated.
+A run ends and reports whatever ``fe_clk`` does: running, stopped before
+the start, stopped while the sample side awaits the acknowledge of a release,
+stopped or restored during the run. Every BIST port runs on ``clk``, and the
+sample buffers' write ports change clock inside the macros while their
+enables are low, so the run needs no ``fe_clk`` edge. The sample side is held
+in reset for the run, which asserts without ``fe_clk``. After the run it is
+released, and it leaves reset only once ``fe_clk`` gives the acknowledge, as
+after a sample-alone reset. With ``fe_clk`` stopped, STATUS.sample_in_reset
+therefore stays 1 after the run, and STATUS[6] sets after edge D + 8,194 of
+the interface specification's count. The run's length for each state of the
+sample side is given there, in section 7.2, and the sample side after a run
+in section 7.3. Release 1.1 and 1.2 chips differ here:
+a run started after a sample-alone release and before its acknowledge never
+ends on them, so a tester starts MBIST on those chips with ``fe_clk`` running.
 
 7.4 Identification
 ------------------

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_4_detail_place.odb"}]
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_5_detail_place.odb"}]
 read_db $database
 
 set block    [ord::get_db_block]

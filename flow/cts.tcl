@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
-open_stage $build_dir/3_4_detail_place.odb
+open_stage $build_dir/3_5_detail_place.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -720,10 +720,11 @@ foreach net $clock_network {
 }
 puts "clock network: [llength [lsort -unique $clock_network]] nets"
 hold_clock_nets $block
+hold_spare_registers $block 1
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70 -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_hold $block -hold_margin 0.05 -max_utilization 70
 detailed_placement
 check_placement
 
@@ -734,6 +735,9 @@ check_placement
 set register_latency [latencies [all_registers -clock core -clock_pins]]
 puts [format "core registers %d, latency %.3f to %.3f ns at the slow corner" \
     [llength $register_latency] [lindex $register_latency 0] [lindex $register_latency end]]
+set spare_latency [latencies [lmap inst [spare_registers $block] {get_pins [$inst getName]/CLK}]]
+puts [format "spare registers %d, latency %.3f to %.3f ns at the slow corner" \
+    [llength $spare_latency] [lindex $spare_latency 0] [lindex $spare_latency end]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -184,7 +184,7 @@ if {$incremental} {
 } else {
     repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 }
-repair_timing -hold -hold_margin 0.05
+repair_hold $block -hold_margin 0.05
 
 # SRAM inputs still over 0.536 ns, their limit less this round's 10% slew
 # margin, get a buffer in front of the pin (routing.tcl), after the repairs,
@@ -195,9 +195,13 @@ buffer_sram_inputs $block 0.536 eco$round
 # round at 0.3 ns margin, run G's routes read -0.11 ns, and resizing in the
 # second round found nothing: the slowest stages of those paths are gates of
 # the smallest and only size (sg13g2_o21ai_1, sg13g2_nand3_1) driving
-# 0.04 pF with edges of 0.56 to 0.64 ns.
+# 0.04 pF with edges of 0.56 to 0.64 ns. The spare registers are free while
+# it runs, because a weak driver's loads move onto its buffer and a
+# dont-touch register among them would refuse the move (ODB-0370).
 if {$round >= 3} {
+    hold_spare_registers $block 0
     buffer_weak_drivers $block 0.3 0.1
+    hold_spare_registers $block 1
 }
 set held_cells {}
 if {$balance} {

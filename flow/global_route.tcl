@@ -32,7 +32,7 @@ report_tns
 # router on an edge count of 65,535 (GRT-0228).
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_hold [ord::get_db_block] -hold_margin 0.05 -max_utilization 70
 
 # SRAM inputs still over 0.45 ns on the global routes, three quarters of
 # their limit, get a buffer in front of the pin (routing.tcl). This comes

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-open_stage $build_dir/3_2_scan_chains.odb
+open_stage $build_dir/3_3_scan_chains.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
@@ -20,4 +20,4 @@ repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 report_worst_slack -max
 report_tns -max
 
-write_stage $build_dir/3_3_repair.odb
+write_stage $build_dir/3_4_repair.odb

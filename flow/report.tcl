@@ -3,12 +3,12 @@
 # ============================================================================
 
 source flow/settings.tcl
-open_stage $build_dir/3_4_detail_place.odb slow
+open_stage $build_dir/3_5_detail_place.odb slow
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
-set report $build_dir/3_5_report.txt
+set report $build_dir/3_6_report.txt
 set block  [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -18,7 +18,7 @@ set block  [ord::get_db_block]
 # The timer calls an endpoint unconstrained when no clock times it, even
 # where a set_max_delay bounds it, so only endpoints with no bound at all
 # stop the stage.
-set setup_log $build_dir/3_5_check_setup.txt
+set setup_log $build_dir/3_6_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_log
 set unbounded {}
 set file [open $setup_log]

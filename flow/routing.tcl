@@ -121,6 +121,31 @@ proc hold_clock_nets {block} {
     }
 }
 
+# Spare registers are held dont-touch from the clock tree on, so that no
+# repair resizes or removes them. They stay free before it, because the tree
+# builder stops on a dont-touch sink (ODB-0370).
+proc spare_registers {block} {
+    return [lmap inst [$block getInsts] {
+        expr {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL" ? $inst : [continue]}
+    }]
+}
+
+proc hold_spare_registers {block held} {
+    foreach inst [spare_registers $block] {
+        $inst setDoNotTouch $held
+    }
+}
+
+# Hold repair moves the pin of a failing endpoint onto a delay buffer, and
+# stopped with RSZ-3009 where that pin was on a dont-touch register, so the
+# spare registers are free while it runs. It adds buffers and sizes only
+# those.
+proc repair_hold {block args} {
+    hold_spare_registers $block 0
+    repair_timing -hold {*}$args
+    hold_spare_registers $block 1
+}
+
 # SRAM inputs whose edge reads slower than a threshold get a buffer of their
 # own in front of the pin, so that the long wire ends at a buffer's input,
 # whose limit is the flow's 0.75 ns, instead of the SRAM's 0.595 ns.

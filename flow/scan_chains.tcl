@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-open_stage $build_dir/3_1_global_place.odb
+open_stage $build_dir/3_2_spares.odb
 
 set block [ord::get_db_block]
 
@@ -116,4 +116,4 @@ foreach chain $chains ports $scan_chains {
     utl::info FLW 42 "Chain $scan_in to $scan_out holds [llength $chain] registers."
 }
 
-write_stage $build_dir/3_2_scan_chains.odb
+write_stage $build_dir/3_3_scan_chains.odb

@@ -232,6 +232,77 @@ set scan_band 30.0
 set synchronizer_first_stage {\.(meta|stage1)\$}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Contents of a group by kind: master and count. The master "scan" stands
+# for the scan flip-flop that scan replacement gave the core's reset
+# flip-flops.
+set spare_cluster {
+    nand2  sg13g2_nand2_1        2
+    nor2   sg13g2_nor2_1         2
+    a21oi  sg13g2_a21oi_1        1
+    o21ai  sg13g2_o21ai_1        1
+    mux2   sg13g2_mux2_1         1
+    inv    sg13g2_inv_1          2
+    buf4   sg13g2_buf_4          1
+    delay  sg13g2_dlygate4sd3_1  1
+    tielo  sg13g2_tielo          1
+    tiehi  sg13g2_tiehi          1
+}
+set spare_bank {
+    nand2  sg13g2_nand2_1        2
+    nor2   sg13g2_nor2_1         2
+    a21oi  sg13g2_a21oi_1        1
+    o21ai  sg13g2_o21ai_1        1
+    mux2   sg13g2_mux2_1         2
+    xor2   sg13g2_xor2_1         2
+    inv    sg13g2_inv_1          2
+    buf4   sg13g2_buf_4          1
+    delay  sg13g2_dlygate4sd3_1  2
+    flop   scan                  4
+    tielo  sg13g2_tielo          1
+    tiehi  sg13g2_tiehi          1
+}
+
+# Logic clusters on a grid of tiles over the core
+set spare_tiles 5
+
+# Register banks by the flip-flops of the units that they serve
+set spare_banks {
+    host      {u_core.u_regs.*}
+    sequencer {u_core.u_sequencer.* u_core.u_monitor.*}
+    bist      {u_core.u_mbist.* u_core.u_tap.*}
+    csr       {u_core.u_cpu.u_csr.*}
+}
+
+# Width of the rows that a group is laid out in
+set spare_width 30.0
+
+# Inputs that sit at the level which passes the gate's other inputs (high on
+# NAND and AND terms, low elsewhere), so that a change which uses one input
+# of a gate can leave the rest on their tie.
+set spare_high_pins {
+    sg13g2_nand2_1 {A B}
+    sg13g2_a21oi_1 {A1 A2}
+    sg13g2_o21ai_1 {B1}
+}
+
+# Scan flip-flop master that scan replacement gave the reset flip-flops
+proc scan_flop_master {block} {
+    set counts [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm RESET_B] ne "NULL"} {
+            dict incr counts [[$inst getMaster] getName]
+        }
+    }
+    if {![dict size $counts]} {
+        utl::error FLW 90 "No scan flip-flop with a reset in the design."
+    }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

@@ -7,7 +7,7 @@
 # fail on the result.
 
 source flow/settings.tcl
-read_db $build_dir/3_4_detail_place.odb
+read_db $build_dir/3_5_detail_place.odb
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

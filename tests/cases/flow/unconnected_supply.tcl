@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run from the project root on a database whose supplies are whole, such as
-#   DB=build/eolienne/3_4_detail_place.odb openroad -exit tests/cases/flow/unconnected_supply.tcl
+#   DB=build/eolienne/3_5_detail_place.odb openroad -exit tests/cases/flow/unconnected_supply.tcl
 # It must stop with FLW-0020 on exactly one pin. The ground net's connection
 # rules are taken out first, so that global_connect cannot mend the pin.
 source flow/settings.tcl
