@@ -521,8 +521,13 @@ set built_nets [list [pad_net $block clk] {*}[clock_nets_below [pad_net $block c
 foreach port {fe_clk tck} {
     lappend built_nets [pad_net $block $port] {*}[clock_nets_below [pad_net $block $port]]
 }
+
+# The nets are taken in name order. Sorted as handles, they came in heap
+# address order, which moves from run to run, and the fanout buffers of two
+# builds of one commit took each other's names.
 set index 0
-foreach net [lsort -unique $built_nets] {
+foreach name [lsort -unique [lmap net $built_nets {$net getName}]] {
+    set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] > 8} {
         buffer_groups $block $net $group_master clk_fanout_$index
