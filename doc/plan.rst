@@ -1168,3 +1168,95 @@ controller changes BIST_EN only while the sample side is held in reset, which
 holds the write enable low, and while the BIST port is idle, for 8 core
 cycles (two ``fe_clk`` periods) on either side. No switch therefore needed a
 change, and the constraints are unchanged.
+
+14.2 Spare cells
+----------------
+
+Spare cells let a later fix of the size listed below be made in the metal
+layers alone: a register bit with its write decode, a sticky status bit with
+its set and clear, an interrupt or enable term, or a gate term of up to five
+gates in any unit, and up to four new registers in the units that take late
+register and status changes. A change of release 1.2's size (18 registers,
+a 14-bit counter) is not a metal-only change.
+
+The spares are placed by the stage ``flow/spares.tcl`` between global
+placement and the scan stitching, in two kinds of group. A logic cluster
+stands at the free place nearest the centre of each tile of a 5 by 5 grid
+over the core, so every standard cell lies within about 270 um of one. A
+register bank stands at the centre of the flip-flops of each of four units,
+found by instance name: the host registers, the channel sequencer with the
+loss monitor, the BIST controller with the TAP, and the loop processor's
+CSRs. The groups' contents are listed in the table below.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Cell
+     - Cluster
+     - Bank
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 2 each
+     - any two-input function
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 1 each
+     - a gate and its enable in one cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 2
+     - a select
+   * - ``sg13g2_xor2_1``
+     - none
+     - 2
+     - a compare or a counter bit
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - polarity
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - a repeater or a stronger load
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 2
+     - hold repair on a new path
+   * - ``sg13g2_sdfrbpq_1``
+     - none
+     - 4
+     - a new register
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 1 each
+     - the ties of the group's inputs
+
+Instances are named ``spare_``, the group (``tile_C_R`` by column from the
+west and row from the south, or ``bank_host``, ``bank_sequencer``,
+``bank_bist``, ``bank_csr``) and the cell's kind and index, for example
+``spare_tile_2_3_nand2_1``. Every gate input is on its group's tie, at the
+level that passes the gate's other inputs (high on NAND inputs, on
+``a21oi`` A1 and A2 and on ``o21ai`` B1, low elsewhere), so a change that
+uses one input can leave the rest tied. Gate outputs are left open. A spare
+flip-flop has its data input on the low tie and its reset on the high tie,
+and its clock on the ungated core clock net, so the tree builder clocks it as
+an ordinary sink and the stitcher puts it on a chain. A change that uses it
+finds it clocked, balanced and scanned, and rewires only its data, reset and
+output.
+
+The spares are kept from every repair. The gates and ties are dont-touch
+from their stage on. The flip-flops become dont-touch after the tree,
+because the tree builder stops on a dont-touch sink, and are freed only
+inside hold repair, which moves a failing pin onto a delay buffer and
+stopped on a dont-touch register. Every spare is locked in place after
+detailed placement. ``scripts/check_spares.tcl`` lists the spares of a
+database by group and kind and fails where a group is missing or
+incomplete, a gate input is not on its group's tie, a gate output drives a
+net, a spare flip-flop is off the ungated tree or off a chain, or a spare
+moved since detailed placement.
+
+The 25 clusters (13 cells, 121.6 um2 each) and four banks (21 cells,
+439.1 um2 each) hold 409 cells and 4,795.5 um2, 0.13 points of
+utilization.
