@@ -878,7 +878,8 @@ test, whether it runs, stopped before the run or stops or starts during it.
      - 6
      - S + 31,113
      - S + 31,116
-   * - released by CONTROL.sample_reset, the acknowledge not yet seen
+   * - released by CONTROL.sample_reset or by the end of an earlier BIST
+       run, the acknowledge not yet seen
      - 1
      - 5
      - S + 31,112

@@ -226,6 +226,7 @@ module eolienne_tb;
   `include "run_jtag.svh"
   `include "run_processor.svh"
   `include "run_sample_loss.svh"
+  `include "run_bist_sample.svh"
 
   // ==========================================================================
   // Run selection

@@ -462,4 +462,6 @@
     loss_bist_stopped(load_time);
     expect_no_bist("trst_n during a run");
     expect_loss_bits("bist_resets: end of run");
+
+    run_bist_sample_cases();
   endtask

@@ -11,7 +11,8 @@
   // TMS and TDI change this long after TCK falls.
   localparam real TAP_INPUT_DELAY = 5.0;
 
-  realtime tck_fall_time = 0.0;
+  realtime tck_fall_time   = 0.0;
+  realtime tap_update_time = 0.0;
 
   // ==========================================================================
   // One TCK cycle
@@ -100,6 +101,7 @@
     #(1.0);
     tap_check_tdo(1'b0, "Exit1-IR");
     tap_clock(1'b1, 1'b0, value);
+    tap_update_time = tck_fall_time;
     tap_clock(1'b0, 1'b0, value);
     #(1.0);
     tap_check_tdo(1'b0, "Run-Test/Idle");
