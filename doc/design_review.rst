@@ -513,3 +513,30 @@ cases below were found. Their fixes are part of the revision.
      - the first placement's utilization budget;
        ``scripts/check_utilization.tcl`` on the final database; the spare
        check
+
+Release 1.3's bench is release 1.2's patched bench with the BIST cases of
+the mended start joined to run ``bist_resets``, so it keeps twelve runs. Its
+changes against release 1.2's bench are listed in the table below. No check
+was removed or loosened.
+
+.. list-table:: Bench changes against release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``tb/run_bist_sample.svh``
+     - new: 18 BIST runs with ``fe_clk`` stopped for good, stopped in the
+       middle of a release, stopping and restored in mid-run, each case with
+       aborts by instruction, Test-Logic-Reset and chip reset. Each fails on
+       release 1.2's RTL where its start meets a waiting release (13 checks
+       fail there) and passes on release 1.3's.
+   * - ``tb/run_resets.svh``
+     - ``run_bist_resets`` calls the new runs after its last check
+   * - ``tb/eolienne_tb.sv``
+     - includes the new file
+   * - ``tb/tb_tap.svh``
+     - records the time of each Update-IR, from which the runs count edge S
+   * - ``tb/README.rst``
+     - the new runs, and the limit of run ``sample_loss``'s BIST case
+       restated for releases 1.1 and 1.2 only
