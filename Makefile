@@ -19,7 +19,7 @@ SCENES      := flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constr
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
-        check-utilization check-spares scan-shift-sim x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
+        check-utilization check-spares scan-shift-sim scan-capture-sim scan-capture-faults x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -190,7 +190,8 @@ $(BUILD_DIR)/views/eolienne_slow.lib: $(call stale,views/eolienne_slow.lib,$(VIE
 # Own checks of the final layout and netlist
 # ----------------------------------------------------------------------------
 
-check-layout: check-clock check-utilization check-spares scan-shift-sim x-after-reset-sim bist-netlist-sim
+check-layout: check-clock check-utilization check-spares scan-shift-sim scan-capture-sim scan-capture-faults \
+              x-after-reset-sim bist-netlist-sim
 
 check-clock: $(BUILD_DIR)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_clock.tcl
@@ -203,6 +204,21 @@ check-spares: $(BUILD_DIR)/6_final.gds
 
 scan-shift-sim: $(BUILD_DIR)/6_final.gds
 	NETLIST=$(BUILD_DIR)/6_final.v scripts/scan_shift_sim.sh
+
+scan-capture-sim: $(BUILD_DIR)/6_final.gds
+	NETLIST=$(BUILD_DIR)/6_final.v scripts/scan_capture_sim.sh
+
+# Each faulty copy of the final netlist must fail on register differences.
+scan-capture-faults: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(BUILD_DIR)/sim
+	for fault in hop gate sram; do \
+	    log=$(BUILD_DIR)/sim/capture_$$fault.log; \
+	    if SIM_DIR=$(BUILD_DIR)/sim/capture_$$fault CAPTURE_FAULT=$$fault scripts/scan_capture_sim.sh > $$log 2>&1; then \
+	        echo "FAIL: the scan capture check passed its $$fault fault"; exit 1; \
+	    fi; \
+	    grep -q '^SCAN CAPTURE FAIL: [1-9][0-9]* register' $$log || { tail -20 $$log; exit 1; }; \
+	    grep -E '^(Hop|Gate|SRAM): |^SCAN CAPTURE' $$log; \
+	done
 
 x-after-reset-sim: $(BUILD_DIR)/6_final.gds
 	NETLIST=$(BUILD_DIR)/6_final.v scripts/x_after_reset_sim.sh
