@@ -1260,3 +1260,37 @@ moved since detailed placement.
 The 25 clusters (13 cells, 121.6 um2 each) and four banks (21 cells,
 439.1 um2 each) hold 409 cells and 4,795.5 um2, 0.13 points of
 utilization.
+
+14.3 Scan capture
+-----------------
+
+Scan capture is simulated on the final netlist by
+``scripts/scan_capture_sim.sh``, in Verilator with the kit's cell models. The
+chains' order is read from the final database (``scripts/scan_chain_order.tcl``,
+tracing each chain from its ``scan_in`` pad through scan data inputs,
+buffers, inverters and lockup latches). The reference is the synthesized
+netlist with each register swapped for its scan twin and stitched in the
+same order, so that both netlists load and unload through their
+``scan_in`` and ``scan_out`` pins. With ``scan_en`` low a scan twin takes its
+data input, so the reference's shifted-out state is the synthesized
+netlist's next state.
+
+For each pattern a random state is shifted into both chains, the primary
+inputs take random values that hold across the capture, ``scan_en`` falls
+with ``test_mode`` high, and one core clock edge captures. The SRAMs read and
+write at random during shift, so at the falling edge before capture every
+macro data output is forced in both netlists to one shared random word,
+released after the capture. At 2 ns before the capture edge the input pins
+of all twelve macros (240 pins) and the chip outputs are compared, and after
+it the state shifted out is compared bit for bit. The TAP's 74 registers are
+off the chains and are copied into the reference. The check runs 32 patterns
+(it refuses fewer than 16) and fails on any difference or when no capture
+changes a register. ``make signoff`` runs it with three faulty copies of the
+final netlist (a swapped hop, a changed gate and an inverted SRAM read bit,
+``tests/cases/sim/capture_fault.py``), each of which must fail.
+
+The simulation has no delays and two states, so timing and unknown values
+are left to static timing and the four-state reset simulation. The clock
+gates' enables, the reset network and the ``fe_clk`` input of the sample
+clock mux are not exercised, because test mode opens every gate and
+``rst_n`` is held high.
