@@ -431,3 +431,59 @@ must therefore restore ``fe_clk`` before it clears them. A stopped ``fe_clk``
 also sets the bits during configuration, where the front end is often held
 off, so software clears them once blocks arrive and before it enables the
 interrupt.
+
+11. Release 1.3: Spare Cells and Metal-Only Changes
+===================================================
+
+Release 1.3 carries spare cells in its base layers, so that a small late fix
+can be made in the metal layers alone. A fix of that size is a register bit
+with its write decode, a sticky status bit with its set and clear, an
+interrupt or enable term, a gate term of up to five gates in any unit, or up
+to four new registers in the host registers, the channel sequencer with the
+loss monitor, the BIST controller with the TAP, or the processor's CSRs. A
+larger change, such as release 1.2's 18 registers and 14-bit counter, goes
+through an all-layer revision or a placed ECO as release 1.2 did.
+
+11.1 Where the spares are
+-------------------------
+
+A logic cluster stands near the centre of each tile of a 5 by 5 grid over
+the core, so every standard cell lies within about 270 um of one. A register
+bank stands at the centre of the flip-flops of each of the four units named
+above. Each cluster holds two ``nand2_1``, two ``nor2_1``, one ``a21oi_1``,
+one ``o21ai_1``, one ``mux2_1``, two ``inv_1``, one ``buf_4``, one
+``dlygate4sd3_1`` and a low and a high tie. Each bank holds the same gates
+with two ``mux2_1``, two ``xor2_1`` and two ``dlygate4sd3_1``, and four
+scan flip-flops with reset (``sdfrbpq_1``). The instances are named
+``spare_tile_C_R_KIND_N`` (column C from the west, row R from the south) and
+``spare_bank_UNIT_KIND_N``. ``scripts/check_spares.tcl`` on a database lists
+every group with its place.
+
+11.2 Using a spare
+------------------
+
+Every gate input of a spare sits on its group's tie, high on NAND inputs,
+``a21oi`` A1 and A2 and ``o21ai`` B1, low elsewhere, so an unused input can
+stay where it is. Gate outputs are open. A spare flip-flop is already a sink
+of the ungated core clock tree and a register of a scan chain, with its data
+input on the low tie and its reset on the high tie. A change that uses one
+moves its data input, and its reset to the core reset where the register
+must reset, and takes its output. Its clock and its scan connections stay,
+so the tree's balance and the chains are unchanged.
+
+A metal-only change starts from the released final database, never from a
+rebuild that differs from it. ``make signoff`` writes the base-layer digest
+of its final database (``scripts/base_digest.tcl``: the SHA-256 of every
+instance's name, master, place and orientation, fill, decap, taps and
+diodes included) and compares it with the digest committed with the
+release. A change script runs the same comparison and stops before its first
+edit when they differ.
+
+New nets routed beside the clock tree move it. In release 1.2's ECO, two new
+nets routed beside the H-tree net ``clk_htree`` (Metal5, no non-default
+rule) raised its capacitance from 117.5 to 132.7 fF and made every core sink
+3.8 ps later at the slow corner (5.3 ps in an earlier run of the same ECO),
+and three new leaves on one branch net made that branch's other leaves 37
+to 39 ps later. A metal-only change should therefore keep new nets a track
+away from the H-tree and hang no new load on a clock net, and it must
+measure insertion, skew and hold again over every sink.
