@@ -476,7 +476,7 @@ rebuild that differs from it. ``make signoff`` writes the base-layer digest
 of its final database (``scripts/base_digest.tcl``: the SHA-256 of every
 instance's name, master, place and orientation, fill, decap, taps and
 diodes included) and compares it with the digest committed with the
-release. A change script runs the same comparison and stops before its first
+release. A change script must run the same comparison and stop before its first
 edit when they differ.
 
 New nets routed beside the clock tree move it. In release 1.2's ECO, two new
