@@ -19,7 +19,7 @@ SCENES      := flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constr
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
-        check-utilization check-spares scan-shift-sim scan-capture-sim scan-capture-faults x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
+        check-utilization check-spares check-digest digest-fault scan-shift-sim scan-capture-sim scan-capture-faults x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -190,7 +190,7 @@ $(BUILD_DIR)/views/eolienne_slow.lib: $(call stale,views/eolienne_slow.lib,$(VIE
 # Own checks of the final layout and netlist
 # ----------------------------------------------------------------------------
 
-check-layout: check-clock check-utilization check-spares scan-shift-sim scan-capture-sim scan-capture-faults \
+check-layout: check-clock check-utilization check-spares check-digest digest-fault scan-shift-sim scan-capture-sim scan-capture-faults \
               x-after-reset-sim bist-netlist-sim
 
 check-clock: $(BUILD_DIR)/6_final.gds
@@ -201,6 +201,33 @@ check-utilization: $(BUILD_DIR)/6_final.gds
 
 check-spares: $(BUILD_DIR)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+# The base layers of the build against the release's committed digest. The
+# list that the digest was taken from (DIGEST_LIST, a released build's
+# base_layers.txt) lets a difference be named by instance.
+BASE_DIGEST := signoff/base_layers.sha256
+DIGEST_LIST ?=
+
+check-digest: $(BUILD_DIR)/6_final.gds
+	DIGEST_REFERENCE=$(BASE_DIGEST) $(if $(DIGEST_LIST),DIGEST_REFERENCE_LIST=$(DIGEST_LIST)) \
+	    openroad -no_init -no_splash -exit scripts/base_digest.tcl
+
+# A copy of the final database with one filler moved must fail the digest
+# comparison against the database's own digest.
+DIGEST_FAULT := $(BUILD_DIR)/digest_fault
+
+digest-fault: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(DIGEST_FAULT)/good $(DIGEST_FAULT)/moved
+	BUILD_DIR=$(DIGEST_FAULT)/good DIGEST_DATABASE=$(BUILD_DIR)/6_final.odb \
+	    openroad -no_init -no_splash -exit scripts/base_digest.tcl
+	CHECK_SOURCE=$(BUILD_DIR)/6_final.odb CHECK_OUTPUT=$(DIGEST_FAULT)/moved.odb \
+	    openroad -no_init -no_splash -exit tests/cases/checks/digest_moved_filler.tcl
+	if BUILD_DIR=$(DIGEST_FAULT)/moved DIGEST_DATABASE=$(DIGEST_FAULT)/moved.odb \
+	    DIGEST_REFERENCE=$(DIGEST_FAULT)/good/base_layers.sha256 DIGEST_REFERENCE_LIST=$(DIGEST_FAULT)/good/base_layers.txt \
+	    openroad -no_init -no_splash -exit scripts/base_digest.tcl > $(DIGEST_FAULT)/moved.txt; then \
+	    echo "FAIL: the digest comparison passed a database with one filler moved"; exit 1; \
+	fi
+	grep "^FAIL: first differing instances" $(DIGEST_FAULT)/moved.txt
 
 scan-shift-sim: $(BUILD_DIR)/6_final.gds
 	NETLIST=$(BUILD_DIR)/6_final.v scripts/scan_shift_sim.sh

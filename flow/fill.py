@@ -348,5 +348,10 @@ for array in placed:
     top.insert(array)
 scratch.delete()
 layout.delete_cells([cell.cell_index() for cell in layout.top_cells() if cell.name != top.name])
-layout.write(output_file)
+
+# The GDS carries no dates, so that two builds of one commit write equal
+# files. With dates, every library and cell record held the time of writing.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output_file, options)
 log(f"wrote {output_file}")
