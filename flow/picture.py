@@ -24,6 +24,8 @@ styles = {
     "vss":   ("#2e86de", "#2e86de", 0),
     "htree": ("#7a0177", "#7a0177", 2),
     "trunk": ("#f000a0", "#f000a0", 4),
+    "spare_cluster": ("#2ca02c", "#145214", 1),
+    "spare_bank":    ("#ff8c00", "#8a4b00", 1),
     "label": ("#ffffff", "#ffffff", 0),
     "text":  ("#202020", "#202020", 0),
 }
@@ -36,6 +38,8 @@ legend = [
     ("vdd",   "VDD ring and straps"),
     ("vss",   "VSS ring and straps"),
     ("htree", "clock H-tree"),
+    ("spare_cluster", "spare logic clusters"),
+    ("spare_bank", "spare register banks"),
 ]
 
 # The Metal5 straps over the SRAMs stand 20 um apart and would hatch the

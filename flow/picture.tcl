@@ -39,6 +39,36 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+# Each group is marked by a square of at least 40 um round its cells, since
+# its own outline is a few pixels wide at the picture's scale.
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(tile_\d+_\d+|bank_[a-z]+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        if {[dict exists $spare_groups $group]} {
+            lassign [dict get $spare_groups $group] x0 y0 x1 y1
+            dict set spare_groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set spare_groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set half [expr {20.0 * $micron}]
+dict for {group corners} $spare_groups {
+    lassign $corners x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set kind [expr {[string match bank_* $group] ? "spare_bank" : "spare_cluster"}]
+    puts $handle [format "%s %.3f %.3f %.3f %.3f %s" $kind \
+        [expr {(min($x0, $x - $half)) / $micron}] [expr {(min($y0, $y - $half)) / $micron}] \
+        [expr {(max($x1, $x + $half)) / $micron}] [expr {(max($y1, $y + $half)) / $micron}] $group]
+}
+
+# ----------------------------------------------------------------------------
 # Supply ring and straps
 # ----------------------------------------------------------------------------
 
