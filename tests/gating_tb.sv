@@ -90,11 +90,13 @@ module gating_tb;
   localparam int REG_SCRATCH                = 'h0F;
   localparam int REG_BIST_RESULT            = 'h10;
 
-  localparam logic [31:0] ENGINE_RUN      = 32'h01;
-  localparam logic [31:0] SAMPLE_RESET    = 32'h02;
-  localparam logic [31:0] CPU_RESET       = 32'h04;
-  localparam logic [31:0] IRQ_SWAP_ENABLE = 32'h08;
-  localparam logic [31:0] IRQ_PPS_ENABLE  = 32'h10;
+  localparam logic [31:0] ENGINE_RUN             = 32'h01;
+  localparam logic [31:0] SAMPLE_RESET           = 32'h02;
+  localparam logic [31:0] CPU_RESET              = 32'h04;
+  localparam logic [31:0] IRQ_SWAP_ENABLE        = 32'h08;
+  localparam logic [31:0] IRQ_PPS_ENABLE         = 32'h10;
+  localparam logic [31:0] IRQ_SAMPLE_LOST_ENABLE = 32'h20;
+  localparam logic [31:0] CONTROL_BITS           = 32'h3F;
 
   localparam logic [31:0] SAMPLE_IN_RESET = 32'h01;
   localparam logic [31:0] ENGINE_BUSY     = 32'h02;
@@ -102,6 +104,11 @@ module gating_tb;
   localparam logic [31:0] CTX_ERROR       = 32'h08;
   localparam logic [31:0] BLOCK_OVERRUN   = 32'h10;
   localparam logic [31:0] BIST_ACTIVE     = 32'h20;
+  localparam logic [31:0] SAMPLE_LOST     = 32'h40;
+
+  localparam logic [31:0] IRQ_SWAP        = 32'h1;
+  localparam logic [31:0] IRQ_PPS         = 32'h2;
+  localparam logic [31:0] IRQ_SAMPLE_LOST = 32'h4;
 
   localparam logic [15:0] IMEM_BASE     = 16'h0000;
   localparam logic [15:0] DMEM_BASE     = 16'h0400;
@@ -195,6 +202,7 @@ module gating_tb;
   `include "tb_samples.svh"
   `include "tb_channels.svh"
   `include "tb_chip.svh"
+  `include "tb_loss.svh"
 
   // ==========================================================================
   // Helpers
