@@ -903,3 +903,43 @@ marks a figure that the stage does not give.
      - -
      - 0
      - 1,141,575
+   * - runs R, the pinned flow's stages from the clock tree to the finish repeated from run X's inputs at 1 to 4 threads: every database byte-equal to run X's (release_1_3 4)
+     - finish
+     - 0.15
+     - 0.00
+     - 0.05
+     - 0
+     - 0
+     - -
+   * - run SA, first placement with spares (flow of 9d7f472, release 1.2's RTL, 4 threads): 409 spares, chains 3,896 and 3,896, utilization 52.65% placed, 54.59% at global route, no overflow (release_1_3 2)
+     - global route
+     - 0.15
+     - 0.00
+     - -0.01
+     - 0
+     - -
+     - -
+   * - run SB, the placer's timing-driven repairs virtual: the repair stage inserted 10,742 buffers, 53.67% placed; stopped (release_1_3 3)
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run SC, only the placer's second repair kept (105,702 um2), 52.97% placed; stopped (release_1_3 3)
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run Y, ``make signoff NUM_CORES=6`` of bf9d316 beside run Y2 (``make views``, same commit): every stage database equal between them; flow's setup +0.02 ns, one fanout of 9 (five diodes), utilization 55.02% (release_1_3 5)
+     - views
+     - 0.02
+     - 0.00
+     - 0.04
+     - 0
+     - 0
+     - -

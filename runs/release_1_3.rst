@@ -1,0 +1,333 @@
+.. ============================================================================
+.. release_1_3.rst  Runs of release 1.3
+.. ============================================================================
+
+=======================
+Release 1.3: Runs
+=======================
+
+1. RTL and Bench
+================
+
+The loss monitor and release 1.2's patched bench moved into ``rtl/`` and
+``tb/`` unchanged (2463b3f), and the twelve bench runs passed with block
+3,139 and switch 2 cycles. The BIST start was mended in
+``rtl/channel_sequencer.sv`` (195830d). Synthesis of the mended RTL by Yosys
+alone (``synth -flatten``) gave 46,100 cells against 46,151, with one flip-flop
+more, because the sequencer's state register is recoded one-hot. Sign-off's
+bench, mutants and coverage on the mended RTL with release 1.2's bench, each
+with its own output folder:
+
+.. code-block:: text
+
+    PASS  bench        17 of 17 items passed
+    mutants: all 30 of 30 (100%), control 19 of 20 (95%)
+    coverage: lines 97.98% (2,473 of 2,524), branches 95.02% (973 of 1,024)
+
+The BIST runs of the new bench (3724da9) were written from the interface
+specification's section 7 and run against both RTLs. On release 1.2's RTL
+the bench ended ``BENCH FAIL (13 failed checks)``, the first failure of each
+case being listed below. On release 1.3's RTL it passed, every measured edge
+equal to the expected one, and mutants stayed at 30 of 30 and 19 of 20 (the
+dump writer's listed survivor). No mutant fell in the new state.
+
+.. code-block:: text
+
+    fe_clk stopped for good, second run: the run did not end:
+        BIST_RESULT 0x00000040 after edge S + 41268, expected done after S + 31111
+    fe_clk stopped in mid-release, two edges: the run did not end: BIST_RESULT 0x00000040 ...
+    fe_clk stopping in mid-run, release waiting: irq high after edge S + 39332,
+        expected after S + 39307 to S + 39307
+    fe_clk restored in mid-run: done after an edge from S + 35736 to S + 36321,
+        expected S + 31112 to S + 31112
+
+The bench's run ``bist_resets`` took 4.7 s where it had taken 0.8 s, and the
+whole bench check 98 s.
+
+2. First Placement with Spares
+==============================
+
+Run SA built the flow of 9d7f472 (with release 1.2's RTL before the BIST
+mend) to global route at 4 threads in a scratch folder. The spare stage
+placed 29 groups of 409 cells (4,795.5 um2). The clusters of tiles 2_1, 3_1
+and 4_1 stand 42 um from their tile's centre, and those of tiles 3_3 and 4_3
+97.5 um, because those centres fall in macros. Both chains hold 3,896
+registers, 16 of them spare, and the floorplan check passed.
+
+Utilization from ``scripts/check_utilization.tcl`` on each stage is listed
+in the table below beside release 1.2's base build (run X).
+
+.. list-table:: Utilization by stage
+   :header-rows: 1
+
+   * - Stage
+     - Run SA
+     - Run X
+   * - power grid
+     - 49.58%
+     - 49.41%
+   * - detailed placement
+     - 52.65%
+     - 52.24%
+   * - clock tree
+     - 54.44%
+     - 54.08%
+   * - global route
+     - 54.59%
+     - 54.31%
+   * - final
+     - not built
+     - 54.70%
+
+The spares take 0.13 points. The RTL took 0.17 points more at the floorplan
+against the plan's estimate of 0.05: ABC mapped the flat design anew and
+chose larger drives for the same function (161 more ``nand2_2`` and 90 more
+``a21oi_2`` in the floorplan's netlist). The floorplan held 5,935 um2 more
+than run X's, of which the monitor's 18 flip-flops take 882 um2. If the later stages add
+what they added in run X, the final layout reads about 54.98%, inside
+53% +- 2 by 0.02 points.
+
+Sign-off on the detailed placement (``--early``) passed exceptions,
+constrained and sdc. With the placed database standing in for the final one,
+size, structure, crossings, equivalence and rtl passed, and structure flagged
+no spare, so no tied spare is listed in the configuration. The timing checks
+need routed nets and did not run there. The spare flip-flops' clock arrival
+after the tree was 3.131 to 3.282 ns at the slow corner, inside the core
+registers' 2.425 to 3.716 ns on placement estimates, and global route left
+no overflow with setup +0.15 ns and hold -0.01 ns after its repairs (run X:
+-0.34 and -0.00 ns).
+
+Hold repair stopped on a dont-touch spare flip-flop when it was tried on
+run X's clock tree database with 20 registers held::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin
+        'u_core.u_datapath.u_tap_select.select_current\[271\]$_DFF_P_/Q'
+
+so the spare flip-flops are freed while hold repair runs.
+
+3. Placement Repairs Kept or Virtual
+====================================
+
+The final layout's largest group of added cells is the global placer's own:
+7,961 buffers named ``place`` (85,700 um2, 2.3 points of utilization) in run
+X, most of them from its first timing-driven repair, made at an overflow of
+0.63. Run SA's placement log reads::
+
+    [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 70533.484 um^2 (+6.86%)
+    [INFO GPL-1013] Total timing-driven delta area: 84569.27 (+8.22%)
+
+and run X's 71,674 and 80,465 um2.
+
+They buffer 3,749 nets, none with more than 223 of them. Run SB made the
+placer's repairs virtual (``-keep_resize_below_overflow 0.0``), so that only
+the repair stage after placement would buffer. That stage then inserted
+10,742 buffers in 2,689 nets, where it had inserted 1,633 in 220, and the
+detailed placement read 53.67% against run SA's 52.65%. Run SC kept only
+the placer's second repair (``-keep_resize_below_overflow 0.3``), made at an
+overflow of 0.195 on a spread placement; that repair alone added
+105,702 um2, and the detailed placement read 52.97% against 52.62% for the
+same commit with both repairs kept (run Y). Buffering on a heaped placement
+reads the wires short, so it buffers least. The placer's repairs were kept
+as they are, and runs SB and SC were stopped in their clock tree stages.
+
+.. list-table:: Placer repairs and utilization after detailed placement
+   :header-rows: 1
+
+   * - Run
+     - Placer repairs kept
+     - Placer's added area
+     - Repair stage's buffers
+     - Utilization
+   * - SA
+     - both
+     - 84,569 um2
+     - 1,633 in 220 nets
+     - 52.65%
+   * - Y
+     - both
+     - 89,369 um2
+     - 1,604 in 191 nets
+     - 52.62%
+   * - SB
+     - none
+     - 0
+     - 10,742 in 2,689 nets
+     - 53.67%
+   * - SC
+     - the second
+     - 105,702 um2
+     - 1,819 in 314 nets
+     - 52.97%
+
+4. Repeatable Base Layers
+=========================
+
+Run T and run X built release 1.1's flow at 12 threads from two checkouts.
+Their stage databases were byte-equal up to detailed placement, and the
+clock tree stage's database differed, although its log differed only in
+the order of two lines::
+
+    clknet_0_core_tck level 0: 2 buffers
+
+among the ``clknet_0_u_core.u_dump.dump_clk_nw_*`` lines. A dump of both
+databases found all 72,185 instances at equal places, and only the names of
+six fanout buffers (``clk_fanout_{0,1,2}_0_{0,1}_buf``) and their nine nets
+exchanged. The clock tree script buffers every clock net with more than
+eight loads in the order of ``lsort -unique`` over the nets, and Tcl sorts
+the handles as strings (``_4037f24e8b550000_p_odb__dbNet``), which SWIG
+writes from the object's address, low byte first. The order therefore
+follows the heap.
+
+The stage cut at that loop, run 24 times at 1 thread with address
+randomization on, gave three different databases (18, 5 and 1 times), each
+with its own order of the five nets. With randomization off (``setarch
+-R``), 12 runs gave two databases, split exactly where the build folder's
+path grew by one character (``run9`` to ``run10``): the path reaches the
+result through the heap, not through any file, so switching randomization
+off pins nothing. Sorted by net name (7af8905), 24 runs with randomization
+on gave one database.
+
+With the pin, each later stage was run again from run X's input database at
+other thread counts and compared with run X's output (12 threads), as
+listed in the table below.
+
+.. list-table:: Stages repeated from run X's inputs with the pin
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Output against run X's
+   * - clock tree, twice
+     - 2
+     - byte-equal, both
+   * - global route, twice
+     - 2
+     - byte-equal, both, logs equal
+   * - detailed route with its diode rounds
+     - 3
+     - byte-equal, every violation count of the log equal
+   * - detailed route, first 0th iteration, twice
+     - 4
+     - equal violation counts and wire length (40,177, 3,958,765 um)
+   * - ECO round 1
+     - 1
+     - byte-equal
+   * - lift step after round 2
+     - 3
+     - byte-equal, the same 9 nets lifted
+   * - ECO round 3
+     - 2
+     - byte-equal
+   * - lift step after round 3
+     - 1
+     - byte-equal
+   * - ECO report
+     - 1
+     - byte-equal, log equal
+   * - finish, with the fill step's dates left out
+     - 1
+     - final database, DEF and netlist byte-equal; GDS equal with dates blanked
+
+Run X's database after its clock tree equals the pinned flow's, because
+its address order happened to equal name order, so run X is what the pinned
+flow gives. ECO round 2 plans its clock balance in a session of a fixed 4
+threads and was not repeated at another count; runs Y and Y2 (section 5)
+repeated it at 6. The seal ring and the unfilled GDS, intermediates of the
+finish stage, differ only in their date records, and the trunk check's
+SPEF only in its date line, so none of them reaches the base layers. The fill step (``flow/fill.py``) run twice on run T's unfilled
+GDS wrote files that differed in 1,920 bytes, all in the date fields of the
+480 library and cell records; with dates left out of the GDS (6b099a2) two
+runs wrote equal files.
+
+5. Runs Y and Y2
+================
+
+Runs Y and Y2 built bf9d316 side by side from two clean checkouts at 6
+threads each, started at 17:37: run Y with ``make signoff NUM_CORES=6``,
+run Y2 with ``make views NUM_CORES=6``. Both placed 409 spares and
+stitched chains of 3,897 and 3,896 registers. Their stage databases were
+byte-equal at every stage compared (grid, global placement, spares,
+detailed placement, clock tree, global route, detailed route with its
+extracted parasitics, the ECO rounds and the ECO report's database). Their
+synthesized netlists differ only in the source paths of Yosys's
+attributes.
+
+The stage times of run Y, on a machine that also ran run Y2 and other
+builds, are listed in the table below.
+
+.. list-table:: Run Y's stage times at 6 threads
+   :header-rows: 1
+
+   * - Stages
+     - Time
+   * - synthesis to detailed placement
+     - 11 min
+   * - clock tree and global route
+     - 13 min
+   * - detailed route with its diode rounds
+     - 72 min
+   * - ECO rounds and lift steps
+     - 110 min
+
+In each ECO round the trunk check found ``clk_trunk`` open after the
+round's route (FLW-0071 and FLW-0074), the trunk was routed alone with no
+antenna violation, and the check then passed, as in release 1.1's runs.
+Each round and the report took its parasitics from the stage before it::
+
+    parasitics of build/eolienne/5_eco_2_lift.odb taken from build/eolienne/5_eco_2_lift.spef
+
+The flow's figures after each stage are listed in the table below beside
+run X's. Utilization is ``scripts/check_utilization.tcl`` on the stage's
+database.
+
+.. list-table:: Run Y against run X by stage
+   :header-rows: 1
+
+   * - Stage
+     - Run Y utilization
+     - Run X utilization
+     - Run Y setup, hold (ns)
+   * - detailed placement
+     - 52.62%
+     - 52.24%
+     - -
+   * - clock tree
+     - 54.44%
+     - 54.08%
+     - -
+   * - global route
+     - 54.69%
+     - 54.31%
+     - -
+   * - detailed route
+     - 54.71%
+     - 54.32%
+     - -0.49, -2.32 before the first round's repair
+   * - ECO round 1
+     - 54.75%
+     - 54.39%
+     - -0.17, +0.05 before round 2's repair
+   * - ECO round 2
+     - 54.99%
+     - 54.68%
+     - -0.07, -0.01 before round 3's repair
+   * - ECO round 3
+     - 55.02%
+     - 54.70%
+     - +0.02, +0.04 in the ECO report
+
+Run Y misses three of the flow's marks, so it is not a release candidate:
+
+- The ECO report's extracted setup is +0.02 ns against the flow's +0.05 ns
+  (run X +0.15 ns), on the processor's ``mem_result`` paths, which round 3's
+  resizing could not mend (RSZ-0062).
+- ``fanout34850/X`` drives 9 pins against the limit of 8: four loads and
+  five antenna diodes that the diode rounds put on its net.
+- Utilization reads 55.02% after round 3, over 53% +- 2 by 0.02 points.
+  Against run X, the global placer's own buffers took 95,866 um2 where they
+  had taken 86,429 (the placer's timing-driven repairs added 89,369 um2
+  against 80,465), the spares 4,796 um2 and the synthesis 5,935 um2 more.
+  Round 2's clock balance took 224 buffers (5,657 um2) and its hold repair
+  168.

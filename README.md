@@ -9,32 +9,36 @@ L5) eight samples a cycle and sums 7 complex taps per channel from -0.5 to
 integration and computes the deformation metrics. A host reaches everything
 over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
-![Routed chip, release 1.2](doc/images/layout_eco_run_X.png)
+![Routed chip, release 1.3 development run Y](doc/images/layout_run_Y.png)
 
-The picture is release 1.2's final database, the ECO's database of run X,
-drawn by `eco/picture.tcl` and `eco/picture.py` (what `make eco-picture`
-runs): the pad ring, the sample buffers on the north and south edges, the
-context store beside `u_sb_l5`, the east column of SRAM shelves, the VDD
-and VSS ring and straps, the clock trunk from the northeast pad to the core
-centre and the H-tree below it, and the cells that release 1.2 added: 458
-logic cells and buffers in green, the 18 new registers and three new clock
-leaves in orange, each drawn as a 14 um square.
+The picture is the final database of run Y, a development build of release
+1.3 (section Release 1.3), drawn by `flow/picture.tcl` and `flow/picture.py`
+(what `make picture` runs): the pad ring, the sample buffers on the north
+and south edges, the context store beside `u_sb_l5`, the east column of SRAM
+shelves, the VDD and VSS ring and straps, the clock trunk from the northeast
+pad to the core centre and the H-tree below it, and the spare cells, with
+the 25 logic clusters in green and the four register banks in orange, each
+group marked by a square of at least 40 um.
 
-Release 1.2 is **signed off** (section Release 1.2): it adds a sample-clock
-loss monitor as an engineering change on release 1.1's routed database.
-STATUS[6], IRQ_STATUS[2] and CONTROL[5] tell the host and the processor
-within 58.5 us that the front end has stopped delivering samples. Run X,
-one `make signoff NUM_CORES=12` from a clean checkout of 483aa98 with
-nothing pulled in, rebuilt release 1.1, built the ECO on its final database
-and ended in SIGNOFF PASS at both levels, `eolienne` (29 checks passed) and
-`eolienne_eco` (30 checks passed), with every own check passing on both
-final databases, in 4 hours 13 minutes. The `--release` runs of both levels
-on run X's build passed.
+Release 1.2 is the last **signed-off** release (section Release 1.2). It
+added a sample-clock loss monitor to release 1.1 as an engineering change on
+its routed database: STATUS[6], IRQ_STATUS[2] and CONTROL[5] tell the host
+and the processor within 58.5 us that the front end has stopped delivering
+samples. Its run X, one `make signoff NUM_CORES=12` of 483aa98, gave SIGNOFF
+PASS at levels `eolienne` and `eolienne_eco` with every own check passing.
+
+Release 1.3, the next all-layer revision, is **not yet signed off**. The
+head carries the monitor in its RTL, mends a fault of the BIST start, places
+spare cells for metal-only changes, simulates scan capture, and builds the
+same base layers twice. Run Y and run Y2, two builds of bf9d316 at 6
+threads, are its development builds; the release run, one clean `make
+signoff` of a commit that holds the committed base-layer digest, has not
+run (section Release 1.3, and Closed and open).
 
 Release 1.1 (section Release 1.1) gates the core clock and brought the peak
 power from release 1.0's 100.91 mW to 62.41 mW; release 1.0 (section
-Release 1.0) is the first signed-off design. Both stay buildable from
-their own commits.
+Release 1.0) is the first signed-off design. Releases 1.0, 1.1 and 1.2 stay
+buildable from their own commits (section Rebuilding earlier releases).
 
 ## Targets and results
 
@@ -81,52 +85,46 @@ between runs at 12 threads (section Release 1.2).
 
 ## Closed and open
 
-Closed for release 1.2 on run X: every sign-off check at both levels (lock,
-design, size, structure, placement, antenna, bench, grid, crossings,
-equivalence, parasitics, electrical, corners, slack, macros, coverage,
-clocks, exceptions, constrained, SDC, gate simulation, mutants, power,
-routing, IR drop, RTL match, LVS, DRC, goals, and at level `eolienne_eco`
-frozen), every own check on both final databases
-(`scripts/check_clock.tcl`, `scripts/check_utilization.tcl`,
-`scripts/check_em.py`, the scan shift, four-state reset and BIST netlist
-simulations, and at level `eolienne_eco` `eco/check_new_branch.tcl`), the
-power target on all three sample patterns, and the `--release` runs of
-both levels (section Release 1.2).
+Closed for release 1.2 on run X: every sign-off check at both levels and
+every own check on both final databases, the power target on all three
+sample patterns, and the `--release` runs of both levels (section Release
+1.2).
 
-Open:
+Closed for release 1.3 at the head, each with its run or test:
 
-- Two cases of the new run `sample_loss` are bounded rather than exact: the
-  release of a BIST run, whose edge the pins show only through SPI reads of
-  STATUS.bist_active (a window of 546 core cycles), and the STATUS[6]
-  reads, whose sampling cycle an SPI read frame gives only to within its
-  turnaround bits; `irq` is checked at the exact edge in every case but the
-  BIST release (`tb/README.rst` of the patched bench).
-- Release 1.1's logic, kept in release 1.2: a BIST run started while a
-  sample-alone release still waits for `fe_clk`'s acknowledge never
-  finishes (BIST_RESULT stays busy). Found while writing release 1.2's
-  bench; not changed, since release 1.1 is frozen; the integration notes
-  tell the tester to avoid it (`doc/integration.rst`, section 7.3).
-- The ECO's three new clock leaves hang on the existing branch net
-  `clknet_4_11_0_clk_quad_nw` and load it: its buffer's output is 23 ps
-  later at the slow corner in run X, and its four existing leaves 37 to
-  39 ps later. The worst hold of release 1.2, +0.041 ns at the fast corner
-  on the scan hop into `u_bank.rd_ack` that leaf 25 clocks, comes from
-  this; release 1.1 had +0.050 ns. The ECO's repair touches new cells and
-  nets only, so the sibling leaves are not rebalanced (measured with
-  `eco/clock_shift.tcl` and `eco/clock_shift.py`, `runs/eco_release_1_2.rst`,
-  section 9).
-- New cone nets routed beside the H-tree net `clk_htree`, which lies on
-  Metal5 without a non-default rule, make the whole tree a few picoseconds
-  later (3.8 ps at the H-tree buffer in run X, 5.3 ps in run E3); the ECO's
-  route does not keep new nets off the H-tree (`runs/eco_release_1_2.rst`,
-  section 8).
-- A rebuild of release 1.1 does not repeat run T's database byte for
-  byte, though the thread count is the same: in run X the clock tree
-  stage's database already differed, and the detailed route went other
-  ways (section Release 1.2). The ECO's committed `[frozen]` exceptions
-  name the cells that its edit removes; they matched run X's rebuild
-  exactly, but a rebuild that removed other cells would fail the frozen
-  check until `eco/frozen_except.py` regenerated them.
+- The loss monitor is in the RTL with release 1.2's behaviour, and the
+  twelve bench runs pass with block 3,139 and switch 2 cycles; coverage and
+  mutants pass in CI.
+- The BIST start is mended: every BIST run ends whatever `fe_clk` does, and
+  18 new BIST runs of run `bist_resets` check it to the edge, failing on
+  release 1.2's RTL (13 checks) and passing on release 1.3's.
+- The spare set is placed, stitched, clocked from the ungated tree, locked
+  and checked (`scripts/check_spares.tcl`, and its five bad inputs in CI).
+- The scan capture check passes on release 1.2's base netlist and fails on
+  a swapped hop, a changed gate and an inverted SRAM read bit
+  (`runs/release_1_3.rst`).
+- The clock tree stage's unrepeatable order is pinned, and runs Y and Y2
+  built equal databases stage by stage (section Release 1.3).
+- The trunk step's weaknesses listed at release 1.1 are mended: one
+  wire-removal procedure, one definition of the trunk in the flow (the
+  non-default-rule nets; `scripts/check_clock.tcl` keeps its own trace from
+  the pad, since it checks the flow), an open trunk returned rather than
+  caught as any error, the lone trunk route stopping on an antenna
+  violation (FLW-0077), and each routed database extracted once. No run has
+  yet shown an open trunk with these mends, so the lone route's new stop
+  has not fired.
+- The duplicates listed at release 1.2 left with the ECO's scripts
+  (`eco/clock_shift.tcl`, `eco/check_new_branch.tcl`, `eco/picture.py`,
+  `eco/edit.tcl`), so each procedure has one place.
+- CI (`.ci/run`) passed on a clean checkout of 08682a6 in 54 minutes, with
+  the own checks' bad inputs that need no layout.
+
+Open for release 1.3:
+
+OPEN_PLACEHOLDER
+
+Carried open:
+
 - The host registers share one gate, where the architecture's table names a
   gate for each register (`doc/plan.rst`, section 7.4).
 - The engine's gate assertion leaves out 1,146 of its 3,535 flip-flops of
@@ -135,24 +133,64 @@ Open:
 - A mutant survives in control logic: the dump writer's `take_copy` of the
   top held word stuck at 0, whose shift is never read
   (`runs/clock_gating.rst`, section 2).
-- Known test weakness, as in release 1.0: the scan simulation covers shift
-  only; capture through the scan chains is not simulated.
 - The detailed router opens the clock trunk when it changes a trunk that the
   database already holds; the flow finds this and routes the trunk again
-  alone (in run X after the ECO's route as in each of release 1.1's ECO
-  rounds). The router's fault itself is not mended, and the trunk step's
-  weaknesses read from its code are listed in `runs/clock_gating.rst`,
-  section 10.
+  alone. The router's fault itself is not mended.
+- Run `sample_loss` checks two cases within bounds rather than exactly: the
+  release of a BIST run, which the pins show only through SPI reads of
+  STATUS.bist_active, and the STATUS[6] reads, whose sampling cycle an SPI
+  frame gives only to within its turnaround bits. Run `bist_resets` checks a
+  run started while an earlier run's release still waits against the
+  specification's overall bound, not its exact edge.
 
-CI (`.ci/run`) passed on clean checkouts of 92a6f14 and 92f4dad with
-release 1.2's level (25 minutes), and on a clean checkout of af7ba7d,
-which holds run X's records (29 minutes, beside the ECO's `--release` run
-on the same machine); the commits after af7ba7d change the README, a record and
-`eco/clock_shift.py`, which neither CI nor any stage runs.
-`signoff/pending` is empty: no limit misstates the requirements, and no check of the sign-off
-tool failed to serve the design.
+`signoff/pending` is empty: no limit misstates the requirements, and no
+check of the sign-off tool failed to serve the design.
+
+## Release 1.3
+
+Release 1.3 is the next all-layer revision, built from the head with `make
+signoff`. Pads, pinout, outline, modes, clocks, limits and the register map
+stay release 1.2's, so firmware and host software run unchanged. Against
+release 1.2 it
+
+- carries the sample-clock loss monitor in the RTL (`rtl/sample_monitor.sv`,
+  `rtl/host_regs.sv`, `rtl/eolienne_core.sv`), with release 1.2's bits,
+  count, threshold and hold, and release 1.2's patched bench as `tb/`;
+- mends the BIST start at its cause (`rtl/channel_sequencer.sv`): a BIST
+  hold that comes while the sequencer awaits the sample domain's
+  acknowledge of a release asserts the sample reset again at once, which
+  needs no `fe_clk` edge, so every run ends and reports whatever `fe_clk`
+  does (`doc/interface.rst`, sections 7.2 to 7.4; `doc/plan.rst`, section
+  14.1). The bench's run `bist_resets` gained 18 BIST runs with `fe_clk`
+  stopped for good, stopped in mid-release, stopping and restored in
+  mid-run, each with aborts by instruction, Test-Logic-Reset and chip
+  reset; 13 of their checks fail on release 1.2's RTL and all pass on
+  release 1.3's (`runs/release_1_3.rst`, section 1);
+- places 409 spare cells (4,795.5 um2) for metal-only changes, in 25 logic
+  clusters on a 5 by 5 grid and four register banks beside the host
+  registers, the sequencer with the monitor, the BIST controller with the
+  TAP and the CSRs (`flow/spares.tcl`; `doc/plan.rst`, section 14.2;
+  `doc/integration.rst`, section 11), checked by `scripts/check_spares.tcl`;
+- simulates scan capture on the final netlist for the first time
+  (`scripts/scan_capture_sim.sh`; `doc/plan.rst`, section 14.3);
+- pins the one cause found of unrepeatable base layers, the order in which
+  the clock tree script buffered its nets, and writes and compares a
+  base-layer digest (`scripts/base_digest.tcl`, `signoff/base_layers.sha256`;
+  `runs/release_1_3.rst`, section 4).
+
+The ECO level `eolienne_eco`, its patches and scripts have left the head,
+since release 1.3 carries the change natively. Release 1.2 is rebuilt and
+signed off from its own commit (section Rebuilding earlier releases).
+
+### Runs Y and Y2
+
+RUNS_Y_PLACEHOLDER
 
 ## Release 1.2
+
+The files that this section names are those of commit 483aa98. The ECO
+level and its scripts have left the head, which builds release 1.3, and
+release 1.2 is rebuilt from 483aa98 (section Rebuilding earlier releases).
 
 Release 1.2 adds the sample-clock loss monitor (`doc/interface.rst`, section
 5.5; `doc/plan.rst`, section 13; review rows E1 to E4 in
@@ -475,19 +513,35 @@ CI (`.ci/run`) passed on a clean checkout of 9e6890f (the run I record);
 the commits after it change the README and the records only.
 
 
+## Rebuilding earlier releases
+
+Each release is rebuilt from a clean checkout of its own commit, with the
+locked limits beside it and an empty build folder:
+
+| Release | Commit | Command | Levels signed off |
+|---|---|---|---|
+| 1.0 | 9e6890f | `make signoff NUM_CORES=12` | `eolienne` |
+| 1.1 | cac7b2f | `make signoff NUM_CORES=12` | `eolienne` |
+| 1.2 | 483aa98 | `make signoff NUM_CORES=12` (builds release 1.1, then the ECO) | `eolienne`, `eolienne_eco` |
+| 1.3 | the head | `make signoff NUM_CORES=N` | `eolienne` |
+
+Releases 1.1 and 1.2 rebuild release 1.1's database with the clock tree
+stage's fanout buffers in heap address order, so a rebuild may name six of
+them differently from run T's (section Release 1.3); from release 1.3 on the
+order is pinned.
+
 ## Hand-off views
 
-Release 1.2's views are the ECO's: `make eco-views`, inside `make signoff`,
-writes them from the ECO's final database into `build/eolienne_eco/views`,
-with the same files and names as release 1.1's. `make views` writes
-release 1.1's from its final database into `build/eolienne/views`: `eolienne.gds` (seal ring and fill), `eolienne.lef`,
+`make views` writes the head's views from its final database into
+`build/eolienne/views`: `eolienne.gds` (seal ring and fill), `eolienne.lef`,
 `eolienne_slow.lib`, `eolienne_typ.lib` and `eolienne_fast.lib` (each corner
 in a session of its own), `eolienne.v` and `eolienne_power.v` (without and
 with supplies), `eolienne_typ.spef`, `eolienne_slow.spef` and
 `eolienne_fast.spef`, and `eolienne_func.sdc`, `eolienne_shift.sdc` and
 `eolienne_mbist.sdc`. None of them is committed. Chip integration reads
 `doc/integration.rst` (pads, clocks, resets, supplies, test modes) and
-`doc/power_grid.rst` (drop and current density).
+`doc/power_grid.rst` (drop and current density). Release 1.2's views come
+from `build/eolienne_eco/views` of a `make signoff` of 483aa98.
 
 ## Use
 
@@ -502,15 +556,13 @@ The test command, which CI runs from `.ci/run`:
 
     signoff run signoff/eolienne.toml --only lock,design,bench,mutants,coverage
 
-and, beside it, release 1.2's level on the patched copies of the RTL and
-the bench (`make eco-src` first):
-
-    signoff run signoff/eolienne_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eolienne_eco_ci
-
 `.ci/run` then runs the clock-gating tests (`scripts/gating_bench.sh`,
-`scripts/bench_figures.sh`, `scripts/gate_faults.sh`), places the design
-with `make place`, runs `signoff run --early` on the placed database and
-holds it to the floorplan and scan targets.
+`scripts/bench_figures.sh`, `scripts/gate_faults.sh`), shows the own checks
+that need no layout failing on their bad inputs in `tests/cases/checks/`
+(current density, utilization, four-state reset, scan shift), places the
+design with `make place`, runs `signoff run --early` on the placed database,
+holds it to the floorplan and scan targets, and runs the spare check on it
+and on its five bad inputs.
 
 Other commands:
 
@@ -520,14 +572,10 @@ Other commands:
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make cts route eco finish views` | the later stages |
 | `make signoff` | the whole chain to GDS, `signoff run` and the own checks |
-| `make check-layout` | the own checks of the final layout and netlist |
-| `make eco-src` | the patched RTL and bench copies in `build/eolienne_eco/src` |
-| `make eco-synth eco-edit eco-route eco-finish eco-views` | the ECO's stages in `build/eolienne_eco`, from release 1.1's final database in `build/eolienne` |
-| `make eco-signoff` | the ECO's sign-off at level `eolienne_eco` and its own checks (`make eco-check-layout`, which adds `eco/check_new_branch.tcl`) |
-| `make eco-picture` | the ECO's final database drawn with its new cells marked, into `build/eolienne_eco/layout.png` |
-| `python3 eco/frozen_except.py build/eolienne_eco/eco_cells.txt signoff/eolienne_eco.toml` | rewrites the `[frozen]` exceptions from the edit's cell list |
-| `CHECK_DATABASE=DB SHIFT_OUT=PREFIX openroad -exit -no_splash -threads 1 eco/clock_shift.tcl` | arrival at each core clock tree cell of a routed database (slow corner) and its parasitics |
-| `python3 eco/clock_shift.py PREFIX_A PREFIX_B` | where two databases' trees begin to differ, and which neighbours changed the coupling of the tree's nets |
+| `make check-layout` | the own checks of the final layout and netlist: clock, utilization, spares, base-layer digest, scan shift, scan capture, four-state reset and BIST netlist simulations, with the bad inputs of the capture and digest checks |
+| `make check-spares` | the spare groups of the final database (`scripts/check_spares.tcl`; `CHECK_DATABASE` names another) |
+| `make check-digest` | the final database's base-layer digest against `signoff/base_layers.sha256` |
+| `make scan-capture-sim` | the scan capture simulation of the final netlist (`CAPTURE_FAULT=hop`, `gate` or `sram` for a faulty copy) |
 | `scripts/gating_bench.sh` | the clock-gating review's cases on the RTL: bank words after each swap, MULH and DIV, traps and the interrupt |
 | `scripts/bench_figures.sh` | the workload's block and switch cycles, held to release 1.0's 3,139 and 2 |
 | `scripts/gate_faults.sh` | each listed gate's assertion seen firing with one enable term removed |
