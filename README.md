@@ -31,9 +31,10 @@ Release 1.3, the next all-layer revision, is **not yet signed off**. The
 head carries the monitor in its RTL, mends a fault of the BIST start, places
 spare cells for metal-only changes, simulates scan capture, and builds the
 same base layers twice. Run Y and run Y2, two builds of bf9d316 at 6
-threads, are its development builds; the release run, one clean `make
-signoff` of a commit that holds the committed base-layer digest, has not
-run (section Release 1.3, and Closed and open).
+threads, are its development builds. Run Y misses three targets: the
+flow's setup margin (+0.02 against +0.05 ns), one fanout of 9 made by
+antenna diodes, and utilization (55.02% against at most 55%). The release
+run has therefore not run (section Release 1.3, and Closed and open).
 
 Release 1.1 (section Release 1.1) gates the core clock and brought the peak
 power from release 1.0's 100.91 mW to 62.41 mW; release 1.0 (section
@@ -47,7 +48,9 @@ Each figure names its run (`runs/runs.rst`, records in `runs/`). Run X is
 build folder and the locked files beside it, and nothing pulled in while it
 ran (record: `runs/eco_release_1_2.rst`, section 9). `runs/signoff.csv`
 holds run X's recorded figures of both levels. Run T is release 1.1's run
-(section Release 1.1), run I release 1.0's (section Release 1.0).
+(section Release 1.1), run I release 1.0's (section Release 1.0). Release
+1.3 has no release run yet; its development build, run Y, is compared with
+these figures in section Release 1.3.
 
 | Target | Limit | Release 1.2, run X (level `eolienne_eco`) | Release 1.1, run T | Release 1.0, run I |
 |---|---|---|---|---|
@@ -121,7 +124,30 @@ Closed for release 1.3 at the head, each with its run or test:
 
 Open for release 1.3:
 
-OPEN_PLACEHOLDER
+- Release 1.3 is not declared. Its release run, one clean `make signoff`
+  of a commit whose targets are met, with `--record` and `--release` on its
+  build, has not run, because run Y misses the three targets below.
+- The flow's extracted setup is +0.02 ns against +0.05 ns, on the
+  processor's `mem_result` paths, which the third ECO round's resizing
+  could not mend (run Y; release 1.2's base build had +0.15 ns).
+- One fanout of 9 against the limit of 8: `fanout34850/X` drives four loads
+  and five antenna diodes that the diode rounds of the third ECO round put
+  on its net. The diode step does not count its diodes against the fanout
+  limit, and sign-off's electrical check counts them.
+- Utilization is 55.02% against 53% +- 2. Against release 1.2's base build,
+  the global placer's timing-driven repairs added 8,904 um2 more, ABC's
+  mapping of the changed RTL 5,935 um2 more, and the spares 4,796 um2.
+  Making the placer's repairs virtual, or keeping only its second, raised
+  the placed utilization (runs SB and SC, `runs/release_1_3.rst`, section
+  3), so the area has still to be recovered elsewhere.
+- The flow's hold is +0.04 ns in run Y, so release 1.1's +0.050 ns margin
+  has not returned on the flow's figure; sign-off's own hold figure for run
+  Y is given above where its run reached it.
+- The core clock's skew is 0.516 ns at the slow corner in run Y, under the
+  0.6 ns limit but above release 1.2's 0.352 ns; its cause was not measured.
+- The base-layer digest is run Y's. Any change to the flow that closes the
+  targets above changes the base layers, so the digest must be written
+  again from the release run's twin build.
 
 Carried open:
 
@@ -184,7 +210,34 @@ signed off from its own commit (section Rebuilding earlier releases).
 
 ### Runs Y and Y2
 
-RUNS_Y_PLACEHOLDER
+Runs Y and Y2 built bf9d316 side by side from two clean checkouts at 6
+threads each, run Y with `make signoff NUM_CORES=6` and run Y2 with `make
+views NUM_CORES=6`, started at 17:37 (record: `runs/release_1_3.rst`,
+section 5). Every stage database compared was byte-equal between them, the
+final database, DEF and netlist included, and both final databases give the
+base-layer digest `4bd2091e...` (196,338 instances, 77 masters), which is
+committed as `signoff/base_layers.sha256`. The commits after bf9d316 change
+no stage's instances (only the checks, the picture and the GDS's date
+fields), so a build of the head gives the same base layers. Run Y reached
+its views at 21:18, 3 h 41 min after its start beside run Y2.
+
+Run Y is a development build, not a release: it misses three of the
+targets, as listed in the table below (figures from the flow's ECO report
+and the own checks on run Y's final database).
+
+| Figure | Target | Run Y | Run X (release 1.2's base) |
+|---|---|---|---|
+| flow's extracted setup | at least +0.05 ns | **+0.02 ns** (`u_cpu.mem_result[22]`) | +0.15 ns |
+| flow's extracted hold | met, reported against +0.050 ns | +0.04 ns (`u_ctx` A_ADDR[6], fast) | +0.05 ns |
+| fanout | at most 8 | **9** on `fanout34850/X`: four loads and five antenna diodes | none over |
+| utilization | 53% +- 2 | **55.02%** | 54.70% |
+| core clock, slow | 3.5 ns, skew 0.6 ns | 2.763 to 3.279 ns, skew 0.516 ns (typical 0.331, fast 0.243) | 2.811 to 3.164 ns, 0.352 ns |
+| sample and TCK clocks, slow | skew 0.6 ns | 0.453 ns, 0.330 ns | 0.394, 0.366 ns |
+| trunk | Metal5 and TopMetal1, twice width and spacing | 2,103 um, 1,931 um on those layers; no other net on TopMetal1 | 2,082, 1,927 um |
+| spares | every group complete, tied, locked | `CHECK SPARES PASS`, 29 groups | - |
+| scan chains | balanced to within one | 3,897 and 3,896 | 3,879 and 3,879 |
+
+SIGNOFF_Y_PLACEHOLDER
 
 ## Release 1.2
 
