@@ -1294,3 +1294,27 @@ are left to static timing and the four-state reset simulation. The clock
 gates' enables, the reset network and the ``fe_clk`` input of the sample
 clock mux are not exercised, because test mode opens every gate and
 ``rst_n`` is held high.
+
+14.4 Repeatable base layers
+---------------------------
+
+A metal-only change keeps the base layers of the released chip, so the
+database that it starts from must be the released one. Two builds of the
+same commit must therefore give the same base layers, and each release
+commits their digest. ``scripts/base_digest.tcl`` lists every instance of a
+final database by name with its master, origin in um and orientation, fill,
+decap, taps and diodes included, sorted by name, and takes the SHA-256 of
+that list. It writes the digest with the count of each master and a
+checksum of each row of origins, so that a difference can be located, and
+with a committed digest given it compares and fails on a difference. ``make
+signoff`` compares the build's digest with ``signoff/base_layers.sha256``
+(``make check-digest``), and shows the comparison failing on a copy of the
+final database with one filler moved by one site (``make digest-fault``).
+
+One cause of unrepeatable base layers was found and pinned. The clock tree
+script buffered its clock nets in the order of their database handles,
+which follows heap addresses, so two builds named six fanout buffers
+differently. The nets are now taken in name order. With that pin every
+stage from the clock tree to the finish gave a byte-equal database from the
+same input at 1 to 12 threads, so the flow needs no fixed thread count. The
+fill step writes its GDS without dates.
