@@ -214,6 +214,9 @@ listed in the table below.
    * - ECO round 1
      - 1
      - byte-equal
+   * - ECO round 2 (its clock balance plan at a fixed 4 threads)
+     - 4
+     - byte-equal, the same plan of 309 buffers
    * - lift step after round 2
      - 3
      - byte-equal, the same 9 nets lifted
@@ -232,9 +235,8 @@ listed in the table below.
 
 Run X's database after its clock tree equals the pinned flow's, because
 its address order happened to equal name order, so run X is what the pinned
-flow gives. ECO round 2 plans its clock balance in a session of a fixed 4
-threads and was not repeated at another count; runs Y and Y2 (section 5)
-repeated it at 6. The seal ring and the unfilled GDS, intermediates of the
+flow gives. The clock tree and global route stages were run twice, each
+later stage once, each from the same bytes as run X's. The seal ring and the unfilled GDS, intermediates of the
 finish stage, differ only in their date records, and the trunk check's
 SPEF only in its date line, so none of them reaches the base layers. The fill step (``flow/fill.py``) run twice on run T's unfilled
 GDS wrote files that differed in 1,920 bytes, all in the date fields of the
@@ -318,13 +320,18 @@ database.
      - 54.70%
      - +0.02, +0.04 in the ECO report
 
-Run Y misses three of the flow's marks, so it is not a release candidate:
+Run Y misses two targets, so it is not a release candidate, and its
+flow report flags a third item:
 
 - The ECO report's extracted setup is +0.02 ns against the flow's +0.05 ns
   (run X +0.15 ns), on the processor's ``mem_result`` paths, which round 3's
-  resizing could not mend (RSZ-0062).
-- ``fanout34850/X`` drives 9 pins against the limit of 8: four loads and
-  five antenna diodes that the diode rounds put on its net.
+  resizing could not mend (RSZ-0062). Sign-off's slack check passed, with
+  a worst setup of +0.024 ns at the slow corner and a worst hold of
+  +0.042 ns at the fast corner (``worst max 0.023742``, ``worst min
+  0.041660`` in its functional-mode timing tables).
+- The flow's report counts 9 pins on ``fanout34850/X`` against the limit
+  of 8: four loads and five antenna diodes that the diode rounds put on its
+  net. Sign-off's electrical check passed it (28 of 28 items).
 - Utilization reads 55.02% after round 3, over 53% +- 2 by 0.02 points.
   Against run X, the global placer's own buffers took 95,866 um2 where they
   had taken 86,429 (the placer's timing-driven repairs added 89,369 um2
