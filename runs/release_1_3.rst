@@ -338,3 +338,21 @@ flow report flags a third item:
   against 80,465), the spares 4,796 um2 and the synthesis 5,935 um2 more.
   Round 2's clock balance took 224 buffers (5,657 um2) and its hold repair
   168.
+
+The own checks of run Y's ``make`` were those of bf9d316, which had no
+capture or digest check yet, so both were run afterwards with the head's
+scripts on run Y's build. The capture check's first run did not build,
+because the reference's spare registers ended with a comma::
+
+    %Error: .../capture/reference.v:655744:24: Mixing positional and .*/named
+        instantiation connection (IEEE 1800-2023 23.3.2)
+        .SCE(core_scan_en),);
+
+once for each of the 16 spare registers, the first netlist with spares that
+the check met. With that line mended, the check passed on run Y's netlist
+(7,793 registers on the chains, 7,777 matched by name and 16 spare, 72,161
+register changes in 32 captures, 327 s) and failed on each bad input: the
+swapped hop with 17 register differences, the changed gate and the inverted
+SRAM read bit with 32 each. Run Y2's final database passed the digest
+comparison against run Y's committed digest, and a copy of run Y's with one
+filler moved failed it, naming ``FILLER_0_3223``.

@@ -354,7 +354,7 @@ for chain in (0, 1):
         else:
             wires.append(f"capture_spare_{len(wires)}")
             cells.append(f"sg13g2_sdfrbpq_1 {path('capture_' + name)} (.CLK({path(clock)}), "
-                         f".D(1'b{spares[name]}), .RESET_B(1'b1), .Q({wires[-1]}),{scan_pins});")
+                         f".D(1'b{spares[name]}), .RESET_B(1'b1), .Q({wires[-1]}),{scan_pins.rstrip(',')});")
             previous = wires[-1]
         previous_parity = parity
     link = inverted(previous) if int(total_parity) != previous_parity else previous
