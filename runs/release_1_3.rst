@@ -356,3 +356,13 @@ swapped hop with 17 register differences, the changed gate and the inverted
 SRAM read bit with 32 each. Run Y2's final database passed the digest
 comparison against run Y's committed digest, and a copy of run Y's with one
 filler moved failed it, naming ``FILLER_0_3223``.
+
+Run Y's sign-off ran at 6 threads from 21:18 and was stopped at the end of
+the session, with DRC still running. Before that it had passed lock,
+design, size, structure, placement, antenna, crossings, grid, equivalence,
+bench, parasitics, electrical, slack, corners, routing, coverage,
+constrained, clocks, exceptions, SDC, power, macros, LVS, gate simulation,
+IR drop, RTL and mutants. Its power table sums to 61.95 mW on the words
+pattern, and the drop reads 0.23% on VDD and 0.18% on VSS.
+``scripts/check_em.py`` on those current tables passed with a worst of
+0.426 of the derated limit on a Metal1 VSS rail.

@@ -935,8 +935,8 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
-   * - run Y, ``make signoff NUM_CORES=6`` of bf9d316 beside run Y2 (``make views``, same commit): every stage database equal between them; flow's setup +0.02 ns, one fanout of 9 (five diodes), utilization 55.02% (release_1_3 5)
-     - views
+   * - run Y, ``make signoff NUM_CORES=6`` of bf9d316 beside run Y2 (``make views``, same commit): every stage database equal between them; flow's setup +0.02 ns, one fanout of 9 in the flow's report (five diodes), utilization 55.02%; sign-off stopped in DRC with 27 checks passed, setup +0.024 ns, hold +0.042 ns, 61.95 mW (release_1_3 5)
+     - sign-off
      - 0.02
      - 0.00
      - 0.04

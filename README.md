@@ -238,7 +238,23 @@ sign-off's timing reports and the own checks on run Y's final database).
 | spares | every group complete, tied, locked | `CHECK SPARES PASS`, 29 groups | - |
 | scan chains | balanced to within one | 3,897 and 3,896 | 3,879 and 3,879 |
 
-SIGNOFF_Y_PLACEHOLDER
+Run Y's `make` went on to sign-off at 6 threads from 21:18. These checks
+had passed when the run was stopped for this stop: lock, design, size,
+structure, placement, antenna, crossings, grid, equivalence, bench,
+parasitics, electrical, slack, corners, routing, coverage, constrained,
+clocks, exceptions, SDC, power (61.95 mW on the words pattern, the sum of
+its instance table; run X 62.40 mW), macros, LVS, gate simulation, IR drop
+(0.23% VDD, 0.18% VSS), RTL and mutants. DRC was still running and had
+given no verdict, and the record, goals and faults checks had not run; run
+Y's sign-off is therefore incomplete, as well as short of two targets.
+`scripts/check_em.py` on its current tables passed, with a worst of 0.426 of
+the derated limit (Metal1, VSS; run X 0.626, a difference not analysed). Its own
+checks passed but for utilization: clock, spares, scan shift, four-state
+reset and the BIST netlist simulation. The capture and digest checks, which
+bf9d316's Makefile did not yet hold, were run afterwards with the head's
+scripts: the capture check passed on run Y's netlist (7,793 registers, 16 of
+them spare, 72,161 register changes in 32 captures) and failed on its three
+bad inputs, and run Y2's final database passed the digest comparison.
 
 ## Release 1.2
 
