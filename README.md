@@ -113,9 +113,10 @@ Closed for release 1.3 at the head, each with its run or test:
   non-default-rule nets; `scripts/check_clock.tcl` keeps its own trace from
   the pad, since it checks the flow), an open trunk returned rather than
   caught as any error, the lone trunk route stopping on an antenna
-  violation (FLW-0077), and each routed database extracted once. No run has
-  yet shown an open trunk with these mends, so the lone route's new stop
-  has not fired.
+  violation (FLW-0077), and each routed database extracted once. In run Y
+  the trunk opened in each ECO round, was routed alone with no antenna
+  violation and then passed its check, and each stage took its parasitics
+  from the stage before; the new FLW-0077 stop has not fired.
 - The duplicates listed at release 1.2 left with the ECO's scripts
   (`eco/clock_shift.tcl`, `eco/check_new_branch.tcl`, `eco/picture.py`,
   `eco/edit.tcl`), so each procedure has one place.
