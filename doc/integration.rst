@@ -397,6 +397,12 @@ A chip that integrates release 1.2 takes the views from
 ``build/eolienne/views``, hold no sample-loss monitor. Releases 1.1
 (run T) and 1.0 (run I) were signed off before it.
 
+Release 1.3, which the head builds, is not yet signed off. Its development
+build, run Y, passed sign-off's timing, electrical, power, IR drop and LVS
+checks, but its flow setup margin (+0.02 ns) and utilization (55.02%) miss
+their targets and its DRC did not finish, so its views are not for
+integration.
+
 10. Release 1.2: Sample-Clock Loss
 ==================================
 
