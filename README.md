@@ -170,8 +170,10 @@ Carried open:
   run started while an earlier run's release still waits against the
   specification's overall bound, not its exact edge.
 
-`signoff/pending` is empty: no limit misstates the requirements, and no
-check of the sign-off tool failed to serve the design.
+`signoff/pending` lists run Y's misses with their figures and causes:
+utilization (55.02%), the flow's setup margin (+0.02 ns) and DRC, which had
+no verdict when run Y's sign-off was stopped. No limit misstates the
+requirements, and no check of the sign-off tool failed to serve the design.
 
 ## Release 1.3
 
