@@ -463,9 +463,14 @@ foreach inst $held_drivers {
     $inst setPlacementStatus FIRM
 }
 
-# The built trees use sg13g2_buf_8 throughout. With the tree builder's own
-# choice of sg13g2_buf_16 the gated tree took 2,016 of them (91,000 um2),
+# The built trees use sg13g2_buf_8 above the leaves. With the tree builder's
+# own choice of sg13g2_buf_16 the gated tree took 2,016 of them (91,000 um2),
 # and the core reached 55.45% after detailed routing, over the 55% limit.
+# A leaf drives at most eight sinks within 60 um: on run Y's final routes a
+# sg13g2_buf_8 leaf drove 0.037 pF with a 0.05 ns edge at the slow corner,
+# a load that a sg13g2_buf_4 drives well inside the 0.75 ns limit. Run Y's
+# 798 leaves took 18,800 um2 as sg13g2_buf_8 and take 11,600 um2 as
+# sg13g2_buf_4, 0.20 points of utilization.
 # The kit's fanout limit of 8 binds clock nets too. The builder's obstruction
 # mode moved branch buffers off the column's shelves and the east channel to
 # points up to 1 mm from their leaves, so it is off, and detailed placement
@@ -475,7 +480,7 @@ clock_tree_synthesis \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_8 \
     -tree_buf sg13g2_buf_8 \
-    -sink_clustering_buffer sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
