@@ -142,7 +142,7 @@ ECO_1_INPUTS      := $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS)
 ECO_2_INPUTS      := $(BUILD_DIR)/5_eco_1.odb $(ECO_SCRIPTS)
 LIFT_SCRIPTS      := flow/eco_lift.tcl flow/eco_edits.tcl flow/routing.tcl flow/antenna_rounds.tcl flow/trunk_route.tcl $(SCENES) $(SETTINGS)
 ECO_2_LIFT_INPUTS := $(BUILD_DIR)/5_eco_2.odb $(LIFT_SCRIPTS)
-ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2_lift.odb $(ECO_SCRIPTS)
+ECO_3_INPUTS      := $(BUILD_DIR)/5_eco_2_lift.odb $(ECO_SCRIPTS) flow/eco_last.tcl
 ECO_LIFT_INPUTS   := $(BUILD_DIR)/5_eco_3.odb $(LIFT_SCRIPTS)
 ECO_REPORT_INPUTS := $(BUILD_DIR)/5_eco_lift.odb flow/eco_report.tcl $(SCENES) $(SETTINGS)
 
@@ -153,7 +153,9 @@ $(BUILD_DIR)/5_eco_2.odb: $(call stale,5_eco_2.odb,$(ECO_2_INPUTS)) | $(ECO_2_IN
 	ECO_ROUND=2 $(call stage,5_eco_2) $(OPENROAD) -log $(BUILD_DIR)/5_eco_2.log flow/eco.tcl
 
 # The rounds after the first only resize; the third also buffers weak
-# drivers of the worst paths (flow/eco.tcl).
+# drivers of the worst paths (flow/eco.tcl), and gives registers short of
+# setup a clock delay and takes out hold delay cells that the final tree no
+# longer needs (flow/eco_last.tcl).
 $(BUILD_DIR)/5_eco_3.odb: $(call stale,5_eco_3.odb,$(ECO_3_INPUTS)) | $(ECO_3_INPUTS)
 	ECO_ROUND=3 $(call stage,5_eco_3) $(OPENROAD) -log $(BUILD_DIR)/5_eco_3.log flow/eco.tcl
 

@@ -139,6 +139,18 @@ if {[llength $chained]} {
     remove_buffers {*}$chained
 }
 
+# The last round gives the capture registers of paths under 0.15 ns a clock
+# buffer of their own where the paths that they launch have room, on the
+# tree as finally routed, and then takes out the hold delay cells that the
+# final tree no longer needs, keeping 0.08 ns of hold in every scene: the
+# hold repair below keeps 0.05 ns (eco_edits.tcl).
+if {$round >= 3} {
+    source flow/eco_last.tcl
+    apply_register_delays $block [plan_register_delays $input.odb ${input}_slow.spef \
+                                      ${prefix}_register_delays.txt 0.15]
+    remove_spare_hold_delay $block 0.08
+}
+
 # Setup is mended by sizing, pin swaps and buffers, hold by buffers. A net
 # that a repair changes loses its extracted parasitics and is timed without
 # wire, so the repairs keep a margin. Every net whose pins changed or moved
