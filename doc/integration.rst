@@ -398,10 +398,11 @@ A chip that integrates release 1.2 takes the views from
 (run T) and 1.0 (run I) were signed off before it.
 
 Release 1.3, which the head builds, is not yet signed off. Its development
-build, run Y, passed sign-off's timing, electrical, power, IR drop and LVS
-checks, but its flow setup margin (+0.02 ns) and utilization (55.02%) miss
-their targets and its DRC did not finish, so its views are not for
-integration.
+build, run Z of 6618ec7, met every limit of level ``eolienne`` (sign-off
+setup +0.114 ns, hold +0.045 ns, DRC and LVS clean, utilization 54.66%),
+but it is not the release run, whose clean ``make signoff`` with
+``--record`` and ``--release`` has not run; its views are not for
+integration until then.
 
 10. Release 1.2: Sample-Clock Loss
 ==================================

@@ -1318,3 +1318,28 @@ differently. The nets are now taken in name order. With that pin every
 stage from the clock tree to the finish gave a byte-equal database from the
 same input at 1 to 12 threads, so the flow needs no fixed thread count. The
 fill step writes its GDS without dates.
+
+14.5 Closure of the all-layer build
+-----------------------------------
+
+The spares and the changed RTL left release 1.3's first full build at
+55.02% utilization, over the 53% +- 2 budget, and its last ECO round short
+of the flow's +0.05 ns setup margin. Three changes take area and setup back
+at their causes, without touching the spare set:
+
+- The tree builder's leaf buffers are ``sg13g2_buf_4``. A leaf drives at
+  most eight sinks within 60 um, which a ``sg13g2_buf_4`` drives with a
+  clean edge; the levels above the leaves stay ``sg13g2_buf_8``.
+- The last ECO round, which times the tree as finally routed, takes out the
+  hold delay cells that earlier repairs put in on earlier clock arrivals and
+  that the final tree no longer needs, keeping 0.08 ns of hold in every
+  scene.
+- The same round gives a capture register short of setup a clock buffer of
+  its own (``clk_skew_*``), where the paths that it launches have room and
+  the clock's range allows it. The processor's ``mem_result`` registers are
+  the first such case: their worst path crosses from one quadrant of the
+  tree to an earlier one.
+
+A metal-only change starts from the released database, which holds the
+register clock buffers as ordinary clock cells; they are part of the base
+layers and of the digest.

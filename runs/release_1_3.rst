@@ -366,3 +366,248 @@ IR drop, RTL and mutants. Its power table sums to 61.95 mW on the words
 pattern, and the drop reads 0.23% on VDD and 0.18% on VSS.
 ``scripts/check_em.py`` on those current tables passed with a worst of
 0.426 of the derated limit on a Metal1 VSS rail.
+
+6. Area and Setup Recovered at Their Causes
+===========================================
+
+Run Y's final database was read cell by cell against run X's, by instance
+name prefix and master (a scratch script over ``6_final.odb``). The table
+below lists the groups that differ; logic, flip-flops and macros hold the
+rest (419,489, 498,009 and 865,272 um2 in run Y).
+
+.. list-table:: Run Y's final cell area by group against run X's
+   :header-rows: 1
+
+   * - Group
+     - Run Y
+     - Run X
+   * - global placer's buffers (``place*``)
+     - 8,654 cells, 95,871 um2
+     - 7,961 cells, 86,429 um2
+   * - tree builder's buffers (``clkbuf*``), all ``sg13g2_buf_8``
+     - 1,897, 44,745 um2
+     - 1,998, 47,127 um2
+   * - own clock cells (``clk_*``: trunk, H-tree, delay chains, balance)
+     - 417, 8,624 um2
+     - 470, 10,179 um2
+   * - hold delay cells (``hold*``)
+     - 1,482, 24,200 um2
+     - 1,447, 23,627 um2
+   * - spares
+     - 409, 4,795 um2
+     - none
+   * - utilization
+     - 55.02%
+     - 54.70%
+
+The tree builder's buffers are 798 leaves and 1,099 buffers above them.
+The leaves drive two to eight sinks (299 of them eight) within the 60 um
+cluster diameter; on run Y's extracted routes a leaf with six sinks drove
+0.037 pF with a 0.05 ns edge at the slow corner. ``flow/cts.tcl`` now
+clusters with ``sg13g2_buf_4`` (14.5 um2 against 23.6 um2), which saves
+7,200 um2 on 798 leaves (0.20 points) and leaves the levels above as they
+were (fbca255).
+
+Of run Y's 1,475 hold cells, 980 came from the clock tree stage's repair on
+placement estimates, and the rest from global route and the three ECO
+rounds. After round 2's balance, which moved branches by up to 0.5 ns, the
+tree is as finally routed only from the lift step after round 2, and there
+many cells were no longer needed. Each delay cell of run Y's lift database
+was timed in all four scenes by the worst hold path through its output
+(a scratch script, 201 s): 358 of 1,412 had more hold slack than their own
+delay plus 0.05 ns in every scene, 303 with 0.08 ns. The final database's
+1,475 hold cells stood in front of scan inputs (403 cells), SRAM data,
+address and BIST inputs (540), register data inputs (42) and logic ahead
+of registers (471), by the first loads of each chain. The three cells in
+front of ``u_sb_l2``'s ``A_DIN[21]`` held 0.35 ns over the SRAM's 0.36 ns
+hold time at the fast corner.
+
+Run Y's worst setup path, ``wb_value[1]`` to ``mem_result[22]`` in the
+processor, was launched from the south-west quadrant at 3.172 ns and
+captured in quadrant e1 at 2.865 ns with the early derate: 0.31 ns of the
+clock against the path, while the paths that the ``mem_result`` registers
+launch had 0.28 to 0.65 ns to spare. Resizing in round 3 could not mend it
+(RSZ-0062), since its slowest stages are gates of the smallest and only
+size.
+
+The last round (``flow/eco_last.tcl``, 6618ec7) now does two things before
+its repairs, both on the tree as finally routed:
+
+- Each capture register of a path under 0.15 ns, whose launched paths keep
+  0.15 ns or at least 0.05 ns more than its own slack after the step, takes
+  a ``sg13g2_buf_2`` in front of its clock pin (0.10 ns at the slow corner
+  with one sink), while its clock stays within 0.05 ns of the clock's latest
+  sink and 0.55 ns of its earliest. The plan is made in a session of the
+  functional mode's slow corner alone, in up to three passes, each on the
+  timing after the buffers before it.
+- Each hold delay cell whose worst hold path keeps 0.08 ns in every scene
+  once its own delay is taken off comes out, one at a time on the timing
+  after the removals before it, its loads moved onto its input net. The
+  round's hold repair at 0.05 ns follows.
+
+Both were run as round 3 on copies of run Y's lift database in scratch
+folders at 4 threads, each followed by the lift step and the ECO report:
+
+.. list-table:: Round 3 on run Y's lift database
+   :header-rows: 1
+
+   * - Run
+     - Register clock buffers
+     - Hold cells out, then in
+     - Flow's extracted setup, hold
+     - Utilization
+   * - Y (as built)
+     - none
+     - 0, 70
+     - +0.02, +0.04 ns
+     - 55.02%
+   * - Y3, one pass of the register plan
+     - 13 (eight ``mem_result`` bits, four multiplier rows)
+     - 214 (3,494.5 um2), 71
+     - +0.12, +0.04 ns
+     - 54.93%
+   * - Y4, three passes (6618ec7)
+     - 19 (13, 1 and 5 by pass)
+     - 214, 71
+     - +0.11, +0.04 ns
+     - 54.93%
+
+In run Y4 the worst setup path stayed at ``mem_result[22]``, delayed in the
+first pass, and its round's resizing started from +0.018 ns on estimates,
+against -0.067 ns in run Y's round 3.
+
+7. Run Z
+========
+
+Run Z built 6618ec7 from a clean checkout with an empty build folder at 8
+threads: ``make route`` of fbca255 (the leaf change) from 22:49, and, once
+the last round's edits were committed, ``make views`` of 6618ec7 in the
+same folder from 00:09. The stages up to the detailed route have the same
+inputs in both commits, so the build is that of 6618ec7, stamp by stamp.
+CI ran beside it on a clean checkout of 6618ec7 and passed in 42 minutes
+(00:19 to 01:01).
+
+.. list-table:: Run Z's stage times at 8 threads
+   :header-rows: 1
+
+   * - Stages
+     - Time
+   * - synthesis to detailed placement
+     - 6 min 33 s
+   * - clock tree and global route
+     - 11 min 3 s
+   * - detailed route with its diode rounds
+     - 61 min 39 s
+   * - ECO rounds 1 and 2 and the lift step
+     - 53 min 16 s
+   * - ECO round 3, the lift step and the report
+     - 11 min 56 s
+   * - finish and views
+     - 19 min 25 s
+   * - in all, 22:49:44 to 01:34:08
+     - 2 h 44 min
+
+Against run Y, the clock tree stage read 54.23% (54.44%) and global route
+54.46% (54.69%) with setup -0.46 ns (-0.54 ns) after its repairs. Round 2's
+balance took 186 buffers on 82 branches (run Y: 224 on 89), from a core
+clock spread of 0.665 ns (0.826 ns). Round 3's plan gave eight registers a
+clock buffer in two passes (seven ``mem_result`` and multiplier bits, then
+one), and 227 of 1,353 hold delay cells came out (3,706.8 um2) before the
+round's hold repair put in 47.
+
+.. list-table:: Run Z's final figures
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run Z
+     - Run Y
+   * - flow's extracted setup, hold
+     - +0.05 ns, met
+     - +0.11 ns (``u_multiplier.stage_rows[2][34]``), +0.05 ns
+     - +0.02, +0.04 ns
+   * - sign-off setup (slow), hold (fast), every mode
+     - met
+     - +0.114 ns, +0.045 ns
+     - +0.024, +0.042 ns
+   * - utilization (``scripts/check_utilization.tcl``)
+     - 53% +- 2
+     - 54.66%
+     - 55.02%
+   * - hold delay cells
+     - -
+     - 1,174, 19,169 um2
+     - 1,482, 24,200 um2
+   * - tree builder's buffers
+     - -
+     - 1,897, 37,505 um2
+     - 1,897, 44,745 um2
+   * - core clock, slow (``scripts/check_clock.tcl``)
+     - 3.5 ns, skew 0.6 ns
+     - 2.731 to 3.213 ns, 0.482 ns (typical 0.301, fast 0.214)
+     - 2.763 to 3.279 ns, 0.516 ns
+   * - sample and TCK clocks, slow
+     - skew 0.6 ns
+     - 0.533 ns, 0.331 ns
+     - 0.453, 0.330 ns
+   * - trunk
+     - Metal5 and TopMetal1
+     - 2,100 um, 1,930 um on those layers
+     - 2,103, 1,931 um
+   * - power, sum of sign-off's instance table
+     - at most 80 mW
+     - 57.62 mW
+     - 61.95 mW
+
+The flow's report still counts antenna diodes as fanout: four diodes on
+the H-tree net ``clk_hbar_e`` give its buffer 12 pins against 8. Sign-off's
+electrical check passed, noting that antenna diodes count as capacitance
+and not as fanout.
+
+The clock tree stage from run Z's detailed placement and round 3 from its
+lift database were run again at 3 threads in scratch folders from the same
+commit; both databases were byte-equal to run Z's (sha256 ``f1b8daa2...``
+and ``2ee7349e...``).
+
+Run Z's own checks, started beside its sign-off with ``make -k
+check-layout``: clock, utilization, spares, scan shift (85 s), scan capture
+(429 s; its three bad inputs failed with 17, 32 and 32 register
+differences), four-state reset and the BIST netlist simulation (31,109
+core cycles) passed, and the digest fault failed as it must. The digest
+comparison failed against run Y's committed digest, as a changed flow
+must; run Z's digest, ``45923dc6...`` over 197,143 instances, is committed
+as ``signoff/base_layers.sha256``, and run Z's final database passes
+against it.
+
+Run Z's sign-off (``signoff run signoff/eolienne.toml -D build=build/eolienne
+-j 10``, without ``--record``, from 01:34, beside the own checks) ended
+``SIGNOFF FAIL eolienne (not signed off): 28 passed; failed: drc, record``.
+Both failures are bookkeeping, not the layout:
+
+- ``drc`` (3,494 s): the main and extra rules passed (the kit's 763
+  pad-to-bond-pad markers inside black boxes not counted); its fourth item
+  failed because ``signoff/pending`` still held the row ``eolienne:drc``
+  from run Y's unfinished DRC: "nothing fails under the pending row
+  eolienne:drc: remove the row". The row is removed.
+- ``record``: three figures moved from run X's recorded row beyond their
+  tolerance, as the changed flow moves them: power 57.624 mW against
+  62.401 mW, wire length 4.064e6 um against 3.955e6 um, and excepted
+  endpoints 4,022 against 4,056. The release run records its figures with
+  ``--record``.
+
+Every other check passed: lock, design, size, structure, placement, bench
+(17 of 17), grid, equivalence, antenna, parasitics, electrical (28 of 28),
+corners, slack (60 of 60), crossings, constrained, clocks, exceptions, SDC,
+gate simulation, routing, macros, coverage (97.98% lines, 95.02%
+branches), power, mutants (30 of 30, 19 of 20 in control), IR drop, RTL,
+LVS (1,833 s) and goals. Its figures:
+
+- setup +0.114 ns at the slow corner (``multiplicand_select[1]`` to
+  ``u_multiplier.stage_rows[2][34]``), hold +0.045 ns at the fast corner
+  (``u_collar`` of ``g_collar[1]``'s ``bist_rd_ren`` to ``u_sb_l2``'s
+  ``B_BIST_MEN``), in every mode; release 1.1's +0.050 ns has not returned;
+- power 57.62 mW on the words pattern at the typical corner (run Y 61.95,
+  run X 62.40): the smaller leaf buffers;
+- IR drop 0.209% on VDD and 0.165% on VSS;
+- ``scripts/check_em.py`` on its current tables: PASS, worst 0.434 of the
+  derated limit (Metal1, VSS).

@@ -943,3 +943,27 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - run Y3, round 3 with one pass of the register clock plan and the hold cell removal on a copy of run Y's lift database (scratch script of 6618ec7's round 3 before its multi-pass plan): 13 register clock buffers, 214 hold cells out; 54.93% (release_1_3 6)
+     - ECO report
+     - 0.12
+     - 0.00
+     - 0.04
+     - 0
+     - 0
+     - -
+   * - run Y4, the same with 6618ec7's three-pass plan: 19 register clock buffers, 214 hold cells out; 54.93% (release_1_3 6)
+     - ECO report
+     - 0.11
+     - 0.00
+     - 0.04
+     - 0
+     - 0
+     - -
+   * - run Z, ``make route`` of fbca255 then ``make views`` of 6618ec7 in the same folder, 8 threads, 2 h 44 min: leaf buffers ``sg13g2_buf_4``, 8 register clock buffers, 227 hold cells out; utilization 54.66%, flow setup +0.11 ns; sign-off 28 passed, setup +0.114 ns, hold +0.045 ns, 57.62 mW, DRC clean, failed only on the stale pending row and the record (release_1_3 7)
+     - sign-off
+     - 0.11
+     - 0.00
+     - 0.05
+     - 0
+     - 0
+     - 1,136,371

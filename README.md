@@ -9,16 +9,16 @@ L5) eight samples a cycle and sums 7 complex taps per channel from -0.5 to
 integration and computes the deformation metrics. A host reaches everything
 over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
-![Routed chip, release 1.3 development run Y](doc/images/layout_run_Y.png)
+![Routed chip, release 1.3 development run Z](doc/images/layout_run_Z.png)
 
-The picture is the final database of run Y, a development build of release
-1.3 (section Release 1.3), drawn by `flow/picture.tcl` and `flow/picture.py`
-(what `make picture` runs): the pad ring, the sample buffers on the north
-and south edges, the context store beside `u_sb_l5`, the east column of SRAM
-shelves, the VDD and VSS ring and straps, the clock trunk from the northeast
-pad to the core centre and the H-tree below it, and the spare cells, with
-the 25 logic clusters in green and the four register banks in orange, each
-group marked by a square of at least 40 um.
+The picture is the final database of run Z, a development build of release
+1.3 at 6618ec7 (section Release 1.3), drawn by `flow/picture.tcl` and
+`flow/picture.py` (what `make picture` runs): the pad ring, the sample
+buffers on the north and south edges, the context store beside `u_sb_l5`,
+the east column of SRAM shelves, the VDD and VSS ring and straps, the clock
+trunk from the northeast pad to the core centre and the H-tree below it,
+and the spare cells, with the 25 logic clusters in green and the four
+register banks in orange, each group marked by a square of at least 40 um.
 
 Release 1.2 is the last **signed-off** release (section Release 1.2). It
 added a sample-clock loss monitor to release 1.1 as an engineering change on
@@ -30,11 +30,14 @@ PASS at levels `eolienne` and `eolienne_eco` with every own check passing.
 Release 1.3, the next all-layer revision, is **not yet signed off**. The
 head carries the monitor in its RTL, mends a fault of the BIST start, places
 spare cells for metal-only changes, simulates scan capture, and builds the
-same base layers twice. Run Y and run Y2, two builds of bf9d316 at 6
-threads, are its development builds. Run Y misses two targets: the flow's
-setup margin (+0.02 against +0.05 ns; sign-off's slack check passes at
-+0.024 ns) and utilization (55.02% against at most 55%). The release run
-has therefore not run (section Release 1.3, and Closed and open).
+same base layers twice. Its development build run Z, of 6618ec7, meets
+every target of level `eolienne`: flow setup +0.11 ns, sign-off setup
++0.114 ns and hold +0.045 ns, utilization 54.66%, 57.62 mW, DRC and LVS
+clean, and every own check passing. Its sign-off failed only on two
+bookkeeping items, a stale pending row for DRC (now removed) and the record
+of figures, which the release run renews with `--record`. The release run,
+one clean `make signoff` of one commit started early in a session, has not
+run yet (section Release 1.3, and Closed and open).
 
 Release 1.1 (section Release 1.1) gates the core clock and brought the peak
 power from release 1.0's 100.91 mW to 62.41 mW; release 1.0 (section
@@ -49,8 +52,8 @@ build folder and the locked files beside it, and nothing pulled in while it
 ran (record: `runs/eco_release_1_2.rst`, section 9). `runs/signoff.csv`
 holds run X's recorded figures of both levels. Run T is release 1.1's run
 (section Release 1.1), run I release 1.0's (section Release 1.0). Release
-1.3 has no release run yet; its development build, run Y, is compared with
-these figures in section Release 1.3.
+1.3 has no release run yet; its development builds, runs Z and Y, are
+compared with these figures in section Release 1.3.
 
 | Target | Limit | Release 1.2, run X (level `eolienne_eco`) | Release 1.1, run T | Release 1.0, run I |
 |---|---|---|---|---|
@@ -107,48 +110,57 @@ Closed for release 1.3 at the head, each with its run or test:
   a swapped hop, a changed gate and an inverted SRAM read bit
   (`runs/release_1_3.rst`).
 - The clock tree stage's unrepeatable order is pinned, and runs Y and Y2
-  built equal databases stage by stage (section Release 1.3).
+  built equal databases stage by stage (section Release 1.3). Run Z's
+  clock tree stage and its new last ECO round, run again at 3 threads from
+  its inputs, gave its databases byte for byte.
+- Utilization and the flow's setup margin, which run Y missed, are met in
+  run Z (54.66%, +0.11 ns), each by a change at its cause
+  (`runs/release_1_3.rst`, sections 6 and 7): leaf buffers of the tree
+  `sg13g2_buf_4`, a clock buffer for capture registers short of setup
+  where the paths that they launch have room, and removal of hold delay
+  cells that the final tree no longer needs.
+- DRC of release 1.3's layout: clean in run Z's sign-off (main and extra
+  rules).
 - The trunk step's weaknesses listed at release 1.1 are mended: one
   wire-removal procedure, one definition of the trunk in the flow (the
   non-default-rule nets; `scripts/check_clock.tcl` keeps its own trace from
   the pad, since it checks the flow), an open trunk returned rather than
   caught as any error, the lone trunk route stopping on an antenna
   violation (FLW-0077), and each routed database extracted once. In run Y
-  the trunk opened in each ECO round, was routed alone with no antenna
-  violation and then passed its check, and each stage took its parasitics
+  the trunk opened in each ECO round, and in run Z in the first two (not
+  the third), was routed alone with no antenna violation and then passed
+  its check, and each stage took its parasitics
   from the stage before; the new FLW-0077 stop has not fired.
 - The duplicates listed at release 1.2 left with the ECO's scripts
   (`eco/clock_shift.tcl`, `eco/check_new_branch.tcl`, `eco/picture.py`,
   `eco/edit.tcl`), so each procedure has one place.
-- CI (`.ci/run`) passed on a clean checkout of 08682a6 in 54 minutes, with
+- CI (`.ci/run`) passed on a clean checkout of 6618ec7 in 42 minutes, with
   the own checks' bad inputs that need no layout.
 
 Open for release 1.3:
 
 - Release 1.3 is not declared. Its release run, one clean `make signoff`
-  of a commit whose targets are met, with `--record` and `--release` on its
-  build, has not run, because run Y misses the two targets below.
-- The flow's extracted setup is +0.02 ns against +0.05 ns, on the
-  processor's `mem_result` paths, which the third ECO round's resizing
-  could not mend (run Y; release 1.2's base build had +0.15 ns).
-- The flow's own report counts a fanout of 9 on `fanout34850/X`: four
-  loads and five antenna diodes that the diode rounds of the third ECO round
-  put on its net. Sign-off's electrical check passed it; the diode step does
-  not count its diodes against the fanout limit.
-- Utilization is 55.02% against 53% +- 2. Against release 1.2's base build,
-  the global placer's timing-driven repairs added 8,904 um2 more, ABC's
-  mapping of the changed RTL 5,935 um2 more, and the spares 4,796 um2.
-  Making the placer's repairs virtual, or keeping only its second, raised
-  the placed utilization (runs SB and SC, `runs/release_1_3.rst`, section
-  3), so the area has still to be recovered elsewhere.
-- Sign-off's worst hold is +0.042 ns in run Y (fast corner),
-  so release 1.1's +0.050 ns has not returned, though the ECO's leaves are
-  gone; the flow reads +0.04 ns.
-- The core clock's skew is 0.516 ns at the slow corner in run Y, under the
-  0.6 ns limit but above release 1.2's 0.352 ns; its cause was not measured.
-- The base-layer digest is run Y's. Any change to the flow that closes the
-  targets above changes the base layers, so the digest must be written
-  again from the release run's twin build.
+  of one commit started early in a session, with `--record` and
+  `--release` on its build, has not run. Run Z is a development build: its
+  stages up to the detailed route were built from fbca255 and the rest from
+  6618ec7 in the same folder (their inputs are equal), and its sign-off ran
+  without `--record`.
+- The committed digest (`signoff/base_layers.sha256`) is run Z's. Whether
+  a second build from scratch repeats it is shown only stage by stage (the
+  clock tree and the last round at 3 threads); the release run's digest
+  comparison is the whole test.
+- The flow's own report counts antenna diodes as fanout: four diodes on the
+  H-tree net `clk_hbar_e` give its buffer 12 pins against the limit of 8 in
+  run Z (run Y: 9 on `fanout34850/X`). Sign-off's electrical check passes,
+  counting diodes as capacitance and not as fanout; the diode step itself
+  does not weigh fanout.
+- Sign-off's worst hold is +0.045 ns in run Z (fast corner, a BIST enable
+  of `g_collar[1]` into `u_sb_l2`), so release 1.1's +0.050 ns has not
+  returned; the flow reads +0.05 ns.
+- The core clock's skew is 0.482 ns at the slow corner in run Z (run Y
+  0.516 ns), under the 0.6 ns limit but above release 1.2's 0.352 ns; the
+  branch balance of the second ECO round starts from a spread of 0.665 ns
+  and the later routes widen its planned 0.334 ns.
 
 Carried open:
 
@@ -170,10 +182,9 @@ Carried open:
   run started while an earlier run's release still waits against the
   specification's overall bound, not its exact edge.
 
-`signoff/pending` lists run Y's misses with their figures and causes:
-utilization (55.02%), the flow's setup margin (+0.02 ns) and DRC, which had
-no verdict when run Y's sign-off was stopped. No limit misstates the
-requirements, and no check of the sign-off tool failed to serve the design.
+`signoff/pending` is empty: run Z meets every limit that run Y missed, and
+no limit misstates the requirements. No check of the sign-off tool failed to
+serve the design.
 
 ## Release 1.3
 
@@ -205,11 +216,52 @@ release 1.2 it
 - pins the one cause found of unrepeatable base layers, the order in which
   the clock tree script buffered its nets, and writes and compares a
   base-layer digest (`scripts/base_digest.tcl`, `signoff/base_layers.sha256`;
-  `runs/release_1_3.rst`, section 4).
+  `runs/release_1_3.rst`, section 4);
+- recovers the area and setup margin that the spares and the changed RTL
+  took (`doc/plan.rst`, section 14.5; `runs/release_1_3.rst`, section 6):
+  the tree's leaf buffers are `sg13g2_buf_4`, and the last ECO round
+  (`flow/eco_last.tcl`) gives capture registers short of setup a clock
+  buffer of their own and takes out hold delay cells that the final tree
+  no longer needs.
 
 The ECO level `eolienne_eco`, its patches and scripts have left the head,
 since release 1.3 carries the change natively. Release 1.2 is rebuilt and
 signed off from its own commit (section Rebuilding earlier releases).
+
+### Run Z
+
+Run Z built the head's flow from a clean checkout with an empty build
+folder at 8 threads: `make route` of fbca255 from 22:49, then `make views`
+of 6618ec7 in the same folder from 00:09, since the two commits differ only
+in the ECO rounds' scripts. Its views were written at 01:34, 2 h 44 min
+after the start (record: `runs/release_1_3.rst`, section 7). Its sign-off
+(`signoff run ... -j 10`, without `--record`) and its own checks ran after
+it.
+
+| Figure | Target | Run Z (6618ec7) | Run Y (bf9d316) | Run X (release 1.2's base) |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL on `drc` (its stale pending row) and `record` (figures moved from run X's row); 28 passed | stopped in DRC, 27 passed | SIGNOFF PASS |
+| DRC, main and extra rules | clean | clean (763 pad-to-bond-pad markers inside black boxes not counted) | no verdict | clean |
+| flow's extracted setup, hold | +0.05 ns, met | **+0.11 ns**, +0.05 ns | +0.02, +0.04 ns | +0.15, +0.05 ns |
+| sign-off setup (slow) and hold (fast), every mode | met | +0.114 ns, +0.045 ns | +0.024, +0.042 ns | +0.145, +0.050 ns |
+| utilization | 53% +- 2 | **54.66%** | 55.02% | 54.70% |
+| peak power, words pattern | at most 80 mW | 57.62 mW | 61.95 mW | 62.40 mW |
+| IR drop | 1.6% | 0.209% VDD, 0.165% VSS | 0.23%, 0.18% | 0.229%, 0.186% |
+| current density (`scripts/check_em.py`) | under the derated limit | 0.434 (Metal1, VSS) | 0.426 | 0.626 |
+| core clock, slow | 3.5 ns, skew 0.6 ns | 2.731 to 3.213 ns, skew 0.482 ns (typical 0.301, fast 0.214) | 2.763 to 3.279 ns, 0.516 ns | 2.811 to 3.164 ns, 0.352 ns |
+| sample and TCK clocks, slow | skew 0.6 ns | 0.533 ns, 0.331 ns | 0.453, 0.330 ns | 0.394, 0.366 ns |
+| trunk | Metal5 and TopMetal1, twice width and spacing | 2,100 um, 1,930 um on those layers; no other net on TopMetal1 | 2,103, 1,931 um | 2,082, 1,927 um |
+| LVS | clean | passes | passes | passes |
+| spares | every group complete, tied, locked | `CHECK SPARES PASS`, 29 groups, 409 cells, 4,795.5 um2 | the same | - |
+| scan shift, capture, four-state reset, BIST netlist | pass | all pass; chains 3,897 and 3,896; capture's three bad inputs fail | all pass (capture run afterwards) | shift, reset, BIST pass |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 97.98%, 95.02%; 30 of 30, 19 of 20 | the same | 97.97%, 95.10%; the same |
+
+The digest of run Z's final database, `45923dc6...` over 197,143
+instances, is committed as `signoff/base_layers.sha256`. Run Z's stage
+times were 6.5 minutes to detailed placement, 11 for the clock tree and
+global route, 62 for the detailed route, 65 for the three ECO rounds and
+lift steps, and 19 for finish and views. Its sign-off took 58 minutes at
+10 threads (DRC 3,494 s, LVS 1,833 s), and its own checks ran beside it.
 
 ### Runs Y and Y2
 
@@ -218,28 +270,14 @@ threads each, run Y with `make signoff NUM_CORES=6` and run Y2 with `make
 views NUM_CORES=6`, started at 17:37 (record: `runs/release_1_3.rst`,
 section 5). Every stage database compared was byte-equal between them, the
 final database, DEF and netlist included, and both final databases give the
-base-layer digest `4bd2091e...` (196,338 instances, 77 masters), which is
-committed as `signoff/base_layers.sha256`. The commits after bf9d316 change
-no stage's instances (only the checks, the picture and the GDS's date
-fields), so a build of the head gives the same base layers. Run Y reached
+base-layer digest `4bd2091e...` (196,338 instances, 77 masters), which was
+committed as `signoff/base_layers.sha256` until run Z's replaced it. Run Y reached
 its views at 21:18, 3 h 41 min after its start beside run Y2.
 
-Run Y is a development build, not a release: it misses two of the
-targets, as listed in the table below (figures from the flow's ECO report,
-sign-off's timing reports and the own checks on run Y's final database).
-
-| Figure | Target | Run Y | Run X (release 1.2's base) |
-|---|---|---|---|
-| flow's extracted setup | at least +0.05 ns | **+0.02 ns** (`u_cpu.mem_result[22]`) | +0.15 ns |
-| flow's extracted hold | met, reported against +0.050 ns | +0.04 ns (`u_ctx` A_ADDR[6], fast) | +0.05 ns |
-| sign-off setup and hold, every mode and corner | met | +0.024 ns (slow), hold +0.042 ns (fast) | +0.145 ns, +0.050 ns |
-| fanout | at most 8 | sign-off's electrical check passes; the flow's report counts 9 on `fanout34850/X`, four loads and five antenna diodes | none over |
-| utilization | 53% +- 2 | **55.02%** | 54.70% |
-| core clock, slow | 3.5 ns, skew 0.6 ns | 2.763 to 3.279 ns, skew 0.516 ns (typical 0.331, fast 0.243) | 2.811 to 3.164 ns, 0.352 ns |
-| sample and TCK clocks, slow | skew 0.6 ns | 0.453 ns, 0.330 ns | 0.394, 0.366 ns |
-| trunk | Metal5 and TopMetal1, twice width and spacing | 2,103 um, 1,931 um on those layers; no other net on TopMetal1 | 2,082, 1,927 um |
-| spares | every group complete, tied, locked | `CHECK SPARES PASS`, 29 groups | - |
-| scan chains | balanced to within one | 3,897 and 3,896 | 3,879 and 3,879 |
+Run Y is a development build, not a release: it missed the flow's setup
+margin and utilization (its column in the table of run Z above, from the
+flow's ECO report, sign-off's timing reports and the own checks on run Y's
+final database).
 
 Run Y's `make` went on to sign-off at 6 threads from 21:18. These checks
 had passed when the run was stopped for this stop: lock, design, size,
