@@ -364,28 +364,42 @@ proc balance_clock_branches {block clock window step} {
 # The balance is found in a session of its own on the extracted routes and
 # applied here with the same buffers.
 proc plan_clock_balance {odb spef plan} {
+    return [plan_in_slow_session $odb $spef $plan {flow/eco_edits.tcl} [list \
+        "set ::setup_goal $::setup_goal" \
+        "set result \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.1\]" \
+        "set result \[dict merge \$result \[balance_clock_branches \[ord::get_db_block\] sample $::clock_window 0.1\]\]"]]
+}
+
+# A plan made in an OpenROAD session of its own, which times the slow corner
+# of the functional mode alone on a database's extracted routes, as
+# check_clock.tcl does. The lines given, run after the scripts given, leave
+# the plan in the variable result, which is written to the plan file and
+# returned.
+proc plan_in_slow_session {odb spef plan sources lines} {
     set script [file rootname $plan].tcl
     set handle [open $script w]
     puts $handle "source flow/settings.tcl"
-    puts $handle "source flow/eco_edits.tcl"
+    foreach file $sources {
+        puts $handle "source $file"
+    }
     puts $handle "read_db $odb"
     puts $handle "foreach file \[dict get \$::corner_libs slow\] { read_liberty \$file }"
     puts $handle "set ::clock_tree_built 1"
     puts $handle "read_constraints constraints/func.sdc"
     puts $handle "set_propagated_clock \[all_clocks\]"
     puts $handle "read_spef $spef"
-    puts $handle "set ::setup_goal $::setup_goal"
-    puts $handle "set added \[balance_clock_branches \[ord::get_db_block\] core $::clock_window 0.1\]"
-    puts $handle "set added \[dict merge \$added \[balance_clock_branches \[ord::get_db_block\] sample $::clock_window 0.1\]\]"
+    foreach line $lines {
+        puts $handle $line
+    }
     puts $handle "set handle \[open $plan w\]"
-    puts $handle "puts \$handle \$added"
+    puts $handle "puts \$handle \$result"
     puts $handle "close \$handle"
     close $handle
     exec openroad -exit -no_splash -threads 4 $script >@ stdout 2>@ stderr
     set handle [open $plan]
-    set added [read $handle]
+    set result [read $handle]
     close $handle
-    return $added
+    return $result
 }
 
 proc apply_clock_balance {block added} {

@@ -95,27 +95,8 @@ proc plan_register_delay {block clock goal step window} {
 }
 
 proc plan_register_delays {odb spef plan goal} {
-    set script [file rootname $plan].tcl
-    set handle [open $script w]
-    puts $handle "source flow/settings.tcl"
-    puts $handle "source flow/eco_edits.tcl"
-    puts $handle "source flow/eco_last.tcl"
-    puts $handle "read_db $odb"
-    puts $handle "foreach file \[dict get \$::corner_libs slow\] { read_liberty \$file }"
-    puts $handle "set ::clock_tree_built 1"
-    puts $handle "read_constraints constraints/func.sdc"
-    puts $handle "set_propagated_clock \[all_clocks\]"
-    puts $handle "read_spef $spef"
-    puts $handle "set chosen \[plan_register_delay \[ord::get_db_block\] core $goal 0.1 0.55\]"
-    puts $handle "set handle \[open $plan w\]"
-    puts $handle "puts \$handle \$chosen"
-    puts $handle "close \$handle"
-    close $handle
-    exec openroad -exit -no_splash -threads 4 $script >@ stdout 2>@ stderr
-    set handle [open $plan]
-    set chosen [read $handle]
-    close $handle
-    return $chosen
+    return [plan_in_slow_session $odb $spef $plan {flow/eco_edits.tcl flow/eco_last.tcl} [list \
+        "set result \[plan_register_delay \[ord::get_db_block\] core $goal 0.1 0.55\]"]]
 }
 
 # A sg13g2_buf_2 between the register's clock pin and its leaf, beside the

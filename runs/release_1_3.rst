@@ -611,3 +611,11 @@ LVS (1,833 s) and goals. Its figures:
 - IR drop 0.209% on VDD and 0.165% on VSS;
 - ``scripts/check_em.py`` on its current tables: PASS, worst 0.434 of the
   derated limit (Metal1, VSS).
+
+The branch balance of round 2 and the register plan of round 3 each wrote
+the same set-up of a slow-corner session; both now call one procedure,
+``plan_in_slow_session`` (``flow/eco_edits.tcl``). Round 2 from run Z's
+round 1 database and round 3 from its lift database, run with that change
+at 2 threads each in scratch folders, gave run Z's databases byte for byte
+(``a331ed0d...`` and ``2ee7349e...``), and round 3 the same plan of eight
+registers.
