@@ -619,3 +619,15 @@ round 1 database and round 3 from its lift database, run with that change
 at 2 threads each in scratch folders, gave run Z's databases byte for byte
 (``a331ed0d...`` and ``2ee7349e...``), and round 3 the same plan of eight
 registers.
+
+Run Z2 built a second clean checkout of 604396e with ``make route
+NUM_CORES=6`` from 02:34 to 04:18, beside CI and the reruns above. Every
+stage database from the floorplan to the detailed route with its diode
+rounds (``5_route.odb``, ``312ea1a3...``) was byte-equal to run Z's; the
+synthesized netlists differ only in the checkout's path in Yosys's source
+attributes, and the route's SPEF only in its date line. Run Z2 stopped
+there by its target; the ECO rounds, finish and digest of a second whole
+build are left to the release run.
+
+CI passed on clean checkouts of 6618ec7 (00:19 to 01:01), 604396e (02:34
+to 03:17) and c695241 (03:23 to 04:11).

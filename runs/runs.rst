@@ -967,3 +967,11 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1,136,371
+   * - run Z2, ``make route NUM_CORES=6`` of a second clean checkout of 604396e: every stage database to the detailed route byte-equal to run Z's (release_1_3 7)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -

@@ -134,8 +134,9 @@ Closed for release 1.3 at the head, each with its run or test:
 - The duplicates listed at release 1.2 left with the ECO's scripts
   (`eco/clock_shift.tcl`, `eco/check_new_branch.tcl`, `eco/picture.py`,
   `eco/edit.tcl`), so each procedure has one place.
-- CI (`.ci/run`) passed on a clean checkout of 6618ec7 in 42 minutes, with
-  the own checks' bad inputs that need no layout.
+- CI (`.ci/run`) passed on clean checkouts of 6618ec7 (42 minutes),
+  604396e (43 minutes) and c695241 (48 minutes), with the own checks' bad
+  inputs that need no layout.
 
 Open for release 1.3:
 
@@ -257,7 +258,15 @@ it.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 97.98%, 95.02%; 30 of 30, 19 of 20 | the same | 97.97%, 95.10%; the same |
 
 The digest of run Z's final database, `45923dc6...` over 197,143
-instances, is committed as `signoff/base_layers.sha256`. Run Z's stage
+instances, is committed as `signoff/base_layers.sha256`. The head differs
+from 6618ec7 in records and in c695241, which folds the slow-corner session
+set-up of the branch balance and the register plan into one procedure;
+rounds 2 and 3 run again with it from run Z's inputs gave run Z's databases
+byte for byte. Run Z2, a second clean checkout of 604396e built with `make
+route NUM_CORES=6`, gave run Z's databases byte for byte at every stage
+from the floorplan to the detailed route with its diode rounds (its netlist
+differs only in the checkout's path in source attributes); its target ended
+there, so a whole second build's digest is left to the release run. Run Z's stage
 times were 6.5 minutes to detailed placement, 11 for the clock tree and
 global route, 62 for the detailed route, 65 for the three ECO rounds and
 lift steps, and 19 for finish and views. Its sign-off took 58 minutes at
