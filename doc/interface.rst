@@ -405,13 +405,14 @@ map is listed in the table below. Bits not listed read 0 and ignore writes.
      - PPS_BLOCK
      - RO
      - 0
-     - BLOCK_COUNT at the last 1PPS rising edge
+     - BLOCK_COUNT at the last 1PPS rising edge (section 5.5)
    * - 0x0C
      - PPS_OFFSET
      - RO
      - 0
-     - core cycles from that block's start to the 1PPS edge, taken 2 to 3
-       cycles after the pin's rising edge
+     - core cycles from the block-ready event that PPS_BLOCK counted to the
+       1PPS rising edge, taken 2 to 3 cycles after the pin's rising edge
+       (section 5.5)
    * - 0x0D
      - LAST_BLOCK_CYCLES
      - RO
@@ -546,9 +547,21 @@ Block-ready event
    Let E be the core clock rising edge at which BLOCK_COUNT increments. The
    engine registers a block's start at the same edge, so a swap at that
    block's start sets IRQ_STATUS[0] at edge E + 1 (``irq`` follows at
-   E + 2), and the PPS_OFFSET count of that block is 0 after edge E + 1. The
-   monitor's count is 0 after edge E + 1 and, with no further event or hold,
-   k after edge E + 1 + k.
+   E + 2). The PPS_OFFSET count restarts at edge E, whether or not the block
+   starts: it is 0 after edge E and k after edge E + k. The monitor's count
+   is 0 after edge E + 1 and, with no further event or hold, k after edge
+   E + 1 + k.
+
+1PPS stamp
+   Let P be the first core clock rising edge after which the synchronized
+   ``pps_in`` level is high. A rising edge of ``pps_in`` between edges
+   P - 2 and P - 1 gives edge P. At edge P + 1, PPS_BLOCK and PPS_OFFSET
+   load BLOCK_COUNT and the PPS_OFFSET count as they stand after edge P. If
+   BLOCK_COUNT last stepped to n at edge E, the pair is (n, P - E). A pin
+   edge between E - 2 and E - 1 therefore gives (n, 0), and one a core
+   period earlier gives (n - 1, E - 1 - E'), where E' is the edge at which
+   BLOCK_COUNT stepped to n - 1 (4,095 at the nominal clocks). The count
+   saturates at 0xFFFFFFFF.
 
 Hold
    The count is held at 0 while the core itself holds the sample side: while

@@ -379,8 +379,8 @@ The host interface is an SPI slave oversampled in the core clock, so SCLK
 levels must last at least three core periods (17.5 MHz at most). Its protocol,
 the register map and the interrupts are specified in the interface
 specification, sections 3 to 5. The 1PPS input is synchronized, and its rising
-edge records the block counter and the core cycles since that block's start,
-so software can place the pulse within 7.1 ns.
+edge records the block counter and the core cycles since the block-ready event
+that it counted, so software can place the pulse within 7.1 ns.
 
 7. Clocks, Resets and Modes
 ===========================

@@ -116,12 +116,14 @@ set trunk_y [expr {min(max($pad_y, [$core yMin] + $edge_inset), [$core yMax] - $
 set trunk_drive [clock_buffer $block $buffer_master clk_trunk $trunk_x $trunk_y $trunk_net]
 set htree_net [clock_buffer $block $buffer_master clk_htree $centre_x $centre_y $trunk_drive]
 
-# Twice the minimum width and spacing on the trunk layers
+# Twice the minimum width and spacing on every layer that the trunk's guides
+# (draw_trunk_guides, routing.tcl) let it take, from the pad pin to the
+# H-tree's buffer
 set tech [$db getTech]
 set micron [expr {double([$tech getDbUnitsPerMicron])}]
 set trunk_widths {}
 set trunk_spacings {}
-foreach name {Metal5 TopMetal1} {
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     set layer [$tech findLayer $name]
     lappend trunk_widths   $name [expr {2 * [$layer getWidth] / $micron}]
     lappend trunk_spacings $name [expr {2 * [$layer getSpacing] / $micron}]

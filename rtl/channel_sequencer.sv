@@ -21,6 +21,7 @@ module channel_sequencer (
   output logic        engine_busy,
   output logic        block_ready,
   output logic        block_start,
+  output logic        block_step,
   output logic [31:0] block_count,
   output logic        block_overrun_set,
   output logic [15:0] last_block_cycles,
@@ -265,6 +266,7 @@ module channel_sequencer (
   // synchronizer. A flag is one cycle late after a step, and block-ready
   // events are thousands of cycles apart.
   assign count_step[0] = ready_now;
+  assign block_step = ready_now;
   for (genvar segment = 1; segment < 8; segment++) begin : gen_count_step
     assign count_step[segment] = ready_now && count_full[segment];
 

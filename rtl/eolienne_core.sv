@@ -246,6 +246,7 @@ module eolienne_core #(
   logic [23:0] channel_idle;
   logic        block_ready;
   logic        block_start;
+  logic        block_step;
   logic [31:0] block_count;
   logic        block_overrun_set;
   logic [15:0] last_block_cycles;
@@ -314,6 +315,7 @@ module eolienne_core #(
     .engine_busy        (engine_busy),
     .block_ready        (block_ready),
     .block_start        (block_start),
+    .block_step         (block_step),
     .block_count        (block_count),
     .block_overrun_set  (block_overrun_set),
     .last_block_cycles  (last_block_cycles),
@@ -873,7 +875,7 @@ module eolienne_core #(
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .pps_in      (pps_in),
-    .block_start (block_start),
+    .block_step  (block_step),
     .block_count (block_count),
     .pps_block   (pps_block),
     .pps_offset  (pps_offset),

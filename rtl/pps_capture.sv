@@ -7,7 +7,7 @@ module pps_capture (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        pps_in,
-  input  logic        block_start,
+  input  logic        block_step,
   input  logic [31:0] block_count,
   output logic [31:0] pps_block,
   output logic [31:0] pps_offset,
@@ -46,7 +46,9 @@ module pps_capture (
 
   assign pps_rise = pps_sync && !pps_last;
 
-  // Cycles since block start
+  // Cycles since the block-ready event
+  // The count restarts at the edge at which block_count steps, with or
+  // without a block start, so both halves of a stamp name the same block.
   // The count saturates rather than wraps, so a stopped sample clock reads
   // as all ones.
   // The count steps in byte segments, each when every bit below it is set,
@@ -59,7 +61,7 @@ module pps_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 32'd0;
-    end else if (block_start) begin
+    end else if (block_step) begin
       cycle_count <= 32'd0;
     end else begin
       for (int segment = 0; segment < 4; segment++) begin
