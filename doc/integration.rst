@@ -143,9 +143,10 @@ sample   fe_clk (west 7)   front end, forwarded with    28.571 ns (35 MHz)   fun
 tck      tck (south 2)     tester or host JTAG          100 ns (10 MHz)      functional, BIST
 =======  ================  ===========================  ===================  ================
 
-The core clock pad keeps its place from the previous part's pinout. In scan
-shift the sample-domain registers take the core clock through a clock mux, so
-``fe_clk`` is not used and is held low. Sample data must be valid 12 ns after
+``clk`` must run at least 3,216/1,024 times as fast as ``fe_clk`` (110 MHz
+at 35 MHz). The core clock pad keeps its place from the previous part's
+pinout. In scan shift the sample-domain registers take the core clock through
+a clock mux, so ``fe_clk`` is not used and is held low. Sample data must be valid 12 ns after
 the rising edge of ``fe_clk`` at the latest and held 0 ns after it.
 ``spi_miso`` and ``irq`` leave their pads at most 12 ns after the rising edge
 of ``clk`` at its pad.
@@ -172,8 +173,8 @@ TAP               ``trst_n`` low, or five TCK cycles  ``trst_n`` low 10 ns, risi
 The chip reset clears the core and sample domains but not the TAP. A power-up
 sequence therefore runs as follows:
 
-1. With ``clk`` and ``fe_clk`` running, ``rst_n`` is held low for at least
-   72 ns, and ``trst_n`` low for at least 10 ns with TMS high.
+1. With ``clk`` running, ``rst_n`` is held low for at least 72 ns, and
+   ``trst_n`` low for at least 10 ns with TMS high.
 2. ``rst_n`` and ``trst_n`` are released. ``spi_cs_n`` stays high for 4 core
    periods (28.6 ns) after ``rst_n`` rises.
 3. CONTROL.cpu_reset is 1 after the chip reset, so the host loads the

@@ -34,7 +34,8 @@ section 8.
    * - ``fe_clk``
      - in
      - sample
-     - Sample clock from the front end, 35 MHz
+     - Sample clock from the front end, 35 MHz. ``clk`` must run at least
+       3,216/1,024 times as fast as ``fe_clk`` (110 MHz at 35 MHz).
    * - ``fe_l1_i[1:0]``, ``fe_l1_q[1:0]``
      - in
      - sample
@@ -101,6 +102,8 @@ clock at its pad.
      - Launched on ``tck`` falling, 20 ns of output delay
    * - ``spi_miso``, ``irq``
      - Clock-to-out at most 12 ns from ``clk`` at its pad
+   * - ``pps_in``
+     - High and low for at least two core periods (14.3 ns) each
    * - every output
      - 8 pF board load
 
@@ -136,6 +139,10 @@ The sample-domain reset is released through a two-stage synchronizer on
 samples 1,024b to 1,024b + 1,023. The raw reset is ``rst_n`` or the
 sample-alone reset of section 8.
 
+A half is complete at the second ``fe_clk`` rising edge after its last
+sample, so a block whose last sample comes fewer than two edges before
+``fe_clk`` stops is reported when ``fe_clk`` returns.
+
 3. Host SPI
 ===========
 
@@ -147,7 +154,8 @@ rising edge), most significant bit first. Each frame starts with
 ``spi_cs_n`` falling and ends with ``spi_cs_n`` rising. A frame holds a
 command byte, a 16-bit word address, and data words of 32 bits. A read frame
 has 8 turnaround bits between the address and the first data word, during
-which ``spi_miso`` is 0. The address increments after every data word.
+which ``spi_miso`` is 0. The address increments after every data word and
+wraps from 0xFFFF to 0x0000.
 
 .. list-table:: SPI commands
    :header-rows: 1
@@ -434,6 +442,9 @@ map is listed in the table below. Bits not listed read 0 and ignore writes.
      - 0
      - [0] done, [1] fail, [5:2] first failing SRAM, [6] busy
 
+STATUS_CLEAR and SWAP_ACK read 0. Offsets 0x11 to 0x1F read 0 and ignore
+writes.
+
 5.2 CONTROL
 -----------
 
@@ -449,7 +460,8 @@ The CONTROL bits are listed in the table below.
    * - 0
      - engine_run
      - Channels run at each block start. With 0, block-ready events are
-       counted and no channel runs.
+       counted, the block's active set is empty (CHANNEL_IDLE all ones), and
+       no channel runs.
    * - 1
      - sample_reset
      - Requests the sample-alone reset while 1 (section 8)
@@ -504,7 +516,9 @@ STATUS_CLEAR clears them.
      - block_overrun
      - sticky
      - a block-ready event came while the engine was still busy, and that
-       block was skipped
+       block was skipped. Below the core clock rate that section 1
+       requires, the event is skipped, and the sums of the block in
+       progress are undefined.
    * - 5
      - bist_active
      - level
@@ -707,7 +721,8 @@ own fields of words 0, 2 and 3 after it.
      - [3:2]
      - code_type
      - software
-     - 0 C/A, 1 L2C, 2 L5, 3 no code (all chips 0)
+     - 0 C/A, 1 L2C, 2 L5, 3 no code: every new chip is invalid, so the
+       sums are 0 once the window that software loaded has shifted out
    * - 5
      - [5:4]
      - l2c_slots
@@ -726,7 +741,8 @@ own fields of words 0, 2 and 3 after it.
 
 Unlisted bits read as written. The engine writes only its own fields, with the
 SRAM's bit mask. Software writes to words 0, 2 and 3 are accepted only while
-the channel's CHANNEL_ENABLE bit is 0 and its CHANNEL_IDLE bit is 1.
+the channel's CHANNEL_ENABLE bit is 0 and its CHANNEL_IDLE bit is 1. Words
+192 to 255 belong to no channel and accept every write.
 
 6.2 Loading a channel
 ---------------------
@@ -756,8 +772,9 @@ In the testbench's workload run the loop code took at most 15,930 cycles of
 an integration for 24 channels at 7 taps, so BLOCKS_PER_INTEGRATION must be
 at least 4 (16,384 cycles) while it runs.
 
-After a chip reset the engine writes bank 0. A block start at which
-BLOCKS_PER_INTEGRATION blocks have been written since the last swap first swaps
+After a chip reset the engine writes bank 0. Every block start counts, with
+or without CONTROL.engine_run. A block start at which at least
+BLOCKS_PER_INTEGRATION blocks have started since the last swap first swaps
 the banks. The swap increments INTEGRATION_COUNT, sets IRQ_STATUS[0] and raises
 the processor's interrupt. So integration 0 holds blocks 0 to N-1 in bank 0,
 and bank 0 becomes readable at the start of block N.
@@ -969,8 +986,9 @@ counting from its value before the run. What the run does for each state of
 
 A run ends early when the start level falls, whatever the state of ``fe_clk``
 and of the sample side. The level falls at the falling TCK edge of an
-Update-IR that loads another instruction, in Test-Logic-Reset (five TCK cycles
-with TMS high, or ``trst_n`` low), and at no other time.
+Update-IR that loads another instruction, at the falling TCK edge in
+Test-Logic-Reset reached by TMS, as soon as ``trst_n`` falls, and at no other
+time.
 Edge A is the core edge after which the synchronized level is low, the second
 core edge after the TCK edge or the third. BIST_RESULT.busy and
 STATUS.bist_active then fall after edge A + 4 when the level falls during the
@@ -1018,8 +1036,10 @@ logic behind it is in reset.
      - ``trst_n`` low 10 ns
 
 A chip reset is asserted asynchronously and released through a two-stage
-synchronizer in each domain. The first SPI frame may start 4T after its release
-(section 3.2).
+synchronizer in each domain. It needs no ``fe_clk`` edge, so ``fe_clk`` may be
+stopped while ``rst_n`` is low, and sample 0 of block 0 is then the sample at
+the third ``fe_clk`` rising edge after ``rst_n`` rises (section 2). The first
+SPI frame may start 4T after its release (section 3.2).
 
 The sample-alone reset stops the engine at the end of the current block, then
 resets the sample domain and the core side of the crossing together. When

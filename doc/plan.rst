@@ -122,9 +122,12 @@ order from 0 to 23. Each channel reads the 128 words of its band's completed
 half, one word of eight samples per cycle, so 24 channels need 3,072 cycles of
 words. Every pipeline stage carries the channel number and the first and last
 flags of its word, so the next channel's first word can follow the previous
-channel's last word after a refill of at most 2 cycles. A block of 24
-channels then takes at most 3,072 + 23 x 2 + 3 (synchronizer) + 6
-(prefetch) + 8 (pipeline) = 3,135 cycles, against the limit of 3,216.
+channel's last word after a refill of at most 2 cycles. Counted from the
+block-ready event, after the synchronizers, as LAST_BLOCK_CYCLES counts it, a
+block of 24 channels takes 14 + 3,072 + 23 x 2 + 7 = 3,139 cycles, against
+the limit of 3,216. The first 14 cycles fetch channel 0's six context words
+and let them settle for four cycles before its first word is issued, and the
+last 7 carry the last word through the pipeline into its sums.
 
 The context of the next channel is read during the current channel, and the
 engine's fields of a finished channel are written back after its last word. A
@@ -263,7 +266,8 @@ below.
        documents' octal states are loaded bit-reversed. Even chips are CM
        chips and odd chips CL chips, each register stepping on its own chips.
        CM restarts from start_a every 20,460 chips and CL from start_b every
-       1,534,500 chips. Slot select gives chip 0 in unselected slots.
+       1,534,500 chips. Slot select stores an invalid chip (00, 0 in every
+       sum) in unselected slots.
    * - L5
      - XA (lfsr_a), XB (lfsr_b), 13 stages
      - Fibonacci form, output from stage 13, feedback from stages 9, 10, 12
@@ -348,7 +352,8 @@ address, instruction memory access, decode and register read, execute, memory
 access, and write-back. Results are forwarded to execute, except those of data-memory
 loads and of the upper multiply halves, which complete in write-back: the
 instruction right behind such a result waits two cycles and the one after it
-one cycle. A load right behind a store waits one cycle for the data SRAM's
+one cycle. An instruction right behind a mul that uses its result waits one
+cycle. A load right behind a store waits one cycle for the data SRAM's
 port, and branches resolve in execute with a not-taken prediction. A taken
 branch, jump, trap or return is registered before fetch takes it. A CSR
 instruction waits one cycle behind a retiring instruction, and each CSR write
