@@ -289,10 +289,8 @@
     // IRQ_STATUS[0] at E + 1 and irq rises after E + 2. The swap interrupt
     // is enabled before the swap is asked for, so irq does not rise for the
     // enable itself. The 1PPS edge taken in block 4 must name the same
-    // start through PPS_OFFSET, which is 0 after E + 1. The pin rises half
-    // a period after rising edge P and is taken at P + 3, the one edge from
-    // 2 to 3 periods after it, with the count before or after that edge, so
-    // E is P + 1 - PPS_OFFSET or one more.
+    // start. The pin rises between edges P - 2 and P - 1, which gives edge
+    // P, and PPS_OFFSET is P - E.
     reg_write(REG_CONTROL, CPU_RESET | IRQ_SWAP_ENABLE | IRQ_SAMPLE_LOST_ENABLE);
     release_irq_guard();
     reg_write(REG_BLOCKS_PER_INTEGRATION, 32'd4);
@@ -306,7 +304,7 @@
     fe_wait_index(5 * SAMPLES_PER_BLOCK + 4 * FE_FLUSH_EDGES);
     @(negedge clk);
     pps_in   = 1'b1;
-    pps_edge = core_edges;
+    pps_edge = core_edges + 2;
     #(1000.0);
     pps_in = 1'b0;
     reg_write(REG_CONTROL, CPU_RESET | IRQ_SAMPLE_LOST_ENABLE);
@@ -318,13 +316,13 @@
     expect_register(REG_INTEGRATION_COUNT, 32'hFFFF_FFFF, 32'd1, "one swap, at the start of block 4");
     expect_register(REG_PPS_BLOCK, 32'hFFFF_FFFF, 32'd5, "1PPS after the start of block 4: PPS_BLOCK");
     reg_read(REG_PPS_OFFSET, value);
-    pps_start        = pps_edge + 1 - longint'(value);
+    pps_start        = pps_edge - longint'(value);
     last_sample_edge = longint'($floor(block_end_time[4] / period_ns + 0.5));
-    $display("sample_loss: block 4: last sample at edge %0d, E = %0d by the swap, %0d or %0d by PPS_OFFSET",
-             last_sample_edge, event_edge, pps_start, pps_start + 1);
-    if (event_edge != pps_start && event_edge != pps_start + 1)
-      fail($sformatf("fe_clk stopped in mid-block: E = %0d by the swap, %0d or %0d by PPS_OFFSET %0d", event_edge,
-                     pps_start, pps_start + 1, value));
+    $display("sample_loss: block 4: last sample at edge %0d, E = %0d by the swap, %0d by PPS_OFFSET",
+             last_sample_edge, event_edge, pps_start);
+    if (event_edge != pps_start)
+      fail($sformatf("fe_clk stopped in mid-block: E = %0d by the swap, %0d by P = %0d and PPS_OFFSET %0d",
+                     event_edge, pps_start, pps_edge, value));
     if (event_edge <= last_sample_edge)
       fail($sformatf("fe_clk stopped in mid-block: E = %0d, not after the last sample at edge %0d", event_edge,
                      last_sample_edge));
