@@ -19,7 +19,7 @@ SCENES      := flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constr
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: synth floorplan place check-floorplan cts route eco finish views check-layout check-clock \
-        check-utilization check-spares check-digest digest-fault scan-shift-sim scan-capture-sim scan-capture-faults x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
+        check-utilization check-spares check-digest digest-fault clock-fault scan-shift-sim scan-capture-sim scan-capture-faults x-after-reset-sim bist-netlist-sim check-em signoff picture clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -192,11 +192,27 @@ $(BUILD_DIR)/views/eolienne_slow.lib: $(call stale,views/eolienne_slow.lib,$(VIE
 # Own checks of the final layout and netlist
 # ----------------------------------------------------------------------------
 
-check-layout: check-clock check-utilization check-spares check-digest digest-fault scan-shift-sim scan-capture-sim scan-capture-faults \
-              x-after-reset-sim bist-netlist-sim
+check-layout: check-clock clock-fault check-utilization check-spares check-digest digest-fault scan-shift-sim scan-capture-sim \
+              scan-capture-faults x-after-reset-sim bist-netlist-sim
 
 check-clock: $(BUILD_DIR)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_clock.tcl
+
+# A copy of the final database with one trunk segment at its layer's default
+# width must fail the clock check, and the check must name that segment as
+# the copy's script reports it.
+CLOCK_FAULT := $(BUILD_DIR)/clock_fault
+
+clock-fault: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(CLOCK_FAULT)
+	CHECK_SOURCE=$(BUILD_DIR)/6_final.odb CHECK_OUTPUT=$(CLOCK_FAULT)/narrow.odb \
+	    openroad -no_init -no_splash -exit tests/cases/checks/clock_narrow_trunk.tcl > $(CLOCK_FAULT)/narrowed.txt
+	if CHECK_DATABASE=$(CLOCK_FAULT)/narrow.odb openroad -no_init -no_splash -exit scripts/check_clock.tcl \
+	    > $(CLOCK_FAULT)/narrow.txt; then \
+	    echo "FAIL: the clock check passed a trunk with one segment at the default width"; exit 1; \
+	fi
+	segment=$$(sed -n 's/^trunk segment \(of .* to ([^)]*)\), .*/\1/p' $(CLOCK_FAULT)/narrowed.txt); \
+	test -n "$$segment" && grep -F "FAIL: narrow trunk wire $$segment," $(CLOCK_FAULT)/narrow.txt
 
 check-utilization: $(BUILD_DIR)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_utilization.tcl
