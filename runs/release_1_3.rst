@@ -631,3 +631,130 @@ build are left to the release run.
 
 CI passed on clean checkouts of 6618ec7 (00:19 to 01:01), 604396e (02:34
 to 03:17) and c695241 (03:23 to 04:11).
+
+8. 1PPS Stamp, Trunk Rule and Release Run R
+===========================================
+
+Two faults of run Z's head needed a new layout, so both were mended in one
+commit, deda9a6, and laid out once.
+
+The 1PPS stamp took BLOCK_COUNT and its cycle count from two blocks in the
+cycle after a block-ready edge E. BLOCK_COUNT stepped at E, while the count
+restarted one edge later on the registered block start, and not at all
+where BLOCK_COUNT stepped without a block start (an event that found the
+engine busy, or one during a sample-alone reset). The count now restarts
+on the signal that steps BLOCK_COUNT (``block_step`` of the sequencer).
+Run ``pps`` gained a sweep of the pin's rising edge over nine positions
+across E, one pulse a block, each pair checked against the block starts
+that ``irq`` shows:
+
+.. list-table:: Run pps with the sweep
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - before deda9a6
+     - BENCH FAIL (9 failed checks), e.g. ``pin edge between E - 2 and
+       E - 1: PPS_BLOCK, PPS_OFFSET read (13, 4095), expected (13, 0)``
+   * - deda9a6
+     - BENCH PASS, every pair (n, P - E)
+
+Every position failed on the old RTL, because its count was one lower
+everywhere (0 after edge E + 1). Run ``sample_loss``, which reads E back
+from PPS_OFFSET, had accepted either of two edges and so passed on both
+RTLs. It now takes the one edge that the specification gives, and fails on
+the old RTL (``E = 50972 by the swap, 50973 by P = 52473 and PPS_OFFSET
+1500``) while passing on the new.
+
+The trunk's non-default rule had twice the minimum width and spacing on
+Metal5 and TopMetal1 only, while its guides let it use Metal1 to Metal4 at
+the pad and at the buffer pins, and the clock check measured those two
+layers only. The rule now covers Metal1 to TopMetal1, and the check
+measures every trunk wire, via and router patch on every layer for width
+and for spacing to other nets' wires, supply shapes, cell pins and
+obstructions and block pins. A copy of the final database with one 451 um
+Metal5 segment of ``clk_trunk`` encoded at default width fails the check,
+which names that segment (``make clock-fault``).
+
+Run R is ``make signoff NUM_CORES=12`` of deda9a6 from a clean checkout
+with an empty build folder and the locked files beside it, started at
+12:16. Nothing was pulled into its checkout while it ran.
+
+.. list-table:: Run R's stage times at 12 threads
+   :header-rows: 1
+
+   * - Stages
+     - Time
+   * - synthesis to detailed placement
+     - 7 min 49 s
+   * - clock tree and global route
+     - 9 min 18 s
+   * - detailed route with its diode rounds and the lone trunk route
+     - 34 min 38 s
+   * - ECO rounds 1 to 3 with their lift steps and the report
+     - 51 min 35 s
+   * - finish and views
+     - 12 min 48 s
+   * - in all, 12:16:32 to 14:12:41
+     - 1 h 56 min
+
+After the diode rounds the pad's net ``core_clk`` was open (FLW-0071,
+``*180546:A not reached from its driver``), so the flow routed the trunk
+once more alone (FLW-0074); that route left no antenna violation, and the
+trunk was whole in every later stage. Round 2's balance took 114 buffers on
+67 branches (run Z 186 on 82), round 3's plan gave no register a clock
+buffer, since no capture register was short, and took out 335 of 1,406
+hold delay cells (5,470.4 um2). The flow's report gave setup +0.15 ns and
+hold +0.05 ns.
+
+The trunk in run R's final database, as ``scripts/check_clock.tcl`` of the
+head prints it:
+
+.. list-table:: Run R's trunk by layer
+   :header-rows: 1
+
+   * - Layer
+     - Length
+   * - Metal1
+     - 0 um
+   * - Metal2
+     - 78.9 um
+   * - Metal3
+     - 8.2 um
+   * - Metal4
+     - 54.6 um
+   * - Metal5
+     - 979.5 um
+   * - TopMetal1
+     - 881.2 um
+   * - in all
+     - 2,002.4 um
+
+Every trunk wire has twice the minimum width and spacing except at three
+pins, where the detailed router tapers a non-default-rule wire to the
+layer's default width within its taper box. The installed OpenROAD (26Q2)
+does this for every such net and has no setting to keep the width; a
+per-net switch exists only in later versions. The check lists::
+
+    FAIL: pin access stub of core_clk at clk_trunk_buf/A on Metal2 from (2228.640, 2277.660) to (2228.640, 2279.760), 2.100 um long, 0.200 um wide against 0.400 um
+    FAIL: pin access stub of core_clk at u_pad_clk/p2c on Metal2 from (2223.840, 2353.680) to (2223.840, 2354.520), 0.840 um long, 0.200 um wide against 0.400 um
+    FAIL: pin access stub of core_clk at u_pad_clk/p2c on Metal2 from (2223.840, 2354.520) to (2223.975, 2354.520), 0.135 um long, 0.200 um wide against 0.400 um
+    FAIL: pin access stub of core_clk at u_pad_clk/p2c on Metal2 from (2223.975, 2354.520) to (2223.975, 2355.150), 0.630 um long, 0.200 um wide against 0.400 um
+    FAIL: pin access stub of clk_trunk at ANTENNA_156/A on Metal2 from (1325.760, 1341.900) to (1325.760, 1342.740), 0.840 um long, 0.200 um wide against 0.400 um
+
+and six spacings at the same pins, each to metal of the cell whose pin the
+trunk lands on: the Metal1 via pads on ``clk_htree_buf/A`` and
+``clk_trunk_buf/A`` 0.355 um from those cells' obstructions (0.360 um
+asked), the via pad on ``clk_trunk_buf/X`` 0.215 um from the same cell's
+VDD pin, and the Metal2 stub at the pad 0.380 um from the pad's
+obstruction, which also covers the pad's own pin (0.000 um where the stub
+lands on it). The target is therefore missed by 4.5 um of Metal2 at 0.2 um
+over 2,002 um of trunk, and by the pin shapes of the three cells. TopMetal1
+fill keeps 3.1 um from drawn metal (``flow/fill.py``), less than the
+trunk's 3.28 um; a KLayout separation check of the fill against the
+trunk's TopMetal1 shape in run R's GDS found no fill closer than 3.28 um.
+Run R's own check-clock ran release 1.3's earlier check (Metal5 and
+TopMetal1 only) and passed with 2,104 um of trunk, 1,945 um on those
+layers. That check adds up each wire shape's drawn extent, end extensions
+included, rounded to whole microns, where the head's check adds up the
+segments between their end points.

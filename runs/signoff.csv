@@ -1,19 +1,19 @@
 name,figure,value
 eolienne,bench_block_cycles,3139
 eolienne,bench_switch_cycles,2
-eolienne,cell_area_um2,1.13802e+06
+eolienne,cell_area_um2,1.12666e+06
 eolienne,core_area_um2,3.66225e+06
 eolienne,die_area_um2,7.15562e+06
-eolienne,excepted_endpoints,4056
+eolienne,excepted_endpoints,4118
 eolienne,exceptions,16
-eolienne,hold_slack_ns,0.049785
+eolienne,hold_slack_ns,0.047199
 eolienne,max_delays_ns,57.142
 eolienne,period_ns,7.142
-eolienne,power_mw,62.4006
-eolienne,setup_slack_ns,0.145038
-eolienne,synth_cells,109442
-eolienne,timed_endpoints,55669
-eolienne,wire_length_um,3.955e+06
+eolienne,power_mw,57.7759
+eolienne,setup_slack_ns,0.151879
+eolienne,synth_cells,109559
+eolienne,timed_endpoints,55895
+eolienne,wire_length_um,3.98827e+06
 eolienne_eco,bench_block_cycles,3139
 eolienne_eco,bench_switch_cycles,2
 eolienne_eco,cell_area_um2,1.14158e+06
