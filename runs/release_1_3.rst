@@ -758,3 +758,57 @@ TopMetal1 only) and passed with 2,104 um of trunk, 1,945 um on those
 layers. That check adds up each wire shape's drawn extent, end extensions
 included, rounded to whole microns, where the head's check adds up the
 segments between their end points.
+
+Run R's sign-off (``signoff run ... -j 12 --record``, 14:12 to 15:02) ended
+``SIGNOFF PASS eolienne: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``:
+
+.. list-table:: Run R's sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run R
+     - Run Z
+   * - setup, slow corner, every mode
+     - +0.152 ns (``multiplicand_select[1]`` to
+       ``u_multiplier.stage_rows[1][50]``)
+     - +0.114 ns
+   * - hold, fast corner, every mode
+     - +0.047 ns (``u_sequencer.next_lfsr_b[20]`` to the scan input of
+       ``u_code_generator.wb_lfsr_b[16]``)
+     - +0.045 ns
+   * - power, words pattern, typical corner
+     - 57.78 mW
+     - 57.62 mW
+   * - IR drop, VDD and VSS
+     - 0.207%, 0.178%
+     - 0.209%, 0.165%
+   * - DRC, LVS
+     - clean (863 rules, 3,015 s), clean (1,548 s)
+     - clean, clean
+   * - coverage, mutants
+     - 97.98% and 95.02%, 30 of 30 and 19 of 20
+     - the same
+   * - cell area, wire length
+     - 1,126,660 um2, 3.988e6 um
+     - 1,136,371 um2, 4.064e6 um
+   * - current density (``scripts/check_em.py``)
+     - 0.535 (Metal1, VSS)
+     - 0.434
+
+Its own checks (``make -k check-layout`` of deda9a6, 14:12 to 14:42)
+passed but one: clock, utilization (54.39%), spares, the digest fault,
+scan shift (3,897 and 3,896 registers), scan capture (7,793 registers, 32
+patterns; the swapped hop, changed gate and inverted SRAM bit failed with
+12, 32 and 32 register differences), four-state reset (2,000 cycles) and
+the BIST netlist simulation (31,109 core cycles; the faulty SRAM failed on
+``u_acc1``). The digest comparison failed against run Z's committed
+digest, as the changed RTL must, so ``make signoff`` exited with an error.
+Run R's digest, ``2f371365...`` over 196,836 instances, is committed, and
+run R's final database passes against it.
+
+``signoff run signoff/eolienne.toml --release -j 6`` on run R's build from
+7ba04ca, with its own ``--out``, ran from 15:07 to 15:37 beside CI and run
+R2 and ended ``SIGNOFF PASS eolienne: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, its record check holding run R's figures to the
+committed ``runs/signoff.csv``.

@@ -975,3 +975,11 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - -
+   * - run R, ``make signoff NUM_CORES=12`` of deda9a6 from a clean checkout, 1 h 56 min to views: 1PPS stamp mend, trunk rule on Metal1 to TopMetal1; utilization 54.39%, flow setup +0.15 ns; sign-off 29 passed with ``--record``, setup +0.152 ns, hold +0.047 ns, 57.78 mW, DRC and LVS clean; the head's clock check fails at the trunk's three pins (release_1_3 8)
+     - sign-off
+     - 0.15
+     - 0.00
+     - 0.05
+     - 0
+     - 0
+     - 1,126,660

@@ -9,79 +9,79 @@ L5) eight samples a cycle and sums 7 complex taps per channel from -0.5 to
 integration and computes the deformation metrics. A host reaches everything
 over SPI, and an IEEE 1149.1 TAP runs memory BIST on all twelve SRAMs.
 
-![Routed chip, release 1.3 development run Z](doc/images/layout_run_Z.png)
+![Routed chip, release 1.3, run R](doc/images/layout_run_R.png)
 
-The picture is the final database of run Z, a development build of release
-1.3 at 6618ec7 (section Release 1.3), drawn by `flow/picture.tcl` and
-`flow/picture.py` (what `make picture` runs): the pad ring, the sample
-buffers on the north and south edges, the context store beside `u_sb_l5`,
-the east column of SRAM shelves, the VDD and VSS ring and straps, the clock
-trunk from the northeast pad to the core centre and the H-tree below it,
-and the spare cells, with the 25 logic clusters in green and the four
-register banks in orange, each group marked by a square of at least 40 um.
+The picture is the final database of run R, release 1.3's release run
+(section Release 1.3), drawn by `flow/picture.tcl` and `flow/picture.py`
+(what `make picture` runs): the pad ring, the sample buffers on the north
+and south edges, the context store beside `u_sb_l5`, the east column of
+SRAM shelves, the VDD and VSS ring and straps, the clock trunk from the
+northeast pad to the core centre and the H-tree below it, and the spare
+cells, with the 25 logic clusters in green and the four register banks in
+orange, each group marked by a square of at least 40 um.
 
-Release 1.2 is the last **signed-off** release (section Release 1.2). It
-added a sample-clock loss monitor to release 1.1 as an engineering change on
-its routed database: STATUS[6], IRQ_STATUS[2] and CONTROL[5] tell the host
-and the processor within 58.5 us that the front end has stopped delivering
-samples. Its run X, one `make signoff NUM_CORES=12` of 483aa98, gave SIGNOFF
-PASS at levels `eolienne` and `eolienne_eco` with every own check passing.
+Release 1.3 is the current release: run R's build of deda9a6 with the
+head's bench, checks and documents. Run R is one clean `make signoff
+NUM_CORES=12` of deda9a6, and the 67 stage inputs that its stamps list are
+byte-equal at the head (section Release 1.3). It carries the
+sample-clock loss monitor in its RTL, mends the BIST start and the 1PPS
+stamp, places spare cells for metal-only changes, and gives the clock trunk
+its non-default rule on every layer. Run R's sign-off gave SIGNOFF PASS at
+level `eolienne` (29 checks passed, figures recorded with `--record`), and
+`signoff run --release` on its build from 7ba04ca gave SIGNOFF PASS with 30
+checks passed, the record among them. Every own check passes but
+the clock check, which fails on the trunk at three pins: there the router
+tapers the trunk to the default width for 4.5 um of Metal2, and its via
+pads sit closer than twice the minimum spacing to the landing cells' own
+metal. Release 1.3 is therefore **not signed off** on the trunk target
+(`signoff/pending`, section Closed and open); every other target is met.
 
-Release 1.3, the next all-layer revision, is **not yet signed off**. The
-head carries the monitor in its RTL, mends a fault of the BIST start, places
-spare cells for metal-only changes, simulates scan capture, and builds the
-same base layers twice. Its development build run Z, of 6618ec7, meets
-every target of level `eolienne`: flow setup +0.11 ns, sign-off setup
-+0.114 ns and hold +0.045 ns, utilization 54.66%, 57.62 mW, DRC and LVS
-clean, and every own check passing. Its sign-off failed only on two
-bookkeeping items, a stale pending row for DRC (now removed) and the record
-of figures, which the release run renews with `--record`. The release run,
-one clean `make signoff` of one commit started early in a session, has not
-run yet (section Release 1.3, and Closed and open).
-
-Release 1.1 (section Release 1.1) gates the core clock and brought the peak
-power from release 1.0's 100.91 mW to 62.41 mW; release 1.0 (section
-Release 1.0) is the first signed-off design. Releases 1.0, 1.1 and 1.2 stay
-buildable from their own commits (section Rebuilding earlier releases).
+Release 1.2 (section Release 1.2) is the last release signed off on every
+target. It added the loss monitor to release 1.1 as an engineering change
+on its routed database, and its run X, one `make signoff NUM_CORES=12` of
+483aa98, gave SIGNOFF PASS at levels `eolienne` and `eolienne_eco` with
+every own check of that release passing. Release 1.1 (section Release 1.1)
+gates the core clock and brought the peak power from release 1.0's 100.91
+mW to 62.41 mW; release 1.0 (section Release 1.0) is the first signed-off
+design. Every release stays buildable from its own commit (section
+Rebuilding earlier releases).
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`, records in `runs/`). Run X is
-`make signoff NUM_CORES=12` from a clean checkout of 483aa98, with an empty
-build folder and the locked files beside it, and nothing pulled in while it
-ran (record: `runs/eco_release_1_2.rst`, section 9). `runs/signoff.csv`
-holds run X's recorded figures of both levels. Run T is release 1.1's run
-(section Release 1.1), run I release 1.0's (section Release 1.0). Release
-1.3 has no release run yet; its development builds, runs Z and Y, are
-compared with these figures in section Release 1.3.
+Each figure names its run (`runs/runs.rst`, records in `runs/`). Run R is
+release 1.3's `make signoff NUM_CORES=12` of deda9a6 from a clean checkout,
+with an empty build folder and the locked files beside it, and nothing
+pulled in while it ran (record: `runs/release_1_3.rst`, section 8).
+`runs/signoff.csv` holds run R's recorded figures. Run X is release 1.2's
+run of 483aa98 (`runs/eco_release_1_2.rst`, section 9), run T release
+1.1's and run I release 1.0's.
 
-| Target | Limit | Release 1.2, run X (level `eolienne_eco`) | Release 1.1, run T | Release 1.0, run I |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; level `eolienne` of the same run 29 | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS |
-| ECO: cells added, removed, resized, moved; nets routed again | goals 527, 177, 0, 0; 1,514 | 479, 161, 0, 0; 1,392 | - | - |
-| frozen against release 1.1's final database: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | all pass, 0 changes outside the 161 removed cells and 21 new clock cells listed | - | - |
-| peak power, worst sample pattern, tracking window | at most 80.0 mW | **62.64 mW** (words; random 61.06, default 60.51) | 62.41 mW (words; random 60.84, default 60.29) | 100.91 mW (words) |
-| block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 | 3,139 |
-| channel switch | at most 6 cycles | 2 | 2 | 2 |
-| testbench | all pass | 12 runs (the release's 11 and `sample_loss`), 17 of 17 items | 11 runs, 16 of 16 items | 16 of 16 |
-| coverage | 90% lines and branches | 97.97% lines, 95.10% branches | 97.96%, 95.13% | 97.8%, 95.1% |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is listed under Open) | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
-| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | the same | the same |
-| utilization, final layout | 53% +- 2 | 54.80% | 54.70% | 54.59% |
-| setup, every mode, slow corner | 0 ns | +0.145 ns (`ex_rs2_value[30]` to `redirect_pending` in the processor) | +0.115 ns | +0.164 ns |
-| hold, every mode and corner | 0 ns | +0.041 ns (fast corner, the scan hop `u_mbist.bist_select[11]` to `u_bank.rd_ack`) | +0.050 ns | +0.044 ns |
-| flow's extracted setup | at least +0.05 ns | +0.15 ns, hold +0.04 ns | +0.11 ns, hold +0.05 ns | +0.16 ns, hold +0.04 ns |
-| slew, capacitance, fanout | Liberty limits | none over | none over | none over |
-| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 3.170 ns, 0.352 ns (slow); 0.252 ns typical, 0.202 ns fast; sample 0.395 ns, TCK 0.371 ns | 3.153 ns, 0.346 ns | 2.691 ns, 0.319 ns |
-| new clock leaves against the release's registers | no later | 3.152 ns against 3.170 ns | - | - |
-| core clock trunk | Metal5 and TopMetal1 at twice minimum width and spacing | 2,082 um, 1,927 um on those layers | 2,080 um, 1,927 um | 2,062 um, 1,917 um |
-| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same | the same |
-| detailed route, antennas | none | 0 violations, none | the same | the same |
-| IR drop at the workload's power | 1.6% | 0.229% VDD (2.75 mV), 0.186% VSS (2.23 mV) | 0.228%, 0.184% | 0.353%, 0.284% |
-| current density | 0.35 x LEF limit at 1.25 x current | 0.626 of the limit (Metal1 rail), 0.256 or less on every other layer and via | 0.667 | 0.746 |
-| LVS of the routed GDS | clean | passes | passes | passes |
-| DRC of the routed GDS | clean, main and extra rules | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes | passes |
-| scan shift, X after reset, BIST netlist simulations | pass | all pass; chains of 3,888 and 3,888; BIST of all twelve SRAMs in 31,109 core cycles | all pass; 3,879 and 3,879 | all pass |
+| Target | Limit | Release 1.3, run R | Release 1.2, run X (level `eolienne_eco`) | Release 1.1, run T | Release 1.0, run I |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 checks passed; level `eolienne` of the same run 29 | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS |
+| ECO: cells added, removed, resized, moved; nets routed again | goals 527, 177, 0, 0; 1,514 (release 1.2 only) | - | 479, 161, 0, 0; 1,392 | - | - |
+| frozen against release 1.1's final database | unchanged but the listed exceptions (release 1.2 only) | - | all pass, 0 changes outside the 161 removed cells and 21 new clock cells listed | - | - |
+| peak power, worst sample pattern, tracking window | at most 80.0 mW | **57.78 mW** (words) | 62.64 mW (words; random 61.06, default 60.51) | 62.41 mW (words; random 60.84, default 60.29) | 100.91 mW (words) |
+| block cycles, 24 channels | at most 3,216 | 3,139 | 3,139 | 3,139 | 3,139 |
+| channel switch | at most 6 cycles | 2 | 2 | 2 | 2 |
+| testbench | all pass | 12 runs, 17 of 17 items | 12 runs (the release's 11 and `sample_loss`), 17 of 17 items | 11 runs, 16 of 16 items | 16 of 16 |
+| coverage | 90% lines and branches | 97.98% lines, 95.02% branches | 97.97% lines, 95.10% branches | 97.96%, 95.13% | 97.8%, 95.1% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is listed under Carried open) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| die area | at most 7,155,625 um2 | 7,155,625 um2 (2,675 um square) | the same | the same | the same |
+| utilization, final layout | 53% +- 2 | 54.39% | 54.80% | 54.70% | 54.59% |
+| setup, every mode, slow corner | 0 ns | +0.152 ns (`multiplicand_select[1]` to `u_multiplier.stage_rows[1][50]` in the processor) | +0.145 ns | +0.115 ns | +0.164 ns |
+| hold, every mode and corner | 0 ns | +0.047 ns (fast corner, the scan hop `u_sequencer.next_lfsr_b[20]` to `u_code_generator.wb_lfsr_b[16]`) | +0.041 ns | +0.050 ns | +0.044 ns |
+| flow's extracted setup | at least +0.05 ns | +0.15 ns, hold +0.05 ns | +0.15 ns, hold +0.04 ns | +0.11 ns, hold +0.05 ns | +0.16 ns, hold +0.04 ns |
+| slew, capacitance, fanout | Liberty limits | none over (antenna diodes counted as capacitance) | none over | none over | none over |
+| core clock insertion and skew, every sink, gated or not | 3.5 ns, 0.6 ns | 3.027 ns, 0.347 ns (slow); 0.236 ns typical, 0.181 ns fast; sample 0.493 ns, TCK 0.365 ns | 3.170 ns, 0.352 ns | 3.153 ns, 0.346 ns | 2.691 ns, 0.319 ns |
+| core clock trunk | "from pad to first branch, at twice minimum width and spacing" | **missed at three pins**: 2,002 um (Metal1 0, Metal2 79, Metal3 8, Metal4 55, Metal5 980, TopMetal1 881 um) at twice width and spacing but for 4.5 um of Metal2 tapered to 0.2 um at the pad pin, `clk_trunk_buf/A` and a diode, and 6 via pads and stub shapes 0.000 to 0.380 um from the landing cells' own metal | 2,082 um, 1,927 um on Metal5 and TopMetal1, rule on those two layers only | 2,080 um, 1,927 um, the same | 2,062 um, 1,917 um, the same |
+| signals on Metal1 to Metal5 | only | no net but the trunk on TopMetal1 | the same | the same | the same |
+| detailed route, antennas | none | 0 violations, none | the same | the same | the same |
+| IR drop at the workload's power | 1.6% | 0.207% VDD (2.48 mV), 0.178% VSS (2.14 mV) | 0.229% VDD (2.75 mV), 0.186% VSS (2.23 mV) | 0.228%, 0.184% | 0.353%, 0.284% |
+| current density | 0.35 x LEF limit at 1.25 x current | 0.535 of the limit (Metal1, VSS rail), 0.238 or less on every other layer and via | 0.626 of the limit (Metal1 rail), 0.256 or less on every other layer and via | 0.667 | 0.746 |
+| LVS of the routed GDS | clean | passes | passes | passes | passes |
+| DRC of the routed GDS | clean, main and extra rules | passes, 863 rules (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes (the kit's 763 pad-to-bond-pad markers inside black boxes not counted) | passes | passes |
+| scan shift, scan capture, X after reset, BIST netlist simulations | pass | all pass; chains of 3,897 and 3,896; capture of 32 patterns, its three bad inputs failing; BIST of all twelve SRAMs in 31,109 core cycles | shift, reset and BIST pass; chains of 3,888 and 3,888; BIST of all twelve SRAMs in 31,109 core cycles | all pass; 3,879 and 3,879 | all pass |
 
 Run X's level `eolienne`, release 1.1 rebuilt from the same commit, gave
 setup +0.145 ns, hold +0.050 ns, 62.40 mW, core clock 2.811 to 3.164 ns
@@ -96,72 +96,69 @@ every own check on both final databases, the power target on all three
 sample patterns, and the `--release` runs of both levels (section Release
 1.2).
 
-Closed for release 1.3 at the head, each with its run or test:
+Closed for release 1.3, each with its run or test:
 
+- Run R's sign-off: SIGNOFF PASS at level `eolienne`, 29 checks passed
+  with `--record`, and `--release` on its build from 7ba04ca, SIGNOFF PASS
+  with 30 passed (section Release 1.3).
+- The 1PPS stamp takes BLOCK_COUNT and the cycle count from the same
+  event, and the specification states the pair for a pin edge near a
+  block-ready edge (`doc/interface.rst`, sections 5.1 and 5.5). Run `pps`
+  sweeps the pin edge over nine positions across that edge and fails on
+  the earlier RTL at all nine; run `sample_loss` now reads the block-ready
+  edge from PPS_OFFSET exactly and also fails on the earlier RTL
+  (`runs/release_1_3.rst`, section 8).
 - The loss monitor is in the RTL with release 1.2's behaviour, and the
   twelve bench runs pass with block 3,139 and switch 2 cycles; coverage and
-  mutants pass in CI.
+  mutants pass in run R's sign-off and in CI.
 - The BIST start is mended: every BIST run ends whatever `fe_clk` does, and
-  18 new BIST runs of run `bist_resets` check it to the edge, failing on
+  18 BIST runs of run `bist_resets` check it to the edge, failing on
   release 1.2's RTL (13 checks) and passing on release 1.3's.
 - The spare set is placed, stitched, clocked from the ungated tree, locked
   and checked (`scripts/check_spares.tcl`, and its five bad inputs in CI).
-- The scan capture check passes on release 1.2's base netlist and fails on
-  a swapped hop, a changed gate and an inverted SRAM read bit
-  (`runs/release_1_3.rst`).
-- The clock tree stage's unrepeatable order is pinned, and runs Y and Y2
-  built equal databases stage by stage (section Release 1.3). Run Z's
-  clock tree stage and its new last ECO round, run again at 3 threads from
-  its inputs, gave its databases byte for byte.
-- Utilization and the flow's setup margin, which run Y missed, are met in
-  run Z (54.66%, +0.11 ns), each by a change at its cause
-  (`runs/release_1_3.rst`, sections 6 and 7): leaf buffers of the tree
-  `sg13g2_buf_4`, a clock buffer for capture registers short of setup
-  where the paths that they launch have room, and removal of hold delay
-  cells that the final tree no longer needs.
-- DRC of release 1.3's layout: clean in run Z's sign-off (main and extra
-  rules).
-- The trunk step's weaknesses listed at release 1.1 are mended: one
-  wire-removal procedure, one definition of the trunk in the flow (the
-  non-default-rule nets; `scripts/check_clock.tcl` keeps its own trace from
-  the pad, since it checks the flow), an open trunk returned rather than
-  caught as any error, the lone trunk route stopping on an antenna
-  violation (FLW-0077), and each routed database extracted once. In run Y
-  the trunk opened in each ECO round, and in run Z in the first two (not
-  the third), was routed alone with no antenna violation and then passed
-  its check, and each stage took its parasitics
-  from the stage before; the new FLW-0077 stop has not fired.
-- The duplicates listed at release 1.2 left with the ECO's scripts
-  (`eco/clock_shift.tcl`, `eco/check_new_branch.tcl`, `eco/picture.py`,
-  `eco/edit.tcl`), so each procedure has one place.
-- CI (`.ci/run`) passed on clean checkouts of 6618ec7 (42 minutes),
-  604396e (43 minutes) and c695241 (48 minutes), with the own checks' bad
-  inputs that need no layout.
+- Scan capture passes on run R's final netlist, and the check fails on a
+  swapped hop, a changed gate and an inverted SRAM read bit.
+- Utilization 54.39%, the flow's setup +0.15 ns and every other target of
+  level `eolienne` are met in run R.
+- The trunk step's weaknesses listed at release 1.1 are mended, and in run
+  R the flow found the trunk open after the diode rounds and routed it
+  again alone without antenna violation (FLW-0074).
+- CI (`.ci/run`) passed on a clean checkout of 8a325b6 (about 40 minutes)
+  @CI_HEAD@
 
-Open for release 1.3:
+Open:
 
-- Release 1.3 is not declared. Its release run, one clean `make signoff`
-  of one commit started early in a session, with `--record` and
-  `--release` on its build, has not run. Run Z is a development build: its
-  stages up to the detailed route were built from fbca255 and the rest from
-  6618ec7 in the same folder (their inputs are equal), and its sign-off ran
-  without `--record`.
-- The committed digest (`signoff/base_layers.sha256`) is run Z's. Whether
-  a second build from scratch repeats it is shown only stage by stage (the
-  clock tree and the last round at 3 threads); the release run's digest
-  comparison is the whole test.
-- The flow's own report counts antenna diodes as fanout: four diodes on the
-  H-tree net `clk_hbar_e` give its buffer 12 pins against the limit of 8 in
-  run Z (run Y: 9 on `fanout34850/X`). Sign-off's electrical check passes,
-  counting diodes as capacitance and not as fanout; the diode step itself
-  does not weigh fanout.
-- Sign-off's worst hold is +0.045 ns in run Z (fast corner, a BIST enable
-  of `g_collar[1]` into `u_sb_l2`), so release 1.1's +0.050 ns has not
-  returned; the flow reads +0.05 ns.
-- The core clock's skew is 0.482 ns at the slow corner in run Z (run Y
-  0.516 ns), under the 0.6 ns limit but above release 1.2's 0.352 ns; the
-  branch balance of the second ECO round starts from a spread of 0.665 ns
-  and the later routes widen its planned 0.334 ns.
+- **Clock trunk at its pins** (`signoff/pending`, key `clock_trunk`):
+  `scripts/check_clock.tcl` fails on run R's final database. Away from
+  pins every trunk wire has twice the minimum width and spacing, but the
+  detailed router tapers a non-default-rule wire to the default width
+  within its taper box at every pin it reaches, and OpenROAD 26Q2 has no
+  setting to keep the width (a per-net switch exists only in later
+  versions). This leaves 4.5 um of Metal2 at 0.2 um against 0.4 um, in five
+  segments at `u_pad_clk/p2c`, `clk_trunk_buf/A` and the diode
+  `ANTENNA_156/A`. Six shapes at the same pins are closer than twice the
+  minimum spacing to the landing cell's own metal: two Metal1 via pads
+  0.355 um from their buffers' obstructions (0.360 um asked), one 0.215 um
+  from `clk_trunk_buf`'s VDD pin, and the Metal2 stub at the pad 0.380 um
+  from the pad's obstruction, which covers the pad's own pin (0.000 um
+  where the stub lands on it). The ways left are a router that keeps the
+  width per net, or a scripted metal edit that widens the five segments
+  and moves the metal beside them; neither has been tried, so the target
+  stays open with these figures.
+- The flow's own report counts antenna diodes as fanout: eight diodes on
+  `clk_balance_0` give its buffer 13 pins against the limit of 8 in run R.
+  Sign-off's electrical check passes, counting diodes as capacitance and
+  not as fanout; the diode step itself does not weigh fanout.
+- Sign-off's worst hold is +0.047 ns in run R, so release 1.1's +0.050 ns
+  has not returned; the flow reads +0.05 ns.
+- A second whole build of release 1.3 has not been run, so run R's
+  base-layer digest (`signoff/base_layers.sha256`) has not been repeated.
+  The stage-by-stage repeats of runs Y, Y2, Z and Z2 were of earlier
+  commits.
+- `flow/fill.py` keeps TopMetal1 fill 3.1 um from drawn metal, less than
+  the trunk's 3.28 um. In run R no fill lies within 3.28 um of the trunk
+  (a KLayout separation check of its GDS), but nothing holds that in
+  general.
 
 Carried open:
 
@@ -176,16 +173,14 @@ Carried open:
 - The detailed router opens the clock trunk when it changes a trunk that the
   database already holds; the flow finds this and routes the trunk again
   alone. The router's fault itself is not mended.
-- Run `sample_loss` checks two cases within bounds rather than exactly: the
-  release of a BIST run, which the pins show only through SPI reads of
-  STATUS.bist_active, and the STATUS[6] reads, whose sampling cycle an SPI
-  frame gives only to within its turnaround bits. Run `bist_resets` checks a
-  run started while an earlier run's release still waits against the
-  specification's overall bound, not its exact edge.
+- Run `sample_loss` checks the release of a BIST run and the STATUS[6]
+  reads within bounds rather than exactly, since the pins show them only
+  through SPI reads. Run `bist_resets` checks a run started while an
+  earlier run's release still waits against the specification's overall
+  bound, not its exact edge.
 
-`signoff/pending` is empty: run Z meets every limit that run Y missed, and
-no limit misstates the requirements. No check of the sign-off tool failed to
-serve the design.
+`signoff/pending` holds the trunk row above. No check of the sign-off tool
+failed to serve the design.
 
 ## Release 1.3
 
@@ -223,15 +218,100 @@ release 1.2 it
   the tree's leaf buffers are `sg13g2_buf_4`, and the last ECO round
   (`flow/eco_last.tcl`) gives capture registers short of setup a clock
   buffer of their own and takes out hold delay cells that the final tree
-  no longer needs.
+  no longer needs;
+- mends the 1PPS stamp (`rtl/pps_capture.sv`, `rtl/channel_sequencer.sv`):
+  its cycle count restarts at the edge at which BLOCK_COUNT steps, with or
+  without a block start, so PPS_BLOCK and PPS_OFFSET always name the same
+  block (`doc/interface.rst`, sections 5.1 and 5.5). Before, a pin edge
+  between E - 2 and E - 1 read (n, 4095), 29.3 us late, and an event that
+  found the engine busy left a whole block of such pairs;
+- gives the clock trunk's non-default rule twice the minimum width and
+  spacing on every layer that its guides allow, Metal1 to TopMetal1
+  (`flow/cts.tcl`), and holds every trunk wire to it in
+  `scripts/check_clock.tcl`, whose bad input is a copy of the final
+  database with one trunk segment at the default width (`make
+  clock-fault`);
+- corrects the block schedule's derivation to what the design does,
+  14 + 3,072 + 23 x 2 + 7 = 3,139 cycles from the block-ready event
+  (`doc/plan.rst`, section 3.1), and states what the documents had left a
+  reader to guess: invalid chips for unselected L2C slots and code type 3,
+  how block starts count toward an integration, reads of unused register
+  offsets, the lowest core clock, when a BIST start level falls, the SPI
+  address wrap, a chip reset with `fe_clk` stopped and the `pps_in` minimum
+  levels (`doc/interface.rst`, sections 1, 2, 3.1, 5 to 8; `doc/plan.rst`,
+  sections 3.5 and 5; `doc/integration.rst`, sections 4 and 5).
 
-The ECO level `eolienne_eco`, its patches and scripts have left the head,
-since release 1.3 carries the change natively. Release 1.2 is rebuilt and
-signed off from its own commit (section Rebuilding earlier releases).
+Release 1.2's ECO scripts and patches (`eco/`) and its level
+(`signoff/eolienne_eco.toml` with `signoff/eolienne_eco.limits.toml`) stay
+in the tree as they were at 483aa98, where they run; `eco/clock_shift.tcl`
+and `eco/clock_shift.py` run at 3a06536. No target of the head's Makefile,
+no stage and no CI step uses them, since release 1.3 carries the change in
+its RTL. Release 1.2 is rebuilt and signed off from 483aa98 (section
+Rebuilding earlier releases).
+
+### The release run
+
+Release 1.3 is run R's build of deda9a6. Run R is `make signoff
+NUM_CORES=12` from a clean checkout of deda9a6 with an empty build folder
+and the locked files beside it, started at 12:16; nothing was pulled into
+its checkout while it ran. The 67 files that its stage stamps list as
+inputs (RTL, constraints, flow scripts and settings) have the same SHA-256
+at the head. The commits after deda9a6 change the bench (run `pps` gained the
+sweep, run `sample_loss` reads PPS_OFFSET exactly), the clock check and its
+bad input, the Makefile's own-check targets, the documents, records and
+README, and bring back release 1.2's scripts outside the build.
+
+| Part | Threads | From | To | Time |
+|---|---|---|---|---|
+| synthesis to detailed placement | 12 | 12:16 | 12:24 | 7 min 49 s |
+| clock tree and global route | 12 | 12:24 | 12:33 | 9 min 18 s |
+| detailed route, diode rounds, lone trunk route | 12 | 12:33 | 13:08 | 34 min 38 s |
+| ECO rounds 1 to 3, lift steps, report | 12 | 13:08 | 13:59 | 51 min 35 s |
+| finish and views | 12 | 13:59 | 14:12 | 12 min 48 s |
+| sign-off with `--record` | 12 | 14:12 | 15:02 | 50 min (DRC 3,015 s, LVS 1,548 s) |
+| own checks, beside sign-off | | 14:12 | 14:42 | 30 min |
+
+Run R's sign-off ended `SIGNOFF PASS eolienne: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, and its recorded figures are
+`runs/signoff.csv`: setup +0.152 ns at the slow corner and hold +0.047 ns
+at the fast corner in every mode, 57.78 mW on the words pattern, IR drop
+0.207% on VDD and 0.178% on VSS, DRC (863 rules) and LVS clean, coverage
+97.98% of lines and 95.02% of branches, and mutants 30 of 30 and 19 of 20.
+`make signoff` itself ended with an error, because its digest comparison
+failed as described below. `signoff run signoff/eolienne.toml --release -j 6` on run R's build from
+7ba04ca, with its own `--out`, ran from 15:07 to 15:37 beside CI and run
+R2, and ended `SIGNOFF PASS eolienne: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`, its record check holding run R's figures to the
+committed `runs/signoff.csv` (17 of 17 items).
+
+Run R's own checks, from its `make -k check-layout` and `make check-em`:
+clock (release 1.3's check at deda9a6, Metal5 and TopMetal1 only) PASS with
+2,104 um of trunk, 1,945 um on those layers; utilization PASS 54.39%;
+spares PASS (29 groups, 409 cells, 4,795.5 um2); scan shift PASS (chains
+of 3,897 and 3,896 registers); scan capture PASS (7,793 registers on the
+chains, 32 patterns) and failing on its three bad inputs (12, 32 and 32 register differences); four-state reset PASS (2,000 cycles, 313 netlist pins and 3 outputs); BIST
+netlist PASS (31,109 core cycles; the faulty-SRAM case fails on `u_acc1` as it must); current density PASS, worst 0.535 of the derated limit (Metal1, VSS). The digest comparison failed
+against run Z's committed digest, as the changed RTL must, and the digest
+fault failed as it must. Run R's digest, `2f371365...`, is committed as
+`signoff/base_layers.sha256`.
+
+The head's clock check (`scripts/check_clock.tcl` from 39e532f on), run on a copy
+of run R's final database, fails on the trunk at its pins alone (section
+Closed and open) and prints the trunk's length on every layer: Metal1 0,
+Metal2 78.9, Metal3 8.2, Metal4 54.6, Metal5 979.5 and TopMetal1 881.2 um,
+2,002.4 um in all. The core clock spans 2.680 to 3.027 ns at the slow
+corner (skew 0.347 ns), and no net but the trunk uses TopMetal1. `make
+clock-fault` on another copy passed: the check failed on the copy with the
+451 um Metal5 segment of `clk_trunk` at 0.2 um and named that segment.
+
+Against run Z, run R's second ECO round balanced 114 buffers on 67
+branches (186 on 82), its third round gave no register a clock buffer and
+took out 335 of 1,406 hold delay cells, and the core clock's skew fell
+from 0.482 ns to 0.347 ns at the slow corner.
 
 ### Run Z
 
-Run Z built the head's flow from a clean checkout with an empty build
+Run Z built 6618ec7's flow from a clean checkout with an empty build
 folder at 8 threads: `make route` of fbca255 from 22:49, then `make views`
 of 6618ec7 in the same folder from 00:09, since the two commits differ only
 in the ECO rounds' scripts. Its views were written at 01:34, 2 h 44 min
@@ -258,7 +338,8 @@ it.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 97.98%, 95.02%; 30 of 30, 19 of 20 | the same | 97.97%, 95.10%; the same |
 
 The digest of run Z's final database, `45923dc6...` over 197,143
-instances, is committed as `signoff/base_layers.sha256`. The head differs
+instances, was committed as `signoff/base_layers.sha256` until run R's
+replaced it. The head differs
 from 6618ec7 in records and in c695241, which folds the slow-corner session
 set-up of the branch balance and the register plan into one procedure;
 rounds 2 and 3 run again with it from run Z's inputs gave run Z's databases
@@ -266,7 +347,7 @@ byte for byte. Run Z2, a second clean checkout of 604396e built with `make
 route NUM_CORES=6`, gave run Z's databases byte for byte at every stage
 from the floorplan to the detailed route with its diode rounds (its netlist
 differs only in the checkout's path in source attributes); its target ended
-there, so a whole second build's digest is left to the release run. Run Z's stage
+there. Run Z's stage
 times were 6.5 minutes to detailed placement, 11 for the clock tree and
 global route, 62 for the detailed route, 65 for the three ECO rounds and
 lift steps, and 19 for finish and views. Its sign-off took 58 minutes at
@@ -308,9 +389,10 @@ bad inputs, and run Y2's final database passed the digest comparison.
 
 ## Release 1.2
 
-The files that this section names are those of commit 483aa98. The ECO
-level and its scripts have left the head, which builds release 1.3, and
-release 1.2 is rebuilt from 483aa98 (section Rebuilding earlier releases).
+The files that this section names are those of commit 483aa98, where they
+run. The ECO level and its scripts stay in the tree as they were there,
+outside the head's build and CI, which build release 1.3, and release 1.2
+is rebuilt from 483aa98 (section Rebuilding earlier releases).
 
 Release 1.2 adds the sample-clock loss monitor (`doc/interface.rst`, section
 5.5; `doc/plan.rst`, section 13; review rows E1 to E4 in
@@ -643,7 +725,7 @@ locked limits beside it and an empty build folder:
 | 1.0 | 9e6890f | `make signoff NUM_CORES=12` | `eolienne` |
 | 1.1 | cac7b2f | `make signoff NUM_CORES=12` | `eolienne` |
 | 1.2 | 483aa98 | `make signoff NUM_CORES=12` (builds release 1.1, then the ECO) | `eolienne`, `eolienne_eco` |
-| 1.3 | the head | `make signoff NUM_CORES=N` | `eolienne` |
+| 1.3 | deda9a6, or the head (same stage inputs) | `make signoff NUM_CORES=12` | `eolienne` |
 
 Releases 1.1 and 1.2 rebuild release 1.1's database with the clock tree
 stage's fanout buffers in heap address order, so a rebuild may name six of
@@ -692,7 +774,7 @@ Other commands:
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make cts route eco finish views` | the later stages |
 | `make signoff` | the whole chain to GDS, `signoff run` and the own checks |
-| `make check-layout` | the own checks of the final layout and netlist: clock, utilization, spares, base-layer digest, scan shift, scan capture, four-state reset and BIST netlist simulations, with the bad inputs of the capture and digest checks |
+| `make check-layout` | the own checks of the final layout and netlist: clock (trunk width and spacing on every layer), utilization, spares, base-layer digest, scan shift, scan capture, four-state reset and BIST netlist simulations, with the bad inputs of the clock, capture and digest checks |
 | `make check-spares` | the spare groups of the final database (`scripts/check_spares.tcl`; `CHECK_DATABASE` names another) |
 | `make check-digest` | the final database's base-layer digest against `signoff/base_layers.sha256` |
 | `make scan-capture-sim` | the scan capture simulation of the final netlist (`CAPTURE_FAULT=hop`, `gate` or `sram` for a faulty copy) |
