@@ -389,8 +389,7 @@ drop, the grid, routing, antennas, the electrical limits, the frozen
 comparison against release 1.1's database and the ECO's goals, and the
 clock and trunk check (no net but the core clock trunk on TopMetal1),
 utilization, current density, the new leaves' arrival, scan shift,
-four-state reset and the BIST netlist simulation. ``signoff/pending`` is
-empty. The README's table of targets and results gives each figure with
+four-state reset and the BIST netlist simulation. The README's table of targets and results gives each figure with
 its run, and its section Release 1.2 the release run.
 
 A chip that integrates release 1.2 takes the views from
@@ -398,12 +397,17 @@ A chip that integrates release 1.2 takes the views from
 ``build/eolienne/views``, hold no sample-loss monitor. Releases 1.1
 (run T) and 1.0 (run I) were signed off before it.
 
-Release 1.3, which the head builds, is not yet signed off. Its development
-build, run Z of 6618ec7, met every limit of level ``eolienne`` (sign-off
-setup +0.114 ns, hold +0.045 ns, DRC and LVS clean, utilization 54.66%),
-but it is not the release run, whose clean ``make signoff`` with
-``--record`` and ``--release`` has not run; its views are not for
-integration until then.
+**Release 1.3** is run R's build, one clean ``make signoff`` of deda9a6,
+which gave SIGNOFF PASS at level ``eolienne`` (worst setup +0.152 ns, worst
+hold +0.047 ns, DRC and LVS clean, 57.78 mW), and ``--release`` on that
+build passed too. Every own check passes but the clock check, which holds
+the clock trunk to twice the minimum width and spacing on every layer and
+fails at three pins: the router tapers the trunk to the default width for
+4.5 um of Metal2 at the clk pad, ``clk_trunk_buf`` and one antenna diode,
+and six of its via pads and stub shapes sit closer than twice the minimum
+spacing to the landing cells' own metal. Release 1.3 is therefore not
+signed off on that target, which ``signoff/pending`` lists. Its views are
+in ``build/eolienne/views`` of ``make signoff`` of deda9a6 or of the head.
 
 10. Release 1.2: Sample-Clock Loss
 ==================================

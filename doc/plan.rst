@@ -925,8 +925,11 @@ the clk pad's core-side pin, where the clock trunk runs down on TopMetal1
 ==============
 
 The core clock enters at the northeast corner. Its trunk runs from the pad to
-the first branch point near the core centre on TopMetal1 and Metal5, at twice
-the minimum width and spacing. The pad drives only a short net to a
+the first branch point near the core centre, mostly on TopMetal1 and Metal5.
+Its non-default rule asks for twice the minimum width and spacing on every
+layer from Metal1 to TopMetal1, but the detailed router tapers the wire to
+the default width within a few tracks of each pin (about 4.5 um of Metal2
+at the pad, the trunk buffer and one diode). The pad drives only a short net to a
 ``sg13g2_buf_16`` at the core's edge, which drives the long part of the trunk,
 because the pad's own output gives that wire an edge of about 0.8 ns. An
 H-tree then feeds the region roots, and the tree builder builds the leaves
