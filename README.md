@@ -123,8 +123,9 @@ Closed for release 1.3, each with its run or test:
 - The trunk step's weaknesses listed at release 1.1 are mended, and in run
   R the flow found the trunk open after the diode rounds and routed it
   again alone without antenna violation (FLW-0074).
-- CI (`.ci/run`) passed on a clean checkout of 8a325b6 (about 40 minutes)
-  @CI_HEAD@
+- CI (`.ci/run`) passed on clean checkouts of 8a325b6 (13:09 to about
+  13:48) and 7ba04ca (15:07 to 15:47); the later commits change only the
+  README, records and documents.
 
 Open:
 
