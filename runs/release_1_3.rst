@@ -812,3 +812,15 @@ run R's final database passes against it.
 R2 and ended ``SIGNOFF PASS eolienne: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``, its record check holding run R's figures to the
 committed ``runs/signoff.csv``.
+
+Run R2 built a second clean checkout, of 39e532f, whose 67 stage inputs are
+run R's, with ``make views NUM_CORES=8`` from 14:23 to 16:45, beside run
+R's sign-off, the ``--release`` run and CI, to see whether the release's
+layout repeats at another thread count. All 31 stage databases, from
+``2_1_floorplan.odb`` to ``6_final.odb``, and ``6_final.gds``,
+``6_final.def`` and ``6_final.v`` were byte-equal to run R's, so its
+base-layer digest is run R's ``2f371365...``. The synthesized netlists
+differ only in the checkout's path in Yosys's source attributes. Among the
+views, the SPEF files differ in their date line, and the typical Liberty
+view lists the two setup arcs of ``rst_n`` (to ``fe_clk`` and to ``clk``)
+in the other order with the same values; the rest are equal.

@@ -983,3 +983,11 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1,126,660
+   * - run R2, ``make views NUM_CORES=8`` of 39e532f (run R's stage inputs) from a clean checkout: all 31 stage databases and the final GDS, DEF and netlist byte-equal to run R's, same base-layer digest (release_1_3 8)
+     - views
+     - 0.15
+     - 0.00
+     - 0.05
+     - 0
+     - 0
+     - 1,126,660

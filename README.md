@@ -120,6 +120,10 @@ Closed for release 1.3, each with its run or test:
   swapped hop, a changed gate and an inverted SRAM read bit.
 - Utilization 54.39%, the flow's setup +0.15 ns and every other target of
   level `eolienne` are met in run R.
+- Release 1.3's layout repeats: run R2, a second clean build of the same
+  stage inputs at 8 threads, gave all 31 stage databases of run R byte for
+  byte, the final GDS, DEF and netlist too, and so run R's base-layer
+  digest (section Release 1.3).
 - The trunk step's weaknesses listed at release 1.1 are mended, and in run
   R the flow found the trunk open after the diode rounds and routed it
   again alone without antenna violation (FLW-0074).
@@ -152,10 +156,6 @@ Open:
   not as fanout; the diode step itself does not weigh fanout.
 - Sign-off's worst hold is +0.047 ns in run R, so release 1.1's +0.050 ns
   has not returned; the flow reads +0.05 ns.
-- A second whole build of release 1.3 has not been run, so run R's
-  base-layer digest (`signoff/base_layers.sha256`) has not been repeated.
-  The stage-by-stage repeats of runs Y, Y2, Z and Z2 were of earlier
-  commits.
 - `flow/fill.py` keeps TopMetal1 fill 3.1 um from drawn metal, less than
   the trunk's 3.28 um. In run R no fill lies within 3.28 um of the trunk
   (a KLayout separation check of its GDS), but nothing holds that in
@@ -304,6 +304,18 @@ Metal2 78.9, Metal3 8.2, Metal4 54.6, Metal5 979.5 and TopMetal1 881.2 um,
 corner (skew 0.347 ns), and no net but the trunk uses TopMetal1. `make
 clock-fault` on another copy passed: the check failed on the copy with the
 451 um Metal5 segment of `clk_trunk` at 0.2 um and named that segment.
+
+Run R2 built a second clean checkout, of 39e532f, whose stage inputs are
+run R's, with `make views NUM_CORES=8` from 14:23 to 16:45, beside run R's
+sign-off, the `--release` run and CI. All 31 stage databases, from the
+floorplan to `6_final.odb`, and `6_final.gds`, `6_final.def` and
+`6_final.v` are byte-equal to run R's, so its base-layer digest is run R's
+`2f371365...`; the synthesized netlists differ only in the checkout's path
+in source attributes. Of the views, the GDS, LEF, netlists, SDC files and
+the slow and fast Liberty views are equal; the SPEF files differ in their
+date line, and the typical Liberty view lists the two setup arcs of
+`rst_n` (to `fe_clk` and to `clk`) in the other order, with the same
+values.
 
 Against run Z, run R's second ECO round balanced 114 buffers on 67
 branches (186 on 82), its third round gave no register a clock buffer and
