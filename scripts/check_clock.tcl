@@ -658,12 +658,11 @@ if {[dict size $crowded]} {
 # TopMetal1 use
 # ----------------------------------------------------------------------------
 
-# Wire length by layer, from the routed shapes of a net
-proc wire_lengths {net} {
-    set lengths [dict create]
+# Whether a net has a wire, not a via, on a layer
+proc wired_on {net layer} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return $lengths
+        return 0
     }
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
@@ -672,15 +671,12 @@ proc wire_lengths {net} {
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $piece]} {
             set shape [$piece cget -shape]
-            if {[$shape isVia]} {
-                continue
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
+                return 1
             }
-            set layer [[$shape getTechLayer] getName]
-            set length [expr {max([$shape getDX], [$shape getDY]) / 1000.0}]
-            dict incr lengths $layer [expr {round($length)}]
         }
     }
-    return $lengths
+    return 0
 }
 
 # TopMetal1 carries supplies and the trunk alone.
@@ -689,7 +685,7 @@ if {$total > 0} {
         if {$net in $trunk || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[dict exists [wire_lengths $net] TopMetal1]} {
+        if {[wired_on $net TopMetal1]} {
             puts "FAIL: net [$net getName] is routed on TopMetal1"
             set failed 1
         }
