@@ -128,8 +128,10 @@ Closed for release 1.3, each with its run or test:
   R the flow found the trunk open after the diode rounds and routed it
   again alone without antenna violation (FLW-0074).
 - CI (`.ci/run`) passed on clean checkouts of 8a325b6 (13:09 to about
-  13:48) and 7ba04ca (15:07 to 15:47); the later commits change only the
-  README, records and documents.
+  13:48) and 7ba04ca (15:07 to 15:47). The later commits change the
+  README, records and documents, and d4f7c1a the clock check's TopMetal1
+  test, which CI does not run; that check printed the same lines on run R's
+  final database after it.
 
 Open:
 
